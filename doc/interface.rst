@@ -5,7 +5,7 @@ Gilleleje-SMU redirects the words that a host transaction touches to a
 shadow copy and merges them into the home line on commit. This note gives
 what is seen at the ports of ``smu_top`` and ``smu_lane`` and in the
 configuration registers, exactly enough to build a testbench from. The
-plan (doc/plan.rst) gives the structure behind it.
+plan gives the structure behind it.
 
 Data units
 ----------
@@ -75,8 +75,9 @@ WRITE
   Sets the line's mask bits and stores the words in the partial-line
   buffer (PLB). The line's first WRITE in a transaction allocates a PLB
   slot (slots are handed out in rotation). A word written twice in one
-  transaction keeps the last value. A WRITE with an empty mask is refused.
-  The response is sent once the words are in the PLB.
+  transaction keeps the last value. The response is sent once the words
+  are in the PLB. A WRITE with an empty mask stores nothing and is answered
+  with the error flag.
 
 COMMIT
   Closes the open transaction and opens the next one. Every line of the
@@ -202,11 +203,14 @@ rx            2 ack      header alone (identifier echoed), sent once
 ============  =========  ==============================================
 
 The back end answers requests in the order it receives them. The unit
-sets identifier bits [4:0] to the merge slot, [7:5] to the core-reset
-generation and [15:8] to zero. The generation is counted on clk_media and
-steps each time ``rst_core_n`` is asserted, so it survives a core reset. A
-returned frame whose generation is not the current one is taken off the
-link and dropped, and its credits are returned.
+sets identifier bits [4:0] to the merge slot (a READ holds a slot too),
+[7:5] to the core-reset generation and [15:8] to zero. The generation is
+counted on clk_media and steps each time ``rst_core_n`` is asserted, so it
+survives a core reset. A returned frame whose generation is not the
+current one is taken off the link and dropped, and its credits are
+returned. The generation wraps after eight core resets, so the back end
+must answer every read request before the eighth core reset that follows
+it, or be reset with rst_media_n.
 
 ``tx_last`` high while ``tx_valid`` is low ends the open write frame as
 aborted. The back end must discard an aborted frame whatever its length.

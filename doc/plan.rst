@@ -1,0 +1,857 @@
+Gilleleje-SMU plan
+==================
+
+Design
+------
+
+Gilleleje-SMU is the shadow merge unit of a persistent-memory DIMM
+controller, built in ASAP7 for a 1.0 GHz core clock. During a host
+transaction it keeps a 32-bit dirty mask for each 256-byte media line and
+stores the touched words in a partial-line buffer (PLB). On commit it reads
+the home line, replaces the dirty words and writes the whole line back, or
+flips the line to its shadow copy when the dirty count reaches the flip
+threshold. Words travel as SEC-DED codewords, so the unit checks but never
+encodes. What is seen at the ports is given in the interface specification.
+
+The block sits in a 6:1 strip between the host front end (north) and the
+media back end (south). It is one top level, ``smu_top``, with eight copies
+of one hardened lane, ``smu_lane``. Each lane serves one media channel. We
+plan about 24,000 cells per lane and 14,000 for the top's own logic, 206,000
+in all, plus 16 SRAM macros.
+
+Levels and units
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Level
+     - Module
+     - Function
+   * - top
+     - ``smu_host_rx``
+     - Host ingress on clk_host, packet framing, items of one or two
+       codewords on clk_core
+   * - top
+     - ``smu_cfg``
+     - Configuration packet decoder and registers
+   * - top
+     - ``smu_xbar``
+     - Steering crossbar with one stage above each lane, table lookup and
+       update, response chain, commit sequencer
+   * - top
+     - ``smu_mask_table``
+     - Eight table banks, bank N for lane N, and the clearing sweep
+   * - top
+     - ``smu_plb``
+     - Four banks, slot directory and allocator, read-modify-write, read
+       arbiter, read data registered at the macro
+   * - top
+     - ``smu_host_tx``
+     - Host egress, packs tagged responses into flits
+   * - top
+     - ``smu_clkgen``
+     - Root clock mux, phase counter, core-domain reset synchronizers
+   * - lane
+     - ``smu_lane_ingress``
+     - Command register, dirty count and flip decision, slot allocation
+   * - lane
+     - ``smu_lane_cam``
+     - Hazard CAM over the merge slots, compare and bypass select in one
+       cycle
+   * - lane
+     - ``smu_lane_staging``
+     - Reorder staging of home and shadow beats for each slot
+   * - lane
+     - ``smu_lane_merge``
+     - Word-select merge datapath with codeword checkers
+   * - lane
+     - ``smu_lane_gearbox``
+     - 2:1 gearbox between 144-bit core beats and 288-bit media flits
+   * - lane
+     - ``smu_lane_link``
+     - Credit link framing and credit counters
+   * - lane
+     - ``smu_lane_rsp``
+     - Read data and retire events to the top
+
+SRAMs, clock gates, the clock mux and the synchronizers sit behind the
+wrappers ``smu_sram_*``, ``smu_clock_gate``, ``smu_divided_clock``,
+``smu_clock_mux`` and ``smu_reset_sync``. The number of merge slots,
+MERGE_SLOTS, is the lane's sizing parameter (8 to 24, planned 16). It is set
+after the first synthesis to bring the lane nearest 24,000 cells.
+
+Data units
+~~~~~~~~~~
+
+A codeword is one 72-bit word, a beat is two codewords (144 bits), a line
+is 32 words or 16 beats, a media flit is two beats and a host flit is eight
+codewords. Bit positions are in the interface specification, Data units.
+Line L belongs to lane L[2:0] at table index L[9:3].
+
+Pipelines
+---------
+
+Host ingress and the table
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``smu_host_rx`` parses the codeword-packed host flits on clk_host and hands
+the core side one item per core cycle. An item is a header alone or one or
+two data codewords of one packet. The crossbar stage of the addressed lane
+looks the line up in that lane's table bank on clk_core, and ``smu_plb``
+stores the WRITE data.
+
+Table updates (mask bits and slot on a WRITE, clearing and pointer swap on
+a retire) go through the bank's bit-masked write port on clk_host, so an
+update can wait up to three core cycles for its host edge. Pending updates
+are held in clk_core registers, and a lookup of the same line takes its
+mask, slot and pointers from them. Each stage has two such registers.
+A bank takes one update per clk_host cycle, that is one line
+update per four core cycles for each lane.
+
+Merge of one line
+~~~~~~~~~~~~~~~~~
+
+On COMMIT the commit sequencer sends each dirty line of the closed
+transaction to its lane as a command with its table entry. The lane then:
+
+#. takes a merge slot, counts the dirty words and decides merge or flip,
+#. sends a one-flit read request for the home line, with the slot and the
+   core-reset generation in its identifier,
+#. issues one PLB read for each beat with a dirty word (at most eight
+   outstanding),
+#. stages the nine returned flits and the shadow beats by slot,
+#. merges one beat per core cycle, checking home and shadow codewords and
+   the PLB tag,
+#. sends a write frame (header and eight flits) to the home pointer, or to
+   the shadow pointer for a flip,
+#. retires the line when its write acknowledgement arrives, and sends the
+   retire event to the top.
+
+The slot, the PLB slot and the old pointers stay allocated until the
+acknowledgement. After a media reset every unacknowledged merge starts
+again from its home read.
+
+PLB read
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Edge
+     - Place
+     - Step
+   * - 1
+     - lane
+     - Request register drives ``shd_req_*``
+   * - 2
+     - PLB column
+     - Arbiter input register, after up to 530 um of wire
+   * - 3
+     - PLB bank
+     - Macro clocked with the winning slot and beat
+   * - 4
+     - beside the macro
+     - Read data register
+   * - 5
+     - lane
+     - Input register, after one 4:1 bank select and up to 600 um
+
+Each lane's 4:1 select by bank is placed at the edge of the PLB column on
+that lane's side, and it is the only logic in the last cycle. The two banks
+of the far side send their registered outputs (144 data and 18 tag bits)
+across the column, and one 162-bit bus runs from each select to its lane.
+Each bank's arbiter serves one lane per cycle in rotation, and each lane's
+reads return in its request order.
+
+READ to media
+~~~~~~~~~~~~~
+
+A READ that hits a merging line must reach its media link within eight core
+cycles of the lane input, uncontended. Edges are counted on clk_core from
+the edge that takes the command into the lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Register loaded
+   * - 1
+     - Command register (``cmd_*`` taken)
+   * - 2
+     - CAM compare against every merge slot and bypass select
+   * - 3
+     - Read request header (kind, pointer, identifier)
+   * - 4
+     - Transmit queue entry
+   * - 5
+     - Gearbox core-side register, after the frame arbiter (a read waits
+       only for the end of a write frame already started)
+   * - 6 or 7
+     - Gearbox media-side register on the next clk_media edge, which drives
+       ``media_tx_*``
+
+The worst phase gives seven cycles, one inside the requirement. The
+gearbox's media-side register is the output register, and the top's south
+band holds only buffers, so no further stage is allowed on this path.
+
+Responses
+~~~~~~~~~
+
+Lane responses travel toward the centre in one chain on each side, one
+crossbar stage per core cycle, and enter ``smu_host_tx`` as one bus from
+each side. A stage passes its own lane's response ahead of the one arriving
+from the outer side. Ready is registered in every stage, so no
+combinational path spans more than one lane pitch.
+
+Throughput
+----------
+
+The target is 0.3 merged beats per core cycle for the slowest lane, with all
+eight lanes busy on hazard-free 64-byte writes. The testbench's workload
+run prints ``FIGURE lane_beats_per_cycle``. A 64-byte WRITE is a header and
+eight data codewords, and its line later merges as 16 beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Resource
+     - Cost of one 64-byte WRITE line
+     - Merged beats per core cycle per lane
+   * - Host link, 2 codewords per core cycle
+     - 9 codewords, 4.5 cycles
+     - 16 / (4.5 x 8) = 0.44
+   * - Core side of ingress, 1 item per core cycle
+     - header item and 4 data items, 5 cycles
+     - 16 / (5 x 8) = 0.40
+   * - Table write port, 1 update per 4 core cycles per lane
+     - WRITE and retire, 8 cycles
+     - 16 / 8 = 2.0
+   * - Media link, 1 flit per 2 core cycles each way
+     - 10 flits each way, 20 cycles
+     - 16 / 20 = 0.80
+   * - Merge datapath, 1 beat per core cycle
+     - 16 cycles
+     - 1.0
+
+The core side of ingress sets the rate at 0.40. A COMMIT header costs one
+more item for each transaction, so eight lines per transaction give
+16 x 8 / (41 x 8) = 0.39. A line of w dirty words costs 1 + w/2 items, which
+keeps lines of up to 10 dirty words above 0.3 (11 words give 0.29).
+
+On the media link a merge sends a read request flit and a nine-flit write
+frame, and receives nine read flits and a one-flit acknowledgement. At 0.40
+a lane's link is busy half the time in each direction.
+
+A lane at 0.40 retires a line every 40 core cycles. With 16 merge slots it
+keeps that rate while a merge takes less than 16 x 40 = 640 core cycles from
+its command to its acknowledgement, which bounds the back end's read and
+persist latency for full throughput.
+
+PLB budget
+~~~~~~~~~~
+
+The four single-port banks give four accesses per core cycle for the block.
+A line costs one write per stored beat, one read and one write more for
+each beat filled by two WRITEs, and one shadow read per beat with a dirty
+word. At the ingress rate of one line per five core cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 20 48
+
+   * - Word pattern of each WRITE
+     - Accesses per line
+     - Bank load
+   * - 8 contiguous words (4 beats)
+     - 8
+     - 1.6 per cycle, spread over all four banks, 40%
+   * - words 0, 4, ... 28 (8 beats)
+     - 16
+     - 3.2 per cycle. Even beats fall in banks s and s + 2, and the pair
+       alternates as slots rotate, so each bank sees 0.8 per cycle.
+   * - same, with bank = b mod 4
+     - 16
+     - banks 0 and 2 only, 1.6 per cycle each, which caps the lane at
+       0.25. This is why the mapping below adds the slot.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 8 14 22 18
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Clocks
+     - Place
+   * - Mask table bank
+     - fakeregfile_128x64
+     - 8
+     - 8.36 x 33.6
+     - write clk_host (bit mask), read clk_core
+     - above its lane, beside its crossbar stage
+   * - PLB data
+     - fakeram_256x128
+     - 4
+     - 16.72 x 84.0
+     - clk_core
+     - PLB column, centre of the strip
+   * - PLB check and tag
+     - fakeram7_256x34
+     - 4
+     - 8.93 x 42.0
+     - clk_core
+     - beside its data macro
+
+A table entry holds the dirty mask [31:0], the PLB slot [37:32], the home
+pointer [50:38] and the shadow pointer [63:51]. A PLB entry is one beat.
+The data macro holds its 128 data bits. The 34-bit macro holds the 16 check
+bits and an 18-bit tag {epoch, line, beat} that the lane compares on every
+shadow read.
+
+Beat b of slot s is stored in bank (b + s) mod 4 at address 4s + b/4 (integer
+division). The four beats of a slot in one bank take the four addresses
+4s to 4s + 3, so 64 slots fill the 256 rows. Slot 0 keeps beats 0, 4, 8 and
+12 in bank 0, slot 1 keeps them in bank 1, and so on, so a strided word
+pattern moves to the next bank with each new slot.
+
+Every macro is placed R0 or MY, because a FinFET macro cannot be turned by
+90 degrees. Its pins are on one long edge (M4, the west edge in R0), which
+faces the logic that reads it. The macros have only typical timing views, so every figure below
+that uses them is an estimate with the 10% derate applied.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 34 14 28
+
+   * - Clock
+     - Period
+     - Made by
+     - SDC edges
+     - Drives
+   * - clk_core
+     - 1.0 ns
+     - port, mid-north, through the root mux
+     -
+     - merge datapath, crossbar, PLB, table reads
+   * - clk_media
+     - 2.0 ns
+     - a clock gate at each lane's clock entry
+     - ``-edges {1 2 5}``
+     - media links, gearbox media side
+   * - clk_host
+     - 4.0 ns
+     - clock gates at the host logic and at each table bank
+     - ``-edges {1 2 9}``
+     - host ingress and egress, table writes
+   * - clk_scan
+     - 10 ns
+     - test port, through the root mux
+     -
+     - every register, shift mode only
+
+The divided clocks are gated copies of clk_core
+(``smu_divided_clock``), high for half a core period on every second or
+fourth core edge. The SDC creates them as generated clocks on the gate
+outputs with the edges above. They share the core trunk up to the gate, and
+the core branch beside each gate has a buffer of the gate's delay. Every
+crossing between the three is synchronous and timed edge to edge, with no
+exception, so a core-to-host path is a one-cycle path to the next host edge.
+
+The PLB and table macros hang on the register tree of their clock, not on a
+separate macro tree, so each macro and its read register see the same
+arrival.
+
+Divider phase
+~~~~~~~~~~~~~
+
+The 2-bit phase counter in ``smu_clkgen`` has no reset, so the divided
+clocks keep running through every reset. It is loaded with 2 on the core
+edge after a block reset (all three resets asserted) is seen to release.
+Each gate's enable then passes the counter's enable register and the gate's
+own enable register, so clk_media and clk_host first rise together on the
+fourth core edge after the load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - clk_core edge
+     - Counter after it
+     - clk_media
+     - clk_host
+     - Note
+   * - E1
+     - 2
+     - old phase
+     - old phase
+     - load
+   * - E2
+     - 3
+     - old phase
+     - old phase
+     -
+   * - E3
+     - 0
+     - old phase
+     - old phase
+     - last edge of the old phase
+   * - E4
+     - 1
+     - no rise
+     - no rise
+     -
+   * - E5
+     - 2
+     - rise
+     - rise
+     - aligned
+   * - E7
+     - 0
+     - rise
+     -
+     -
+   * - E9
+     - 2
+     - rise
+     - rise
+     -
+
+From E5 on, clk_media rises where the counter becomes 0 or 2 and clk_host
+where it becomes 2, so every clk_host rise is a clk_media rise. E1 is the
+fifth clk_core edge after the first of the three resets is released (two
+synchronizer stages, two clocked stages, the release detector). One
+clk_host period across the step can be 2 or 3 ns and one clk_media period
+3 ns. Both fall while the host and media synchronous registers are still in
+reset, because their synchronizers release at least four of their own
+edges after the raw reset. For this reason the table write enables and
+every host-side control register have a reset.
+
+``host_phase`` and each ``mediaN_phase`` toggle on every rise of their clock
+and are held low while their own domain is in reset.
+
+Resets
+~~~~~~
+
+The three resets are asserted asynchronously and released through
+``smu_reset_sync`` in each domain that needs them, at each level. Its first
+two stages use the kit's flop with asynchronous clear and stay out of the
+scan chains. Its asynchronous output is asserted at once and only forces
+ready, valid and credit outputs low. Its synchronous output passes two more
+clocked stages, and every other register resets synchronously from it,
+because no ASAP7 scan flop has an asynchronous reset. A write under way at
+assertion is therefore completed or not started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - Reset
+     - Seen on
+     - Where
+     - Used for
+   * - rst_core_n
+     - clk_core
+     - top, each lane
+     - core registers, host_in_ready (through the core side), cmd and rsp
+       handshakes
+   * - rst_core_n
+     - clk_media
+     - each lane
+     - generation counter, abort of a cut write frame
+   * - rst_media_n
+     - clk_media
+     - each lane
+     - link framing and credits, mediaN_tx_valid, mediaN_rx_credit
+   * - rst_media_n
+     - clk_core
+     - each lane, ``smu_clkgen``
+     - restart of unacknowledged merges, block release
+   * - rst_host_n
+     - clk_host
+     - top
+     - host framing and egress, host_in_ready, host_out_valid
+   * - rst_host_n
+     - clk_core
+     - ``smu_clkgen``
+     - block release
+
+The longest chain that a reset must cover is the host synchronizer. Its
+synchronous output is asserted on the second clk_host edge after the raw
+reset, and the host registers take it on the third, 12 ns at most. A block
+reset also needs the three core-side copies asserted together, which takes
+three core edges after the last one is asserted. The interface
+specification's minimum length (Resets) leaves more than three times this.
+
+Modes
+~~~~~
+
+``func`` has scan_mode and scan_en low. ``shift`` has both high. The root
+mux then selects clk_scan, every clock gate is forced open (the dividers
+are bypassed), and the synchronizer outputs are held inactive. Scan outputs
+are gated by scan_mode, so they are constant in func. There are 40 chains,
+four in each lane and eight in the top. A lane has no clk_scan pin. In
+shift both its clock pins carry clk_scan, and its shift SDC creates
+clk_scan on both.
+
+Floorplan
+---------
+
+Die and lane size
+~~~~~~~~~~~~~~~~~
+
+We size the lane from its cell count and derive the die from the 6:1
+outline. These are estimates, replaced after the first synthesis.
+
+* Lane cells, taking a third as scan flops: 8,000 x 0.36 + 16,000 x 0.09 =
+  4,320 um2. At 58% utilization the lane needs 7,450 um2.
+* Die height H = 95 um of top strip + lane height + 2 um of south band, and
+  width W = 6H. Eight lanes and seven 12 um channels share W.
+* H = 164 um gives W = 984 um and, with 5 um at each end, lanes of
+  111.25 x 67 um (7,454 um2) and nothing spare.
+* We take H = 165 um and W = 990 um. Lanes are 111 x 68 um (7,548 um2), and
+  9 um is left at each end.
+
+The sketch is not to scale.
+
+::
+
+    y (um)  x = 0                        495                           990
+     165   +------------------------------------------------------------+
+           |       host band, north pins centred on clk_core             |
+           |  crossbar stages,     +------------+     crossbar stages,   |
+           |  table banks 0 to 3   | PLB column |     table banks 4 to 7 |
+      70   +--+------+--+------+---+--+------+--+---+------+--+------+--+
+           |  |lane 0|  |lane 1| ... |lane 3|  |lane 4| ... |lane 7|  |
+       2   +--+------+--+------+-----+------+--+------+-----+------+--+
+       0       south band: port buffers, mediaN pins beneath lane N
+
+Lane N starts at x = 9 + 123N um and y = 2 um. The centre line x = 495 um
+falls in the middle of the channel between lanes 3 and 4.
+
+Placement
+~~~~~~~~~
+
+* Lanes 0 to 3 are placed R0 and lanes 4 to 7 MY, so the floorplan is
+  symmetric about the centre and every pin window is at its lane's outer
+  end, clear of the PLB column.
+* The strip is 95 um high because the PLB data macro is 84 um high. A 2 um
+  halo below it and a host band of about 9 um above make up the rest. The
+  top's own 14,000 cells take about 2,500 um2 at the lane's mix of flops
+  and logic, so they do not set the height, and the spare area carries the
+  wide buses and their repeaters.
+* The PLB column is about 120 um wide (11,400 um2). The eight macros take
+  102.6 um, and the rest is pin-edge space for the read registers and the
+  hold buffers on the macro inputs. Each check macro is half the data
+  macro's height, and the 42 um beside it holds the bank's arbiter,
+  read-modify-write and slot directory.
+* Each table bank sits in the strip above its lane's pin window, with its
+  pin edge facing the lane's crossbar stage.
+* Channels carry no signal. They hold the lanes' 2 um halos and a placement
+  blockage, because rows narrower than 14 um beside a block get no tap
+  cells. Their width is what the outline leaves: (990 - 8 x 111 - 2 x 9) / 7
+  = 12 um.
+* Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+  only.
+
+Pin windows
+~~~~~~~~~~~
+
+Pins on a north or south edge are on M5, whose tracks are vertical at a
+48 nm pitch. We leave one free track between pins (96 nm), because the
+top's wires arrive on M4 and M6 and need room to drop to each pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Lane top-facing group
+     - Pins
+     - Order in the window, from its inner end
+   * - ``shd_*``
+     - 174
+     - first, nearest the PLB column
+   * - ``rsp_*``
+     - 213
+     - second
+   * - clk_core, clk_media
+     - 2
+     - under the lane's clock gate
+   * - ``cmd_*``
+     - 90
+     -
+   * - ``cfg_*``, rst_core_n, rst_media_n
+     - 8
+     -
+   * - ``scan_*``
+     - 10
+     - last
+   * - Total
+     - 497
+     - 497 x 0.096 um = 48 um at the outer end of the north edge
+
+The lane's 583 media pins take three M5 tracks each (0.144 um), 84 um
+centred on its south edge above the top's port buffers. The top's 1,244
+north pins (host ports, host_phase, clocks, resets and scan) take 119 um at
+two tracks, centred on clk_core at mid-north. The top's mediaN ports are on
+the south edge directly beneath lane N's media pins. The east and west
+edges have no pins.
+
+Wires across the PLB column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over the column only M6 and the host band carry horizontal wires, about
+1,480 M6 tracks plus the band's. Commands leave the centre outward and
+responses and PLB requests end at it, so only bank outputs cross: the two
+banks of each side reach the selects of the other, 4 x 162 = 648 wires,
+about 700 with control. This is an estimate for the first global route.
+
+Power
+-----
+
+Each lane has M1 rails, M5 and M6 straps and its supply pins on M6. The top
+has rails in its rows, M5 and M6 straps in the strip, and a grid on M7, M8
+and M9 over the whole die that reaches the lanes' M6 pins and, through M5
+straps, the macros' M4 pins. The supplies are fed at bumps, modelled as
+source points on the M9 straps under each bump pad, with each rail's pads
+40 um apart or less over the PLB column, where the straps are widened.
+
+The 3% static drop is shared between the levels because their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Part
+     - Share
+     - At 0.7 V
+   * - Inside a lane, from its M6 pins
+     - 0.5%
+     - 3.5 mV
+   * - Top, from the bumps to the lane pins
+     - 2.5%
+     - 17.5 mV
+   * - Sum
+     - 3.0%
+     - 21 mV
+
+For the analysis the SRAMs draw 6 mW for each 256x128, 3 mW for each 128x64
+and 2 mW for each 256x34. The PLB column then draws 4 x 6 + 4 x 2 = 32 mW in
+11,400 um2, 2.8 W/mm2, or 46 mA at 0.7 V. The table banks add 3 mW above
+each lane. A drop of 1.3% has been seen on this kit at 1.6 W/mm2 with source
+points on the straps under a 16 um pad and each rail's bumps 50 um apart.
+Scaled by power density (x 1.75) and by the square of the pitch (x 0.64),
+that gives about 1.5% over the PLB column, an estimate inside the top's
+2.5%. Logic power is taken from the workload at sign-off and is not
+estimated here.
+
+Timing budgets
+--------------
+
+Gate and wire figures
+~~~~~~~~~~~~~~~~~~~~~
+
+We took these from the kit's slow-corner Liberty (0.63 V, 100 C) and its
+per-layer RC, on a hand-built path in the static timer. They are estimates
+for planning.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - SS figure
+   * - Register clock to output (DFFHQNx2, RVT)
+     - 83 ps
+   * - Register setup
+     - 15 to 25 ps
+   * - One gate level (AO22 or OR2, RVT, light load)
+     - about 45 ps
+   * - 4:1 select (AO22 and OR2)
+     - 85 ps
+   * - M4 with LVT BUFx12f repeaters every 100 um
+     - 0.53 ns/mm
+   * - M6 with LVT BUFx12f repeaters every 150 um
+     - 0.39 ns/mm
+   * - M7 with LVT BUFx12f repeaters every 190 um
+     - 0.36 ns/mm
+   * - PLB or table macro read, typical view plus 10%
+     - 240 ps
+   * - Register clock to output at FF
+     - 36 ps
+
+One-cycle budgets
+~~~~~~~~~~~~~~~~~
+
+A core cycle leaves 1000 - 30 (setup uncertainty) - 100 (skew limit) =
+870 ps for the data path, which is derated by 5% for OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 14 14
+
+   * - Path
+     - Delays (ps)
+     - With 5%
+     - Margin
+   * - PLB read data, bank register to lane 0 input register, 600 um
+       (540 on M6, 60 on M4)
+     - 83 + 85 select + 250 wire + 20 setup = 438
+     - 460
+     - 410
+   * - Same, all on M4
+     - 83 + 85 + 320 + 20 = 508
+     - 533
+     - 337
+   * - Response chain, one crossbar stage to the next, 123 um on M6
+     - 83 + 41 wire + 20 setup = 144, plus the stage's logic
+     - 151
+     - 685 ps of logic, about 15 levels
+   * - Command broadcast, centre to lane 0's stage, 450 um on M6
+     - 83 + 176 + 20 = 279
+     - 293
+     - 577 for steering logic
+   * - Lane request to the arbiter register, 530 um on M6
+     - 83 + 207 + 20 = 310
+     - 326
+     - 544
+   * - CAM compare (10-bit line, 3 levels) and 16-way select (4 levels)
+     - 83 + 135 + 180 + 20 wire + 20 = 438
+     - 460
+     - 410, about 365 at 24 slots
+   * - PLB macro read to its register
+     - 240 + 10 wire + 20 = 270
+     -
+     - 600
+
+Crossings are one core cycle in both directions, because every divided edge
+is a core edge. Their hold check is on the same edge. At FF a register's
+36 ps output delay covers 8 ps of hold uncertainty, the flop's 6 ps hold
+and about 22 ps of skew, so crossings with more skew get hold buffers in
+the flow. We plan core and divided clocks within 30 ps at the crossing
+flops.
+
+The logic depth rule follows from the stage row: about 15 gate levels
+between registers at SS, fewer where a path also crosses the strip.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off measures each level alone, so the 590 ps limit for clk_core is
+split at the lane's clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Segment
+     - Estimate (SS)
+   * - clk_core port buffer and root mux
+     - 55 ps
+   * - Trunk from mid-north to lane 0's clock pins, about 560 um on M7 and
+       M6
+     - 200 ps
+   * - Clock gate, or the equal buffer on the core branch
+     - 35 ps
+   * - Branch to the lane pins
+     - 40 ps
+   * - Top, port to lane pins (budget)
+     - 330 ps
+   * - Lane, pin to registers, about 8,000 sinks in five LVT levels
+     - 260 ps
+   * - Total at lane registers
+     - 590 ps
+
+The top's own registers are balanced to the same 590 ps, within 50 ps, so
+that flat skew stays under the 100 ps limit. Inside a lane the clk_media
+tree has fewer sinks than the clk_core tree, and the lane's clock tree
+must pad it to clk_core's latency within 30 ps at SS and FF. Matching at the
+lane pins alone does not give that. The divided clocks' limit of 710 ps
+does not bind, because the 100 ps crossing skew limit holds them within
+690 ps wherever they meet clk_core.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's budgets are the requirements'. Against the mean clock arrival,
+host ports have 1.8 ns of 4 ns, media ports 0.8 ns of 2 ns, and every port
+3.0 ns of 10 ns in shift. Every minimum delay is 0. The phase outputs are
+also timed against clk_core, with 0.5 ns outside, which leaves about 470 ps
+from the phase register to the port.
+
+The lane's budgets below are derived from the top's and from the lane's
+place in the strip. The clk_core ports keep about 100 ps or more
+unassigned for flat timing, where top and lane registers may differ by up
+to the skew limit. The media ports keep only 10 ps beyond the top's own
+figure, because the path between the lane pin and the top port is a single
+buffer. These are derivations from the figures above and will be replaced
+by the flow's measurements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 34 14 16
+
+   * - Lane ports
+     - Clock
+     - Outside the lane (estimate)
+     - Budget
+     - Lane keeps
+   * - ``media_*``
+     - clk_media
+     - top's 0.8 ns and 30 ps of south band buffer and stub
+     - 0.84 ns in and out
+     - 1.10 ns
+   * - ``media_phase``, also
+     - clk_core
+     - top's 0.5 ns and 30 ps
+     - 0.84 ns out
+     - 0.13 ns, so the register sits at the pin
+   * - ``shd_rsp_*``
+     - clk_core
+     - bank register, select and 570 um: 418 ps with 5%
+     - 0.60 ns in
+     - 0.37 ns
+   * - ``shd_req_*``
+     - clk_core
+     - 530 um and setup at the arbiter: 238 ps with 5%
+     - 0.65 ns out
+     - 0.32 ns
+   * - ``cmd_*``, rsp_ready, ``cfg_*``
+     - clk_core
+     - stage register and 100 um: 135 ps with 5%
+     - 0.25 ns in
+     - 0.72 ns
+   * - cmd_ready, ``rsp_*``
+     - clk_core
+     - 100 um, up to six levels of the stage's handshake logic and setup:
+       352 ps with 5%
+     - 0.45 ns out
+     - 0.52 ns
+   * - ``scan_*``, shift
+     - clk_scan
+     - top's 3.0 ns and up to 600 um of top wiring
+     - 3.5 ns in and out
+     - 6.2 ns
+   * - rst_core_n, rst_media_n
+     - none
+     - raw resets straight from the top's ports
+     - 1.0 ns maximum delay to the synchronizers, no hold check
+     -
+
+The lane's outputs on ``shd_req_*``, ``rsp_*`` and ``media_tx_*`` come
+straight from registers. ``shd_rsp_*`` goes straight into the lane's input
+register.
