@@ -118,9 +118,11 @@ with a zero check byte. All other responses are the header alone. The
 check byte of a response header is zero. Codewords are passed on as they
 were stored, failing ones included.
 
-``host_out_data`` packs responses by codeword in the same way as requests,
-with idle codewords after the last response codeword of a flit when no
-more are ready. A flit is held while ``host_out_ready`` is low.
+``host_out_data`` packs responses by codeword in the same way as requests.
+When no more codewords are ready at a clk_host edge and the last one in the
+flit ends a response, the rest of the flit is filled with idle codewords.
+Idle codewords never stand inside a response. A flit is held while
+``host_out_ready`` is low.
 
 When requests meet
 ------------------
@@ -261,6 +263,14 @@ rst_host_n      Host framing and egress restart. A packet partly received is
                 dropped, and responses not yet sent are lost. Transactions,
                 merges and the table are kept.
 ==============  ==============================================================
+
+The host interface keeps its framing through a core reset. Complete
+request packets still queued in the ingress are dropped by a core reset, and
+a packet whose first flits were taken before the reset is delivered once its
+last flit arrives. A response that a core reset cuts while it leaves on
+``host_out_data`` is completed with fill codewords (data zero, check byte
+0xFF), which fail their check, so the host stays in step with the framing.
+A host reset drops the rest of a response that had started to leave.
 
 While a reset is asserted, and during the sweep, no port behind it accepts
 a transfer: host_in_ready is low during a host or core reset and the
