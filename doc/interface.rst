@@ -76,14 +76,16 @@ WRITE
   buffer (PLB). The line's first WRITE in a transaction allocates a PLB
   slot (slots are handed out in rotation). A word written twice in one
   transaction keeps the last value. The response is sent once the words
-  are in the PLB. A WRITE with an empty mask stores nothing and is answered
-  with the error flag.
+  are in the PLB. A WRITE with an empty mask stores nothing, is answered
+  with the refused bit set and is counted in refused_writes.
 
 COMMIT
   Closes the open transaction and opens the next one. Every line of the
   closed transaction is merged when its dirty count is below the flip
   threshold and flipped otherwise. The response is sent once the last line
-  of the transaction has retired, or at once for an empty transaction.
+  of the transaction has retired, or at once for an empty transaction. One
+  commit is in flight at a time: a COMMIT that arrives while another is in
+  flight is held until that one's response has been sent.
 
 READ
   Returns the line as the host would see it after every open and in-flight
@@ -138,6 +140,8 @@ WRITE to a line whose merge or flip has    The WRITE is held (host_in_ready fall
 not retired                                that line retires, then proceeds.
 WRITE to a line whose PLB slot is pinned   The WRITE is held until every READ that pinned
 by a READ in flight                        the slot has completed.
+READ of a line whose slot already has 15   The READ is held until one of them completes.
+READs in flight
 WRITE that needs a slot, all 64 in use     Held while a commit is in flight. Refused
                                            (refused bit set) when no commit is in flight.
 Two WRITEs of one beat's two words         The second read-modify-writes the beat, so both
