@@ -191,7 +191,10 @@ Each lane has one link on clk_media. A flit moves when ``tx_valid`` (or
 one flit. A receiver returns one credit by a one-cycle pulse on its credit
 output. After ``rst_media_n`` is released both ends start with zero
 credits, and each receiver then returns one credit for every flit buffer
-it has. The unit's receiver has 8.
+it has. The unit's receiver has 8. A receiver returns no credit before the
+eighth clk_media edge after the release, so that the other end's
+synchronizer has let go of its credit counter. ``tx_valid`` may be low
+between the flits of a frame.
 
 Every frame starts with a header flit. Header bits [3:0] give the frame's
 kind, [16:4] the pointer and [32:17] a 16-bit request identifier. The rest
