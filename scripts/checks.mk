@@ -1,0 +1,205 @@
+# PROJECT CHECKS
+# What sign-off does not check: scan shift, four-state reset, SLVT share,
+# channels, clock skew and insertion, flat timing and the summed IR drop.
+# Each check prints one verdict line and writes under build/checks.
+CHECKS_DIR = build/checks
+CHECK_THREADS = 4
+FOUR_STATE_SIM ?= tools/four_state.sh
+
+LANE_INSTANCES = $(foreach lane,0 1 2 3 4 5 6 7,u_lane$(lane))
+TOP_MACROS = fakeregfile_128x64 fakeram_256x128 fakeram7_256x34
+TOP_MACRO_MODELS = $(foreach macro,$(TOP_MACROS),--models tb/models/$(macro).sv)
+
+.PHONY: checks checks-faults
+checks: check-scan-lane check-scan-top check-four-state-lane check-four-state-top \
+	check-slvt-lane check-slvt-top check-utilization-lane check-clocks check-flat-timing check-ir
+checks-faults: check-scan-fault check-four-state-fault check-slvt-fault check-channels-fault check-ir-fault
+
+# SCAN SHIFT
+# In shift mode the lane's two clock inputs both carry the scan clock, and the
+# top's root mux selects clk_scan. The top's chains run through the lanes, so
+# the lane's netlist is read with the top's.
+LANE_SCAN_NETLIST ?= build/smu_lane/3_2_scan_stitch.v
+LANE_SCAN_REPORT ?= build/smu_lane/reports/scan_chains.rpt
+TOP_SCAN_NETLIST ?= build/smu_top/3_2_scan_stitch.v
+SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py --simulator $(FOUR_STATE_SIM)
+
+.PHONY: check-scan-lane check-scan-top check-scan-fault
+check-scan-lane:
+	$(SCAN_SIM) --top smu_lane --netlist $(LANE_SCAN_NETLIST) --clocks clk_core,clk_media \
+	  --expect $(LANE_SCAN_REPORT) --out $(CHECKS_DIR)/scan_smu_lane
+
+check-scan-top:
+	$(SCAN_SIM) --top smu_top --netlist $(TOP_SCAN_NETLIST) --netlist $(LANE_SCAN_NETLIST) --clocks clk_scan \
+	  $(TOP_MACRO_MODELS) --out $(CHECKS_DIR)/scan_smu_top
+
+# Chain 2's first flop is moved from scan_in[2] to scan_in[1] in a copy of
+# the lane's netlist, and the simulation must fail that chain.
+check-scan-fault:
+	@mkdir -p $(CHECKS_DIR)/scan_fault
+	grep -q '\.SI(scan_in\[2\])' $(LANE_SCAN_NETLIST)
+	sed 's/\.SI(scan_in\[2\])/.SI(scan_in[1])/' $(LANE_SCAN_NETLIST) > $(CHECKS_DIR)/scan_fault/smu_lane.v
+	if $(SCAN_SIM) --top smu_lane --netlist $(CHECKS_DIR)/scan_fault/smu_lane.v --clocks clk_core,clk_media \
+	  --out $(CHECKS_DIR)/scan_fault > $(CHECKS_DIR)/scan_fault/check.log; then \
+	  echo "check-scan-fault: the check passed a netlist with chain 2 cut from scan_in[2]"; exit 1; fi
+	grep -q '^CHAIN 2 .*FAIL$$' $(CHECKS_DIR)/scan_fault/sim.log
+	grep '^CHAIN 2' $(CHECKS_DIR)/scan_fault/sim.log
+	tail -1 $(CHECKS_DIR)/scan_fault/check.log
+	@echo "check-scan-fault: the simulation failed chain 2, as it must"
+
+# FOUR-STATE RESET
+FOUR_STATE = $(PYTHON) scripts/four_state_sim.py --simulator $(FOUR_STATE_SIM)
+
+.PHONY: check-four-state-lane check-four-state-top check-four-state-fault
+check-four-state-lane:
+	$(FOUR_STATE) --design designs/smu_lane.json --bench tests/cases/four_state_lane_tb.sv \
+	  --models tb/models/kit_cells.sv --out $(CHECKS_DIR)/four_state_smu_lane
+
+check-four-state-top:
+	$(FOUR_STATE) --design designs/smu_top.json --bench tests/cases/four_state_top_tb.sv \
+	  --models tb/models/kit_cells.sv $(TOP_MACRO_MODELS) --out $(CHECKS_DIR)/four_state_smu_top
+
+# The patch takes the reset off the lane's media phase register in a copy of
+# the RTL, and media_phase must then be seen unknown.
+check-four-state-fault:
+	@mkdir -p $(CHECKS_DIR)/four_state_fault
+	if $(FOUR_STATE) --design designs/smu_lane.json --bench tests/cases/four_state_lane_tb.sv \
+	  --models tb/models/kit_cells.sv --patch tests/cases/four_state_no_phase_reset.patch \
+	  --out $(CHECKS_DIR)/four_state_fault > $(CHECKS_DIR)/four_state_fault/check.log; then \
+	  echo "check-four-state-fault: the check passed the lane without its phase reset"; exit 1; fi
+	grep -q '^OUTPUT media_phase unknown' $(CHECKS_DIR)/four_state_fault/sim.log
+	grep '^OUTPUT media_phase' $(CHECKS_DIR)/four_state_fault/sim.log
+	@echo "check-four-state-fault: media_phase was unknown after reset, as it must be"
+
+# SLVT SHARE, UTILIZATION AND CHANNELS
+# The SLVT share is read on the final layout, and for the whole block it
+# counts every lane instance. The lane's starting utilization is read after
+# scan stitching, before repair adds its buffers.
+LANE_START_DEF ?= build/smu_lane/3_2_scan_stitch.def
+LANE_FINAL_DEF ?= build/smu_lane/6_final.def
+TOP_FINAL_DEF ?= build/smu_top/6_final.def
+CHECK_SLVT = $(PYTHON) scripts/check_slvt.py --platform $(PLATFORM)
+
+.PHONY: check-slvt-lane check-slvt-top check-utilization-lane check-slvt-fault check-channels-case check-channels-fault
+check-slvt-lane:
+	$(CHECK_SLVT) $(LANE_FINAL_DEF) --report $(CHECKS_DIR)/slvt_smu_lane.rpt
+
+check-slvt-top:
+	$(CHECK_SLVT) $(TOP_FINAL_DEF) --block smu_lane=$(LANE_FINAL_DEF) --report $(CHECKS_DIR)/slvt_smu_top.rpt
+
+check-utilization-lane:
+	$(CHECK_SLVT) $(LANE_START_DEF) --utilization 58 --report $(CHECKS_DIR)/utilization_smu_lane.rpt
+
+# A copy of the stitched lane with its three most common cells in SLVT.
+check-slvt-fault:
+	@mkdir -p $(CHECKS_DIR)/slvt_fault
+	sed -E 's/ (AO32x1|INVxp33|OA332x1)_ASAP7_75t_R / \1_ASAP7_75t_SL /' $(LANE_START_DEF) > $(CHECKS_DIR)/slvt_fault/smu_lane.def
+	if $(CHECK_SLVT) $(CHECKS_DIR)/slvt_fault/smu_lane.def --report $(CHECKS_DIR)/slvt_fault/slvt.rpt \
+	  > $(CHECKS_DIR)/slvt_fault/check.log; then \
+	  echo "check-slvt-fault: the check passed a lane with most cells in SLVT"; exit 1; fi
+	grep -q 'limit 25%' $(CHECKS_DIR)/slvt_fault/check.log
+	cat $(CHECKS_DIR)/slvt_fault/check.log
+	@echo "check-slvt-fault: the check failed the SLVT share, as it must"
+
+check-channels-case:
+	$(CHECK_SLVT) tests/cases/slvt_top_channels.def --block smu_lane=tests/cases/slvt_lane_outline.def \
+	  --report $(CHECKS_DIR)/channels_case.rpt
+
+# The last lane of the test floorplan is moved 3 um east, which widens its
+# channel to 15 um.
+check-channels-fault:
+	@mkdir -p $(CHECKS_DIR)/channels_fault
+	grep -q 'u_lane7 smu_lane + PLACED ( 867648 ' tests/cases/slvt_top_channels.def
+	sed 's/u_lane7 smu_lane + PLACED ( 867648 /u_lane7 smu_lane + PLACED ( 870648 /' tests/cases/slvt_top_channels.def \
+	  > $(CHECKS_DIR)/channels_fault/top.def
+	if $(CHECK_SLVT) $(CHECKS_DIR)/channels_fault/top.def --block smu_lane=tests/cases/slvt_lane_outline.def \
+	  --report $(CHECKS_DIR)/channels_fault/channels.rpt > $(CHECKS_DIR)/channels_fault/check.log; then \
+	  echo "check-channels-fault: the check passed a 15 um channel"; exit 1; fi
+	grep -q 'channel u_lane6 to u_lane7 15.000 um, limit 12 um' $(CHECKS_DIR)/channels_fault/check.log
+	cat $(CHECKS_DIR)/channels_fault/check.log
+	@echo "check-channels-fault: the check failed the wide channel, as it must"
+
+# CLOCKS AND FLAT TIMING
+# Both read each level's final netlist as sign-off wrote it, the top's
+# parasitics and the lane's for every lane instance, one corner a session.
+# A target name ends in its mode and corner, e.g. flat-timing-shift-FF.
+SIGNOFF_DIR = build/signoff
+SPEF_SS ?= slow
+SPEF_FF ?= fast
+FLAT_NETLISTS = $(SIGNOFF_DIR)/smu_top/layout/final.v $(SIGNOFF_DIR)/smu_lane/layout/final.v
+mode_of = $(word 1,$(subst -, ,$(1)))
+corner_of = $(lastword $(subst -, ,$(1)))
+FLAT_DESIGN = CHECK_TOP=smu_top CHECK_MACROS="$(TOP_MACROS)" CHECK_NETLISTS="$(FLAT_NETLISTS)" \
+	CHECK_SPEF=$(SIGNOFF_DIR)/smu_top/parasitics/$(SPEF_$(1)).spef \
+	CHECK_BLOCK_SPEFS="$(foreach lane,$(LANE_INSTANCES),$(lane) $(SIGNOFF_DIR)/smu_lane/parasitics/$(SPEF_$(1)).spef)"
+
+# A level alone is read from its DEF: the lane's with its tree for the clock
+# report, and its placed DEF with ideal clocks for timing until it has one.
+LANE_CLOCK_DEF ?= build/smu_lane/4_cts.def
+LANE_TIMING_DEF ?= build/smu_lane/3_3_place.def
+LANE_TIMING_CLOCKS ?= ideal
+
+.PHONY: check-clocks check-clocks-lane check-flat-timing check-flat-timing-lane
+check-clocks: $(foreach mode,func shift,$(foreach corner,SS FF,clocks-top-$(mode)-$(corner)))
+check-clocks-lane: $(foreach mode,func shift,$(foreach corner,SS FF,clocks-lane-$(mode)-$(corner)))
+check-flat-timing: $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
+check-flat-timing-lane: $(foreach mode,func shift,$(foreach corner,SS FF,lane-timing-$(mode)-$(corner)))
+
+clocks-top-% clocks-lane-% flat-timing-% lane-timing-%: THREADS = $(CHECK_THREADS)
+
+# verdict LOG PREFIX: the script's verdict line, or its last lines when it stopped without one
+verdict = grep '^$(2):' $(1) || { tail -5 $(1); exit 1; }
+
+clocks-top-%:
+	@mkdir -p $(CHECKS_DIR)
+	$(call FLAT_DESIGN,$(call corner_of,$*)) CHECK_CORNER=$(call corner_of,$*) \
+	  CHECK_SDC=constraints/smu_top_$(call mode_of,$*).sdc CHECK_REPORT=$(CHECKS_DIR)/clocks_top_$*.rpt \
+	  $(RUN_PNR) scripts/clock_report.tcl > $(CHECKS_DIR)/clocks_top_$*.log 2>&1 || \
+	  { $(call verdict,$(CHECKS_DIR)/clocks_top_$*.log,clock_report); exit 1; }
+	$(call verdict,$(CHECKS_DIR)/clocks_top_$*.log,clock_report)
+
+clocks-lane-%:
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_TOP=smu_lane CHECK_DEF=$(LANE_CLOCK_DEF) CHECK_CORNER=$(call corner_of,$*) \
+	  CHECK_SDC=constraints/smu_lane_$(call mode_of,$*).sdc CHECK_REPORT=$(CHECKS_DIR)/clocks_lane_$*.rpt \
+	  $(RUN_PNR) scripts/clock_report.tcl > $(CHECKS_DIR)/clocks_lane_$*.log 2>&1 || \
+	  { $(call verdict,$(CHECKS_DIR)/clocks_lane_$*.log,clock_report); exit 1; }
+	$(call verdict,$(CHECKS_DIR)/clocks_lane_$*.log,clock_report)
+
+flat-timing-%:
+	@mkdir -p $(CHECKS_DIR)
+	$(call FLAT_DESIGN,$(call corner_of,$*)) CHECK_CORNER=$(call corner_of,$*) CHECK_MODE=$(call mode_of,$*) \
+	  CHECK_SDC=constraints/smu_top_$(call mode_of,$*).sdc CHECK_REPORT=$(CHECKS_DIR)/flat_timing_$*.rpt \
+	  $(RUN_PNR) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing_$*.log 2>&1 || \
+	  { $(call verdict,$(CHECKS_DIR)/flat_timing_$*.log,flat_timing); exit 1; }
+	$(call verdict,$(CHECKS_DIR)/flat_timing_$*.log,flat_timing)
+
+lane-timing-%:
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_TOP=smu_lane CHECK_DEF=$(LANE_TIMING_DEF) CHECK_IDEAL_CLOCKS=$(if $(filter ideal,$(LANE_TIMING_CLOCKS)),1,0) \
+	  CHECK_CORNER=$(call corner_of,$*) CHECK_MODE=$(call mode_of,$*) \
+	  CHECK_SDC=constraints/smu_lane_$(call mode_of,$*).sdc CHECK_REPORT=$(CHECKS_DIR)/lane_timing_$*.rpt \
+	  $(RUN_PNR) scripts/flat_timing.tcl > $(CHECKS_DIR)/lane_timing_$*.log 2>&1 || \
+	  { $(call verdict,$(CHECKS_DIR)/lane_timing_$*.log,flat_timing); exit 1; }
+	$(call verdict,$(CHECKS_DIR)/lane_timing_$*.log,flat_timing)
+
+# STATIC IR DROP
+# The lane's drop and the top's drop to the lane pins add, and the sum is
+# held to the requirement's 3%.
+.PHONY: check-ir check-ir-case check-ir-fault
+check-ir:
+	$(PYTHON) scripts/ir_sum.py --lane $(SIGNOFF_DIR)/smu_lane/report.json --top $(SIGNOFF_DIR)/smu_top/report.json \
+	  --report $(CHECKS_DIR)/ir_sum.rpt
+
+check-ir-case:
+	$(PYTHON) scripts/ir_sum.py --lane tests/cases/ir_lane_report.json --top tests/cases/ir_top_report.json \
+	  --report $(CHECKS_DIR)/ir_case.rpt
+
+check-ir-fault:
+	@mkdir -p $(CHECKS_DIR)/ir_fault
+	sed 's/"ir_drop_pct": 2.4/"ir_drop_pct": 2.7/' tests/cases/ir_top_report.json > $(CHECKS_DIR)/ir_fault/top.json
+	if $(PYTHON) scripts/ir_sum.py --lane tests/cases/ir_lane_report.json --top $(CHECKS_DIR)/ir_fault/top.json \
+	  --report $(CHECKS_DIR)/ir_fault/ir.rpt > $(CHECKS_DIR)/ir_fault/check.log; then \
+	  echo "check-ir-fault: the check passed a 3.1% sum"; exit 1; fi
+	cat $(CHECKS_DIR)/ir_fault/check.log
+	@echo "check-ir-fault: the check failed the 3.1% sum, as it must"
