@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+# WORK FOLDER
+# eqcheck refuses paths through links and inputs in its own folder, so it runs
+# in the real folder behind build/, with its inputs in in/ below it.
+work=$(realpath -m "$1")
+rm -rf "$work"
+mkdir -p "$work/in"
+
+# REFERENCE
+ref_libs=()
+for lib in $SYNTH_LIBS $MACRO_LIBS; do
+  ref_libs+=(--lib "$lib")
+done
+"$GATESYN" ref --top "$LEVEL_TOP" "${ref_libs[@]}" --remove-port scan_out \
+  --findings "$work/in/ref.findings" -o "$work/in/ref.v" $LEVEL_RTL
+touch "$work/in/ref.v.boxes"
+
+# CANDIDATE
+EQUIVALENCE_NETLIST="$work/in/net.v" "$LAYPNR" -exit -no_init -no_splash -threads "$THREADS" \
+  tools/eqcheck_netlist.tcl
+
+cp -r "$BUILD/synth_stages" "$work/in/stages"
+
+# JOB
+libs=$(printf "'%s', " $SYNTH_LIBS $MACRO_LIBS)
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$LEVEL_TOP'
+verilog_design2_top: '$LEVEL_TOP'
+liberty_files: [${libs%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_core', 'clk_media']
+constants: {scan_en: 0}
+control_rule: off
+hints: ['in/stages']
+threads: $THREADS
+budget_wall_s: 900
+report_json: report.json
+log_file: eqcheck.log
+JOB
+
+# Only exit 0 passes. Exit 2 is no answer, which can hide a real fault.
+cd "$work"
+status=0
+"$EQCHECK" --config job.yaml || status=$?
+echo "equivalence: eqcheck exit $status"
+exit $status
