@@ -1,0 +1,199 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LEVEL ?= smu_lane
+LEVEL_DIR = $(patsubst smu_%,%,$(LEVEL))
+BUILD ?= build/$(LEVEL)
+THREADS ?= 8
+PLATFORM ?= /opt/orfs/flow/platforms/asap7
+PYTHON ?= python3
+FLOW_SDC = constraints/$(LEVEL)_func.sdc
+
+include tools/tools.mk
+include flow/$(LEVEL_DIR)/config.mk
+-include formal/model.mk
+-include signoff/signoff.mk
+
+export LEVEL LEVEL_DIR BUILD THREADS PLATFORM FLOW_SDC LEVEL_TOP LEVEL_RTL LEVEL_MACROS LEVEL_BLOCKS
+
+.DEFAULT_GOAL := all
+.PHONY: all help FORCE
+all: place
+
+help:
+	@echo "make [LEVEL=smu_lane|smu_top] STAGE     synth floorplan pdn scan_swap global_place scan_stitch place cts route final views"
+	@echo "make [LEVEL=...] report-place report-cts report-route reports and picture of a stage"
+	@echo "make lane-STAGE, top-STAGE              one stage of one level"
+	@echo "make ci-flow ci-eqcheck ci-early ci-floorplan-check ci-floorplan-fault"
+	@echo "make clean-level                         remove build/LEVEL"
+
+# LIBRARIES
+SS_LIBS = $(foreach vt,R L SL,\
+	$(PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+	$(PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+MACRO_LIBS = $(foreach macro,$(LEVEL_MACROS),$(PLATFORM)/lib/NLDM/$(macro).lib) \
+	$(foreach block,$(LEVEL_BLOCKS),build/$(block)/views/$(block)_SS.lib)
+
+# Flops without a scan twin, the scan flops themselves and latches are barred,
+# beside the kit's own list of cells that crowd the routing.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+export SYNTH_LIBS = $(SS_LIBS)
+export MACRO_LIBS SYNTH_DONT_USE
+
+# CONTENT HASHES
+# A stage depends on its hash file, which is rewritten only when the content of
+# the stage's inputs or settings changes, so touching a file redoes nothing.
+HASH = $(PYTHON) scripts/content_hash.py
+SETTINGS = LEVEL=$(LEVEL) THREADS=$(THREADS) PLATFORM=$(PLATFORM)
+FLOW_COMMON = flow/common.tcl flow/$(LEVEL_DIR)/settings.tcl flow/$(LEVEL_DIR)/config.mk $(FLOW_SDC) \
+	tools/tools.mk $(wildcard tools/hooks/*.tcl)
+LEVEL_FILES = $(wildcard flow/$(LEVEL_DIR)/$(1).tcl)
+
+$(BUILD)/hash/%.sha: FORCE
+	@mkdir -p $(@D)
+	@$(HASH) $@ $(HASH_INPUTS) -- $(SETTINGS) $(HASH_SETTINGS)
+
+# SYNTHESIS
+$(BUILD)/hash/synth.sha: HASH_INPUTS = tools/synth.tcl $(LEVEL_RTL) $(FLOW_SDC) flow/$(LEVEL_DIR)/config.mk
+$(BUILD)/hash/synth.sha: HASH_SETTINGS = DONT_USE='$(SYNTH_DONT_USE)' RTL='$(LEVEL_RTL)' MACROS='$(LEVEL_MACROS)'
+$(BUILD)/1_synth.v: $(BUILD)/hash/synth.sha
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(RUN_SYNTH) 2>&1 | tee $(BUILD)/logs/synth.log
+
+.PHONY: synth
+synth: $(BUILD)/1_synth.v
+
+# LAYOUT STAGES
+# stage NAME, SCRIPT, INPUT, OUTPUT CHECKPOINT
+define stage
+$(BUILD)/hash/$(1).sha: HASH_INPUTS = $(2) $(FLOW_COMMON) $(call LEVEL_FILES,$(1)) $(3)
+$(BUILD)/hash/$(1).sha: $(3)
+$(BUILD)/$(4).odb: $(BUILD)/hash/$(1).sha
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(RUN_PNR) $(2) 2>&1 | tee $(BUILD)/logs/$(1).log
+$(BUILD)/$(4).def: $(BUILD)/$(4).odb ;
+.PHONY: $(1)
+$(1): $(BUILD)/$(4).odb
+endef
+
+$(eval $(call stage,floorplan,flow/floorplan.tcl,$(BUILD)/1_synth.v,2_1_floorplan))
+$(eval $(call stage,pdn,flow/pdn.tcl,$(BUILD)/2_1_floorplan.odb,2_2_pdn))
+$(eval $(call stage,scan_swap,flow/scan_swap.tcl,$(BUILD)/2_2_pdn.odb,2_3_scan_swap))
+$(eval $(call stage,global_place,flow/global_place.tcl,$(BUILD)/2_3_scan_swap.odb,3_1_global_place))
+$(eval $(call stage,scan_stitch,flow/scan_stitch.tcl,$(BUILD)/3_1_global_place.odb,3_2_scan_stitch))
+$(eval $(call stage,place,flow/place.tcl,$(BUILD)/3_2_scan_stitch.odb,3_3_place))
+$(eval $(call stage,cts,flow/cts.tcl,$(BUILD)/3_3_place.odb,4_cts))
+$(eval $(call stage,route,flow/route.tcl,$(BUILD)/4_cts.odb,5_route))
+$(eval $(call stage,final,flow/final.tcl,$(BUILD)/5_route.odb,6_final))
+$(BUILD)/6_final.gds $(BUILD)/6_final.lef $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
+
+# VIEWS
+# Liberty views of the hardened level, one corner a session, timed from a copy
+# of the SDC without its driving cells.
+VIEW_CORNERS = SS TT FF
+$(BUILD)/views/$(LEVEL)_views.sdc: $(FLOW_SDC)
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+define view
+$(BUILD)/hash/view_$(1).sha: HASH_INPUTS = flow/views.tcl $(FLOW_COMMON) $(BUILD)/6_final.odb $(BUILD)/views/$(LEVEL)_views.sdc
+$(BUILD)/hash/view_$(1).sha: $(BUILD)/6_final.odb $(BUILD)/views/$(LEVEL)_views.sdc
+$(BUILD)/views/$(LEVEL)_$(1).lib: $(BUILD)/hash/view_$(1).sha
+	VIEW_CORNER=$(1) FLOW_SDC=$(BUILD)/views/$(LEVEL)_views.sdc $(RUN_PNR) flow/views.tcl 2>&1 | tee $(BUILD)/logs/view_$(1).log
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view,$(corner))))
+
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(LEVEL)_$(corner).lib) $(BUILD)/6_final.lef $(BUILD)/6_final.gds
+
+# REPORTS
+# report STAGE, CHECKPOINT
+define report
+$(BUILD)/hash/report_$(1).sha: HASH_INPUTS = flow/report.tcl flow/image.tcl $(FLOW_COMMON) $(BUILD)/$(2).odb
+$(BUILD)/hash/report_$(1).sha: $(BUILD)/$(2).odb
+$(BUILD)/reports/$(1)_timing.rpt: $(BUILD)/hash/report_$(1).sha
+	REPORT_STAGE=$(1) $(RUN_PNR) flow/report.tcl 2>&1 | tee $(BUILD)/logs/report_$(1).log
+	IMAGE_STAGE=$(1) IMAGE_DEF=$(BUILD)/$(2).def $(RUN_VIEWER) flow/image.tcl 2>&1 | tee $(BUILD)/logs/image_$(1).log
+.PHONY: report-$(1)
+report-$(1): $(BUILD)/reports/$(1)_timing.rpt
+endef
+
+$(eval $(call report,place,3_3_place))
+$(eval $(call report,cts,4_cts))
+$(eval $(call report,route,5_route))
+
+.PHONY: report
+report: report-place
+
+# CHECKS
+# The placed design is held to the constraints of both modes, its supply pins,
+# its macros and the floorplan and scan targets.
+$(BUILD)/hash/flow_checks.sha: HASH_INPUTS = flow/checks.tcl $(FLOW_COMMON) constraints/$(LEVEL)_shift.sdc \
+	$(BUILD)/3_2_scan_stitch.odb
+$(BUILD)/hash/flow_checks.sha: $(BUILD)/3_2_scan_stitch.odb
+$(BUILD)/reports/flow_checks.rpt: $(BUILD)/hash/flow_checks.sha
+	CHECK_MODE=func $(RUN_PNR) flow/checks.tcl 2>&1 | tee $(BUILD)/logs/flow_checks_func.log
+	CHECK_MODE=shift $(RUN_PNR) flow/checks.tcl 2>&1 | tee $(BUILD)/logs/flow_checks_shift.log
+	cat $(BUILD)/reports/flow_checks_func.rpt $(BUILD)/reports/flow_checks_shift.rpt > $@
+
+CHECK_DEF ?= $(BUILD)/3_2_scan_stitch.def
+RUN_FLOORPLAN_CHECK = $(RUN_PNR) scripts/check_floorplan.tcl
+
+.PHONY: flow-checks equivalence floorplan-check floorplan-fault
+flow-checks: $(BUILD)/reports/flow_checks.rpt
+
+equivalence: $(BUILD)/equivalence.pass
+
+floorplan-check: $(CHECK_DEF)
+	@mkdir -p $(BUILD)/logs
+	FLOORPLAN_DEF=$(CHECK_DEF) $(RUN_FLOORPLAN_CHECK) 2>&1 | tee $(BUILD)/logs/floorplan_check.log
+
+# A copy of the DEF with one top-facing pin on the south edge must fail.
+floorplan-fault: $(CHECK_DEF)
+	@mkdir -p $(BUILD)/logs $(BUILD)/fault
+	$(PYTHON) scripts/move_def_pin.py $(CHECK_DEF) $(BUILD)/fault/pin_moved.def cmd_valid
+	if FLOORPLAN_DEF=$(BUILD)/fault/pin_moved.def $(RUN_FLOORPLAN_CHECK) > $(BUILD)/logs/floorplan_fault.log 2>&1; then \
+	  echo "floorplan-fault: the check passed a DEF with cmd_valid on the south edge"; exit 1; fi
+	grep -q "^FAIL pin sides" $(BUILD)/logs/floorplan_fault.log
+	grep "^FAIL" $(BUILD)/logs/floorplan_fault.log
+	@echo "floorplan-fault: the check failed on the moved pin, as it must"
+
+# LEVELS
+.PHONY: lane-% top-%
+lane-%:
+	$(MAKE) LEVEL=smu_lane $*
+top-%:
+	$(MAKE) LEVEL=smu_top $*
+
+# CI
+# The lane runs through global placement and scan stitching. signoff's early
+# run reads the stitched DEF that ci-early builds.
+.PHONY: ci-flow ci-eqcheck ci-early ci-floorplan-check ci-floorplan-fault
+ci-flow:
+	$(MAKE) LEVEL=smu_lane scan_stitch
+	$(MAKE) LEVEL=smu_lane flow-checks
+
+ci-eqcheck:
+	$(MAKE) LEVEL=smu_lane equivalence
+
+ci-early:
+	$(MAKE) LEVEL=smu_lane scan_stitch
+	@echo "placed lane DEF: build/smu_lane/3_2_scan_stitch.def"
+
+ci-floorplan-check:
+	$(MAKE) LEVEL=smu_lane scan_stitch
+	$(MAKE) LEVEL=smu_lane floorplan-check
+
+ci-floorplan-fault:
+	$(MAKE) LEVEL=smu_lane scan_stitch
+	$(MAKE) LEVEL=smu_lane floorplan-fault
+
+# CLEAN
+.PHONY: clean-level
+clean-level:
+	rm -rf $(BUILD)

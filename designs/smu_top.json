@@ -1,0 +1,114 @@
+{
+ "top": "smu_top",
+ "files": [
+  "rtl/smu_pkg.sv",
+  "rtl/smu_cfg.sv",
+  "rtl/smu_clkgen.sv",
+  "rtl/smu_clock_gate.sv",
+  "rtl/smu_clock_mux.sv",
+  "rtl/smu_divided_clock.sv",
+  "rtl/smu_host_rx.sv",
+  "rtl/smu_host_tx.sv",
+  "rtl/smu_lane.sv",
+  "rtl/smu_lane_cam.sv",
+  "rtl/smu_lane_gearbox.sv",
+  "rtl/smu_lane_ingress.sv",
+  "rtl/smu_lane_link.sv",
+  "rtl/smu_lane_merge.sv",
+  "rtl/smu_lane_rsp.sv",
+  "rtl/smu_lane_staging.sv",
+  "rtl/smu_mask_table.sv",
+  "rtl/smu_plb.sv",
+  "rtl/smu_plb_directory.sv",
+  "rtl/smu_reset_sync.sv",
+  "rtl/smu_sram_mask.sv",
+  "rtl/smu_sram_plb_check.sv",
+  "rtl/smu_sram_plb_data.sv",
+  "rtl/smu_top.sv",
+  "rtl/smu_xbar.sv",
+  "rtl/smu_xbar_fifo.sv",
+  "rtl/smu_xbar_skid.sv",
+  "rtl/smu_xbar_stage.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "clk_scan",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_core_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_media_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rst_host_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "smu_tb",
+  "files": [
+   "model/smu_ref_pkg.sv",
+   "tb/smu_tb_pkg.sv",
+   "tb/smu_host_model.sv",
+   "tb/smu_media_model.sv",
+   "tb/smu_phase_check.sv",
+   "tb/smu_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=strided",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=directed",
+   "+test=reset_core",
+   "+test=reset_media",
+   "+test=reset_host",
+   "+test=reset_block",
+   "+test=reset_cross",
+   "+test=errors",
+   "+test=limits"
+  ]
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/smu_ref_pkg.sv",
+ "macros": [
+  "fakeram_256x128",
+  "fakeram7_256x34",
+  "fakeregfile_128x64",
+  "smu_lane"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/top/config.mk",
+  "sdc": [
+   "constraints/smu_top_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_lane_beats_per_cycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

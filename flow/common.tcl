@@ -1,0 +1,135 @@
+set level $::env(LEVEL)
+set level_dir flow/$::env(LEVEL_DIR)
+set build $::env(BUILD)
+set platform $::env(PLATFORM)
+
+source $level_dir/settings.tcl
+
+# LIBRARIES
+proc flow_liberty_files {corner} {
+  set files {}
+  foreach vt {R L SL} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$date.lib.gz
+    }
+    lappend files $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  foreach macro $::env(LEVEL_MACROS) {
+    lappend files $::platform/lib/NLDM/$macro.lib
+  }
+  foreach block $::env(LEVEL_BLOCKS) {
+    lappend files build/$block/views/${block}_$corner.lib
+  }
+  return $files
+}
+
+# One corner reads the slow libraries alone. With several, the first is the
+# one that setup is repaired at, and hold is repaired at all.
+proc flow_read_views {{corners SS}} {
+  read_lef $::platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $::env(LEVEL_MACROS) {
+    read_lef $::platform/lef/$macro.lef
+  }
+  foreach block $::env(LEVEL_BLOCKS) {
+    read_lef build/$block/6_final.lef
+  }
+  if {[llength $corners] == 1} {
+    foreach lib [flow_liberty_files $corners] {
+      read_liberty $lib
+    }
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [flow_liberty_files $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+  flow_dont_use
+}
+
+# The layout steps keep to the synthesis list, but may size scan flops and use
+# the hold buffers, which the kit's list bars with the other small cells.
+proc flow_dont_use {} {
+  set barred {}
+  foreach pattern $::env(SYNTH_DONT_USE) {
+    if {$pattern ne "SDF*"} {
+      lappend barred $pattern
+    }
+  }
+  lappend barred SDFL*
+  set_dont_use $barred
+  unset_dont_use HB*
+}
+
+# CONSTRAINTS
+# The flow leaves scan_en free, so that shift paths are timed and get hold
+# repair too. Sign-off holds it by case analysis in each mode.
+# Once the clock tree stands, the port budgets are read a second time, against
+# the register nearest the tree's mean arrival. That register is chosen from
+# the parasitics at hand, so the second read comes after estimation or
+# extraction. The first read sets no reference pin, which keeps the second
+# from replacing one.
+proc flow_read_sdc {{clock_tree_built 0}} {
+  set ::clock_tree_built $clock_tree_built
+  read_sdc $::env(FLOW_SDC)
+  unset_case_analysis [get_ports $::scan_enable_port]
+  if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  source $::platform/setRC.tcl
+  flow_hook parasitics
+}
+
+# CHECKPOINTS
+proc flow_load {stage {corners SS}} {
+  flow_read_views $corners
+  read_db $::build/$stage.odb
+  flow_read_sdc
+}
+
+proc flow_save {stage} {
+  write_db $::build/$stage.odb
+  write_def $::build/$stage.def
+}
+
+# HOOKS
+proc flow_level_source {name} {
+  set file $::level_dir/$name.tcl
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
+}
+
+proc flow_hook {name} {
+  set file $::env(FLOW_HOOKS)/$name.tcl
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
+}
+
+# QUERIES
+proc flow_block {} {
+  return [ord::get_db_block]
+}
+
+proc flow_insts_of_master {pattern} {
+  set found {}
+  foreach inst [[flow_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc flow_um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc flow_dbu {um} {
+  return [expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}

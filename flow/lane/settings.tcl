@@ -1,0 +1,49 @@
+# FLOORPLAN
+# The die is 6:1 with the top strip above a row of eight lanes, so the lane's
+# width and height both follow from its area. See the plan, Floorplan.
+set utilization 0.58
+set outline_aspect 6.0
+set lane_count 8
+set lane_channel 12.0           ;# um between lanes
+set strip_height 95.0           ;# um, PLB data macro and host band
+set media_band 4.0              ;# um, rows for the top's media port buffers
+set core_margin 1.08            ;# um between die and core on every side
+
+# PINS
+# Top-facing pins sit in a window at the west end of the north edge. Lanes 4
+# to 7 are mirrored, which puts their window at the east end.
+set pin_window_share 0.5
+set pin_layer M5
+set top_facing_pins {cmd_* shd_* rsp_* cfg_* scan_* clk_core clk_media rst_core_n rst_media_n}
+set south_pins {media_*}
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+set max_layer M6
+
+# POWER
+set supply_pin_layer M6
+
+# PLACEMENT
+set place_density 0.66
+
+# SCAN
+set scan_chains 4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_mode_port scan_mode
+
+# CONSTRAINTS
+# Inputs that carry no input delay, each bounded by set_max_delay instead.
+set async_inputs {rst_core_n rst_media_n}
+
+# CLOCK TREE
+# LVT cells, which the insertion limit of 260 ps from the lane's clock pins
+# needs. The trunk is estimated on M5.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40
+set clock_wire_layer M5
+set hold_margin 10

@@ -1,0 +1,27 @@
+LEVEL_TOP = smu_top
+
+# RTL
+# Every unit but the lane's, which enters as a hardened block.
+LEVEL_RTL ?= \
+	rtl/smu_pkg.sv \
+	$(filter-out rtl/smu_pkg.sv rtl/smu_lane%.sv,$(wildcard rtl/smu_*.sv))
+
+# MACROS
+LEVEL_MACROS = fakeregfile_128x64 fakeram_256x128 fakeram7_256x34
+
+# BLOCKS
+# The lane's abstract and slow-corner timing view from the lane flow.
+LANE_LEF ?= build/smu_lane/smu_lane.lef
+LANE_LIB ?= build/smu_lane/smu_lane_SS.lib
+LEVEL_BLOCKS = smu_lane=$(LANE_LEF):$(LANE_LIB)
+
+# CONGESTION
+# Global routing of the placed top, for the overflow and the congestion map.
+$(BUILD)/hash/congestion.sha: HASH_INPUTS = flow/top/congestion.tcl $(FLOW_COMMON) $(BUILD)/3_3_place.odb
+$(BUILD)/hash/congestion.sha: $(BUILD)/3_3_place.odb
+$(BUILD)/reports/congestion.rpt: $(BUILD)/hash/congestion.sha
+	$(RUN_PNR) flow/top/congestion.tcl 2>&1 | tee $(BUILD)/logs/congestion.log
+	$(RUN_VIEWER) flow/top/image.tcl 2>&1 | tee $(BUILD)/logs/top_image.log
+
+.PHONY: congestion
+congestion: $(BUILD)/reports/congestion.rpt

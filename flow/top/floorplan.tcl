@@ -1,0 +1,257 @@
+set block [ord::get_db_block]
+set site_width 0.054
+set row_height 0.270
+
+# Lanes and macros are placed on a grid of whole sites and M5 tracks (0.432 um)
+# in x, and of whole rows and M4 tracks (2.16 um) in y, so that their pins
+# meet the top's tracks.
+set x_grid 0.432
+set y_grid 2.16
+
+proc snap {value grid mode} {
+  set steps [expr {$value / $grid}]
+  switch $mode {
+    down { set steps [expr {floor($steps + 1e-6)}] }
+    up { set steps [expr {ceil($steps - 1e-6)}] }
+    default { set steps [expr {round($steps)}] }
+  }
+  return [expr {$steps * $grid}]
+}
+
+# Instances of a master, ordered by the last number in their names (lane,
+# bank or bank pair index).
+proc indexed_insts {master_name} {
+  set indexed {}
+  foreach inst [flow_insts_of_master $master_name] {
+    if {![regexp {([0-9]+)[^0-9]*$} [$inst getName] -> index]} {
+      error "floorplan: no index in [$inst getName]"
+    }
+    lappend indexed [list [scan $index %d] $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 $indexed] { lindex $entry 1 }]
+}
+
+proc place_fixed {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# OUTLINE
+# The lane's size comes from its abstract. The channel is the largest one up
+# to the limit that keeps the lane pitch on the placement grid, and the die
+# is then as high as the 6:1 outline allows.
+set lanes [indexed_insts smu_lane]
+if {[llength $lanes] != $lane_count} {
+  error "floorplan: found [llength $lanes] lanes, expected $lane_count"
+}
+set lane_master [[lindex $lanes 0] getMaster]
+set lane_width [flow_um [$lane_master getWidth]]
+set lane_height [flow_um [$lane_master getHeight]]
+set lane_pitch [snap [expr {$lane_width + $lane_channel}] $x_grid down]
+set channel [expr {$lane_pitch - $lane_width}]
+set die_width [expr {($lane_count - 1) * $lane_pitch + $lane_width}]
+set core_rows [expr {int(round([snap [expr {$die_width / $outline_aspect - 2 * $row_margin}] $row_height down] / $row_height))}]
+set die_height [expr {$core_rows * $row_height + 2 * $row_margin}]
+set lane_y [expr {$row_margin + [snap [expr {$media_band - $row_margin}] $row_height up]}]
+set lane_top [expr {$lane_y + $lane_height}]
+set strip_height [expr {$die_height - $lane_top}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $row_margin [expr {$die_width - $core_margin}] [expr {$die_height - $row_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# LANES
+# Lanes 0 to 3 are placed R0 and lanes 4 to 7 MY, so every lane's top-facing
+# pin window lies at its outer end, away from the PLB column at the centre.
+set index 0
+foreach lane $lanes {
+  set orientation [expr {$index < $lane_count / 2 ? "R0" : "MY"}]
+  place_fixed $lane [expr {$index * $lane_pitch}] $lane_y $orientation
+  incr index
+}
+
+# Top-facing pin window of each lane, from its pins on the north edge.
+proc lane_window {lane} {
+  set low 1e9
+  set high -1e9
+  set top [flow_um [[$lane getBBox] yMax]]
+  foreach iterm [$lane getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {[flow_um [$box yMax]] < $top - 1.0} continue
+    set low [expr {min($low, [flow_um [$box xMin]])}]
+    set high [expr {max($high, [flow_um [$box xMax]])}]
+  }
+  return [list $low $high]
+}
+
+# PLB COLUMN
+# Four data macros and two stacks of two check macros stand in one row at the
+# centre, under the host band. Pins face outwards at both ends and into one
+# channel in each half:
+#   data0 R0 | check0/check1 MY | channel | data1 R0 || data2 MY | channel | check2/check3 R0 | data3 MY
+set data [indexed_insts fakeram_256x128]
+set checks [indexed_insts fakeram7_256x34]
+set data_width [flow_um [[[lindex $data 0] getMaster] getWidth]]
+set data_height [flow_um [[[lindex $data 0] getMaster] getHeight]]
+set check_width [flow_um [[[lindex $checks 0] getMaster] getWidth]]
+set check_height [flow_um [[[lindex $checks 0] getMaster] getHeight]]
+set back_gap $macro_halo
+set column_width [expr {4 * $data_width + 2 * $check_width + 2 * $bank_channel + 3 * $back_gap}]
+set column_x [snap [expr {($die_width - $column_width) / 2}] $x_grid nearest]
+set column_y [snap [expr {$lane_top + $macro_halo}] $y_grid up]
+set column_top [expr {$column_y + $data_height}]
+if {$die_height - $column_top < $host_band} {
+  error [format "floorplan: the strip (%.2f um) leaves %.2f um above the PLB column" \
+    $strip_height [expr {$die_height - $column_top}]]
+}
+
+set x $column_x
+place_fixed [lindex $data 0] $x $column_y R0
+set x [expr {$x + $data_width + $back_gap}]
+place_fixed [lindex $checks 0] $x [expr {$column_top - $check_height}] MY
+place_fixed [lindex $checks 1] $x $column_y MY
+set x [expr {$x + $check_width + $bank_channel}]
+place_fixed [lindex $data 1] $x $column_y R0
+set x [expr {$x + $data_width + $back_gap}]
+place_fixed [lindex $data 2] $x $column_y MY
+set x [expr {$x + $data_width + $bank_channel}]
+place_fixed [lindex $checks 2] $x [expr {$column_top - $check_height}] R0
+place_fixed [lindex $checks 3] $x $column_y R0
+set x [expr {$x + $check_width + $back_gap}]
+place_fixed [lindex $data 3] $x $column_y MY
+set column_end [expr {$x + $data_width}]
+
+# MASK TABLE
+# Bank N stands above lane N, beside the lane's pin window on the side towards
+# the centre, with its pins facing the window, where the lane's crossbar stage
+# is placed.
+set banks [indexed_insts fakeregfile_128x64]
+set bank_width [flow_um [[[lindex $banks 0] getMaster] getWidth]]
+set bank_y [snap [expr {$lane_top + $macro_halo}] $y_grid up]
+set index 0
+foreach bank $banks lane $lanes {
+  lassign [lane_window $lane] window_low window_high
+  if {$index < $lane_count / 2} {
+    set x [snap [expr {$window_high + $macro_halo}] $x_grid up]
+    place_fixed $bank $x $bank_y R0
+    set clear [expr {$x + $bank_width + $macro_halo <= $column_x}]
+  } else {
+    set x [snap [expr {$window_low - $macro_halo - $bank_width}] $x_grid down]
+    place_fixed $bank $x $bank_y MY
+    set clear [expr {$x - $macro_halo >= $column_end}]
+  }
+  if {!$clear} {
+    error "floorplan: mask-table bank $index overlaps the PLB column"
+  }
+  incr index
+}
+
+puts [format "floorplan: die %.3f x %.3f um, lanes %.3f x %.3f um at pitch %.3f (channels %.3f um), strip %.3f um, PLB column %.3f to %.3f um" \
+  $die_width $die_height $lane_width $lane_height $lane_pitch $channel $strip_height $column_x $column_end]
+foreach lane $lanes {
+  lassign [lane_window $lane] low high
+  puts [format "floorplan: %s window %.3f to %.3f um" [$lane getName] $low $high]
+}
+
+# PINS
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set group {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name] && $name ni $names} {
+        regexp {^([^\[]*)(?:\[([0-9]+)\])?$} $name -> base bit
+        lappend group [list $base [expr {$bit eq "" ? -1 : $bit}] $name]
+      }
+    }
+    foreach entry [lsort -integer -index 1 [lsort -index 0 $group]] {
+      lappend names [lindex $entry 2]
+    }
+  }
+  return $names
+}
+
+# Places the ports on consecutive pin slots of the north or south edge, every
+# few M5 tracks from x_start on, and returns the x after the last one.
+proc place_port_row {names edge x_start step} {
+  set pitch 0.048
+  set offset 0.012
+  set y [expr {$edge eq "north" ? [flow_um [[[ord::get_db_block] getDieArea] yMax]] : 0.0}]
+  set track [expr {int(ceil(($x_start - $offset) / $pitch))}]
+  foreach name $names {
+    place_pin -pin_name $name -layer $::pin_layer -location [list [expr {$offset + $track * $pitch}] $y] \
+      -force_to_die_boundary
+    incr track $step
+  }
+  return [expr {$offset + $track * $pitch}]
+}
+
+proc row_length {count step} {
+  return [expr {$count * $step * 0.048}]
+}
+
+# Host ports north of the PLB column, ingress west and egress east of clk_core
+# at the centre line.
+set centre [expr {$die_width / 2}]
+set host_in [port_names {host_in_valid host_in_ready host_in_data*}]
+set host_out [port_names {host_out_valid host_out_ready host_out_data* host_phase}]
+set host_in_start [expr {$centre - 1.0 - [row_length [llength $host_in] $host_pin_step]}]
+place_port_row $host_in north $host_in_start $host_pin_step
+place_port_row {clk_core} north [expr {$centre - 0.03}] 1
+place_port_row $host_out north [expr {$centre + 1.0}] $host_pin_step
+
+# Resets, scan control and the top's own chains west of the host ports, and
+# the top's scan outputs east of them.
+set scan_top_in [lmap bit {32 33 34 35 36 37 38 39} { string cat "scan_in\[$bit\]" }]
+set scan_top_out [lmap bit {32 33 34 35 36 37 38 39} { string cat "scan_out\[$bit\]" }]
+set control [concat {rst_core_n rst_media_n rst_host_n scan_mode scan_en clk_scan} $scan_top_in]
+place_port_row $control north [expr {$host_in_start - 2.0 - [row_length [llength $control] 4]}] 4
+place_port_row $scan_top_out north [expr {$centre + 3.0 + [row_length [llength $host_out] $host_pin_step]}] 4
+
+# Each lane's scan ports on the north edge above its pin window.
+set index 0
+foreach lane $lanes {
+  set bits [lmap chain {0 1 2 3} { expr {4 * $index + $chain} }]
+  set names [concat [lmap bit $bits { string cat "scan_in\[$bit\]" }] [lmap bit $bits { string cat "scan_out\[$bit\]" }]]
+  lassign [lane_window $lane] low high
+  place_port_row $names north [expr {($low + $high) / 2 - [row_length [llength $names] 4] / 2}] 4
+  incr index
+}
+
+# Media ports on the south edge, each straight below the lane pin that it
+# feeds or is fed by.
+set index 0
+foreach lane $lanes {
+  foreach iterm [$lane getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match media_* $pin]} continue
+    set port [string map [list media_ media${index}_] $pin]
+    set box [$iterm getBBox]
+    set x [snap [expr {([flow_um [$box xMin]] + [flow_um [$box xMax]]) / 2 - 0.012}] 0.048 nearest]
+    place_pin -pin_name $port -layer $media_pin_layer -location [list [expr {$x + 0.012}] 0.0] \
+      -force_to_die_boundary
+  }
+  incr index
+}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[[lindex [$bterm getBPins] 0] getPlacementStatus] ni {PLACED FIXED LOCKED FIRM}} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "floorplan: ports without a place: [lrange $unplaced 0 20]"
+}
+
+# TAPS
+# Rows are cut around every macro by its halo. Pieces shorter than the
+# shortest row that gets a tap are removed, which leaves the channels between
+# the lanes without rows.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width

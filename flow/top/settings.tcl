@@ -1,0 +1,49 @@
+# FLOORPLAN
+# The die is 6:1, eight lanes wide plus seven channels. Its height then leaves
+# the strip above the lanes and the media band below them. See the plan,
+# Floorplan.
+set outline_aspect 6.0
+set lane_count 8
+set lane_channel 12.0           ;# um between lanes, largest allowed
+set media_band 4.0              ;# um, rows for the media port buffers
+set core_margin 0.0             ;# um, the outer lanes stand on the east and west die edges
+set row_margin 1.08             ;# um between the north and south die edges and the rows
+set macro_halo 1.08             ;# um kept free of cells around every macro
+set host_band 8.1               ;# um, least distance from the PLB column to the north edge
+set bank_channel 8.64            ;# um between PLB macros whose pins face each other
+set min_row_width 2.0           ;# um, shorter row pieces are removed
+
+# PINS
+set pin_layer M5
+set host_pin_step 2             ;# M5 tracks per host pin
+set media_pin_layer M5
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set max_layer M7
+
+# POWER
+set lane_supply_layer M6
+set bump_pitch 40.0             ;# um between bumps of one rail
+set bump_pad 16.0               ;# um, side of a bump pad
+set plb_strap_width 2.0         ;# um, M9 straps over the PLB column
+
+# PLACEMENT
+set place_density 0.60
+
+# SCAN
+set scan_chains 8
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_mode_port scan_mode
+set scan_first_chain 32         ;# chains 0 to 31 run through the lanes
+
+# CONSTRAINTS
+# Inputs that carry no input delay, each bounded by set_max_delay instead.
+set async_inputs {rst_core_n rst_media_n rst_host_n}
+
+# The flow times scan_en free to build its tree. scan_mode stays held, since
+# it selects the root clock and forces the handshake outputs.
+set free_test_ports {scan_en}

@@ -1,0 +1,11 @@
+source flow/common.tcl
+
+# One corner a session, since a session with several gives every view the
+# clock-to-output of the slowest. The SDC is a copy without set_driving_cell,
+# because the port's driver would be counted into every arc of the view.
+set corner $::env(VIEW_CORNER)
+flow_load 6_final $corner
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+flow_read_sdc 1
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib

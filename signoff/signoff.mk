@@ -1,0 +1,21 @@
+# SIGN-OFF TARGETS
+# Included by the top Makefile. Each run gets its own output folder, since a
+# run empties its folder first.
+
+SIGNOFF_OUT = build/signoff
+
+.PHONY: ci ci-early-lane ci-early-top signoff-function signoff-lane signoff-top
+
+ci:
+	scripts/ci.sh
+
+ci-early-lane: ci-flow
+	signoff run signoff/smu_lane.toml --early build/smu_lane/3_2_scan_stitch.def --out $(SIGNOFF_OUT)/ci_lane_early
+
+ci-early-top:
+	$(MAKE) LEVEL=smu_top synth
+	signoff run signoff/smu_top.toml --early build/smu_top/1_synth.v --out $(SIGNOFF_OUT)/ci_top_early
+
+signoff-function:
+	signoff run signoff/smu_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/lane_function
+	signoff run signoff/smu_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/top_function

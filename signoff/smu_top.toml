@@ -1,0 +1,49 @@
+include = "signoff/smu_top.limits.toml"
+design = "designs/smu_top.json"
+patience = 4
+
+# clk_media and clk_host are gated copies of clk_core, so every crossing
+# between the three is timed edge to edge.
+related_clocks = [["clk_core", "clk_media", "clk_host"]]
+
+[files]
+synth = "build/smu_top/1_synth.v"
+def = "build/smu_top/6_final.def"
+gds = "build/smu_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/smu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smu_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "smu_lane"
+lef = "build/smu_lane/smu_lane.lef"
+gds = "build/smu_lane/6_final.gds"
+lib = { slow = "build/smu_lane/smu_lane_SS.lib", fast = "build/smu_lane/smu_lane_FF.lib", typical = "build/smu_lane/smu_lane_TT.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_media_n", "rst_host_n"]
+reason = "asynchronous resets, released through a synchronizer in each clock domain"
