@@ -192,8 +192,8 @@ one flit. A receiver returns one credit by a one-cycle pulse on its credit
 output. After ``rst_media_n`` is released both ends start with zero
 credits, and each receiver then returns one credit for every flit buffer
 it has. The unit's receiver has 8. A receiver returns no credit before the
-eighth clk_media edge after the release, so that the other end's
-synchronizer has let go of its credit counter. ``tx_valid`` may be low
+fifth clk_media edge after the release, because the other end's credit
+counter is held until its reset synchronizer has passed four edges. ``tx_valid`` may be low
 between the flits of a frame.
 
 Every frame starts with a header flit. Header bits [3:0] give the frame's
