@@ -37,7 +37,7 @@ SS_LIBS = $(foreach vt,R L SL,\
 	$(PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
 	$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
 MACRO_LIBS = $(foreach macro,$(LEVEL_MACROS),$(PLATFORM)/lib/NLDM/$(macro).lib) \
-	$(foreach block,$(LEVEL_BLOCKS),build/$(block)/views/$(block)_SS.lib)
+	$(foreach block,$(LEVEL_BLOCKS),$(lastword $(subst :, ,$(block))))
 
 # Flops without a scan twin, the scan flops themselves and latches are barred,
 # beside the kit's own list of cells that crowd the routing.
@@ -50,8 +50,9 @@ export MACRO_LIBS SYNTH_DONT_USE
 # the stage's inputs or settings changes, so touching a file redoes nothing.
 HASH = $(PYTHON) scripts/content_hash.py
 SETTINGS = LEVEL=$(LEVEL) THREADS=$(THREADS) PLATFORM=$(PLATFORM)
+BLOCK_FILES = $(foreach block,$(LEVEL_BLOCKS),$(subst :, ,$(lastword $(subst =, ,$(block)))))
 FLOW_COMMON = flow/common.tcl flow/$(LEVEL_DIR)/settings.tcl flow/$(LEVEL_DIR)/config.mk $(FLOW_SDC) \
-	tools/tools.mk $(wildcard tools/hooks/*.tcl)
+	tools/tools.mk $(wildcard tools/hooks/*.tcl) $(BLOCK_FILES)
 LEVEL_FILES = $(wildcard flow/$(LEVEL_DIR)/$(1).tcl)
 
 $(BUILD)/hash/%.sha: FORCE
@@ -59,7 +60,7 @@ $(BUILD)/hash/%.sha: FORCE
 	@$(HASH) $@ $(HASH_INPUTS) -- $(SETTINGS) $(HASH_SETTINGS)
 
 # SYNTHESIS
-$(BUILD)/hash/synth.sha: HASH_INPUTS = tools/synth.tcl $(LEVEL_RTL) $(FLOW_SDC) flow/$(LEVEL_DIR)/config.mk
+$(BUILD)/hash/synth.sha: HASH_INPUTS = tools/synth.tcl $(LEVEL_RTL) $(FLOW_SDC) flow/$(LEVEL_DIR)/config.mk $(BLOCK_FILES)
 $(BUILD)/hash/synth.sha: HASH_SETTINGS = DONT_USE='$(SYNTH_DONT_USE)' RTL='$(LEVEL_RTL)' MACROS='$(LEVEL_MACROS)'
 $(BUILD)/1_synth.v: $(BUILD)/hash/synth.sha
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports

@@ -34,30 +34,37 @@ set core [at_mean_arrival clk_core]
 set media [at_mean_arrival clk_media]
 
 # Commands, responses and static configuration
-set_input_delay {*}$core -max 250 [get_ports {cmd_valid cmd_read cmd_line* cmd_mask* cmd_slot* cmd_epoch* cmd_home* cmd_shadow* cmd_tag* cmd_pin rsp_ready cfg_*}]
-set_input_delay {*}$core -min 0 [get_ports {cmd_valid cmd_read cmd_line* cmd_mask* cmd_slot* cmd_epoch* cmd_home* cmd_shadow* cmd_tag* cmd_pin rsp_ready cfg_*}]
-set_output_delay {*}$core -max 250 [get_ports {cmd_ready rsp_valid rsp_kind* rsp_tag* rsp_line* rsp_error* rsp_tag_error rsp_slot* rsp_pin rsp_epoch* rsp_flip rsp_home* rsp_shadow* rsp_data* rsp_last}]
-set_output_delay {*}$core -min 0 [get_ports {cmd_ready rsp_valid rsp_kind* rsp_tag* rsp_line* rsp_error* rsp_tag_error rsp_slot* rsp_pin rsp_epoch* rsp_flip rsp_home* rsp_shadow* rsp_data* rsp_last}]
+set top_inputs [get_ports {cmd_valid cmd_read cmd_line* cmd_mask* cmd_slot* cmd_epoch* cmd_home* cmd_shadow* cmd_tag* cmd_pin rsp_ready cfg_*}]
+set top_outputs [get_ports {cmd_ready rsp_valid rsp_kind* rsp_tag* rsp_line* rsp_error* rsp_tag_error rsp_slot* rsp_pin rsp_epoch* rsp_flip rsp_home* rsp_shadow* rsp_data* rsp_last}]
+set_input_delay {*}$core -max 250 $top_inputs
+set_input_delay {*}$core -min 0 $top_inputs
+set_output_delay {*}$core -max 250 $top_outputs
+set_output_delay {*}$core -min 0 $top_outputs
 
 # Partial-line buffer reads
 # Requests and read data cross the strip to the centre column, so most of the
 # cycle belongs to the top.
-set_output_delay {*}$core -max 650 [get_ports {shd_req_valid shd_req_slot* shd_req_beat*}]
-set_output_delay {*}$core -min 0 [get_ports {shd_req_valid shd_req_slot* shd_req_beat*}]
-set_input_delay {*}$core -max 600 [get_ports {shd_rsp_valid shd_rsp_data* shd_rsp_tag*}]
-set_input_delay {*}$core -min 0 [get_ports {shd_rsp_valid shd_rsp_data* shd_rsp_tag*}]
+set plb_requests [get_ports {shd_req_valid shd_req_slot* shd_req_beat*}]
+set plb_data [get_ports {shd_rsp_valid shd_rsp_data* shd_rsp_tag*}]
+set_output_delay {*}$core -max 650 $plb_requests
+set_output_delay {*}$core -min 0 $plb_requests
+set_input_delay {*}$core -max 600 $plb_data
+set_input_delay {*}$core -min 0 $plb_data
 
 # Scan
-set_input_delay {*}$core -max 250 [get_ports {scan_mode scan_en scan_in*}]
-set_input_delay {*}$core -min 0 [get_ports {scan_mode scan_en scan_in*}]
+set scan_inputs [get_ports {scan_mode scan_en scan_in*}]
+set_input_delay {*}$core -max 250 $scan_inputs
+set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 250 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Media link
-set_input_delay {*}$media -max 840 [get_ports {media_tx_credit media_rx_valid media_rx_last media_rx_data*}]
-set_input_delay {*}$media -min 0 [get_ports {media_tx_credit media_rx_valid media_rx_last media_rx_data*}]
-set_output_delay {*}$media -max 840 [get_ports {media_tx_valid media_tx_last media_tx_data* media_rx_credit media_phase}]
-set_output_delay {*}$media -min 0 [get_ports {media_tx_valid media_tx_last media_tx_data* media_rx_credit media_phase}]
+set media_inputs [get_ports {media_tx_credit media_rx_valid media_rx_last media_rx_data*}]
+set media_outputs [get_ports {media_tx_valid media_tx_last media_tx_data* media_rx_credit media_phase}]
+set_input_delay {*}$media -max 840 $media_inputs
+set_input_delay {*}$media -min 0 $media_inputs
+set_output_delay {*}$media -max 840 $media_outputs
+set_output_delay {*}$media -min 0 $media_outputs
 
 # A clk_core neighbour reads media_phase to align its divider, so the toggle
 # must also be settled at the first clk_core edge after the clk_media edge.

@@ -58,11 +58,16 @@
    "rtl/smu_xbar_fifo.sv",
    "rtl/smu_xbar_skid.sv",
    "rtl/smu_xbar_stage.sv",
+   "tb/models/fakeram_256x128.sv",
+   "tb/models/fakeram7_256x34.sv",
+   "tb/models/fakeregfile_128x64.sv",
    "model/smu_ref_pkg.sv",
    "tb/smu_tb_pkg.sv",
+   "tb/smu_tb_if.sv",
+   "tb/smu_test_pkg.sv",
+   "tb/smu_phase_check.sv",
    "tb/smu_host_model.sv",
    "tb/smu_media_model.sv",
-   "tb/smu_phase_check.sv",
    "tb/smu_tb.sv"
   ],
   "inc": [],

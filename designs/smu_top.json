@@ -65,9 +65,11 @@
   "files": [
    "model/smu_ref_pkg.sv",
    "tb/smu_tb_pkg.sv",
+   "tb/smu_tb_if.sv",
+   "tb/smu_test_pkg.sv",
+   "tb/smu_phase_check.sv",
    "tb/smu_host_model.sv",
    "tb/smu_media_model.sv",
-   "tb/smu_phase_check.sv",
    "tb/smu_tb.sv"
   ],
   "inc": [],

@@ -17,10 +17,33 @@ proc flow_liberty_files {corner} {
   foreach macro $::env(LEVEL_MACROS) {
     lappend files $::platform/lib/NLDM/$macro.lib
   }
-  foreach block $::env(LEVEL_BLOCKS) {
-    lappend files build/$block/views/${block}_$corner.lib
+  foreach block [flow_blocks] {
+    lappend files [flow_block_view [lindex $block 2] $corner]
   }
   return $files
+}
+
+# HARDENED BLOCKS
+# LEVEL_BLOCKS holds NAME=LEF:LIB for each, with the slow corner's view. The
+# other corners' views lie beside it with the corner in place of SS, and the
+# GDS beside the LEF.
+proc flow_blocks {} {
+  set blocks {}
+  foreach entry $::env(LEVEL_BLOCKS) {
+    if {![regexp {^([^=]+)=([^:]+):(.+)$} $entry -> name lef lib]} {
+      error "LEVEL_BLOCKS: $entry is not NAME=LEF:LIB"
+    }
+    lappend blocks [list $name $lef $lib]
+  }
+  return $blocks
+}
+
+proc flow_block_view {lib corner} {
+  set view [string map [list _SS.lib _$corner.lib] $lib]
+  if {![file exists $view]} {
+    error "no $corner view $view of a hardened block"
+  }
+  return $view
 }
 
 # One corner reads the slow libraries alone. With several, the first is the
@@ -33,8 +56,8 @@ proc flow_read_views {{corners SS}} {
   foreach macro $::env(LEVEL_MACROS) {
     read_lef $::platform/lef/$macro.lef
   }
-  foreach block $::env(LEVEL_BLOCKS) {
-    read_lef build/$block/6_final.lef
+  foreach block [flow_blocks] {
+    read_lef [lindex $block 1]
   }
   if {[llength $corners] == 1} {
     foreach lib [flow_liberty_files $corners] {
@@ -114,16 +137,6 @@ proc flow_hook {name} {
 # QUERIES
 proc flow_block {} {
   return [ord::get_db_block]
-}
-
-proc flow_insts_of_master {pattern} {
-  set found {}
-  foreach inst [[flow_block] getInsts] {
-    if {[string match $pattern [[$inst getMaster] getName]]} {
-      lappend found $inst
-    }
-  }
-  return $found
 }
 
 proc flow_um {dbu} {

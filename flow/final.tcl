@@ -15,7 +15,7 @@ set cell_gds {}
 foreach vt {R L SL} {
   lappend cell_gds $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
-foreach block $::env(LEVEL_BLOCKS) {
-  lappend cell_gds build/$block/6_final.gds
+foreach block [flow_blocks] {
+  lappend cell_gds [file rootname [lindex $block 1]].gds
 }
 flow_hook final_gds

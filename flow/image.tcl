@@ -9,18 +9,23 @@ foreach vt {R L SL} {
 foreach macro $::env(LEVEL_MACROS) {
   read_lef $platform/lef/$macro.lef
 }
-foreach block $::env(LEVEL_BLOCKS) {
-  read_lef build/$block/6_final.lef
+foreach entry $::env(LEVEL_BLOCKS) {
+  regexp {^[^=]+=([^:]+):} $entry -> lef
+  read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
 
 # PICTURE
-# Cells, rails and pins: the straps above M4 would cover the placement.
-save_image -resolution 0.1 \
-  -display_option {{Nets/Signal} false} \
-  -display_option {{Nets/Clock} false} \
-  -display_option {{Layers/M5} false} \
-  -display_option {{Layers/M6} false} \
-  -display_option {{Layers/V4} false} \
-  -display_option {{Layers/V5} false} \
-  $build/reports/$::env(IMAGE_STAGE).png
+# Before routing: cells, rails and pins, since the straps above M4 would cover
+# the placement. After routing: the signal wires, without the supply nets.
+if {$::env(IMAGE_STAGE) eq "route"} {
+  set options {{{Nets/Power} false} {{Nets/Ground} false}}
+} else {
+  set options {{{Nets/Signal} false} {{Nets/Clock} false} {{Layers/M5} false} {{Layers/M6} false}
+    {{Layers/V4} false} {{Layers/V5} false}}
+}
+set words {}
+foreach option $options {
+  lappend words -display_option $option
+}
+save_image -resolution 0.1 {*}$words $build/reports/$::env(IMAGE_STAGE).png

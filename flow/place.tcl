@@ -21,8 +21,8 @@ foreach bterm [$block getBTerms] {
   }
   if {$driver eq "" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [flow_um [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1000)}]]
-  set y [flow_um [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 300)}]]
+  set x [flow_um [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [flow_dbu 1.0])}]]
+  set y [flow_um [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [flow_dbu 0.3])}]]
   set name output_[string map {[ _ ] {}} [$bterm getName]]
   set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
     -location [list $x $y] -buffer_name $name -net_name $name]

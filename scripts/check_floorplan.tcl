@@ -32,8 +32,9 @@ foreach vt {R L SL} {
 foreach macro $::env(LEVEL_MACROS) {
   read_lef $platform/lef/$macro.lef
 }
-foreach block $::env(LEVEL_BLOCKS) {
-  read_lef build/$block/6_final.lef
+foreach entry $::env(LEVEL_BLOCKS) {
+  regexp {^[^=]+=([^:]+):} $entry -> lef
+  read_lef $lef
 }
 read_def $::env(FLOORPLAN_DEF)
 set block [ord::get_db_block]

@@ -28,3 +28,38 @@ reason = "scan flops are swapped in after the floorplan and chained after the fi
 scheme = "reset"
 from = ["rst_core_n", "rst_media_n"]
 reason = "asynchronous resets, released through a synchronizer in each clock domain"
+
+# PORT BUDGETS
+# The top's share of each lane port path, derived in the plan, Timing.
+[[timing.port]]
+name = ["shd_rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["shd_req_*"]
+modes = ["func"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["media*"]
+modes = ["func"]
+input_ns = [0.0, 0.84]
+output_ns = [0.0, 0.84]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,6 +1,6 @@
 # FLOORPLAN
 # The die is 6:1 with the top strip above a row of eight lanes, so the lane's
-# width and height both follow from its area. See the plan, Floorplan.
+# width and height both follow from its area.
 set utilization 0.58
 set outline_aspect 6.0
 set lane_count 8

@@ -10,9 +10,10 @@ LEVEL_RTL ?= \
 LEVEL_MACROS = fakeregfile_128x64 fakeram_256x128 fakeram7_256x34
 
 # BLOCKS
-# The lane's abstract and slow-corner timing view from the lane flow.
-LANE_LEF ?= build/smu_lane/smu_lane.lef
-LANE_LIB ?= build/smu_lane/smu_lane_SS.lib
+# The lane's abstract and slow-corner timing view from the lane flow. The
+# other corners' views lie beside the slow one.
+LANE_LEF ?= build/smu_lane/6_final.lef
+LANE_LIB ?= build/smu_lane/views/smu_lane_SS.lib
 LEVEL_BLOCKS = smu_lane=$(LANE_LEF):$(LANE_LIB)
 
 # CONGESTION

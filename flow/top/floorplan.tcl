@@ -1,12 +1,13 @@
+source $level_dir/queries.tcl
 set block [ord::get_db_block]
 set site_width 0.054
 set row_height 0.270
 
 # Lanes and macros are placed on a grid of whole sites and M5 tracks (0.432 um)
-# in x, and of whole rows and M4 tracks (2.16 um) in y, so that their pins
-# meet the top's tracks.
+# in x, and of M4 tracks (0.048 um) in y, so that their pins meet the top's
+# tracks.
 set x_grid 0.432
-set y_grid 2.16
+set y_grid 0.048
 
 proc snap {value grid mode} {
   set steps [expr {$value / $grid}]
@@ -22,7 +23,7 @@ proc snap {value grid mode} {
 # bank or bank pair index).
 proc indexed_insts {master_name} {
   set indexed {}
-  foreach inst [flow_insts_of_master $master_name] {
+  foreach inst [insts_of_master $master_name] {
     if {![regexp {([0-9]+)[^0-9]*$} [$inst getName] -> index]} {
       error "floorplan: no index in [$inst getName]"
     }
@@ -195,15 +196,16 @@ proc row_length {count step} {
   return [expr {$count * $step * 0.048}]
 }
 
-# Host ports north of the PLB column, ingress west and egress east of clk_core
-# at the centre line.
+# Host ports north centre, ingress just west and egress just east of the PLB
+# column, so that the host logic sits beside the column and not in the thin
+# band above it. clk_core enters at the centre line.
 set centre [expr {$die_width / 2}]
 set host_in [port_names {host_in_valid host_in_ready host_in_data*}]
 set host_out [port_names {host_out_valid host_out_ready host_out_data* host_phase}]
-set host_in_start [expr {$centre - 1.0 - [row_length [llength $host_in] $host_pin_step]}]
+set host_in_start [expr {$column_x - $host_gap - [row_length [llength $host_in] $host_pin_step]}]
 place_port_row $host_in north $host_in_start $host_pin_step
 place_port_row {clk_core} north [expr {$centre - 0.03}] 1
-place_port_row $host_out north [expr {$centre + 1.0}] $host_pin_step
+set host_out_end [place_port_row $host_out north [expr {$column_end + $host_gap}] $host_pin_step]
 
 # Resets, scan control and the top's own chains west of the host ports, and
 # the top's scan outputs east of them.
@@ -211,7 +213,7 @@ set scan_top_in [lmap bit {32 33 34 35 36 37 38 39} { string cat "scan_in\[$bit\
 set scan_top_out [lmap bit {32 33 34 35 36 37 38 39} { string cat "scan_out\[$bit\]" }]
 set control [concat {rst_core_n rst_media_n rst_host_n scan_mode scan_en clk_scan} $scan_top_in]
 place_port_row $control north [expr {$host_in_start - 2.0 - [row_length [llength $control] 4]}] 4
-place_port_row $scan_top_out north [expr {$centre + 3.0 + [row_length [llength $host_out] $host_pin_step]}] 4
+place_port_row $scan_top_out north [expr {$host_out_end + 2.0}] 4
 
 # Each lane's scan ports on the north edge above its pin window.
 set index 0

@@ -25,10 +25,10 @@ save_image -resolution 0.5 {*}$hidden -display_option {{Nets/Signal} false} \
 
 # CONGESTION MAP
 # The layout tool's routing state does not reach this viewer, so the map comes
-# from a global route of the same placement here. Its overflow figures are
-# those of this route; the flow's own stand in congestion.rpt.
+# from a global route of the same placement here. The clock and scan enable
+# nets have no tree yet and are left out, as in congestion.tcl.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -allow_congestion
+global_route -allow_congestion -skip_large_fanout_nets $unbuffered_fanout
 save_image -resolution 0.5 {*}$hidden -display_option {{Nets/Signal} false} \
   -display_option {{Heat Maps/Routing Congestion} true} \
   $reports/top_congestion.png

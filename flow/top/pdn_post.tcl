@@ -1,17 +1,10 @@
+source $level_dir/queries.tcl
 set block [flow_block]
 set tech [ord::get_db_tech]
 set m9 [$tech findLayer M9]
 
-# PLB COLUMN EXTENT
-set column_low 1e9
-set column_high -1e9
-foreach inst [concat [flow_insts_of_master fakeram_256x128] [flow_insts_of_master fakeram7_256x34]] {
-  set box [$inst getBBox]
-  set column_low [expr {min($column_low, [flow_um [$box xMin]])}]
-  set column_high [expr {max($column_high, [flow_um [$box xMax]])}]
-}
-
 # WIDE STRAPS OVER THE PLB
+lassign [plb_column] column_low column_high
 # The column draws most of the top's current in a small area, so the M9
 # straps that cross it are widened about their centre line.
 set widened 0

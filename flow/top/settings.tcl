@@ -16,6 +16,7 @@ set min_row_width 2.0           ;# um, shorter row pieces are removed
 # PINS
 set pin_layer M5
 set host_pin_step 2             ;# M5 tracks per host pin
+set host_gap 1.0                ;# um between the host pin rows and the PLB column
 set media_pin_layer M5
 
 # ROUTING
@@ -47,3 +48,8 @@ set async_inputs {rst_core_n rst_media_n rst_host_n}
 # The flow times scan_en free to build its tree. scan_mode stays held, since
 # it selects the root clock and forces the handshake outputs.
 set free_test_ports {scan_en}
+
+# CONGESTION
+# Nets with more pins than this (clocks and scan_en) get their trees later and
+# are left out of the placement's global route.
+set unbuffered_fanout 1000
