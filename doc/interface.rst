@@ -180,7 +180,13 @@ Address   Name              Access  Reset        Contents
 ========  ================  ======  ===========  ==========================================
 
 Pointers are not reset. They must be loaded by CONFIG after power-up and
-before the line is first used. A CFG_WRITE of a pointer of a line whose
+before the line is first used.
+
+A line's merge or flip is decided by the flip threshold in force when its
+commit command reaches its lane. A write of flip_threshold taken while a
+commit is in flight (status bit 12) can therefore apply to some lines of
+that commit and not to others, so the threshold must be written only while
+no commit is in flight. A CFG_WRITE of a pointer of a line whose
 merge is in flight is held like a WRITE.
 
 Media link
