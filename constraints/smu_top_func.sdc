@@ -2,9 +2,10 @@ set_units -time ps -capacitance fF
 
 # MODE
 # Functional mode holds the root mux on clk_core and every clock gate under
-# its own enable.
+# its own enable. The tester holds the scan clock low.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports clk_scan]
 
 # CLK_CORE
 create_clock -name clk_core -period 1000 [get_ports clk_core]
@@ -73,14 +74,16 @@ set_output_delay {*}$core_outside -max 500 -add_delay $phase_outputs
 set_output_delay {*}$core_outside -min 0 -add_delay $phase_outputs
 
 # SCAN PORTS
-# The tester holds the scan clock low in this mode. The chains hold still and
-# scan_out is held low by scan_mode. The chain inputs still reach the scan
-# pins of the chain heads, so they are timed as core inputs, which keeps the
-# hold check there. The test inputs carry a delay for the flow, which lifts
-# the case analysis on scan_en to build and repair its tree.
-set_case_analysis 0 [get_ports clk_scan]
+# The tester holds the scan clock low in this mode, and the chains hold
+# still. The chain ports are still timed as core ports, which keeps the hold
+# check at each chain head and bounds the lanes' scan outputs, whose views do
+# not know that scan_mode holds them low. The test inputs carry a delay for
+# the flow, which lifts the case analysis on scan_en to build and repair its
+# tree.
 set_input_delay {*}$core_outside -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside -max 0 [get_ports {scan_mode scan_en}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_mode scan_en}]
 

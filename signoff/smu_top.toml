@@ -1,4 +1,4 @@
-include = "signoff/smu_top.limits.toml"
+include = ["signoff/smu_top.limits.toml", "signoff/smu_top_power.toml"]
 design = "designs/smu_top.json"
 patience = 4
 
@@ -33,9 +33,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "smu_lane"
-lef = "build/smu_lane/smu_lane.lef"
+lef = "build/smu_lane/6_final.lef"
 gds = "build/smu_lane/6_final.gds"
-lib = { slow = "build/smu_lane/smu_lane_SS.lib", fast = "build/smu_lane/smu_lane_FF.lib", typical = "build/smu_lane/smu_lane_TT.lib" }
+lib = { slow = "build/smu_lane/views/smu_lane_SS.lib", fast = "build/smu_lane/views/smu_lane_FF.lib", typical = "build/smu_lane/views/smu_lane_TT.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -47,3 +47,12 @@ reason = "scan flops are swapped in after the floorplan and chained after the fi
 scheme = "reset"
 from = ["rst_core_n", "rst_media_n", "rst_host_n"]
 reason = "asynchronous resets, released through a synchronizer in each clock domain"
+
+# PORT BUDGETS
+# Scan ports are held by case analysis in the functional mode, but the flow
+# and sign-off both want a delay on them there too.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]

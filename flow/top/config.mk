@@ -16,13 +16,21 @@ LANE_LEF ?= build/smu_lane/6_final.lef
 LANE_LIB ?= build/smu_lane/views/smu_lane_SS.lib
 LEVEL_BLOCKS = smu_lane=$(LANE_LEF):$(LANE_LIB)
 
-# CONGESTION
-# Global routing of the placed top, for the overflow and the congestion map.
-$(BUILD)/hash/congestion.sha: HASH_INPUTS = flow/top/congestion.tcl $(FLOW_COMMON) $(BUILD)/3_3_place.odb
+# CONGESTION AND PICTURES
+# Global routing of the placed top gives the overflow by layer and region and
+# the congestion map. The layout picture comes from OpenROAD's viewer.
+$(BUILD)/hash/congestion.sha: HASH_INPUTS = flow/top/congestion.tcl flow/top/congestion_map.py \
+	flow/top/queries.tcl $(FLOW_COMMON) $(BUILD)/3_3_place.odb
 $(BUILD)/hash/congestion.sha: $(BUILD)/3_3_place.odb
 $(BUILD)/reports/congestion.rpt: $(BUILD)/hash/congestion.sha
 	$(RUN_PNR) flow/top/congestion.tcl 2>&1 | tee $(BUILD)/logs/congestion.log
+	$(PYTHON) flow/top/congestion_map.py 2>&1 | tee -a $(BUILD)/logs/congestion.log
+
+$(BUILD)/hash/top_image.sha: HASH_INPUTS = flow/top/image.tcl $(FLOW_COMMON) $(BUILD)/3_3_place.odb
+$(BUILD)/hash/top_image.sha: $(BUILD)/3_3_place.odb
+$(BUILD)/reports/top_place.png: $(BUILD)/hash/top_image.sha
 	$(RUN_VIEWER) flow/top/image.tcl 2>&1 | tee $(BUILD)/logs/top_image.log
 
-.PHONY: congestion
+.PHONY: congestion top-picture
 congestion: $(BUILD)/reports/congestion.rpt
+top-picture: $(BUILD)/reports/top_place.png

@@ -45,7 +45,9 @@ top = layout.create_cell("congestion")
 die_layer = layout.layer(1, 0)
 macro_layer = layout.layer(2, 0)
 marker_layers = {level: layout.layer(10 + level, 0) for level in markers}
-top.shapes(die_layer).insert(kdb.DBox(x0, y0, x1, y1))
+edge = 0.4
+for box in ((x0, y0, x1, y0 + edge), (x0, y1 - edge, x1, y1), (x0, y0, x0 + edge, y1), (x1 - edge, y0, x1, y1)):
+    top.shapes(die_layer).insert(kdb.DBox(*box))
 for x, y, width, height in macros:
     top.shapes(macro_layer).insert(kdb.DBox(x, y, x + width, y + height))
 for level, boxes in markers.items():
@@ -57,14 +59,14 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.show_layout(layout, False)
-styles = [(die_layer, 0x000000, 1), (macro_layer, 0x808080, 0)]
-styles += [(marker_layers[1], 0xf0c000, 0), (marker_layers[2], 0xff7000, 0), (marker_layers[4], 0xd00000, 0)]
-for layer_index, colour, hollow in styles:
+styles = [(die_layer, 0x000000), (macro_layer, 0xa0a0a0)]
+styles += [(marker_layers[1], 0xf0c000), (marker_layers[2], 0xff7000), (marker_layers[4], 0xd00000)]
+for layer_index, colour in styles:
     node = klay.LayerPropertiesNode()
     node.source_layer_index = layer_index
     node.frame_color = colour
     node.fill_color = colour
-    node.dither_pattern = 1 if hollow else 0
+    node.dither_pattern = 0
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_box(kdb.DBox(x0 - 2, y0 - 2, x1 + 2, y1 + 2))

@@ -1,6 +1,5 @@
 source $level_dir/queries.tcl
 set block [ord::get_db_block]
-set site_width 0.054
 set row_height 0.270
 
 # Lanes and macros are placed on a grid of whole sites and M5 tracks (0.432 um)
@@ -252,8 +251,8 @@ if {[llength $unplaced]} {
 }
 
 # TAPS
-# Rows are cut around every macro by its halo. Pieces shorter than the
-# shortest row that gets a tap are removed, which leaves the channels between
-# the lanes without rows.
+# Rows are cut around every macro by its halo and slivers are removed. Every
+# remaining piece of a row gets a tap at each end, so the short rows in the
+# lane channels and the PLB channels have theirs too.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width

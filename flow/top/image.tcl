@@ -9,26 +9,18 @@ foreach vt {R L SL} {
 foreach macro $::env(LEVEL_MACROS) {
   read_lef $platform/lef/$macro.lef
 }
-foreach entry $::env(LEVEL_BLOCKS) {
-  read_lef [lindex [split [lindex [split $entry =] 1] :] 0]
+foreach block [flow_blocks] {
+  read_lef [lindex $block 1]
 }
 read_def $build/3_3_place.def
 
 # LAYOUT
-# Cells, macros and pins, without the straps above M4.
+# Macros, pins and the placement density of the top's cells, without metal.
+# The congestion map comes from congestion_map.py, since this viewer never
+# sees the layout tool's global route.
 set hidden {}
-foreach layer {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.5 {*}$hidden -display_option {{Nets/Signal} false} \
+save_image -resolution 0.5 {*}$hidden -display_option {{Heat Maps/Placement Density} true} \
   $reports/top_place.png
-
-# CONGESTION MAP
-# The layout tool's routing state does not reach this viewer, so the map comes
-# from a global route of the same placement here. The clock and scan enable
-# nets have no tree yet and are left out, as in congestion.tcl.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -allow_congestion -skip_large_fanout_nets $unbuffered_fanout
-save_image -resolution 0.5 {*}$hidden -display_option {{Nets/Signal} false} \
-  -display_option {{Heat Maps/Routing Congestion} true} \
-  $reports/top_congestion.png

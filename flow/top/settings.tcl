@@ -11,7 +11,7 @@ set row_margin 1.08             ;# um between the north and south die edges and 
 set macro_halo 1.08             ;# um kept free of cells around every macro
 set host_band 8.1               ;# um, least distance from the PLB column to the north edge
 set bank_channel 8.64            ;# um between PLB macros whose pins face each other
-set min_row_width 2.0           ;# um, shorter row pieces are removed
+set min_row_width 2.0           ;# um, shorter pieces of rows are removed
 
 # PINS
 set pin_layer M5
@@ -25,6 +25,7 @@ set clock_layers M4-M7
 set max_layer M7
 
 # POWER
+set supply_pin_layer M9
 set lane_supply_layer M6
 set bump_pitch 40.0             ;# um between bumps of one rail
 set bump_pad 16.0               ;# um, side of a bump pad
@@ -48,6 +49,15 @@ set async_inputs {rst_core_n rst_media_n rst_host_n}
 # The flow times scan_en free to build its tree. scan_mode stays held, since
 # it selects the root clock and forces the handshake outputs.
 set free_test_ports {scan_en}
+
+# CLOCK TREE
+# LVT cells, for the 330 ps from clk_core to the lane pins. The trunk runs on
+# M6 and M7, and the tree is estimated on M6.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40
+set clock_wire_layer M6
+set hold_margin 10
 
 # CONGESTION
 # Nets with more pins than this (clocks and scan_en) get their trees later and
