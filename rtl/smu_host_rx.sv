@@ -8,6 +8,8 @@ module smu_host_rx
   input  logic                 host_rst_sync_n,
   input  logic                 core_rst_async_n,
   input  logic                 core_rst_sync_n,
+  input  logic                 core_rst_host_async_n, // core reset seen on clk_host
+  input  logic                 core_rst_host_sync_n,
   input  logic                 core_accepting,      // low in core reset and table sweep
   input  logic                 host_in_valid,
   output logic                 host_in_ready,
@@ -108,7 +110,10 @@ module smu_host_rx
   // FLIT INPUT
   // The synchronous reset term also covers the first host cycle after a block
   // reset, when ready_q has not yet seen a reset edge.
-  assign host_in_ready = ready_q & host_rst_async_n & host_rst_sync_n & core_rst_async_n;
+  // The core reset reaches the port through its own clk_host synchronizer,
+  // because a release on a clk_core edge could come a core period before the
+  // host edge and leave the port's 1.8 ns budget unmet.
+  assign host_in_ready = ready_q & host_rst_async_n & host_rst_sync_n & core_rst_host_async_n & core_rst_host_sync_n;
   assign flit_accept   = host_in_valid & host_in_ready;
 
   // A row holds one whole flit, idle codewords included, so the flit is written

@@ -151,6 +151,8 @@ module smu_top
   // HOST DOMAIN RESET AND PHASE
   logic host_rst_async_n;
   logic host_rst_sync_n;
+  logic core_rst_host_async_n;
+  logic core_rst_host_sync_n;
   logic host_phase_q;
   logic host_phase_enable;              // high in the core cycle that ends on a clk_host edge
 
@@ -160,6 +162,14 @@ module smu_top
     .test_mode   (scan_mode),
     .rst_async_n (host_rst_async_n),
     .rst_sync_n  (host_rst_sync_n)
+  );
+
+  smu_reset_sync u_core_reset_host (
+    .clk         (clk_host),
+    .rst_n       (rst_core_n),
+    .test_mode   (scan_mode),
+    .rst_async_n (core_rst_host_async_n),
+    .rst_sync_n  (core_rst_host_sync_n)
   );
 
   always_ff @(posedge clk_host) begin
@@ -201,6 +211,8 @@ module smu_top
     .host_rst_sync_n   (host_rst_sync_n),
     .core_rst_async_n  (core_rst_async_n),
     .core_rst_sync_n   (core_rst_sync_n),
+    .core_rst_host_async_n (core_rst_host_async_n),
+    .core_rst_host_sync_n  (core_rst_host_sync_n),
     .core_accepting    (core_accepting),
     .host_in_valid     (host_in_valid),
     .host_in_ready     (host_in_ready),

@@ -188,10 +188,16 @@ module smu_xbar
     if (input_pop) begin
       if (input_tail_full) input_head <= input_tail;
       else if (input_push) input_head <= input_item;
-    end else if (input_push) begin
-      if (input_head_full) input_tail <= input_item;
-      else input_head <= input_item;
+    end else if (input_push && !input_head_full) begin
+      input_head <= input_item;
     end
+  end
+
+  // The owner compare looks at the tail line even while the tail is empty, so
+  // that field is reset. An unknown line there would reach the decision.
+  always_ff @(posedge clk) begin
+    if (!rst_n) input_tail[21:12] <= '0;
+    else if (input_push && !input_pop && input_head_full) input_tail <= input_item;
   end
 
   logic                 head_header;
