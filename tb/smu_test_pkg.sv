@@ -1,0 +1,1330 @@
+`timescale 1ns / 1ps
+
+package smu_test_pkg;
+  import smu_ref_pkg::*;
+  import smu_tb_pkg::*;
+
+  class smu_test;
+
+    // READ latency check: host flit to lane input, then the lane's own budget
+    localparam int INGRESS_ALLOWANCE = 13;
+    localparam int LANE_READ_BUDGET  = 8;
+
+    virtual smu_tb_if vif;
+    real   period_ns;
+    int    reset_cycles;              // minimum reset length, 40 ns and ten clk_host cycles
+    string test_name;
+    int unsigned wait_start;
+    int          probe;               // a line that the last reset left decided
+
+    function new(virtual smu_tb_if bench_if, real period, string name);
+      vif          = bench_if;
+      period_ns    = period;
+      test_name    = name;
+      reset_cycles = 40;
+      while (real'(reset_cycles) * period_ns < 40.0) reset_cycles++;
+      foreach (pointer_used[lane, pointer]) pointer_used[lane][pointer] = 0;
+    endfunction
+
+    // BASIC STEPS
+    task cycles(int count);
+      repeat (count) @(negedge vif.clk_core);
+    endtask
+
+    function smu_request new_request(bit [3:0] opcode, int line);
+      smu_request request;
+      request = new();
+      request.opcode = opcode;
+      request.line   = 10'(line);
+      request.header_check = 8'(env.random.next());
+      return request;
+    endfunction
+
+    task send(smu_request request);
+      while (env.tags_free() < 4 || env.requests_sent - env.requests_taken > 64) @(negedge vif.clk_core);
+      request.tag    = 8'(env.alloc_tag());
+      request.serial = env.serial;
+      env.serial++;
+      env.requests_sent++;
+      env.host_queue.push_back(request);
+    endtask
+
+    function smu_request make_write(int line, bit [31:0] mask);
+      smu_request request;
+      request = new_request(OP_WRITE, line);
+      request.mask = mask;
+      for (int w = 0; w < WORDS; w++) begin
+        if (mask[w]) request.data.push_back(env.random.good_word());
+      end
+      return request;
+    endfunction
+
+    task write(int line, bit [31:0] mask);
+      send(make_write(line, mask));
+    endtask
+
+    task commit();
+      smu_request request;
+      request = new_request(OP_COMMIT, env.random.range(0, 1023));
+      send(request);
+    endtask
+
+    task read(int line);
+      send(new_request(OP_READ, line));
+    endtask
+
+    function smu_request make_cfg_write(bit [7:0] address, int line, bit [63:0] value);
+      smu_request request;
+      request = new_request(OP_CFG_WRITE, line);
+      request.address = address;
+      request.value   = value;
+      request.data.push_back({8'(env.random.next()), value});
+      return request;
+    endfunction
+
+    task cfg_write(bit [7:0] address, int line, bit [63:0] value);
+      send(make_cfg_write(address, line, value));
+    endtask
+
+    task cfg_read(bit [7:0] address, int line);
+      smu_request request;
+      request = new_request(OP_CFG_READ, line);
+      request.address = address;
+      send(request);
+    endtask
+
+    task wait_done(smu_request request, int limit, string what);
+      int unsigned start;
+      start = env.cycle;
+      while (!env.done(request.serial) && env.cycle - start < limit) @(negedge vif.clk_core);
+      if (!env.done(request.serial)) env.fail($sformatf("%s: no response to %s within %0d cycles", what, request.describe(), limit));
+    endtask
+
+    // Register value as the unit reports it, for steps that act on it
+    task observe(bit [7:0] address, int line, output bit [63:0] value);
+      smu_request request;
+      request = new_request(OP_CFG_READ, line);
+      request.address = address;
+      request.observe_only = 1;
+      env.keep_completions = 1;
+      send(request);
+      wait_done(request, 20000, "register read");
+      value = env.done(request.serial) && env.completed.exists(request.serial) ?
+              env.completed[request.serial].data[0][63:0] : '0;
+    endtask
+
+    task observe_line(int line, output line_t data);
+      smu_request request;
+      request = new_request(OP_READ, line);
+      request.observe_only = 1;
+      env.keep_completions = 1;
+      send(request);
+      wait_done(request, 20000, "line read");
+      data = blank_line();
+      if (env.done(request.serial) && env.completed.exists(request.serial)) begin
+        for (int w = 0; w < WORDS; w++) data = put_word(data, w, env.completed[request.serial].data[w]);
+      end
+    endtask
+
+    // WAITING FOR THE UNIT
+    task drain(int limit, string when);
+      int unsigned start;
+      start = env.cycle;
+      while ((env.requests_taken < env.requests_sent || env.mandatory_outstanding() > 0) && env.cycle - start < limit)
+        @(negedge vif.clk_core);
+      if (env.requests_taken < env.requests_sent || env.mandatory_outstanding() > 0) env.report_outstanding(when);
+    endtask
+
+    function bit media_idle();
+      for (int n = 0; n < LANES; n++) if (!env.media[n].idle()) return 0;
+      return 1;
+    endfunction
+
+    task quiet(int limit, string when);
+      int unsigned start;
+      drain(limit, when);
+      start = env.cycle;
+      while (!media_idle() && env.cycle - start < limit) @(negedge vif.clk_core);
+      if (!media_idle()) env.fail($sformatf("%s: media links still busy after %0d cycles", when, limit));
+      cycles(24);
+    endtask
+
+    // Registers, status and media contents at a quiet point
+    task settle(string when);
+      bit [63:0] status;
+      quiet(40000, when);
+      $display("cycle %0d: settling, %s", env.cycle, when);
+      if (!env.model.epoch_known) begin
+        observe(REG_STATUS, 0, status);
+        env.model.learn_epoch(status[11:8]);
+      end
+      cfg_read(REG_STATUS, 0);
+      cfg_read(REG_CW_ERRORS, 0);
+      cfg_read(REG_TAG_ERRORS, 0);
+      cfg_read(REG_REFUSED, 0);
+      cfg_read(REG_THRESHOLD, 0);
+      cfg_read(REG_INJECT, 0);
+      quiet(20000, when);
+      env.compare_media(when);
+      for (int n = 0; n < LANES; n++) begin
+        if (env.media[n].link_ready)
+          env.check(env.media[n].dut_credits == 8,
+                    $sformatf("%s: lane %0d holds %0d of its 8 receive credits while quiet", when, n, 8 - env.media[n].dut_credits));
+      end
+    endtask
+
+    // POINTERS
+    bit pointer_used [LANES][8192];
+
+    function int fresh_pointer(int lane);
+      int pointer;
+      pointer = env.random.range(0, 8191);
+      while (pointer_used[lane][pointer]) pointer = env.random.range(0, 8191);
+      pointer_used[lane][pointer] = 1;
+      return pointer;
+    endfunction
+
+    task load_pointers(int lines[$]);
+      foreach (lines[i]) begin
+        cfg_write(REG_HOME, lines[i], 64'(fresh_pointer(lane_of(lines[i]))));
+        cfg_write(REG_SHADOW, lines[i], 64'(fresh_pointer(lane_of(lines[i]))));
+      end
+    endtask
+
+    // Lines of a lane, by table index
+    function int line_at(int lane, int index);
+      return index * 8 + lane;
+    endfunction
+
+    function void pick_lines(int per_lane, ref int lines[$]);
+      bit taken [128];
+      lines.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        foreach (taken[i]) taken[i] = 0;
+        for (int k = 0; k < per_lane; k++) begin
+          int index;
+          index = env.random.range(0, 127);
+          while (taken[index]) index = env.random.range(0, 127);
+          taken[index] = 1;
+          lines.push_back(line_at(lane, index));
+        end
+      end
+    endfunction
+
+    // RESETS
+    // A reset is asserted and released between a core edge and the falling
+    // edge that follows it (offset as a fraction of the period), so that the
+    // port samples taken before each edge stay valid.
+    task reset_pulse(bit core, bit media, bit host, int length, real offset);
+      @(posedge vif.clk_core);
+      #(offset * period_ns);
+      if (core) vif.rst_core_n = 0;
+      if (media) vif.rst_media_n = 0;
+      if (host) vif.rst_host_n = 0;
+      repeat (length) @(posedge vif.clk_core);
+      #(offset * period_ns);
+      if (core) vif.rst_core_n = 1;
+      if (media) vif.rst_media_n = 1;
+      if (host) vif.rst_host_n = 1;
+    endtask
+
+    function real random_offset();
+      return 0.05 + 0.40 * real'(env.random.range(0, 100)) / 100.0;
+    endfunction
+
+    task power_up();
+      #(0.3 * period_ns);
+      vif.rst_core_n  = 0;
+      vif.rst_media_n = 0;
+      vif.rst_host_n  = 0;
+      env.armed   = 1;
+      repeat (reset_cycles + 20) @(posedge vif.clk_core);
+      #(0.3 * period_ns);
+      vif.rst_core_n  = 1;
+      vif.rst_media_n = 1;
+      vif.rst_host_n  = 1;
+    endtask
+
+    // After a core or block reset: the first request waits at the port while
+    // the sweep runs, a COMMIT then closes whatever reached the new
+    // transaction, and every line that the reset left undecided is read back.
+    task recover_core(bit block, int probe_line, string when);
+      smu_request first;
+      smu_request flush;
+      bit [63:0] value;
+      int lines[$];
+      first = new_request(OP_READ, probe_line);
+      send(first);
+      flush = new_request(OP_COMMIT, 0);
+      send(flush);
+      wait_done(flush, 20000, {when, ", flush"});
+      if (!block) begin
+        bit [7:0] registers[$] = '{REG_THRESHOLD, REG_CW_ERRORS, REG_TAG_ERRORS, REG_REFUSED, REG_INJECT};
+        foreach (registers[i]) begin
+          string message;
+          observe(registers[i], 0, value);
+          message = env.model.resolve_register(registers[i], value);
+          env.check(message == "", {when, ": ", message});
+        end
+        env.model.registers_resolved();
+      end
+      foreach (env.model.uncertain[line]) lines.push_back(line);
+      foreach (lines[i]) begin
+        bit [63:0] home;
+        bit [63:0] shadow;
+        line_t data;
+        string message;
+        int lane;
+        lane = lane_of(lines[i]);
+        observe(REG_HOME, lines[i], home);
+        observe(REG_SHADOW, lines[i], shadow);
+        observe_line(lines[i], data);
+        message = env.model.resolve_line(lines[i], home[12:0], shadow[12:0], data, env.media[lane].get(shadow[12:0]));
+        env.check(message == "", {when, ": ", message});
+      end
+      settle_after_reset(when);
+    endtask
+
+    // Responses that a reset may have lost can come until the unit is quiet.
+    task settle_after_reset(string when);
+      bit [63:0] status;
+      int unsigned start;
+      start = env.cycle;
+      status = '1;
+      while ((status[12] || !media_idle()) && env.cycle - start < 30000) begin
+        cycles(50);
+        observe(REG_STATUS, 0, status);
+      end
+      env.check(!status[12], {when, ": commit still in flight long after the reset"});
+      quiet(20000, when);
+      cycles(200);
+      env.release_optional();
+      settle(when);
+    endtask
+
+    // THROUGHPUT
+    function real lowest_rate(int unsigned first, int unsigned last, output int lane);
+      real lowest;
+      lowest = 1.0e9;
+      lane = 0;
+      for (int n = 0; n < LANES; n++) begin
+        real rate;
+        rate = real'(env.media[n].beats_between(first, last)) / real'(last - first);
+        if (rate < lowest) begin
+          lowest = rate;
+          lane = n;
+        end
+      end
+      return lowest;
+    endfunction
+
+    // RANDOM TRAFFIC
+    int pool[$];
+    int recent[$];           // lines of the last COMMIT, for READs that meet merges
+    int open_lines[$];
+
+    function bit [31:0] random_mask();
+      bit [31:0] mask;
+      int start;
+      mask = '0;
+      case (env.random.range(0, 9))
+        0, 1: mask[env.random.range(0, 31)] = 1;
+        2: mask[2*env.random.range(0, 15) +: 2] = 2'b11;
+        3, 4: begin
+          start = 8 * env.random.range(0, 3);
+          mask[start +: 8] = 8'hff;
+        end
+        5: mask = '1;
+        6: for (int w = 0; w < 32; w++) mask[w] = env.random.chance(25);
+        7: mask = 32'h0101_0101 << env.random.range(0, 7);
+        8: for (int w = 0; w < 32; w++) mask[w] = env.random.chance(85);
+        default: mask[2*env.random.range(0, 15) + 1] = 1;
+      endcase
+      if (mask == 0) mask[0] = 1;
+      return mask;
+    endfunction
+
+    function int pick(ref int lines[$]);
+      return lines[env.random.range(0, lines.size() - 1)];
+    endfunction
+
+    task random_request();
+      int choice;
+      choice = env.random.range(0, 99);
+      if (choice < 48) begin
+        int line;
+        line = pick(pool);
+        write(line, random_mask());
+        open_lines.push_back(line);
+      end else if (choice < 58) begin
+        commit();
+        recent = open_lines;
+        open_lines.delete();
+      end else if (choice < 95) begin
+        if (recent.size() > 0 && env.random.chance(50)) read(pick(recent));
+        else if (open_lines.size() > 0 && env.random.chance(40)) read(pick(open_lines));
+        else read(pick(pool));
+      end else if (choice < 97) begin
+        cfg_read(REG_THRESHOLD, 0);
+      end else if (choice < 98) begin
+        send(new_request(4'(env.random.range(6, 15)), pick(pool)));
+      end else if (choice < 99) begin
+        cfg_read(8'(env.random.range(8, 255)), 0);
+      end else begin
+        cfg_write(8'(env.random.range(8, 255)), 0, env.random.next());
+      end
+    endtask
+
+    task random_burst(int count, int pause_percent);
+      repeat (count) begin
+        random_request();
+        if (env.random.chance(pause_percent)) cycles(env.random.range(1, 40));
+      end
+    endtask
+
+    task random_setup(bit calm);
+      for (int n = 0; n < LANES; n++) begin
+        env.media[n].latency      = env.random.range(2, calm ? 30 : 120);
+        env.media[n].jitter       = env.random.range(0, 6);
+        env.media[n].gap_percent  = calm ? 0 : env.random.range(0, 25);
+        env.media[n].credit_delay = env.random.range(1, calm ? 2 : 8);
+      end
+      env.idle_percent  = env.random.range(0, 30);
+      env.gap_percent   = calm ? 0 : env.random.range(0, 30);
+      env.stall_percent = calm ? 0 : env.random.range(0, 40);
+    endtask
+
+    // The lanes take the threshold when they decide, so it changes only
+    // while no commit is in flight.
+    task set_threshold(int value);
+      smu_request request;
+      quiet(20000, "before a threshold change");
+      request = make_cfg_write(REG_THRESHOLD, 0, 64'(value));
+      send(request);
+      wait_done(request, 5000, "threshold write");
+    endtask
+
+    task start_pool(int per_lane);
+      pick_lines(per_lane, pool);
+      load_pointers(pool);
+      recent.delete();
+      open_lines.delete();
+      settle("pointers loaded");
+    endtask
+
+    // WORKLOAD AND STRIDED
+    // Transactions of 32 lines, four in each lane, each line written by one
+    // WRITE, with the COMMIT sent right behind the last WRITE so that merges
+    // overlap the next transaction. Four groups of lines rotate, so a line
+    // comes back only after three other transactions.
+    task test_stream(bit strided);
+      int transactions;
+      int depth;
+      int groups;
+      int sequences[$];
+      int lines[$];
+      int lane;
+      real rate;
+      transactions = 16;
+      if (!$value$plusargs("depth=%d", depth)) depth = 4;
+      if (!$value$plusargs("groups=%d", groups)) groups = 4;
+      if (!$value$plusargs("transactions=%d", transactions)) transactions = 16;
+      for (int index = 0; index < depth * groups; index++)
+        for (int n = 0; n < LANES; n++) lines.push_back(line_at(n, index));
+      load_pointers(lines);
+      pool = lines;
+      settle("pointers loaded");
+      for (int n = 0; n < LANES; n++) begin
+        if (!$value$plusargs("latency=%d", env.media[n].latency)) env.media[n].latency = 16;
+        env.media[n].credit_delay = 1;
+      end
+      env.idle_percent = 0;
+      env.gap_percent  = 0;
+      env.stall_percent = 0;
+
+      for (int t = 0; t < transactions; t++) begin
+        smu_request request;
+        int group;
+        group = t % groups;
+        for (int i = 0; i < depth; i++) begin
+          for (int n = 0; n < LANES; n++) begin
+            bit [31:0] mask;
+            mask = strided ? 32'h0101_0101 : (32'hff << (8 * env.random.range(0, 3)));
+            write(line_at(n, depth * group + i), mask);
+          end
+        end
+        request = new_request(OP_COMMIT, 0);
+        send(request);
+        sequences.push_back(request.serial);
+      end
+      settle("end of stream");
+
+      if (env.accepted_cycle.exists(sequences[1]) && env.accepted_cycle.exists(sequences[transactions - 2])) begin
+        int unsigned first;
+        int unsigned last;
+        first = env.accepted_cycle[sequences[1]];
+        last  = env.accepted_cycle[sequences[transactions - 2]];
+        rate  = lowest_rate(first, last, lane);
+        $display("window cycles %0d to %0d, lowest lane %0d", first, last, lane);
+        for (int n = 0; n < LANES; n++)
+          $display("lane %0d merged beats in window %0d", n, env.media[n].beats_between(first, last));
+        if (strided) begin
+          $display("FIGURE strided_lane_beats_per_cycle %0.3f", rate);
+          env.check(rate >= 0.3, $sformatf("strided writes give %0.3f merged beats per cycle in lane %0d, below 0.3", rate, lane));
+        end else begin
+          $display("FIGURE lane_beats_per_cycle %0.3f", rate);
+        end
+      end else begin
+        env.fail("throughput window: COMMITs never taken");
+      end
+    endtask
+
+    // RANDOM
+    task test_random();
+      start_pool(6);
+      for (int segment = 0; segment < 4; segment++) begin
+        random_setup(0);
+        set_threshold(env.random.chance(40) ? 24 : env.random.range(0, 33));
+        random_burst(140, 20);
+        commit();
+        settle($sformatf("random segment %0d", segment));
+      end
+    endtask
+
+    // DIRECTED
+    int per_lane = 20;
+
+    function int lane_line(int lane, int k);
+      return pool[lane * per_lane + k];
+    endfunction
+
+    // A wait that gives up after a limit, failing the run
+    function bit expired(int unsigned start, int limit, string what);
+      if (env.cycle - start < limit) return 0;
+      env.fail($sformatf("%s: still waiting after %0d cycles", what, limit));
+      return 1;
+    endfunction
+
+    task at_strobe(int count);
+      repeat (count) @(posedge vif.strobe);
+    endtask
+
+    // Two WRITEs to the two words of one beat, in separate flits and in one
+    // flit, then READ and COMMIT; a WRITE, READ and WRITE of one line back to
+    // back.
+    task directed_beats();
+      smu_request first;
+      smu_request second;
+      int line;
+      line = lane_line(0, 0);
+      first = make_write(line, 32'h0000_0040);
+      send(first);
+      wait_done(first, 2000, "beat write");
+      second = make_write(line, 32'h0000_0080);
+      send(second);
+      wait_done(second, 2000, "beat write");
+      read(line);
+      commit();
+      read(line);
+      settle("two WRITEs of one beat");
+
+      write(lane_line(1, 0), 32'h0000_0001);
+      write(lane_line(1, 0), 32'h0000_0002);
+      write(lane_line(2, 0), 32'h0000_0030);
+      write(lane_line(2, 0), 32'h0000_0020);
+      read(lane_line(2, 0));
+      write(lane_line(3, 0), 32'h0000_0100);
+      read(lane_line(3, 0));
+      write(lane_line(3, 0), 32'h0000_0200);
+      read(lane_line(3, 0));
+      write(lane_line(4, 0), 32'h0000_00f0);
+      read(lane_line(4, 0));
+      write(lane_line(4, 0), 32'h0000_00f0);
+      read(lane_line(4, 0));
+      commit();
+      read(lane_line(1, 0));
+      read(lane_line(2, 0));
+      read(lane_line(3, 0));
+      read(lane_line(4, 0));
+      settle("WRITEs of one line in one flit");
+    endtask
+
+    // A line that retires early is written again before its COMMIT answers
+    task directed_early_retire();
+      smu_request done_commit;
+      smu_request again;
+      int early;
+      int frames;
+      early = lane_line(0, 1);
+      env.media[1].hold_acks = 1;
+      frames = env.media[0].write_frames;
+      write(early, 32'h0000_0f00);
+      for (int k = 1; k <= 4; k++) write(lane_line(1, k), 32'h00ff_0000);
+      done_commit = new_request(OP_COMMIT, 0);
+      send(done_commit);
+      wait_start = env.cycle;
+      while ((env.media[0].write_frames == frames || !env.media[0].idle()) && !expired(wait_start, 20000, "lane 0 line write and acknowledgement")) @(negedge vif.clk_core);
+      cycles(60);
+      env.check(!env.done(done_commit.serial), "COMMIT answered while lane 1 still waits for its write acknowledgements");
+      again = make_write(early, 32'h0000_3000);
+      send(again);
+      wait_done(again, 3000, "WRITE of a line retired ahead of its COMMIT");
+      env.check(!env.done(done_commit.serial), "COMMIT answered before lane 1's acknowledgements were let through");
+      env.media[1].hold_acks = 0;
+      wait_done(done_commit, 5000, "COMMIT after the held acknowledgements");
+      read(early);
+      commit();
+      read(early);
+      settle("line retired ahead of its COMMIT");
+    endtask
+
+    // READs pin PLB slots: a full PLB of flipping lines, READs of those lines
+    // while they retire, and a WRITE that waits for a slot
+    task directed_pinned_reads();
+      int spare;
+      set_threshold(1);
+      for (int n = 0; n < LANES; n++) env.media[n].latency = 60;
+      for (int k = 0; k < 8; k++)
+        for (int n = 0; n < LANES; n++) write(lane_line(n, k), 32'h1 << env.random.range(0, 31));
+      commit();
+      read(lane_line(0, 0));
+      read(lane_line(5, 3));
+      read(lane_line(7, 7));
+      spare = lane_line(2, 8);
+      write(spare, 32'h0000_0004);
+      read(lane_line(3, 2));
+      read(spare);
+      write(lane_line(6, 6), 32'h8000_0000);
+      read(lane_line(6, 6));
+      commit();
+      read(spare);
+      settle("READs across flips with the PLB full");
+      for (int n = 0; n < LANES; n++) env.media[n].latency = 10;
+      set_threshold(24);
+    endtask
+
+    // Completion order: lane 0 waits on slow media, lane 1 answers first
+    task directed_completion_order();
+      smu_request slow;
+      smu_request fast;
+      env.keep_completions = 1;
+      env.media[0].latency = 400;
+      write(lane_line(0, 2), 32'h0000_000f);
+      commit();
+      cycles(20);
+      slow = new_request(OP_READ, lane_line(0, 3));
+      send(slow);
+      fast = new_request(OP_READ, lane_line(1, 3));
+      send(fast);
+      wait_done(fast, 3000, "READ of lane 1 behind a READ of a busy lane 0");
+      env.check(!env.done(slow.serial), "READ of the busy lane 0 answered before the READ of lane 1");
+      wait_done(slow, 5000, "READ of the busy lane 0");
+      env.media[0].latency = 10;
+      settle("completion order");
+
+      // More lines in one lane than it has merge slots, then READs to it
+      for (int k = 0; k < 17; k++) write(lane_line(0, k), 32'h1 << k);
+      commit();
+      env.stall_percent = 60;
+      for (int k = 0; k < 8; k++) read(lane_line(0, k));
+      settle("COMMIT of 17 lines in one lane with READs behind it");
+      env.stall_percent = 0;
+    endtask
+
+    // A line retires only on its write acknowledgement
+    task directed_ack_hold();
+      smu_request held_commit;
+      smu_request held_write;
+      bit [63:0] status;
+      int line;
+      int frames;
+      int unsigned released;
+      line = lane_line(3, 5);
+      env.media[3].hold_acks = 1;
+      frames = env.media[3].write_frames;
+      write(line, 32'h0f0f_0000);
+      held_commit = new_request(OP_COMMIT, 0);
+      send(held_commit);
+      wait_start = env.cycle;
+      while ((env.media[3].write_frames == frames) && !expired(wait_start, 20000, "lane 3 line write")) @(negedge vif.clk_core);
+      cycles(300);
+      env.check(!env.done(held_commit.serial), "COMMIT answered before its line's write acknowledgement");
+      observe(REG_STATUS, 0, status);
+      env.check(status[12] == 1'b1, "status shows no commit in flight while an acknowledgement is held");
+      read(line);
+      held_write = make_write(line, 32'h0000_0011);
+      send(held_write);
+      cycles(300);
+      env.check(!env.done(held_write.serial), "WRITE to a line whose merge has not retired was not held");
+      released = env.cycle;
+      env.media[3].hold_acks = 0;
+      wait_done(held_commit, 3000, "COMMIT after its acknowledgement");
+      wait_done(held_write, 3000, "WRITE held on a merging line");
+      commit();
+      read(line);
+      settle("retire waits for the acknowledgement");
+    endtask
+
+    // READ that meets a merge: from the host flit to its read request frame
+    function int read_frame_after(int lane, int unsigned after, int pointer);
+      for (int i = 0; i < env.media[lane].request_cycle.size(); i++) begin
+        if (env.media[lane].request_cycle[i] > after && !env.media[lane].request_write[i] &&
+            env.media[lane].request_pointer[i] == pointer)
+          return int'(env.media[lane].request_cycle[i] - after);
+      end
+      return -1;
+    endfunction
+
+    task directed_read_latency();
+      smu_request miss;
+      smu_request hit;
+      int plain_line;
+      int merge_line;
+      int miss_latency;
+      int hit_latency;
+      int requests;
+      plain_line = lane_line(2, 6);
+      merge_line = lane_line(2, 7);
+      env.media[2].latency = 150;
+      quiet(5000, "before the READ latency check");
+      miss = new_request(OP_READ, plain_line);
+      send(miss);
+      wait_done(miss, 3000, "READ for the latency check");
+      miss_latency = read_frame_after(2, env.accepted_cycle[miss.serial], env.model.home[plain_line]);
+
+      write(merge_line, 32'h0000_0300);
+      requests = env.media[2].read_requests;
+      commit();
+      wait_start = env.cycle;
+      while ((env.media[2].read_requests == requests) && !expired(wait_start, 20000, "lane 2 home read of the merge")) @(negedge vif.clk_core);
+      cycles(40);
+      hit = new_request(OP_READ, merge_line);
+      send(hit);
+      wait_done(hit, 3000, "READ of a merging line");
+      hit_latency = read_frame_after(2, env.accepted_cycle[hit.serial], env.model.home[merge_line]);
+      $display("READ from host flit to media read request: %0d core cycles clean, %0d meeting a merge", miss_latency, hit_latency);
+      env.check(miss_latency > 0 && hit_latency > 0, "READ latency check found no read request frame");
+      env.check(hit_latency <= INGRESS_ALLOWANCE + LANE_READ_BUDGET,
+                $sformatf("READ meeting a merge took %0d core cycles to its media link, limit %0d",
+                          hit_latency, INGRESS_ALLOWANCE + LANE_READ_BUDGET));
+      env.check(hit_latency <= miss_latency + 1,
+                $sformatf("READ meeting a merge took %0d core cycles, a clean READ %0d", hit_latency, miss_latency));
+      env.media[2].latency = 10;
+      settle("READ latency");
+    endtask
+
+    // Core reset just before the last flit of a merge's line write. The back
+    // end returns one credit only, so the frame stops with its last flit
+    // owed and the reset must cut it.
+    task directed_abort();
+      int line;
+      int aborts;
+      line = lane_line(4, 8);
+      aborts = env.media[4].aborts;
+      quiet(5000, "before the abort case");
+      env.media[4].hold_credits  = 1;
+      env.media[4].credits_spare = 1;
+      write(line, 32'h000f_ffff);
+      commit();
+      wait_start = env.cycle;
+      while (!(env.media[4].frame_open && env.media[4].frame_flits == 7) && !expired(wait_start, 5000, "seventh data flit of the lane 4 line write"))
+        @(negedge vif.clk_core);
+      cycles(40);
+      env.check(env.media[4].frame_open && env.media[4].frame_flits == 7, "lane 4 line write did not stop before its last flit");
+      reset_pulse(1, 0, 0, reset_cycles, 0.1);
+      cycles(20);
+      env.check(env.media[4].aborts == aborts + 1, "write frame cut by a core reset was not aborted on the media link");
+      env.media[4].hold_credits = 0;
+      probe = lane_line(0, 9);
+      recover_core(0, probe, "core reset before the last flit of a write frame");
+    endtask
+
+    // Home reads issued before a core reset return after it, while a new merge
+    // of another line in the same lane waits for its own home read
+    task directed_stale_reads();
+      int old_line;
+      int new_line;
+      int requests;
+      old_line = lane_line(5, 8);
+      new_line = lane_line(5, 9);
+      env.media[5].latency = 500;
+      requests = env.media[5].read_requests;
+      write(old_line, 32'h0000_f00f);
+      commit();
+      wait_start = env.cycle;
+      while ((env.media[5].read_requests == requests) && !expired(wait_start, 20000, "lane 5 home read of the merge")) @(negedge vif.clk_core);
+      cycles(10);
+      reset_pulse(1, 0, 0, reset_cycles, 0.3);
+      write(new_line, 32'h0f00_0000);
+      commit();
+      recover_core(0, lane_line(0, 10), "home reads across a core reset");
+      read(new_line);
+      env.media[5].latency = 10;
+      settle("home reads across a core reset");
+    endtask
+
+    task test_directed();
+      per_lane = 20;
+      start_pool(per_lane);
+      random_setup(1);
+      for (int n = 0; n < LANES; n++) env.media[n].latency = 10;
+      env.idle_percent = 0;
+      env.gap_percent  = 0;
+      directed_beats();
+      directed_early_retire();
+      directed_pinned_reads();
+      directed_completion_order();
+      directed_ack_hold();
+      directed_read_latency();
+      directed_abort();
+      directed_stale_reads();
+    endtask
+
+    // ERRORS
+    function void corrupt_media(int line, int word, bit [71:0] flips);
+      int lane;
+      int pointer;
+      line_t data;
+      lane    = lane_of(line);
+      pointer = env.model.home[line];
+      data    = env.media[lane].get(pointer);
+      data    = put_word(data, word, get_word(data, word) ^ flips);
+      env.media[lane].put(pointer, data);
+      env.model.set_media(lane, pointer, data, env.model.media_unknown(lane, pointer));
+    endfunction
+
+    task test_errors();
+      smu_request request;
+      int line;
+      per_lane = 6;
+      start_pool(per_lane);
+      random_setup(1);
+      env.stall_percent = 0;
+
+      // Failing codewords in WRITE data, in every lane: one check bit, one
+      // data bit, two data bits and the overall parity bit
+      for (int n = 0; n < LANES; n++) begin
+        line = lane_line(n, 0);
+        request = make_write(line, n % 2 == 0 ? 32'h0000_0008 : 32'h0000_00f0);
+        request.data[0] = request.data[0] ^ (72'h1 << (64 + env.random.range(0, 7)));
+        if (n % 2 == 1) begin
+          request.data[1] = request.data[1] ^ (72'h1 << env.random.range(0, 63));
+          request.data[2] = request.data[2] ^ (72'h1 << 5) ^ (72'h1 << 40);
+          request.data[3] = request.data[3] ^ (72'h1 << 71);
+        end
+        send(request);
+        read(line);
+      end
+      commit();
+      for (int n = 0; n < LANES; n++) read(lane_line(n, 0));
+      settle("failing codewords in WRITE data");
+
+      // Failing codewords in media data, kept by a merge in every lane
+      for (int n = 0; n < LANES; n++) begin
+        line = lane_line(n, 1);
+        corrupt_media(line, 5 + n, 72'h1 << env.random.range(0, 71));
+        read(line);
+        write(line, 32'h0000_0003);
+      end
+      commit();
+      for (int n = 0; n < LANES; n++) read(lane_line(n, 1));
+      settle("failing codewords kept by merges");
+
+      // and by a flip in every lane
+      set_threshold(1);
+      for (int n = 0; n < LANES; n++) begin
+        line = lane_line(n, 2);
+        corrupt_media(line, 30 - n, 72'h3 << env.random.range(0, 60));
+        write(line, 32'h0000_0001);
+      end
+      commit();
+      for (int n = 0; n < LANES; n++) read(lane_line(n, 2));
+      settle("failing codewords in media data");
+      set_threshold(24);
+
+      // PLB tag mismatch through the inject register
+      line = lane_line(4, 0);
+      request = make_cfg_write(REG_INJECT, 0, 64'h1);
+      send(request);
+      wait_done(request, 2000, "inject write");
+      cfg_read(REG_INJECT, 0);
+      request = make_write(line, 32'h0010_0000);
+      send(request);
+      wait_done(request, 2000, "WRITE with a spoiled tag");
+      cfg_read(REG_INJECT, 0);
+      write(lane_line(5, 0), 32'h0000_0001);
+      request = new_request(OP_READ, line);
+      send(request);
+      wait_done(request, 2000, "READ of a spoiled beat");
+      request = new_request(OP_COMMIT, 0);
+      send(request);
+      wait_done(request, 4000, "COMMIT of a spoiled beat");
+      read(line);
+      read(lane_line(5, 0));
+      settle("PLB tag mismatch");
+
+      // Unknown opcodes and addresses, and an empty WRITE
+      for (int opcode = 6; opcode < 16; opcode++) send(new_request(4'(opcode), lane_line(6, 0)));
+      cfg_read(8'h08, 0);
+      cfg_read(8'hff, 0);
+      cfg_write(8'h09, 0, 64'h1234);
+      cfg_write(8'h80, 0, 64'h1);
+      write(lane_line(6, 1), 32'h0);
+      settle("unknown requests");
+
+      // Counters clear on any write
+      cfg_write(REG_CW_ERRORS, 0, env.random.next());
+      cfg_write(REG_TAG_ERRORS, 0, env.random.next());
+      cfg_write(REG_REFUSED, 0, env.random.next());
+      settle("counters cleared");
+    endtask
+
+    // LIMITS
+    task test_limits();
+      smu_request request;
+      int extra[$];
+      per_lane = 10;
+      start_pool(per_lane);
+      random_setup(1);
+      for (int n = 0; n < LANES; n++) env.media[n].latency = 10;
+      env.stall_percent = 0;
+
+      // Every PLB slot in use and no commit in flight: the next new line is refused
+      for (int k = 0; k < 8; k++)
+        for (int n = 0; n < LANES; n++) write(lane_line(n, k), 32'h1 << (k + n));
+      quiet(5000, "PLB full");
+      cfg_read(REG_STATUS, 0);
+      write(lane_line(0, 8), 32'h0000_0001);
+      write(lane_line(3, 9), 32'h0000_ff00);
+      write(lane_line(0, 0), 32'h8000_0000);
+      read(lane_line(0, 8));
+      commit();
+      settle("WRITE refused with the PLB full");
+
+      // Every PLB slot in use with a commit in flight: the WRITE waits
+      for (int n = 0; n < LANES; n++) env.media[n].latency = 80;
+      for (int k = 0; k < 8; k++)
+        for (int n = 0; n < LANES; n++) write(lane_line(n, k), 32'h3 << (2 * k));
+      commit();
+      write(lane_line(0, 8), 32'h0000_0001);
+      write(lane_line(1, 9), 32'h0000_0002);
+      commit();
+      settle("WRITE held with the PLB full and a commit in flight");
+
+      // All merge slots of lane 0 busy, READs of other lanes go on
+      for (int index = 0; index < 128 && extra.size() < 30; index++) begin
+        bit used;
+        used = 0;
+        foreach (pool[i]) if (pool[i] == line_at(0, index)) used = 1;
+        if (!used) extra.push_back(line_at(0, index));
+      end
+      load_pointers(extra);
+      quiet(5000, "extra lines");
+      env.media[0].latency = 200;
+      foreach (extra[i]) write(extra[i], 32'h1 << (i % 32));
+      commit();
+      cycles(60);
+      request = new_request(OP_READ, lane_line(1, 2));
+      send(request);
+      wait_done(request, 400, "READ of lane 1 while every merge slot of lane 0 is busy");
+      read(extra[0]);
+      read(lane_line(5, 2));
+      settle("merge slots busy");
+      for (int n = 0; n < LANES; n++) env.media[n].latency = 10;
+
+      // Transmit credits scarce: the lane stops between flits, frames stay whole
+      env.media[2].credit_delay = 40;
+      for (int k = 0; k < 6; k++) write(lane_line(2, k), 32'hffff_0000 >> k);
+      commit();
+      read(lane_line(2, 0));
+      settle("transmit credits exhausted");
+      env.media[2].credit_delay = 1;
+
+      env.media[6].buffers = 1;
+      reset_pulse(0, 1, 0, reset_cycles, 0.2);
+      for (int k = 0; k < 4; k++) write(lane_line(6, k), 32'h0000_00ff << (4 * k));
+      commit();
+      read(lane_line(6, 1));
+      settle("one transmit credit after a media reset");
+      env.media[6].buffers = 8;
+      reset_pulse(0, 1, 0, reset_cycles, 0.2);
+
+      // Fifteen READs in flight on one PLB slot, the next waits for one of them
+      begin
+        int line;
+        int requests;
+        smu_request first;
+        line = lane_line(4, 3);
+        env.media[4].latency = 300;
+        write(line, 32'h0000_0100);
+        quiet(5000, "before the READ pin limit");
+        requests = env.media[4].read_requests;
+        first = new_request(OP_READ, line);
+        send(first);
+        for (int k = 0; k < 16; k++) read(line);
+        wait_done(first, 5000, "first of seventeen READs on one slot");
+        env.check(env.media[4].read_requests - requests <= 15,
+                  $sformatf("%0d READs of one slot reached the media link while the first was in flight, at most 15 may",
+                            env.media[4].read_requests - requests));
+        settle("seventeen READs on one slot");
+        env.media[4].latency = 10;
+        commit();
+      end
+
+      // Host egress stalled: responses queue, read data and merges stop, none is lost
+      env.hold_egress = 1;
+      for (int k = 0; k < 4; k++)
+        for (int n = 0; n < LANES; n++) write(lane_line(n, k), 32'h0000_f000);
+      commit();
+      for (int k = 0; k < 5; k++)
+        for (int n = 0; n < LANES; n++) read(lane_line(n, k));
+      cycles(3000);
+      env.hold_egress = 0;
+      settle("host egress stalled");
+    endtask
+
+    // RESETS
+    // Core and block resets come with the host ingress idle, so that every
+    // request the unit holds was taken before the reset; merges, READs and
+    // responses are still in flight.
+    task ingress_idle();
+      int unsigned start;
+      start = env.cycle;
+      while (env.requests_taken < env.requests_sent && env.cycle - start < 20000) @(negedge vif.clk_core);
+    endtask
+
+    function int definite_line();
+      foreach (pool[i]) begin
+        int line;
+        line = pool[(i + env.random.range(0, pool.size() - 1)) % pool.size()];
+        if (!env.model.line_uncertain(line)) return line;
+      end
+      return pool[0];
+    endfunction
+
+    task test_reset_core();
+      per_lane = 6;
+      start_pool(per_lane);
+      for (int round = 0; round < 4; round++) begin
+        random_setup(1);
+        random_burst(50, 5);
+        ingress_idle();
+        cycles(env.random.range(0, 60));
+        reset_pulse(1, 0, 0, reset_cycles, random_offset());
+        probe = definite_line();
+        recover_core(0, probe, $sformatf("core reset %0d", round));
+      end
+      begin
+        smu_request spanning;
+        int flits;
+        env.idle_percent = 0;
+        env.gap_percent  = 0;
+        spanning = make_write(pick(pool), 32'h000f_ffff);
+        flits = env.flits_in;
+        send(spanning);
+        wait_start = env.cycle;
+        at_strobe(1);
+        while ((env.flits_in == flits) && !expired(wait_start, 20000, "request flit taken")) at_strobe(1);
+        reset_pulse(1, 0, 0, reset_cycles, 0.2);
+        probe = definite_line();
+        recover_core(0, probe, "core reset between the flits of a WRITE");
+      end
+    endtask
+
+    bit burst_done = 1;
+
+    task test_reset_media();
+      per_lane = 6;
+      start_pool(per_lane);
+      for (int round = 0; round < 5; round++) begin
+        random_setup(round > 1);
+        burst_done = 0;
+        fork
+          begin
+            random_burst(70, 10);
+            burst_done = 1;
+          end
+        join_none
+        cycles(env.random.range(60, 400));
+        reset_pulse(0, 1, 0, reset_cycles, random_offset());
+        read(pick(pool));
+        wait_start = env.cycle;
+        while ((!burst_done) && !expired(wait_start, 20000, "random traffic")) @(negedge vif.clk_core);
+        commit();
+        settle($sformatf("media reset %0d", round));
+      end
+    endtask
+
+    task test_reset_host();
+      per_lane = 6;
+      start_pool(per_lane);
+      for (int round = 0; round < 5; round++) begin
+        random_setup(1);
+        burst_done = 0;
+        fork
+          begin
+            random_burst(70, 10);
+            burst_done = 1;
+          end
+        join_none
+        cycles(env.random.range(40, 400));
+        reset_pulse(0, 0, 1, reset_cycles, random_offset());
+        read(pick(pool));
+        wait_start = env.cycle;
+        while ((!burst_done) && !expired(wait_start, 20000, "random traffic")) @(negedge vif.clk_core);
+        commit();
+        settle_after_reset($sformatf("host reset %0d", round));
+      end
+    endtask
+
+    task test_reset_block();
+      per_lane = 6;
+      start_pool(per_lane);
+      for (int round = 0; round < 4; round++) begin
+        random_setup(round > 0);
+        random_burst(50, 10);
+        ingress_idle();
+        cycles(env.random.range(0, 200));
+        reset_pulse(1, 1, 1, reset_cycles, random_offset());
+        probe = definite_line();
+        recover_core(1, probe, $sformatf("block reset %0d", round));
+      end
+
+      // Media and host resets together are not a block reset, so the
+      // dividers must keep their phase
+      for (int round = 0; round < 4; round++) begin
+        fork
+          begin
+            burst_done = 0;
+            random_burst(40, 10);
+            burst_done = 1;
+          end
+        join_none
+        cycles(env.random.range(40, 200) + round);
+        reset_pulse(0, 1, 1, reset_cycles, random_offset());
+        wait_start = env.cycle;
+        while (!burst_done && !expired(wait_start, 20000, "random traffic")) @(negedge vif.clk_core);
+        commit();
+        settle_after_reset($sformatf("media and host reset %0d", round));
+      end
+    endtask
+
+    // Resets swept over the core cycles of transfers between clocks
+    task test_reset_cross();
+      per_lane = 6;
+      start_pool(per_lane);
+      random_setup(1);
+      env.idle_percent  = 0;
+      env.gap_percent   = 0;
+      env.stall_percent = 0;
+
+      // Host reset in each core cycle after a request flit
+      for (int step = 0; step < 8; step++) begin
+        int flits;
+        flits = env.flits_in;
+        write(pick(pool), 32'h000f_ffff);
+        read(pick(pool));
+        write(pick(pool), 32'h0000_0003);
+        wait_start = env.cycle;
+        at_strobe(1);
+        while ((env.flits_in == flits) && !expired(wait_start, 20000, "request flit taken")) at_strobe(1);
+        at_strobe(step % 4);
+        reset_pulse(0, 0, 1, reset_cycles, step < 4 ? 0.1 : 0.4);
+        commit();
+        settle_after_reset($sformatf("host reset %0d cycles into a request flit", step % 4));
+      end
+
+      // Host reset in each core cycle after a response flit
+      for (int step = 0; step < 4; step++) begin
+        int flits;
+        flits = env.flits_out;
+        read(pick(pool));
+        read(pick(pool));
+        wait_start = env.cycle;
+        at_strobe(1);
+        while ((env.flits_out == flits) && !expired(wait_start, 20000, "response flit taken")) at_strobe(1);
+        at_strobe(step);
+        reset_pulse(0, 0, 1, reset_cycles, 0.25);
+        settle_after_reset($sformatf("host reset %0d cycles into a response flit", step));
+      end
+
+      // Core reset in each core cycle after a response flit; the response
+      // must then be completed with fill codewords
+      for (int step = 0; step < 4; step++) begin
+        int flits;
+        ingress_idle();
+        flits = env.flits_out;
+        read(pick(pool));
+        read(pick(pool));
+        wait_start = env.cycle;
+        at_strobe(1);
+        while ((env.flits_out == flits) && !expired(wait_start, 20000, "response flit taken")) at_strobe(1);
+        at_strobe(step);
+        reset_pulse(1, 0, 0, reset_cycles, 0.25);
+        probe = definite_line();
+        recover_core(0, probe, $sformatf("core reset %0d cycles into a response flit", step));
+      end
+      env.check(env.cut_responses > 0, "no core reset cut a response on its way out");
+
+      // Core reset in each core cycle after a request flit
+      for (int step = 0; step < 4; step++) begin
+        int flits;
+        ingress_idle();
+        flits = env.flits_in;
+        write(pick(pool), 32'h0000_0f00);
+        read(pick(pool));
+        commit();
+        wait_start = env.cycle;
+        at_strobe(1);
+        while ((env.flits_in == flits) && !expired(wait_start, 20000, "request flit taken")) at_strobe(1);
+        at_strobe(step);
+        reset_pulse(1, 0, 0, reset_cycles, 0.25);
+        probe = definite_line();
+        recover_core(0, probe, $sformatf("core reset %0d cycles into a request flit", step));
+      end
+
+      // Block reset in each core cycle after the first flit of a WRITE that
+      // spans three flits
+      for (int step = 0; step < 4; step++) begin
+        int flits;
+        ingress_idle();
+        flits = env.flits_in;
+        read(pick(pool));
+        write(pick(pool), 32'h00ff_ffff);
+        write(pick(pool), 32'h0000_0030);
+        wait_start = env.cycle;
+        at_strobe(1);
+        while ((env.flits_in == flits) && !expired(wait_start, 20000, "request flit taken")) at_strobe(1);
+        at_strobe(step);
+        reset_pulse(1, 1, 1, reset_cycles, 0.25);
+        probe = definite_line();
+        recover_core(1, probe, $sformatf("block reset %0d cycles into a request flit", step));
+      end
+
+      // Core reset in each core cycle of a media flit of a line write
+      for (int step = 0; step < 6; step++) begin
+        int lane;
+        int point;
+        lane  = step % LANES;
+        point = step / 2 == 0 ? 0 : (step / 2 == 1 ? 3 : 7);
+        ingress_idle();
+        write(lane_line(lane, 0), 32'h00ff_ff00);
+        commit();
+        wait_start = env.cycle;
+        at_strobe(1);
+        while ((!(env.media[lane].frame_open && env.media[lane].frame_flits == point)) && !expired(wait_start, 20000, "line write flit")) at_strobe(1);
+        at_strobe(step % 2);
+        reset_pulse(1, 0, 0, reset_cycles, 0.25);
+        recover_core(0, lane_line((lane + 1) % LANES, 1), $sformatf("core reset in a media flit, step %0d", step));
+      end
+
+      // Media reset in each core cycle of a media flit, both directions
+      for (int step = 0; step < 4; step++) begin
+        int lane;
+        lane = step;
+        if (step < 2) begin
+          write(lane_line(lane, 2), 32'hf000_000f);
+          commit();
+          wait_start = env.cycle;
+          at_strobe(1);
+          while ((!(env.media[lane].frame_open && env.media[lane].frame_flits == 3)) && !expired(wait_start, 20000, "line write flit")) at_strobe(1);
+        end else begin
+          int sent;
+          sent = env.media[lane].flits_sent;
+          read(lane_line(lane, 3));
+          wait_start = env.cycle;
+          at_strobe(1);
+          while ((env.media[lane].flits_sent < sent + 3) && !expired(wait_start, 20000, "read data flit")) at_strobe(1);
+        end
+        at_strobe(step % 2);
+        reset_pulse(0, 1, 0, reset_cycles, 0.25);
+        settle($sformatf("media reset in a media flit, step %0d", step));
+      end
+    endtask
+
+    // RUN
+    task finish_run(int least);
+      settle("end of run");
+      $display("responses %0d, checks %0d, optional responses seen %0d, cut by a core reset %0d",
+               env.responses, env.checks, env.optional_seen, env.cut_responses);
+      for (int n = 0; n < LANES; n++)
+        $display("lane %0d: %0d read requests, %0d write frames, %0d aborts, %0d merged beats, %0d flits in, %0d answers out", n,
+                 env.media[n].read_requests, env.media[n].write_frames, env.media[n].aborts, env.media[n].merged_beats,
+                 env.media[n].flits_received, env.media[n].answers_sent);
+      env.check(env.responses >= least, $sformatf("run checked only %0d responses, at least %0d expected", env.responses, least));
+      if (env.errors == 0 && env.checks > 0) $display("BENCH PASS");
+      else $display("BENCH FAIL: %0d errors, %0d checks", env.errors, env.checks);
+      $finish;
+    endtask
+
+
+    task run();
+      power_up();
+      case (test_name)
+        "workload": begin
+          env.deadline = 15000;
+          test_stream(0);
+          finish_run(500);
+        end
+        "strided": begin
+          env.deadline = 15000;
+          test_stream(1);
+          finish_run(500);
+        end
+        "random": begin
+          env.deadline = 70000;
+          test_random();
+          finish_run(600);
+        end
+        "directed": begin
+          env.deadline = 45000;
+          test_directed();
+          finish_run(300);
+        end
+        "errors": begin
+          env.deadline = 12000;
+          test_errors();
+          finish_run(60);
+        end
+        "limits": begin
+          env.deadline = 40000;
+          test_limits();
+          finish_run(300);
+        end
+        "reset_core": begin
+          env.deadline = 45000;
+          test_reset_core();
+          finish_run(150);
+        end
+        "reset_media": begin
+          env.deadline = 40000;
+          test_reset_media();
+          finish_run(300);
+        end
+        "reset_host": begin
+          env.deadline = 30000;
+          test_reset_host();
+          finish_run(150);
+        end
+        "reset_block": begin
+          env.deadline = 40000;
+          test_reset_block();
+          finish_run(100);
+        end
+        "reset_cross": begin
+          env.deadline = 70000;
+          test_reset_cross();
+          finish_run(200);
+        end
+        default: begin
+          env.fail($sformatf("unknown test %s", test_name));
+          $display("BENCH FAIL");
+          $finish;
+        end
+      endcase
+
+    endtask
+
+  endclass
+
+endpackage
