@@ -1,6 +1,4 @@
 #!/bin/bash
-# Runs one testbench run in Poppy, four-state, from the project root.
-# Usage: tools/poppy_bench.sh "+test=random +seed=1" [seed]
 set -u
 cd "$(dirname "$0")/.."
 
@@ -9,8 +7,9 @@ seed=${2:-1}
 mkdir -p build/bench
 log=build/bench/poppy_$(echo "${args//+/}" | tr ' =' '__').log
 
+# Further arguments go to the simulator, for example --x-initial 0.
 # shellcheck disable=SC2086
-poppy sim -f tb/smu_tb.f --top smu_tb --seed "$seed" --timescale 1ns/1ps $args +period_ns=1.0 > "$log" 2>&1
+poppy sim -f tb/smu_tb.f --top smu_tb --seed "$seed" --timescale 1ns/1ps "${@:3}" $args +period_ns=1.0 > "$log" 2>&1
 status=$?
 grep -E "^(ERROR|FIGURE|BENCH)" "$log" | head -40
 last=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
