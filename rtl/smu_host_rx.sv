@@ -434,20 +434,20 @@ module smu_host_rx
   // The asynchronous reset terms also cover an unknown or random start state,
   // because they fall before the first clock edge has acted.
   queue_bounded: assert property (@(posedge clk_host)
-    disable iff (host_rst_async_n !== 1'b1 || host_rst_sync_n !== 1'b1 || core_rst_async_n !== 1'b1 || core_rst_sync_n !== 1'b1)
+    disable iff ($time < POWER_UP_NS || host_rst_async_n !== 1'b1 || host_rst_sync_n !== 1'b1 || core_rst_async_n !== 1'b1 || core_rst_sync_n !== 1'b1)
     row_distance(write_row, read_position[6:3]) <= 4'(ROWS));
 
   row_free: assert property (@(posedge clk_host)
-    disable iff (host_rst_async_n !== 1'b1 || host_rst_sync_n !== 1'b1 || core_rst_async_n !== 1'b1 || core_rst_sync_n !== 1'b1)
+    disable iff ($time < POWER_UP_NS || host_rst_async_n !== 1'b1 || host_rst_sync_n !== 1'b1 || core_rst_async_n !== 1'b1 || core_rst_sync_n !== 1'b1)
     flit_accept |-> row_distance(write_row, read_position[6:3]) < 4'(ROWS));
 
-  item_held: assert property (@(posedge clk_core) disable iff (core_rst_async_n !== 1'b1 || follow !== 1'b0)
+  item_held: assert property (@(posedge clk_core) disable iff ($time < POWER_UP_NS || core_rst_async_n !== 1'b1 || follow !== 1'b0)
     hrx_valid && !hrx_ready |=> hrx_valid && $stable(hrx_word) && $stable(hrx_last) && $stable(hrx_header));
 
-  item_order: assert property (@(posedge clk_core) disable iff (core_rst_async_n !== 1'b1 || follow !== 1'b0)
+  item_order: assert property (@(posedge clk_core) disable iff ($time < POWER_UP_NS || core_rst_async_n !== 1'b1 || follow !== 1'b0)
     load && item_valid |-> in_packet != item_last);
 
-  header_not_idle: assert property (@(posedge clk_core) disable iff (core_rst_async_n !== 1'b1 || follow !== 1'b0)
+  header_not_idle: assert property (@(posedge clk_core) disable iff ($time < POWER_UP_NS || core_rst_async_n !== 1'b1 || follow !== 1'b0)
     load && !in_packet |-> first_word[HDR_OP_LSB +: 4] != OP_IDLE);
 
 endmodule

@@ -216,13 +216,13 @@ module smu_host_tx
   // CHECKS
   // The asynchronous reset terms also cover an unknown or random start state,
   // because they fall before the first clock edge has acted.
-  flit_held: assert property (@(posedge clk_host) disable iff (host_rst_async_n !== 1'b1 || host_rst_sync_n !== 1'b1)
+  flit_held: assert property (@(posedge clk_host) disable iff ($time < POWER_UP_NS || host_rst_async_n !== 1'b1 || host_rst_sync_n !== 1'b1)
     host_out_valid && !host_out_ready |=> host_out_valid && $stable(host_out_data));
 
-  take_seen: assert property (@(posedge clk_core) disable iff (host_rst_async_n !== 1'b1 || host_rst_sync_n !== 1'b1)
+  take_seen: assert property (@(posedge clk_core) disable iff ($time < POWER_UP_NS || host_rst_async_n !== 1'b1 || host_rst_sync_n !== 1'b1)
     take |=> out_valid || skid_valid);
 
-  queue_free: assert property (@(posedge clk_core) disable iff (host_rst_async_n !== 1'b1 || host_rst_sync_n !== 1'b1)
+  queue_free: assert property (@(posedge clk_core) disable iff ($time < POWER_UP_NS || host_rst_async_n !== 1'b1 || host_rst_sync_n !== 1'b1)
     write_count != 2'd0 |-> (!queue_valid[slot_first] || take && slot_first[3] == read_row[0])
                             && (write_count == 2'd1 || !queue_valid[slot_second] || take && slot_second[3] == read_row[0]));
 

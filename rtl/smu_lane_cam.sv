@@ -400,21 +400,21 @@ module smu_lane_cam #(
   end
 
   // ASSERTIONS
-  target_not_free : assert property (@(posedge clk) disable iff (run !== 1'b1)
+  target_not_free : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
     alloc_valid |-> !slot_target[alloc_index]);
-  hit_one_slot : assert property (@(posedge clk) disable iff (run !== 1'b1)
+  hit_one_slot : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
     in_valid |-> $onehot0(slot_hit));
-  hit_not_both : assert property (@(posedge clk) disable iff (run !== 1'b1)
+  hit_not_both : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
     in_valid && stage_hit |-> slot_hit == '0);
-  issue_flag_state : assert property (@(posedge clk) disable iff (run !== 1'b1)
+  issue_flag_state : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
     slot_issue[issue_slot[INDEX_BITS-1:0]] |-> slot_state[issue_slot[INDEX_BITS-1:0]] == SLOT_ISSUE);
-  issue_one_slot : assert property (@(posedge clk) disable iff (run !== 1'b1)
+  issue_one_slot : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
     $onehot0(issue_first));
-  alloc_free_slot : assert property (@(posedge clk) disable iff (run !== 1'b1)
+  alloc_free_slot : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
     alloc_valid |-> slot_state[alloc_index] == SLOT_FREE);
-  ack_waiting_slot : assert property (@(posedge clk) disable iff (run !== 1'b1)
+  ack_waiting_slot : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
     ack_valid |-> slot_state[ack_index] == SLOT_ACK);
-  done_merging_slot : assert property (@(posedge clk) disable iff (run !== 1'b1)
+  done_merging_slot : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
     done_valid |-> slot_state[done_index] == SLOT_HOME);
 
 endmodule

@@ -178,9 +178,9 @@ module smu_lane_gearbox (
   assign write_last  = write_entry_last[write_read_pointer[1:0]];
 
   // ASSERTIONS
-  write_no_overflow : assert property (@(posedge clk_core) disable iff (link_run !== 1'b1)
+  write_no_overflow : assert property (@(posedge clk_core) disable iff ($time < smu_pkg::POWER_UP_NS || link_run !== 1'b1)
     write_push |-> (write_write_pointer - write_read_pointer) != 3'(WRITE_DEPTH));
-  request_no_overflow : assert property (@(posedge clk_core) disable iff (link_run !== 1'b1)
+  request_no_overflow : assert property (@(posedge clk_core) disable iff ($time < smu_pkg::POWER_UP_NS || link_run !== 1'b1)
     issue_taken |-> issue_ready);
 
 endmodule

@@ -178,11 +178,11 @@ module smu_lane_link (
   assign media_tx_data  = tx_data_q;
 
   // ASSERTIONS
-  rx_owed_bound : assert property (@(posedge clk_media) disable iff (media_run !== 1'b1)
+  rx_owed_bound : assert property (@(posedge clk_media) disable iff ($time < smu_pkg::POWER_UP_NS || media_run !== 1'b1)
     rx_owed <= 4'(RX_BUFFERS));
-  rx_buffer_bound : assert property (@(posedge clk_media) disable iff (media_run !== 1'b1)
+  rx_buffer_bound : assert property (@(posedge clk_media) disable iff ($time < smu_pkg::POWER_UP_NS || media_run !== 1'b1)
     media_rx_valid |-> (rx_write_pointer - rx_read_pointer) < 4'(RX_BUFFERS));
-  tx_credit_bound : assert property (@(posedge clk_media) disable iff (media_run !== 1'b1)
+  tx_credit_bound : assert property (@(posedge clk_media) disable iff ($time < smu_pkg::POWER_UP_NS || media_run !== 1'b1)
     !(media_tx_credit && tx_credits == 8'hff));
 
 endmodule

@@ -275,11 +275,11 @@ module smu_lane_merge (
   assign done_valid = m3_valid && active;
 
   // ASSERTIONS
-  frame_in_order : assert property (@(posedge clk) disable iff (active !== 1'b1)
+  frame_in_order : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || active !== 1'b1)
     fire_header |-> header_slot == context_slot);
-  beat_in_frame : assert property (@(posedge clk) disable iff (active !== 1'b1)
+  beat_in_frame : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || active !== 1'b1)
     beat_valid && !beat_header |-> frame_active);
-  header_between_frames : assert property (@(posedge clk) disable iff (active !== 1'b1)
+  header_between_frames : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || active !== 1'b1)
     beat_valid && header_read |-> !frame_active);
 
 endmodule

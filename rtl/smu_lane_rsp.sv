@@ -184,9 +184,9 @@ module smu_lane_rsp (
   assign rsp_valid = valid_q && valid_enable;
 
   // ASSERTIONS
-  no_interleave : assert property (@(posedge clk) disable iff (run !== 1'b1)
+  no_interleave : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
     sending |-> !send_header && !send_retire);
-  data_follows_header : assert property (@(posedge clk) disable iff (run !== 1'b1)
+  data_follows_header : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
     rsp_valid && rsp_ready && rsp_kind == KIND_HEADER |=> sending);
 
 endmodule

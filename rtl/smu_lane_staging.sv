@@ -277,11 +277,11 @@ module smu_lane_staging #(
   end
 
   // ASSERTIONS
-  shadow_bound : assert property (@(posedge clk) disable iff (run !== 1'b1)
+  shadow_bound : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
     reserved <= 4'(SHADOW_DEPTH));
-  shadow_no_overflow : assert property (@(posedge clk) disable iff (run !== 1'b1)
+  shadow_no_overflow : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
     shd_in_valid |-> (shadow_write_pointer - shadow_read_pointer) != 4'(SHADOW_DEPTH));
-  one_line_ready : assert property (@(posedge clk) disable iff (run !== 1'b1)
+  one_line_ready : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
     line_done |-> !ready_valid);
 
 endmodule

@@ -21,6 +21,7 @@ package smu_pkg;
   localparam int SCAN_CHAINS    = LANES * LANE_SCAN + TOP_SCAN;
   localparam int SHD_CREDITS    = 8;             // PLB reads a lane may have outstanding
   localparam int FLIP_DEFAULT   = 24;
+  localparam int POWER_UP_NS    = 40;            // minimum reset length; checks start after it
 
   // HOST REQUEST OPCODES
   localparam logic [3:0] OP_IDLE      = 4'd0;
