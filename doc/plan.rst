@@ -543,6 +543,31 @@ The sketch is not to scale.
 Lane N starts at x = 9 + 123N um and y = 2 um. The centre line x = 495 um
 falls in the middle of the channel between lanes 3 and 4.
 
+Floorplan as built
+~~~~~~~~~~~~~~~~~~
+
+The first synthesis replaced the estimates. With ``MERGE_SLOTS`` = 8 the
+lane has 34,810 cells (9,888 registers, 5,232 um2), and at 58% its core is
+124.902 x 82.350 um inside a die of 127.062 x 84.510 um.
+flow/top/floorplan.tcl derives the top from the lane's abstract:
+
+* The lane pitch is the lane width plus the largest channel up to 12 um that
+  keeps every lane on whole sites (0.054 um) and M5 tracks (0.048 um), so
+  floor((127.062 + 12) / 0.432) x 0.432 = 138.672 um and each channel is
+  11.610 um.
+* The die is 7 x 138.672 + 127.062 = 1097.766 um wide, with lanes 0 and 7
+  on the west and east edges. Its height is the width over six, rounded down
+  to whole rows inside the 1.08 um row margins: 182.790 um (6.006:1).
+* The lanes stand on a 4.05 um media band above the south edge, so the
+  strip above them is 94.23 um high. The PLB column spans x = 496.4 to
+  601.6 um, and the host band above it is 9.13 um.
+
+Host ingress pins end just west of the column and host egress pins start
+just east of it, with clk_core on the centre line. With both centred over
+the column, the global route overflowed by 11,906 tracks, almost all in the
+column. Beside it, the overflow fell to a few hundred tracks (the top's
+placement records in runs/).
+
 Placement
 ~~~~~~~~~
 
@@ -623,7 +648,9 @@ about 700 with control. This is an estimate for the first global route.
 Power
 -----
 
-Each lane has M1 rails, M5 and M6 straps and its supply pins on M6. The top
+Each lane has M1 rails doubled on M2, M5 and M6 straps and its supply pins
+on M6. The M2 copy is there because the stacked vias from bare M1 rails to
+M5 broke the via spacing rule V1.S.3. The top
 has rails in its rows, M5 and M6 straps in the strip, and a grid on M7, M8
 and M9 over the whole die that reaches the lanes' M6 pins and, through M5
 straps, the macros' M4 pins. The supplies are fed at bumps, modelled as
@@ -837,15 +864,14 @@ by the flow's measurements.
      - 0.72 ns
    * - cmd_ready, ``rsp_*``
      - clk_core
-     - 100 um, up to six levels of the stage's handshake logic and setup:
-       352 ps with 5%
-     - 0.45 ns out
-     - 0.52 ns
+     - stage register and 100 um: 135 ps with 5%
+     - 0.25 ns out
+     - 0.72 ns
    * - ``scan_*``, shift
      - clk_scan
      - top's 3.0 ns and up to 600 um of top wiring
-     - 3.5 ns in and out
-     - 6.2 ns
+     - 3.0 ns in and out
+     - 6.7 ns
    * - rst_core_n, rst_media_n
      - none
      - raw resets straight from the top's ports

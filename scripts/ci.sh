@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
 # Runs every CI step, keeps going after a failure, and ends with a count.
+# The two levels' function checks run beside the flow steps, since each
+# is a single-threaded simulation most of the time.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,32 +11,52 @@ passed=0
 failed=0
 failures=()
 
-step() {
+run_step() {
   local name=$1
   shift
   local start=$SECONDS
-  echo "=== $name"
   if "$@" >"$log_dir/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" >"$log_dir/$name.verdict"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s)" >"$log_dir/$name.verdict"
+  fi
+}
+
+report_step() {
+  local name=$1
+  local verdict
+  verdict=$(cat "$log_dir/$name.verdict" 2>/dev/null || echo "FAIL $name (no verdict)")
+  echo "=== $verdict"
+  if [[ $verdict == PASS* ]]; then
     passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
     tail -n 25 "$log_dir/$name.log"
   fi
-  grep -E '^(SIGNOFF|PASS|FAIL|OPEN) ' "$log_dir/$name.log" | tail -n 40 || true
+  grep -E '^(SIGNOFF|PASS|FAIL|ERROR|OPEN) ' "$log_dir/$name.log" | tail -n 40 || true
 }
 
-step lock            signoff lock
-step lane_function   signoff run signoff/smu_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane_function
-step top_function    signoff run signoff/smu_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
-step lane_flow       make ci-flow
-step lane_eqcheck    make ci-eqcheck
-step lane_early      make ci-early-lane
-step top_early       make ci-early-top
-step floorplan_check make ci-floorplan-check
+rm -f "$log_dir"/*.verdict
 
-echo "CI steps: ${failures[*]:-none} failed"
+run_step lock signoff lock
+run_step lane_function signoff run signoff/smu_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane_function &
+lane_function=$!
+run_step top_function signoff run signoff/smu_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function &
+top_function=$!
+
+run_step lane_flow make ci-flow
+run_step lane_eqcheck make ci-eqcheck
+run_step lane_early make ci-early-lane
+run_step top_early make ci-early-top
+run_step floorplan_check make ci-floorplan-check
+run_step floorplan_fault make ci-floorplan-fault
+wait "$lane_function" "$top_function"
+
+for name in lock lane_function top_function lane_flow lane_eqcheck lane_early top_early floorplan_check floorplan_fault; do
+  report_step "$name"
+done
+
+echo "CI steps failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
