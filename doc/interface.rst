@@ -263,7 +263,9 @@ all three       Block reset. Everything below, the phase counter is loaded so
                 sweep runs.
 rst_core_n      The open transaction, the PLB contents and every merge not yet
                 acknowledged are lost. Their responses are never sent. Lines
-                already acknowledged keep their new data. Write frames that the
+                already acknowledged keep their new data, and a line whose
+                whole write frame had left before the reset can still land.
+                A home line holds its old or its new words, never a mix. Write frames that the
                 reset cuts are aborted on the media link. After release the
                 sweep clears the mask and slot fields of all 1024 entries in
                 128 clk_host cycles, keeping the pointers, with host_in_ready
