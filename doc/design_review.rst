@@ -215,3 +215,48 @@ Review of the revised plan
      - The phase outputs are also constrained against clk_core, so the
        toggle is seen at the next core edge at every corner.
      - sign-off timing at SS and FF, reset_block (divider phase check)
+
+Protocol model findings
+-----------------------
+
+The protocol models found three cases beyond the two reviews. Their traces
+are in formal/README.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A flip's commit response leaves while its pointer swap still waits
+       in a stage for the clk_host write port. A core reset then loses the
+       swap, and a line reported committed reads back old.
+     - serious
+     - The commit response waits three clk_host periods after the last
+       retire is counted, long enough for a stage's two-entry queue of
+       table writes to drain.
+     - ``make model`` (cx_response_before_pointer_write); no bench run
+       places a core reset in that window yet (open)
+   * - M2
+     - The 3-bit core-reset generation wraps after eight core resets, so a
+       home read that the back end answers only after the eighth is taken
+       for a current one.
+     - moderate
+     - None in the RTL. The interface specification bounds the back end's
+       answer time to fewer than eight core resets, or asks for a media
+       reset. A count of owed answers kept on clk_media would remove the
+       bound (open).
+     - ``make model`` (cx_generation_wrap)
+   * - M3
+     - A READ holds a merge slot but its home read has not left when a
+       later WRITE, COMMIT and merge of the same line write home first, so
+       the READ returns a later value.
+     - serious
+     - Home reads and write frames leave each lane in command order, also
+       after a media reset.
+     - ``make model`` (cx_read_overtaken_by_merge); directed and random
+       runs exercise the order but carry no trace of this exact case (open)

@@ -659,13 +659,14 @@ module smu_xbar
   logic                   retire_error;
   logic                   retired;             // retire_event, one cycle later
   logic                   retired_error;
+  logic [3:0]             swap_settle;         // core cycles until the last retire's table write is done
 
   assign commit_active      = commit_state != COMMIT_IDLE;
   assign dir_owner_slot     = pick_slot_q;
   assign sequencer_want     = (commit_state == COMMIT_RUN) & pick_valid_q & commit_pending[pick_slot_q]
                               & credit_full[dir_owner_line[2:0]];
   assign sequencer_response = (commit_state == COMMIT_RUN) & (commit_pending == '0)
-                              & (lines_retired == lines_sent) & response_ready;
+                              & (lines_retired == lines_sent) & (swap_settle == '0) & response_ready;
   assign commit_clear       = sequencer_dispatch ? (PLB_SLOTS'(1) << pick_slot_q) : '0;
 
   // The pick does not see the dispatch of the cycle before, so a line just sent can be
@@ -709,6 +710,18 @@ module smu_xbar
         end
       endcase
     end
+  end
+
+  // RETIRE TABLE WRITES
+  // A stage queues a retire's table write (mask and slot cleared, pointers
+  // swapped for a flip) when it forwards the retire, and its two-entry queue
+  // drains one entry per clk_host edge. The commit response therefore waits
+  // three host periods after the last retire is counted, so that a core
+  // reset right after the response cannot lose a pointer swap.
+  always_ff @(posedge clk) begin
+    if (!rst_n) swap_settle <= '0;
+    else if (retired) swap_settle <= 4'd12;
+    else if (swap_settle != '0) swap_settle <= swap_settle - 4'd1;
   end
 
   always_ff @(posedge clk) begin
