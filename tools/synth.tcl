@@ -28,7 +28,13 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top $top {*}$::env(LEVEL_RTL)
+# A hardened block whose views are not built yet stays a black box with the
+# ports of its RTL.
+set boxes {}
+foreach module $::env(LEVEL_BLACK_BOXES) {
+  lappend boxes -blackbox $module
+}
+read_rtl -top $top {*}$boxes {*}$::env(LEVEL_RTL)
 read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 
 # SYNTHESIS
