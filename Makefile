@@ -16,7 +16,8 @@ include flow/$(LEVEL_DIR)/config.mk
 -include formal/model.mk
 -include signoff/signoff.mk
 
-export LEVEL LEVEL_DIR BUILD THREADS PLATFORM FLOW_SDC LEVEL_TOP LEVEL_RTL LEVEL_MACROS LEVEL_BLOCKS
+LEVEL_BLACK_BOXES ?=
+export LEVEL LEVEL_DIR BUILD THREADS PLATFORM FLOW_SDC LEVEL_TOP LEVEL_RTL LEVEL_MACROS LEVEL_BLOCKS LEVEL_BLACK_BOXES
 
 .DEFAULT_GOAL := all
 .PHONY: all help FORCE
@@ -52,8 +53,8 @@ HASH = $(PYTHON) scripts/content_hash.py
 SETTINGS = LEVEL=$(LEVEL) THREADS=$(THREADS) PLATFORM=$(PLATFORM)
 BLOCK_FILES = $(foreach block,$(LEVEL_BLOCKS),$(subst :, ,$(lastword $(subst =, ,$(block)))))
 FLOW_COMMON = flow/common.tcl flow/$(LEVEL_DIR)/settings.tcl flow/$(LEVEL_DIR)/config.mk $(FLOW_SDC) \
-	tools/tools.mk $(wildcard tools/hooks/*.tcl) $(BLOCK_FILES)
-LEVEL_FILES = $(wildcard flow/$(LEVEL_DIR)/$(1).tcl)
+	tools/tools.mk $(wildcard tools/hooks/*.tcl) $(BLOCK_FILES) $(wildcard flow/$(LEVEL_DIR)/queries.tcl)
+LEVEL_FILES = $(wildcard flow/$(LEVEL_DIR)/$(1).tcl flow/$(LEVEL_DIR)/$(1)_*.tcl)
 
 $(BUILD)/hash/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -154,45 +155,50 @@ floorplan-check: $(CHECK_DEF)
 	@mkdir -p $(BUILD)/logs
 	FLOORPLAN_DEF=$(CHECK_DEF) $(RUN_FLOORPLAN_CHECK) 2>&1 | tee $(BUILD)/logs/floorplan_check.log
 
-# A copy of the DEF with one top-facing pin on the south edge must fail.
+# A copy of the DEF with one north pin on the south edge must fail.
+FAULT_PIN ?= cmd_valid
 floorplan-fault: $(CHECK_DEF)
 	@mkdir -p $(BUILD)/logs $(BUILD)/fault
-	$(PYTHON) scripts/move_def_pin.py $(CHECK_DEF) $(BUILD)/fault/pin_moved.def cmd_valid
+	$(PYTHON) scripts/move_def_pin.py $(CHECK_DEF) $(BUILD)/fault/pin_moved.def $(FAULT_PIN)
 	if FLOORPLAN_DEF=$(BUILD)/fault/pin_moved.def $(RUN_FLOORPLAN_CHECK) > $(BUILD)/logs/floorplan_fault.log 2>&1; then \
-	  echo "floorplan-fault: the check passed a DEF with cmd_valid on the south edge"; exit 1; fi
+	  echo "floorplan-fault: the check passed a DEF with $(FAULT_PIN) on the south edge"; exit 1; fi
 	grep -q "^FAIL pin sides" $(BUILD)/logs/floorplan_fault.log
 	grep "^FAIL" $(BUILD)/logs/floorplan_fault.log
 	@echo "floorplan-fault: the check failed on the moved pin, as it must"
 
 # LEVELS
+# BUILD and LEVEL_RTL are exported with this level's values, and a make for
+# another level would take them from the environment, so they are dropped.
+LEVEL_ENV = env -u BUILD -u LEVEL_RTL
+
 .PHONY: lane-% top-%
 lane-%:
-	$(MAKE) LEVEL=smu_lane $*
+	$(LEVEL_ENV) $(MAKE) LEVEL=smu_lane $*
 top-%:
-	$(MAKE) LEVEL=smu_top $*
+	$(LEVEL_ENV) $(MAKE) LEVEL=smu_top $*
 
 # CI
 # The lane runs through global placement and scan stitching. signoff's early
 # run reads the stitched DEF that ci-early builds.
 .PHONY: ci-flow ci-eqcheck ci-early ci-floorplan-check ci-floorplan-fault
 ci-flow:
-	$(MAKE) LEVEL=smu_lane scan_stitch
-	$(MAKE) LEVEL=smu_lane flow-checks
+	$(LEVEL_ENV) $(MAKE) LEVEL=smu_lane scan_stitch
+	$(LEVEL_ENV) $(MAKE) LEVEL=smu_lane flow-checks
 
 ci-eqcheck:
-	$(MAKE) LEVEL=smu_lane equivalence
+	$(LEVEL_ENV) $(MAKE) LEVEL=smu_lane equivalence
 
 ci-early:
-	$(MAKE) LEVEL=smu_lane scan_stitch
+	$(LEVEL_ENV) $(MAKE) LEVEL=smu_lane scan_stitch
 	@echo "placed lane DEF: build/smu_lane/3_2_scan_stitch.def"
 
 ci-floorplan-check:
-	$(MAKE) LEVEL=smu_lane scan_stitch
-	$(MAKE) LEVEL=smu_lane floorplan-check
+	$(LEVEL_ENV) $(MAKE) LEVEL=smu_lane scan_stitch
+	$(LEVEL_ENV) $(MAKE) LEVEL=smu_lane floorplan-check
 
 ci-floorplan-fault:
-	$(MAKE) LEVEL=smu_lane scan_stitch
-	$(MAKE) LEVEL=smu_lane floorplan-fault
+	$(LEVEL_ENV) $(MAKE) LEVEL=smu_lane scan_stitch
+	$(LEVEL_ENV) $(MAKE) LEVEL=smu_lane floorplan-fault
 
 # CLEAN
 .PHONY: clean-level

@@ -7,6 +7,10 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports clk_scan]
 
+# Each lane gates its scan outputs with scan_mode, which its timing view does
+# not model, so they are held low here as the lane holds them in this mode.
+set_case_analysis 0 [get_pins {u_lane*/scan_out[*]}]
+
 # CLK_CORE
 create_clock -name clk_core -period 1000 [get_ports clk_core]
 

@@ -90,7 +90,8 @@ proc flow_dont_use {} {
 
 # CONSTRAINTS
 # The flow leaves scan_en free, so that shift paths are timed and get hold
-# repair too. Sign-off holds it by case analysis in each mode.
+# repair too. Sign-off holds it by case analysis in each mode. A level may
+# name other test ports to free in free_test_ports.
 # Once the clock tree stands, the port budgets are read a second time, against
 # the register nearest the tree's mean arrival. That register is chosen from
 # the parasitics at hand, so the second read comes after estimation or
@@ -99,7 +100,8 @@ proc flow_dont_use {} {
 proc flow_read_sdc {{clock_tree_built 0}} {
   set ::clock_tree_built $clock_tree_built
   read_sdc $::env(FLOW_SDC)
-  unset_case_analysis [get_ports $::scan_enable_port]
+  set free_ports [expr {[info exists ::free_test_ports] ? $::free_test_ports : $::scan_enable_port}]
+  unset_case_analysis [get_ports $free_ports]
   if {$clock_tree_built} {
     set_propagated_clock [all_clocks]
   }

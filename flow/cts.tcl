@@ -4,9 +4,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # CLOCK TREE
+# A level may build its own trunk first (cts_trunk) and name in
+# clock_tree_nets the nets below it that the tree builder is to buffer.
 set_wire_rc -clock -layer $clock_wire_layer
 flow_hook cts
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+flow_level_source cts_trunk
+set tree_nets [expr {[info exists clock_tree_nets] ? [list -clk_nets $clock_tree_nets] : {}}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$tree_nets
 flow_level_source cts
 
 # TIMING AGAINST THE TREE

@@ -10,5 +10,6 @@ set_voltage_domain -power VDD -ground VSS
 # LEVEL GRID
 flow_level_source pdn
 pdngen
+flow_level_source pdn_post
 
 flow_save 2_2_pdn

@@ -245,7 +245,8 @@ set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
 set report [open $build/reports/scan_chains.rpt w]
 puts $report "chain domain length first last gate"
 
-set index 0
+# A level whose lower chain bits belong to its blocks starts at scan_first_chain.
+set index [expr {[info exists scan_first_chain] ? $scan_first_chain : 0}]
 foreach entry $chains {
   lassign $entry domain chain
   set in_net [port_net "${scan_in_port}\[$index\]"]

@@ -5,6 +5,8 @@ flow_load 2_2_pdn
 # Each DFFHQN becomes the SDFH of the same size and Vt, whose QN has the same
 # polarity. The synchronizers' DFFASRHQN flops have no scan twin and stay out
 # of the chains, since no scan flop of the kit has an asynchronous reset.
+# SRAMs, hardened blocks and clock gates are sequential masters too, and are
+# passed over.
 # The scan flop has two more pins, which odb's swapMaster refuses, so each
 # flop is rebuilt under its own name with its nets and place.
 proc swap_to_twin {inst twin} {
@@ -44,6 +46,8 @@ foreach inst [[flow_block] getInsts] {
     }
     swap_to_twin $inst $twin
     incr swapped
+  } elseif {[[$inst getMaster] isBlock] || [string match ICG* $name]} {
+    continue
   } elseif {[[$inst getMaster] isSequential] && ![string match SDFH* $name]} {
     lappend plain "[$inst getName] ($name)"
   }

@@ -7,5 +7,9 @@ set corner $::env(VIEW_CORNER)
 flow_load 6_final $corner
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 flow_read_sdc 1
+
+# The test ports are left free, so that the view has the chains' arcs
+# (scan_in setup, clk_core to scan_out) by which the level above times them.
+unset_case_analysis [get_ports [list $scan_enable_port $scan_mode_port]]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib

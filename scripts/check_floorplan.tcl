@@ -5,7 +5,9 @@ source $level_dir/settings.tcl
 # TARGETS
 # From the requirements and the plan's floorplan, not from the flow's settings.
 set targets [dict create \
-  smu_lane {utilization 0.58 max_layer M6 chains 4 north {cmd_* shd_* rsp_* cfg_* scan_* clk_core clk_media rst_core_n rst_media_n} south {media_*} window 0.5}]
+  smu_lane {utilization 0.58 max_layer M6 chains 4 north {cmd_* shd_* rsp_* cfg_* scan_* clk_core clk_media rst_core_n rst_media_n} south {media_*} window 0.5} \
+  smu_top {utilization "" max_layer M7 supply_layer M9 chains 8 first_chain 32 north {host_* clk_core clk_scan rst_* scan_*} south {media*}
+    centre {host_* clk_core} centre_share 0.34 lane_orients {R0 R0 R0 R0 MY MY MY MY} max_channel 12.0}]
 if {![dict exists $targets $::env(LEVEL)]} {
   puts "check_floorplan: no targets for $::env(LEVEL)"
   exit 1
@@ -51,6 +53,9 @@ if {$wanted ne ""} {
 set setting_top [lindex [split $signal_layers -] 1]
 check [expr {$setting_top eq [dict get $target max_layer] && $max_layer eq [dict get $target max_layer]}] \
   "routing layers end at [dict get $target max_layer] (signal $signal_layers, max $max_layer)"
+set clock_top [lindex [split $clock_layers -] 1]
+check [expr {[[$tech findLayer $clock_top] getRoutingLevel] <= [[$tech findLayer [dict get $target max_layer]] getRoutingLevel]}] \
+  "clock layers $clock_layers end at or below [dict get $target max_layer]"
 check [expr {$scan_chains == [dict get $target chains]}] "scan chain setting $scan_chains"
 
 # UTILIZATION
@@ -119,6 +124,34 @@ foreach macro $macros {
   check [expr {[$macro getOrient] in $macro_orients}] "macro [$macro getName] in [$macro getOrient]"
 }
 
+# LANES
+# Lane N stands N-th from the west, in its own orientation, with channels no
+# wider than the target between neighbours.
+if {[dict exists $target lane_orients]} {
+  set lanes {}
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] eq "smu_lane" && [regexp {([0-9]+)$} [$macro getName] -> index]} {
+      lappend lanes [list $index $macro]
+    }
+  }
+  set lanes [lsort -integer -index 0 $lanes]
+  set orients [dict get $target lane_orients]
+  check [expr {[llength $lanes] == [llength $orients]}] "[llength $lanes] lanes, target [llength $orients]"
+  set previous ""
+  foreach entry $lanes wanted $orients {
+    if {$entry eq ""} break
+    lassign $entry index lane
+    set box [$lane getBBox]
+    check [expr {[$lane getOrient] eq $wanted}] "lane $index in [$lane getOrient], target $wanted"
+    if {$previous ne ""} {
+      set channel [um [expr {[$box xMin] - [$previous xMax]}]]
+      check [expr {$channel >= 0 && $channel <= [dict get $target max_channel] + 1e-6}] \
+        [format "channel west of lane %d is %.3f um, at most %.1f um" $index $channel [dict get $target max_channel]]
+    }
+    set previous $box
+  }
+}
+
 # PINS
 # Top-facing pins lie on the north edge inside one window at one end of it,
 # the media pins on the south edge, and no pin is above the top layer.
@@ -158,8 +191,8 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {![llength $wrong]}] "pin sides and layers ([llength $wrong] wrong: [lrange $wrong 0 4])"
 
-set window [expr {[dict get $target window] * [$die dx]}]
-if {[llength $north_x]} {
+if {[dict exists $target window] && [llength $north_x]} {
+  set window [expr {[dict get $target window] * [$die dx]}]
   set low [tcl::mathfunc::min {*}$north_x]
   set high [tcl::mathfunc::max {*}$north_x]
   set west [expr {$high <= [$die xMin] + $window}]
@@ -168,6 +201,46 @@ if {[llength $north_x]} {
     [um $low] [um $high] [um $window]]
 }
 
+# Ports that enter mid-north lie within the middle share of the north edge.
+if {[dict exists $target centre]} {
+  set half [expr {[dict get $target centre_share] * [$die dx] / 2}]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set count 0
+  set outside {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set matched 0
+    foreach pattern [dict get $target centre] {
+      if {[string match $pattern $name]} { set matched 1 }
+    }
+    if {!$matched || ![llength [$bterm getBPins]]} continue
+    incr count
+    set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {abs(([$shape xMin] + [$shape xMax]) / 2 - $middle) > $half} {
+      lappend outside $name
+    }
+  }
+  check [expr {$count > 0 && ![llength $outside]}] [format "%d centre pins within %.1f um of the middle (%d outside: %s)" \
+    $count [um $half] [llength $outside] [lrange $outside 0 4]]
+}
+
+# Media channel N lies beneath lane N.
+if {[dict exists $target lane_orients]} {
+  set astray {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^media([0-9]+)_} [$bterm getName] -> index]} continue
+    incr count
+    set lane [$block findInst u_lane$index]
+    set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {$lane eq "NULL" || [$shape xMin] < [[$lane getBBox] xMin] || [$shape xMax] > [[$lane getBBox] xMax]} {
+      lappend astray [$bterm getName]
+    }
+  }
+  check [expr {$count > 0 && ![llength $astray]}] "$count media pins beneath their lanes ([llength $astray] astray: [lrange $astray 0 4])"
+}
+
+set supply_layer [expr {[dict exists $target supply_layer] ? [dict get $target supply_layer] : $supply_pin_layer}]
 set supply_pins 0
 set supply_wrong 0
 foreach net {VDD VSS} {
@@ -176,11 +249,11 @@ foreach net {VDD VSS} {
   foreach bpin [$bterm getBPins] {
     foreach shape [$bpin getBoxes] {
       incr supply_pins
-      if {[[$shape getTechLayer] getName] ne $supply_pin_layer} { incr supply_wrong }
+      if {[[$shape getTechLayer] getName] ne $supply_layer} { incr supply_wrong }
     }
   }
 }
-check [expr {$supply_pins > 0 && $supply_wrong == 0}] "$supply_pins supply pin shapes, $supply_wrong off $supply_pin_layer"
+check [expr {$supply_pins > 0 && $supply_wrong == 0}] "$supply_pins supply pin shapes, $supply_wrong off $supply_layer"
 
 # SCAN CHAINS
 # Each chain runs from scan_in[c] through SI pins, possibly through buffers,
@@ -189,7 +262,7 @@ check [expr {$supply_pins > 0 && $supply_wrong == 0}] "$supply_pins supply pin s
 # The next flop's SI pin, or the scan_mode gate at the chain's end, reached
 # from a net through buffers alone.
 proc buffered_source {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set bterms [$net getBTerms]
     if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
     set next "NULL"
@@ -205,7 +278,7 @@ proc buffered_source {net} {
 
 proc chain_step {net mode_port} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -231,6 +304,23 @@ proc chain_step {net mode_port} {
   return {}
 }
 
+# The port that a net reaches through buffers alone, such as the output
+# buffers of the placed design, or nothing.
+proc port_ahead {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 proc clock_port {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set bterms [$net getBTerms]
@@ -252,10 +342,13 @@ set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
 }
+# A level whose lower chain bits pass through its blocks has its own chains
+# from first_chain on.
 set visited [dict create]
 set chains 0
 set chain_faults {}
-for {set index 0} {[$block findBTerm "${scan_in_port}\[$index\]"] ne "NULL"} {incr index} {
+set first_chain [expr {[dict exists $target first_chain] ? [dict get $target first_chain] : 0}]
+for {set index $first_chain} {[$block findBTerm "${scan_in_port}\[$index\]"] ne "NULL"} {incr index} {
   incr chains
   set net [[$block findBTerm "${scan_in_port}\[$index\]"] getNet]
   set length 0
@@ -280,8 +373,7 @@ for {set index 0} {[$block findBTerm "${scan_in_port}\[$index\]"] ne "NULL"} {in
     set net [[$found findITerm QN] getNet]
     if {$net eq "NULL"} break
   }
-  set out [$block findBTerm "${scan_out_port}\[$index\]"]
-  set closed [expr {$end ne "" && $out ne "NULL" && [$out getNet] eq $end}]
+  set closed [expr {$end ne "" && [port_ahead $end] eq "${scan_out_port}\[$index\]"}]
   check [expr {$closed && [llength $domains] == 1 && $length > 0}] \
     "chain $index: $length flops, domain [join $domains ,], [expr {$closed ? "ends at scan_out through the scan_mode gate" : "does not reach scan_out"}]"
 }

@@ -13,7 +13,7 @@ ci-early-lane: ci-flow
 	signoff run signoff/smu_lane.toml --early build/smu_lane/3_2_scan_stitch.def --out $(SIGNOFF_OUT)/ci_lane_early
 
 ci-early-top:
-	$(MAKE) LEVEL=smu_top synth
+	$(LEVEL_ENV) $(MAKE) LEVEL=smu_top synth
 	signoff run signoff/smu_top.toml --early build/smu_top/1_synth.v --out $(SIGNOFF_OUT)/ci_top_early
 
 signoff-function:

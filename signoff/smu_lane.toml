@@ -29,6 +29,17 @@ scheme = "reset"
 from = ["rst_core_n", "rst_media_n"]
 reason = "asynchronous resets, released through a synchronizer in each clock domain"
 
+# POWER
+# Activity comes from lane 0 in the top's workload. The window covers the
+# sustained merge traffic only (the workload's throughput window is cycles
+# 1730 to 4270), so that the lane's power and its drop are not diluted by
+# reset and configuration.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = 1800
+to_ns = 4200
+
 # PORT BUDGETS
 # The top's share of each lane port path, derived in the plan, Timing.
 [[timing.port]]

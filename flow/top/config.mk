@@ -14,7 +14,23 @@ LEVEL_MACROS = fakeregfile_128x64 fakeram_256x128 fakeram7_256x34
 # other corners' views lie beside the slow one.
 LANE_LEF ?= build/smu_lane/6_final.lef
 LANE_LIB ?= build/smu_lane/views/smu_lane_SS.lib
+
+# In a checkout where the lane has no views yet, synthesis keeps the lane as a
+# black box of its RTL ports. That netlist serves the early sign-off of the
+# constraints only, since layout needs the lane's abstract.
+ifeq ($(wildcard $(LANE_LIB)),)
+LEVEL_BLACK_BOXES = smu_lane
+LEVEL_RTL += rtl/smu_lane.sv
+else
 LEVEL_BLOCKS = smu_lane=$(LANE_LEF):$(LANE_LIB)
+endif
+
+# FLOORPLAN CHECK
+# The top is held to its targets on the legal placement, since the globally
+# placed cells still lie in the macros' halos. The negative case moves a host
+# port to the south edge.
+CHECK_DEF = $(BUILD)/3_3_place.def
+FAULT_PIN = host_in_valid
 
 # CONGESTION AND PICTURES
 # Global routing of the placed top gives the overflow by layer and region and

@@ -256,3 +256,35 @@ if {[llength $unplaced]} {
 # lane channels and the PLB channels have theirs too.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+
+# CHANNEL UNDER THE COLUMN
+# The PLB column caps the channel between the two centre lanes. Its macros
+# block M1 to M4 and the lanes M1 to M6, so cells in that channel could only
+# be reached on M5, and the global route overflowed there. The channel's rows
+# and their taps are removed, so no cell is placed in it.
+foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
+  set low [[$west getBBox] xMax]
+  set high [[$east getBBox] xMin]
+  if {$high <= [flow_dbu $column_x] || $low >= [flow_dbu $column_end]} continue
+  set bottom [flow_dbu $lane_y]
+  set top [flow_dbu $column_y]
+  set rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $low && [$box xMax] <= $high && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+      odb::dbRow_destroy $row
+      incr rows
+    }
+  }
+  set taps 0
+  foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= $low && [$box xMax] <= $high && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+      odb::dbInst_destroy $inst
+      incr taps
+    }
+  }
+  puts [format "floorplan: channel %.3f to %.3f um under the PLB column, %d rows and %d taps removed" \
+    [flow_um $low] [flow_um $high] $rows $taps]
+}

@@ -28,6 +28,30 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: $widened M9 straps over the PLB column widened to $plb_strap_width um"
 
+# SUPPLY PINS
+# The core spans the die's full width, so pdngen also makes supply pins where
+# the rails and the M5, M6 and M8 straps meet the die edge. The top is fed at
+# its bumps on M9 alone, so only the M9 shapes stay.
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  set kept {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $m9} {
+        lappend kept [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach box $kept {
+    odb::dbBox_create $bpin $m9 {*}$box
+  }
+  $bpin setPlacementStatus $status
+  puts "pdn: $net_name keeps [llength $kept] pin shapes on M9"
+}
+
 # BUMP SOURCES
 # Bumps stand in rows half a bump pitch apart, VDD and VSS alternating, so
 # that each rail has a bump every bump pitch in x and y. Each bump feeds the

@@ -51,13 +51,19 @@ set async_inputs {rst_core_n rst_media_n rst_host_n}
 set free_test_ports {scan_en}
 
 # CLOCK TREE
-# LVT cells, for the 330 ps from clk_core to the lane pins. The trunk runs on
-# M6 and M7, and the tree is estimated on M6.
+# LVT cells, for the 330 ps from clk_core to the lane pins. Clock wires are
+# estimated on M5, whose resistance the kit's default for clocks overstates
+# by a factor of 2.7.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
-set clock_wire_layer M6
+set clock_wire_layer M5
 set hold_margin 10
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_span 130.0            ;# um, longest unrepeated arm of the lane trunk
+set core_buffer_choices {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L}
+set balance_buffer BUFx2_ASAP7_75t_L
+set balance_step 18.0           ;# ps, a little over one balance buffer's delay
 
 # CONGESTION
 # Nets with more pins than this (clocks and scan_en) get their trees later and

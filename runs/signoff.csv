@@ -1,0 +1,16 @@
+name,figure,value
+smu_lane,bench_lane_beats_per_cycle,0.328
+smu_lane,bench_strided_lane_beats_per_cycle,0.332
+smu_lane,cell_area_um2,6343.71
+smu_lane,core_area_um2,10285.7
+smu_lane,die_area_um2,10738
+smu_lane,excepted_endpoints,32
+smu_lane,exceptions,8
+smu_lane,hold_slack_ns,0.012366
+smu_lane,max_delays_ns,4
+smu_lane,period_ns,1
+smu_lane,power_mw,15.8626
+smu_lane,setup_slack_ns,0.039861
+smu_lane,synth_cells,34810
+smu_lane,timed_endpoints,40571
+smu_lane,wire_length_um,203621
