@@ -199,6 +199,7 @@ module smu_media_model #(
     if (send_flit < 0) begin
       if (env.cycle < answer_due[0]) return;
       if (answer_kind[0] == FRAME_WRITE && st.hold_acks) return;
+      if (answer_kind[0] == FRAME_READ && st.hold_reads) return;
       if (env.random.chance(st.gap_percent)) return;
       send_flit = 0;
     end else if (env.random.chance(st.gap_percent)) begin

@@ -48,6 +48,7 @@ package smu_tb_pkg;
     int        buffers;          // flit buffers, one credit each after reset
     int        credit_delay;     // media cycles a flit holds its buffer
     bit        hold_acks;
+    bit        hold_reads;
     bit        hold_credits;     // keep freed buffers, except credits_spare of them
     int        credits_spare;
     int        gap_percent;      // idle media cycles between answer flits
@@ -78,6 +79,7 @@ package smu_tb_pkg;
       buffers      = 8;
       credit_delay = 1;
       hold_acks    = 0;
+      hold_reads   = 0;
       hold_credits = 0;
       credits_spare = 0;
       gap_percent  = 0;

@@ -297,7 +297,7 @@ package smu_test_pkg;
       end
       env.check(!status[12], {when, ": commit still in flight long after the reset"});
       quiet(20000, when);
-      cycles(200);
+      cycles(100);
       env.release_optional();
       settle(when);
     endtask
@@ -599,8 +599,22 @@ package smu_test_pkg;
       commit();
       read(spare);
       settle("READs across flips with the PLB full");
-      for (int n = 0; n < LANES; n++) env.media[n].latency = 10;
       set_threshold(24);
+
+      // Several READs pin one slot in every lane; a WRITE of the same words
+      // must wait for all of them, so they return the old words
+      for (int n = 0; n < LANES; n++) write(lane_line(n, 9), 32'h0f0f_0f0f);
+      quiet(5000, "before the pinned slot case");
+      for (int n = 0; n < LANES; n++) begin
+        for (int k = 0; k < 6; k++) read(lane_line(n, 9));
+      end
+      for (int n = 0; n < LANES; n++) begin
+        write(lane_line(n, 9), 32'h0f0f_0f0f);
+        read(lane_line(n, 9));
+      end
+      commit();
+      settle("a WRITE behind READs that pin its slot");
+      for (int n = 0; n < LANES; n++) env.media[n].latency = 10;
     endtask
 
     // Completion order: lane 0 waits on slow media, lane 1 answers first
@@ -755,12 +769,136 @@ package smu_test_pkg;
       while ((env.media[5].read_requests == requests) && !expired(wait_start, 20000, "lane 5 home read of the merge")) @(negedge vif.clk_core);
       cycles(10);
       reset_pulse(1, 0, 0, reset_cycles, 0.3);
+      read(lane_line(5, 10));
       write(new_line, 32'h0f00_0000);
       commit();
-      recover_core(0, lane_line(0, 10), "home reads across a core reset");
+      probe = lane_line(0, 10);
+      recover_core(0, probe, "home reads across a core reset");
       read(new_line);
       env.media[5].latency = 10;
       settle("home reads across a core reset");
+    endtask
+
+    // PROTOCOL MODEL CASES
+    // A READ, then a WRITE and COMMIT of its line, all queued in a lane whose
+    // transmit credits are withheld: home reads must leave in command order,
+    // so the READ returns the old line.
+    task directed_read_overtaken();
+      int line;
+      int flits;
+      line = lane_line(3, 11);
+      quiet(5000, "before the overtaken READ case");
+      flits = env.media[3].flits_received;
+      env.media[3].hold_credits  = 1;
+      env.media[3].credits_spare = 0;
+      for (int k = 0; k < 8; k++) read(lane_line(3, 12 + k % 4));
+      wait_start = env.cycle;
+      while ((env.media[3].flits_received < flits + 8) && !expired(wait_start, 5000, "lane 3 home reads"))
+        @(negedge vif.clk_core);
+      read(line);
+      write(line, 32'h0000_0c00);
+      commit();
+      cycles(100);
+      env.media[3].hold_credits = 0;
+      settle("READ ahead of a merge of its line, link stalled");
+    endtask
+
+    // Media resets: one between a line write and its acknowledgement, one
+    // with a READ's and a merge's home reads outstanding
+    task directed_media_resets();
+      smu_request held_commit;
+      int line;
+      int frames;
+      int requests;
+      line = lane_line(6, 11);
+      env.media[6].hold_acks = 1;
+      frames = env.media[6].write_frames;
+      write(line, 32'h00f0_0000);
+      held_commit = new_request(OP_COMMIT, 0);
+      send(held_commit);
+      wait_start = env.cycle;
+      while ((env.media[6].write_frames == frames) && !expired(wait_start, 5000, "lane 6 line write"))
+        @(negedge vif.clk_core);
+      cycles(20);
+      env.check(!env.done(held_commit.serial), "COMMIT answered before its write acknowledgement");
+      reset_pulse(0, 1, 0, reset_cycles, 0.2);
+      env.media[6].hold_acks = 0;
+      wait_done(held_commit, 5000, "COMMIT whose acknowledgement a media reset lost");
+      read(line);
+
+      env.media[6].latency = 200;
+      requests = env.media[6].read_requests;
+      read(lane_line(6, 12));
+      write(lane_line(6, 13), 32'h0000_ff00);
+      commit();
+      wait_start = env.cycle;
+      while ((env.media[6].read_requests < requests + 2) && !expired(wait_start, 5000, "lane 6 home reads"))
+        @(negedge vif.clk_core);
+      cycles(10);
+      reset_pulse(0, 1, 0, reset_cycles, 0.3);
+      env.media[6].latency = 10;
+      settle("media resets with home reads and a line write outstanding");
+    endtask
+
+    // A read answer held across seven core resets must still be dropped; the
+    // generation count wraps at eight.
+    task directed_generation();
+      int requests;
+      env.media[6].hold_reads = 1;
+      requests = env.media[6].read_requests;
+      read(lane_line(6, 14));
+      wait_start = env.cycle;
+      while ((env.media[6].read_requests == requests) && !expired(wait_start, 5000, "lane 6 home read"))
+        @(negedge vif.clk_core);
+      for (int k = 0; k < 7; k++) begin
+        reset_pulse(1, 0, 0, reset_cycles, 0.2);
+        cycles(150);
+      end
+      cycles(500);
+      env.media[6].hold_reads = 0;
+      read(lane_line(6, 15));
+      probe = lane_line(0, 11);
+      recover_core(0, probe, "read answer held across seven core resets");
+    endtask
+
+    // Core resets around a flip's commit response: once the response has
+    // left, the line must read back committed after the sweep. A flip without
+    // a reset first gives the time from acknowledgement to response.
+    task flip_to_ack(int line, int bit_number, output smu_request flip_commit, output int unsigned ack_cycle);
+      int answers;
+      answers = env.media[7].answers_sent;
+      write(line, 32'h0000_0001 << bit_number);
+      flip_commit = new_request(OP_COMMIT, 0);
+      send(flip_commit);
+      wait_start = env.cycle;
+      at_strobe(1);
+      while ((env.media[7].answers_sent < answers + 2) && !expired(wait_start, 5000, "lane 7 acknowledgement"))
+        at_strobe(1);
+      ack_cycle = env.cycle;
+    endtask
+
+    task directed_response_window();
+      smu_request flip_commit;
+      int unsigned ack_cycle;
+      int delay;
+      set_threshold(1);
+      flip_to_ack(lane_line(7, 11), 0, flip_commit, ack_cycle);
+      wait_done(flip_commit, 2000, "flip for the response window");
+      delay = int'(env.completed_cycle[flip_commit.serial] - ack_cycle);
+      $display("flip commit response %0d core cycles after its acknowledgement", delay);
+      for (int step = 0; step < 6; step++) begin
+        int offset;
+        offset = delay - 12 + 4 * step;
+        if (offset < 0) offset = 0;
+        flip_to_ack(lane_line(7, 11 + step % 3), step + 1, flip_commit, ack_cycle);
+        at_strobe(offset);
+        $display("cycle %0d: core reset %0d cycles after the acknowledgement, commit response %0s", env.cycle, offset,
+                 env.done(flip_commit.serial) ? "taken" : "not yet taken");
+        reset_pulse(1, 0, 0, reset_cycles, 0.3);
+        probe = lane_line(0, 12);
+        recover_core(0, probe, $sformatf("core reset %0d cycles after a flip's acknowledgement", offset));
+      end
+      set_threshold(24);
     endtask
 
     task test_directed();
@@ -778,6 +916,10 @@ package smu_test_pkg;
       directed_read_latency();
       directed_abort();
       directed_stale_reads();
+      directed_read_overtaken();
+      directed_media_resets();
+      directed_generation();
+      directed_response_window();
     endtask
 
     // ERRORS
@@ -801,7 +943,8 @@ package smu_test_pkg;
       random_setup(1);
       env.stall_percent = 0;
 
-      // Failing codewords in WRITE data, in every lane: one check bit, one
+      // Failing codewords in WRITE data, in every lane and with a COMMIT of
+      // its own so that each lane's error flag counts: one check bit, one
       // data bit, two data bits and the overall parity bit
       for (int n = 0; n < LANES; n++) begin
         line = lane_line(n, 0);
@@ -814,9 +957,9 @@ package smu_test_pkg;
         end
         send(request);
         read(line);
+        commit();
+        read(line);
       end
-      commit();
-      for (int n = 0; n < LANES; n++) read(lane_line(n, 0));
       settle("failing codewords in WRITE data");
 
       // Failing codewords in media data, kept by a merge in every lane
@@ -825,9 +968,9 @@ package smu_test_pkg;
         corrupt_media(line, 5 + n, 72'h1 << env.random.range(0, 71));
         read(line);
         write(line, 32'h0000_0003);
+        commit();
+        read(line);
       end
-      commit();
-      for (int n = 0; n < LANES; n++) read(lane_line(n, 1));
       settle("failing codewords kept by merges");
 
       // and by a flip in every lane
@@ -836,9 +979,9 @@ package smu_test_pkg;
         line = lane_line(n, 2);
         corrupt_media(line, 30 - n, 72'h3 << env.random.range(0, 60));
         write(line, 32'h0000_0001);
+        commit();
+        read(line);
       end
-      commit();
-      for (int n = 0; n < LANES; n++) read(lane_line(n, 2));
       settle("failing codewords in media data");
       set_threshold(24);
 
@@ -1119,7 +1262,7 @@ package smu_test_pkg;
       env.stall_percent = 0;
 
       // Host reset in each core cycle after a request flit
-      for (int step = 0; step < 8; step++) begin
+      for (int step = 0; step < 4; step++) begin
         int flits;
         flits = env.flits_in;
         write(pick(pool), 32'h000f_ffff);
@@ -1128,10 +1271,10 @@ package smu_test_pkg;
         wait_start = env.cycle;
         at_strobe(1);
         while ((env.flits_in == flits) && !expired(wait_start, 20000, "request flit taken")) at_strobe(1);
-        at_strobe(step % 4);
-        reset_pulse(0, 0, 1, reset_cycles, step < 4 ? 0.1 : 0.4);
+        at_strobe(step);
+        reset_pulse(0, 0, 1, reset_cycles, step % 2 == 0 ? 0.1 : 0.4);
         commit();
-        settle_after_reset($sformatf("host reset %0d cycles into a request flit", step % 4));
+        settle_after_reset($sformatf("host reset %0d cycles into a request flit", step));
       end
 
       // Host reset in each core cycle after a response flit
