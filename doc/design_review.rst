@@ -239,8 +239,9 @@ are in formal/README.rst.
      - The commit response waits three clk_host periods after the last
        retire is counted, long enough for a stage's two-entry queue of
        table writes to drain.
-     - ``make model`` (cx_response_before_pointer_write); no bench run
-       places a core reset in that window yet (open)
+     - ``make model`` (cx_response_before_pointer_write), directed (core
+       resets from 12 cycles before to 8 cycles after a flip's commit
+       response)
    * - M2
      - The 3-bit core-reset generation wraps after eight core resets, so a
        home read that the back end answers only after the eighth is taken
@@ -258,5 +259,5 @@ are in formal/README.rst.
      - serious
      - Home reads and write frames leave each lane in command order, also
        after a media reset.
-     - ``make model`` (cx_read_overtaken_by_merge); directed and random
-       runs exercise the order but carry no trace of this exact case (open)
+     - ``make model`` (cx_read_overtaken_by_merge), directed (READ, WRITE
+       and COMMIT of one line with the lane's transmit credits withheld)
