@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/$(LEVEL_DIR)/config.mk
 -include formal/model.mk
 -include signoff/signoff.mk
+-include scripts/checks.mk
 
 LEVEL_BLACK_BOXES ?=
 export LEVEL LEVEL_DIR BUILD THREADS PLATFORM FLOW_SDC LEVEL_TOP LEVEL_RTL LEVEL_MACROS LEVEL_BLOCKS LEVEL_BLACK_BOXES
