@@ -92,6 +92,7 @@ the early sign-off runs of both levels and the floorplan check.
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, channels, clocks, flat timing, IR sum |
 | `make model` | the protocol models (outside CI) |
 | `scripts/run_bench.sh` | all twelve testbench runs in Verilator |
+| `tools/four_state_bench.sh` | the same runs in the four-state simulator |
 
 The project needs the `signoff` command, which is its sign-off: a design is
 signed off only when `signoff run` prints SIGNOFF PASS at every level and
