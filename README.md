@@ -9,7 +9,7 @@ dirty. The block is one top level, `smu_top`, with eight copies of one
 hardened lane, `smu_lane`, and 16 SRAM macros, in a 6:1 strip between the
 host front end (north) and the media back end (south).
 
-![Top placement: eight lanes along the south edge, the PLB column at the centre](runs/images/top_place_1.png)
+![Top placement: eight lanes along the south edge, the PLB column at the centre](runs/images/top_place_2.png)
 
 **The design is not signed off.** What stands open is listed below and in
 signoff/pending.
