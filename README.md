@@ -71,8 +71,8 @@ Open (each stands in signoff/pending or in the runs' records):
   split by about 59 ps.
 - No sign-off run of the top, no flat timing and no top IR analysis have
   been made.
-- CI takes about 25 minutes against an aim of 20, mostly in the mutant
-  runs of the two levels.
+- CI took 20.5 minutes on a clean clone, most of it in the top's mutant
+  runs (17 minutes).
 
 
 ## Building and testing
