@@ -23,7 +23,7 @@ runs=(
 
 failed=0
 for run in "${runs[@]}"; do
-  if tools/poppy_bench.sh "$run" 1 --two-state=random:1 --two-state-module smu_clkgen > /dev/null 2>&1; then
+  if tools/four_state_run.sh "$run" 1 --two-state=random:1 --two-state-module smu_clkgen > /dev/null 2>&1; then
     echo "PASS four-state $run"
   else
     echo "FAIL four-state $run"
