@@ -28,7 +28,7 @@ help:
 	@echo "make [LEVEL=smu_lane|smu_top] STAGE     synth floorplan pdn scan_swap global_place scan_stitch place cts route final views"
 	@echo "make [LEVEL=...] report-place report-cts report-route reports and picture of a stage"
 	@echo "make lane-STAGE, top-STAGE              one stage of one level"
-	@echo "make ci-flow ci-eqcheck ci-early ci-floorplan-check ci-floorplan-fault"
+	@echo "make ci-flow ci-equivalence ci-early ci-floorplan-check ci-floorplan-fault"
 	@echo "make clean-level                         remove build/LEVEL"
 
 # LIBRARIES
@@ -181,12 +181,12 @@ top-%:
 # CI
 # The lane runs through global placement and scan stitching. signoff's early
 # run reads the stitched DEF that ci-early builds.
-.PHONY: ci-flow ci-eqcheck ci-early ci-floorplan-check ci-floorplan-fault
+.PHONY: ci-flow ci-equivalence ci-early ci-floorplan-check ci-floorplan-fault
 ci-flow:
 	$(LEVEL_ENV) $(MAKE) LEVEL=smu_lane scan_stitch
 	$(LEVEL_ENV) $(MAKE) LEVEL=smu_lane flow-checks
 
-ci-eqcheck:
+ci-equivalence:
 	$(LEVEL_ENV) $(MAKE) LEVEL=smu_lane equivalence
 
 ci-early:

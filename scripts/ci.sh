@@ -46,14 +46,14 @@ run_step top_function signoff run signoff/smu_top.toml --only lock,design,bench,
 top_function=$!
 
 run_step lane_flow make ci-flow
-run_step lane_eqcheck make ci-eqcheck
+run_step lane_equivalence make ci-equivalence
 run_step lane_early make ci-early-lane
 run_step top_early make ci-early-top
 run_step floorplan_check make ci-floorplan-check
 run_step floorplan_fault make ci-floorplan-fault
 wait "$lane_function" "$top_function"
 
-for name in lock lane_function top_function lane_flow lane_eqcheck lane_early top_early floorplan_check floorplan_fault; do
+for name in lock lane_function top_function lane_flow lane_equivalence lane_early top_early floorplan_check floorplan_fault; do
   report_step "$name"
 done
 
