@@ -1,6 +1,6 @@
 name,figure,value
-smu_lane,bench_lane_beats_per_cycle,0.328
-smu_lane,bench_strided_lane_beats_per_cycle,0.332
+smu_lane,bench_lane_beats_per_cycle,0.314
+smu_lane,bench_strided_lane_beats_per_cycle,0.312
 smu_lane,cell_area_um2,6343.71
 smu_lane,core_area_um2,10285.7
 smu_lane,die_area_um2,10738
