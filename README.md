@@ -17,21 +17,21 @@ signoff/pending.
 ## Targets and measured results
 
 Figures name the run that produced them; runs/ holds each run's record.
-Lane sign-off figures come from the full sign-off run of the lane
-(runs/lane_signoff_full_2.txt, on the RTL as of commit adb18a1), top
+Lane sign-off figures come from the lane's third full sign-off run
+(runs/lane_signoff_full_3.txt, on the RTL as of commit 98ccdc0), top
 figures from the top's flow reports at placement and clock tree
 (runs/top_place_2.rst, runs/top_cts_1.rst), and the throughput from the
 bench on the current RTL.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained throughput, lowest lane | >= 0.3 merged beats/cycle | 0.314 | bench, test=workload |
+| Sustained throughput, lowest lane | >= 0.3 merged beats/cycle | 0.314 | bench, test=workload (commit 98ccdc0) |
 | Divider phase after every reset | checked by the bench | passes in all 12 runs | bench |
 | Lane setup slack, SS, func | >= 0 | +39.9 ps | lane sign-off |
 | Lane hold slack, FF | >= 0 | +12.4 ps | lane sign-off |
 | Lane clock insertion (lane's share) | <= 260 ps | 147 ps clk_core, 134 ps clk_media | lane sign-off (clocks) |
 | Lane skew and port skew | <= 100 ps | 17.7 ps, 11.5 ps | lane sign-off (clocks) |
-| Lane static IR drop (lane's share) | <= 0.5% | passes | lane sign-off (ir) |
+| Lane static IR drop (lane's share) | <= 0.5% | 0.293% at 15.9 mW | lane sign-off (ir, power) |
 | Lane utilization at the floorplan | 58% | 58.0% (61.7% routed) | lane flow |
 | Lane cells (planned 24,000) | locked bar 1.5 x 48,000 | 34,810 | lane synthesis, MERGE_SLOTS 8 |
 | Top cells (planned 14,000) | locked bar 1.5 x 28,000 | 65,960 | top synthesis (miss) |
@@ -55,10 +55,10 @@ Closed:
 - The whole RTL at full size with MERGE_SLOTS = 8, the testbench and the
   reference model. All twelve runs pass, and the sign-off command's bench and
   mutant checks pass on both levels.
-- The lane from RTL to routed GDS, LEF and Liberty. Its full sign-off run
-  passes every group but gate simulation, which failed on an RTL assertion
-  that fired before any reset. That assertion is fixed, and the lane's run
-  has to be repeated on the current RTL.
+- The lane from RTL to routed GDS, LEF and Liberty. Its third full sign-off
+  run passed all 26 groups that apply except the record, whose throughput
+  figures had moved with the last RTL change; they are recorded again, and
+  a clean whole run of the lane is still to be made.
 - The top through placement and clock tree in the repository's flow.
 
 Open (each stands in signoff/pending or in the runs' records):
