@@ -11,14 +11,15 @@ host front end (north) and the media back end (south).
 
 ![Top placement: eight lanes along the south edge, the PLB column at the centre](runs/images/top_place_2.png)
 
-**The design is not signed off.** What stands open is listed below and in
+**The design is not signed off.** The lane level is (SIGNOFF PASS); the top is not. What stands open is listed below and in
 signoff/pending.
 
 ## Targets and measured results
 
 Figures name the run that produced them; runs/ holds each run's record.
-Lane sign-off figures come from the lane's third full sign-off run
-(runs/lane_signoff_full_3.txt, on the RTL as of commit 98ccdc0), top
+Lane sign-off figures come from the lane's fourth full sign-off run, which
+gave SIGNOFF PASS (runs/lane_signoff_full_4.txt, on the RTL as of commit
+98ccdc0), top
 figures from the top's flow reports at placement and clock tree
 (runs/top_place_2.rst, runs/top_cts_1.rst), and the throughput from the
 bench on the current RTL.
@@ -29,8 +30,8 @@ bench on the current RTL.
 | Divider phase after every reset | checked by the bench | passes in all 12 runs | bench |
 | Lane setup slack, SS, func | >= 0 | +39.9 ps | lane sign-off |
 | Lane hold slack, FF | >= 0 | +12.4 ps | lane sign-off |
-| Lane clock insertion (lane's share) | <= 260 ps | 147 ps clk_core, 134 ps clk_media | lane sign-off (clocks) |
-| Lane skew and port skew | <= 100 ps | 17.7 ps, 11.5 ps | lane sign-off (clocks) |
+| Lane clock insertion (lane's share) | <= 260 ps | 145 ps mean | lane sign-off (clocks) |
+| Lane clock skew | <= 100 ps | 10.9 ps | lane sign-off (clocks) |
 | Lane static IR drop (lane's share) | <= 0.5% | 0.293% at 15.9 mW | lane sign-off (ir, power) |
 | Lane utilization at the floorplan | 58% | 58.0% (61.7% routed) | lane flow |
 | Lane cells (planned 24,000) | locked bar 1.5 x 48,000 | 34,810 | lane synthesis, MERGE_SLOTS 8 |
@@ -55,10 +56,8 @@ Closed:
 - The whole RTL at full size with MERGE_SLOTS = 8, the testbench and the
   reference model. All twelve runs pass, and the sign-off command's bench and
   mutant checks pass on both levels.
-- The lane from RTL to routed GDS, LEF and Liberty. Its third full sign-off
-  run passed all 26 groups that apply except the record, whose throughput
-  figures had moved with the last RTL change; they are recorded again, and
-  a clean whole run of the lane is still to be made.
+- The lane from RTL to routed GDS, LEF and Liberty, signed off: its fourth
+  full sign-off run gave SIGNOFF PASS.
 - The top through placement and clock tree in the repository's flow.
 
 Open (each stands in signoff/pending or in the runs' records):
