@@ -1,12 +1,11 @@
-Lane sign-off, full runs 1 to 3
+Lane sign-off, full runs 1 to 4
 ===============================
 
 The routed lane of lane route 4 (die 127.062 x 84.510 um, 39,074 placed
 cells) was given to the whole sign-off command for the first time. The
-layout, netlists and views stayed the same through all three runs. Only the
+layout, netlists and views stayed the same through all four runs. Only the
 sign-off configuration, the testbench and the RTL's assertions changed. The
-report excerpts are in ``lane_signoff_full_1.txt``, ``lane_signoff_full_2.txt``
-and ``lane_signoff_full_3.txt``.
+report excerpts are in ``lane_signoff_full_1.txt`` to ``lane_signoff_full_4.txt``.
 
 Run 1
 -----
@@ -93,30 +92,42 @@ not change. The two figures were recorded again (``--only bench --record``),
 and a run of ``--only bench,record`` then passed both checks. Note that 0.314
 leaves only 5% above the 0.3 target.
 
+Run 4
+-----
+
+The last run, on the same layout with the renewed figures, signed the lane
+off::
+
+  PASS  gatesim      24 of 24 items passed, 1375 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS smu_lane: 27 passed; not applicable: frozen, macros, antenna,
+  rebuilt, levels, goals, faults
+
 Results
 -------
 
-====================================  ================  ================  ================
-Figure                                Run 1             Run 2             Run 3
-====================================  ================  ================  ================
-Groups passed                         20                25                26
-Setup slack, func, SS                 +39.9 ps          +39.9 ps          +39.9 ps
-Setup slack, shift, SS                +2.795 ns         +2.795 ns         +2.795 ns
-Hold slack, FF                        +12.4 ps          +12.4 ps          +12.4 ps
-Clock skew                            10.9 ps           10.9 ps           10.9 ps
-Port skew                             5.1 ps            5.1 ps            5.1 ps
-clk_core insertion, SS                144.7 ps          144.7 ps          144.7 ps
-Bench runs passed                     0 of 12           12 of 12          12 of 12
-Lowest lane beats per cycle           not judged        0.328             0.314
-Same, strided writes                  not judged        0.332             0.312
-Line and branch coverage              not run           99.6%, 99.6%      99.6%, 99.6%
-Mutants caught, all and control       not run           27/30, 15/20      27/30, 15/20
-Gate-level runs passed                0 of 24           0 of 24           24 of 24
-Power at TT (lane 0, workload)        not run           15.86 mW          15.91 mW
-IR drop, VDD and VSS (limit 0.5%)     not run           0.280%, 0.293%    0.280%, 0.293%
-DRC markers in judged rules           0                 0                 0
-LVS                                   pass              pass              pass
-====================================  ================  ================  ================
+====================================  ==============  ==============  ==============  ==============
+Figure                                Run 1           Run 2           Run 3           Run 4
+====================================  ==============  ==============  ==============  ==============
+Verdict                               FAIL            FAIL            FAIL            PASS
+Groups passed                         20              25              26              27
+Setup slack, func, SS                 +39.9 ps        +39.9 ps        +39.9 ps        +39.9 ps
+Setup slack, shift, SS                +2.795 ns       +2.795 ns       +2.795 ns       +2.795 ns
+Hold slack, FF                        +12.4 ps        +12.4 ps        +12.4 ps        +12.4 ps
+Clock skew                            10.9 ps         10.9 ps         10.9 ps         10.9 ps
+Port skew                             5.1 ps          5.1 ps          5.1 ps          5.1 ps
+clk_core insertion, SS                144.7 ps        144.7 ps        144.7 ps        144.7 ps
+Bench runs passed                     0 of 12         12 of 12        12 of 12        12 of 12
+Lowest lane beats per cycle           not judged      0.328           0.314           0.314
+Same, strided writes                  not judged      0.332           0.312           0.312
+Line and branch coverage              not run         99.6%, 99.6%    99.6%, 99.6%    99.6%, 99.6%
+Mutants caught, all and control       not run         27/30, 15/20    27/30, 15/20    27/30, 15/20
+Gate-level runs passed                0 of 24         0 of 24         24 of 24        24 of 24
+Power at TT (lane 0, workload)        not run         15.86 mW        15.91 mW        15.91 mW
+IR drop, VDD and VSS (limit 0.5%)     not run         0.280%, 0.293%  0.280%, 0.293%  0.280%, 0.293%
+DRC markers in judged rules           0               0               0               0
+LVS                                   pass            pass            pass            pass
+====================================  ==============  ==============  ==============  ==============
 
 Of run 2's 15.86 mW, 10.39 mW is in sequential cells and 4.43 mW in the clock
 tree. The worst drop sits at clock tree buffers (VSS at
@@ -138,5 +149,3 @@ Not checked
 - Mutant survivors in ``u_cam`` (slot release and allocation) and
   ``u_rsp.prefer_retire`` stay for the testbench to catch. The bars are met
   without them.
-- No full run has followed the new recording, so no full run has yet ended
-  in SIGNOFF PASS.

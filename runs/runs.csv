@@ -18,3 +18,4 @@ top-place-7,smu_top,place,-26.3,-160.1,18.0,25 (global route),,12162,rebuild of 
 top-cts-2,smu_top,cts,-87.2,-620.6,17.2 (SS) / 9.8 (FF),,,13000,tree of run 7; worst is scan_en (flow only) then PLB reads to lanes 0 and 7 (-65 ps); lane pins 389-391 ps late
 top-route-2,smu_top,route (global route),-58.6,-2680.9,-54.6 (SS),3 then 148 gcell edges (GRT-0116),,,first route passed; repair from -538.5 ps added 3771 buffers; second route failed at the PLB column crossing; see top_route_1.rst
 lane-signoff-3,smu_lane,sign-off (full run),39.9,0.0,12.4 (FF),,0,6343.7,26 groups pass and record fails on the bench throughput figures (0.314 and 0.312 against 0.328 and 0.332 recorded) after a top RTL change; figures recorded again and --only bench/record passes; power 15.91 mW; IR drop 0.293%
+lane-signoff-4,smu_lane,sign-off (full run),39.9,0.0,12.4 (FF),,0,6343.7,SIGNOFF PASS with 27 groups on the lane of lane-route-4; power 15.91 mW at TT; IR drop 0.293% against 0.5%; bench 0.314 beats per cycle
