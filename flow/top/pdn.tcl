@@ -32,6 +32,14 @@ define_pdn_grid -name sram -macro \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
+# Over the SRAMs M6 is the only horizontal layer left to signals, and the
+# PLB column is where every net between the two halves of the strip crosses.
+# The macro grid therefore replaces the strip's M6 straps there by one pair
+# every four strap pitches.
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {4 * 5.4}] -offset 0.513
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+
 # LANES
 # The lanes' supply pins are M6 straps, taken by the die's M7 straps.
 define_pdn_grid -name lane -macro -cells smu_lane -orient {R0 MY} \
