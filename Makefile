@@ -28,6 +28,8 @@ help:
 	@echo "make [LEVEL=smu_lane|smu_top] STAGE     synth floorplan pdn scan_swap global_place scan_stitch place cts route final views"
 	@echo "make [LEVEL=...] report-place report-cts report-route reports and picture of a stage"
 	@echo "make lane-STAGE, top-STAGE              one stage of one level"
+	@echo "make [LEVEL=...] handoff                 GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff/LEVEL"
+	@echo "make signoff                             both levels from synthesis to GDS, sign-off and the project checks"
 	@echo "make ci-flow ci-equivalence ci-early ci-floorplan-check ci-floorplan-fault"
 	@echo "make clean-level                         remove build/LEVEL"
 
@@ -113,6 +115,20 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view,$(corner))))
 
 .PHONY: views
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(LEVEL)_$(corner).lib) $(BUILD)/6_final.lef $(BUILD)/6_final.gds
+$(BUILD)/views/$(LEVEL).spef: $(BUILD)/views/$(LEVEL)_SS.lib ;
+
+# HAND-OFF
+# Everything the level above or the chip needs, under the level's own name.
+HANDOFF_DIR = build/handoff/$(LEVEL)
+HANDOFF_VIEWS = $(BUILD)/6_final.gds:gds $(BUILD)/6_final.lef:lef $(BUILD)/6_final.v:v $(BUILD)/views/$(LEVEL).spef:spef \
+	$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(LEVEL)_$(corner).lib:$(corner).lib) \
+	$(FLOW_SDC):func.sdc constraints/$(LEVEL)_shift.sdc:shift.sdc
+
+.PHONY: handoff
+handoff: views $(BUILD)/views/$(LEVEL).spef
+	@mkdir -p $(HANDOFF_DIR)
+	$(foreach view,$(HANDOFF_VIEWS),cp $(firstword $(subst :, ,$(view))) $(HANDOFF_DIR)/$(LEVEL)$(if $(filter %.lib %.sdc,$(lastword $(subst :, ,$(view)))),_,.)$(lastword $(subst :, ,$(view)));)
+	ls -l $(HANDOFF_DIR)
 
 # REPORTS
 # report STAGE, CHECKPOINT

@@ -13,3 +13,8 @@ flow_read_sdc 1
 unset_case_analysis [get_ports [list $scan_enable_port $scan_mode_port]]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib
+
+# The kit's extraction rules have a single corner, so one SPEF serves every view.
+if {$corner eq "SS"} {
+  write_spef $build/views/$level.spef
+}

@@ -40,9 +40,9 @@ report_step() {
 rm -f "$log_dir"/*.verdict
 
 run_step lock signoff lock
-run_step lane_function signoff run signoff/smu_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane_function &
+run_step lane_function signoff run signoff/smu_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane_function &
 lane_function=$!
-run_step top_function signoff run signoff/smu_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function &
+run_step top_function signoff run signoff/smu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function &
 top_function=$!
 
 run_step lane_flow make ci-flow

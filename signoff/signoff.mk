@@ -4,7 +4,7 @@
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-early-lane ci-early-top signoff-function signoff-lane signoff-top
+.PHONY: ci ci-early-lane ci-early-top signoff-function signoff
 
 ci:
 	scripts/ci.sh
@@ -17,5 +17,10 @@ ci-early-top:
 	signoff run signoff/smu_top.toml --early build/smu_top/1_synth.v --out $(SIGNOFF_OUT)/ci_top_early
 
 signoff-function:
-	signoff run signoff/smu_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/lane_function
-	signoff run signoff/smu_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/top_function
+	signoff run signoff/smu_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/lane_function
+	signoff run signoff/smu_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/top_function
+
+# Both levels from a clean checkout to GDS, each level's sign-off and the
+# project's own checks.
+signoff:
+	scripts/signoff.sh

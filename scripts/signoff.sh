@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Rebuilds both levels from this checkout to GDS and their hand-off views,
+# runs sign-off on each, then the project's own checks. Every step runs even
+# after a failure, and the script fails unless both levels pass.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/signoff_logs
+mkdir -p "$log_dir"
+failed=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    echo "PASS $name"
+  else
+    echo "FAIL $name (see $log_dir/$name.log)"
+    failed+=("$name")
+  fi
+  tail -n 3 "$log_dir/$name.log"
+}
+
+verdict() {
+  local level=$1
+  if ! grep -q "^SIGNOFF PASS" "$log_dir/signoff_$level.log"; then
+    failed+=("verdict_$level")
+  fi
+}
+
+# LANE
+step lane_build make lane-handoff
+step signoff_smu_lane signoff run signoff/smu_lane.toml --out build/signoff/smu_lane
+verdict smu_lane
+
+# TOP
+step top_build make top-handoff
+step signoff_smu_top signoff run signoff/smu_top.toml --out build/signoff/smu_top
+verdict smu_top
+
+# PROJECT CHECKS
+step checks make -k checks
+step check_faults make -k checks-faults
+
+echo "failed: ${failed[*]:-none}"
+[ "${#failed[@]}" -eq 0 ]
