@@ -124,8 +124,8 @@ check-channels-fault:
 # parasitics and the lane's for every lane instance, one corner a session.
 # A target name ends in its mode and corner, e.g. flat-timing-shift-FF.
 SIGNOFF_DIR = build/signoff
-SPEF_SS ?= slow
-SPEF_FF ?= fast
+SPEF_SS ?= SS
+SPEF_FF ?= FF
 FLAT_NETLISTS = $(SIGNOFF_DIR)/smu_top/layout/final.v $(SIGNOFF_DIR)/smu_lane/layout/final.v
 mode_of = $(word 1,$(subst -, ,$(1)))
 corner_of = $(lastword $(subst -, ,$(1)))
