@@ -114,9 +114,9 @@ set lane_delay [lane_latency]
 set delay_buffers 0
 
 set branches [dict create \
-  lanes [list [lmap side {0 1} { $block findInst clk_trunk_${side}_1 }] $lane_pins_core $lane_delay] \
-  registers [list [list [$block findInst clk_registers]] $register_pins_core 0.0] \
-  host [list [list [$block findInst clk_host_branch]] $host_pins 0.0]]
+  lanes [list [lmap side {0 1} { $block findInst clk_trunk_${side}_1_buffer }] $lane_pins_core $lane_delay] \
+  registers [list [list [$block findInst clk_registers_buffer]] $register_pins_core 0.0] \
+  host [list [list [$block findInst clk_host_branch_buffer]] $host_pins 0.0]]
 
 for {set round 0} {$round < 3} {incr round} {
   set means [dict create]

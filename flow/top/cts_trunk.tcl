@@ -4,12 +4,12 @@ set db [ord::get_db]
 set core [$block getCoreArea]
 set row_height 0.270
 
-# Places a new clock buffer at x, y (um) on the net from_net and returns its
-# output net, which has the buffer's name.
+# Places a new clock buffer NAME_buffer at x, y (um) on the net from_net and
+# returns its output net NAME. A netlist cannot give a cell and a net one name.
 proc clock_buffer {name master x y from_net} {
   set block [flow_block]
   set cell [[ord::get_db] findMaster $master]
-  set inst [odb::dbInst_create $block $cell $name]
+  set inst [odb::dbInst_create $block $cell ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$inst findITerm A] connect $from_net
@@ -194,7 +194,7 @@ foreach index $lanes {
   set lane_pin [dict get $lane_pins $index]
   set buffer_net [clock_buffer clk_lane_core_$index [lindex $core_buffer_choices 0] [expr {[entry_x $index] + 0.5}] $entry_y $leaf]
   $lane_pin connect $buffer_net
-  dict set core_buffers $index [$block findInst clk_lane_core_$index]
+  dict set core_buffers $index [$block findInst clk_lane_core_${index}_buffer]
   if {[dict exists $table_gates $index]} {
     set table_gate [dict get $table_gates $index]
     set bank_pin ""
