@@ -881,3 +881,22 @@ by the flow's measurements.
 The lane's outputs on ``shd_req_*``, ``rsp_*`` and ``media_tx_*`` come
 straight from registers. ``shd_rsp_*`` goes straight into the lane's input
 register.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 98ccdc0, the last change to rtl/. Both levels
+were taken to GDS from it, and the lane's fourth full sign-off run (SIGNOFF
+PASS) and the top's first full sign-off run read it. From the freeze on,
+coverage runs in CI beside the bench and mutant checks, and an RTL change
+needs a reason from a report, a review finding or a failing test, named in
+its commit.
+
+Open items at the freeze that may call for such a change:
+
+- The top has 65,103 synthesized cells against the locked bar of 42,000.
+- The PLB read data to the lanes and the west bank channel of the column
+  carry more wire over the SRAMs than M6 takes (top route record 2).
+- Throughput depends on the back end's write acknowledgement latency,
+  because one commit is in flight at a time (0.314 merged beats per cycle at
+  the bench's latency, 0.226 at 40 media cycles).

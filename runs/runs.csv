@@ -19,3 +19,7 @@ top-cts-2,smu_top,cts,-87.2,-620.6,17.2 (SS) / 9.8 (FF),,,13000,tree of run 7; w
 top-route-2,smu_top,route (global route),-58.6,-2680.9,-54.6 (SS),3 then 148 gcell edges (GRT-0116),,,first route passed; repair from -538.5 ps added 3771 buffers; second route failed at the PLB column crossing; see top_route_1.rst
 lane-signoff-3,smu_lane,sign-off (full run),39.9,0.0,12.4 (FF),,0,6343.7,26 groups pass and record fails on the bench throughput figures (0.314 and 0.312 against 0.328 and 0.332 recorded) after a top RTL change; figures recorded again and --only bench/record passes; power 15.91 mW; IR drop 0.293%
 lane-signoff-4,smu_lane,sign-off (full run),39.9,0.0,12.4 (FF),,0,6343.7,SIGNOFF PASS with 27 groups on the lane of lane-route-4; power 15.91 mW at TT; IR drop 0.293% against 0.5%; bench 0.314 beats per cycle
+top-route-8,smu_top,route (detailed),-43.0 (global route),-310.1,+10.0 (FF),3 then 148 gcell edges,6894,,tree of placement 7; global route allowed to end with short edges; 12828 hold buffers at global route; see top_route_2.rst
+top-route-9,smu_top,route (detailed),-166.3 (global route),-11035.3,+10.0 (FF),4 then 14 gcell edges,10882,,12358 nets over 40 um held to M4-M7; taken back
+top-route-10,smu_top,route (detailed),+7.6 (global route),0.0,+10.0 (FF),2 then 0 gcell edges,2476,,rebuilt from synthesis (65103 cells) with one M6 strap pair every 21.6 um over the SRAMs; routed repair skipped (RCX-0943); see top_route_2.rst
+top-route-11,smu_top,route (second detailed route),,,,,2476,,high effort and another seed on run 10; no change; not kept

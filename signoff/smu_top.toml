@@ -43,6 +43,14 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after the first global placement"
 
+# Each lane takes rst_core_n and rst_media_n raw and releases them through
+# its own synchronizers, which the lane's sign-off checks as reset crossings.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_media_n"]
+to = ["u_lane*.rst_core_n", "u_lane*.rst_media_n"]
+reason = "reset inputs of the hardened lanes, synchronized inside each lane"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_media_n", "rst_host_n"]
