@@ -9,24 +9,24 @@ dirty. The block is one top level, `smu_top`, with eight copies of one
 hardened lane, `smu_lane`, and 16 SRAM macros, in a 6:1 strip between the
 host front end (north) and the media back end (south).
 
-![Top placement: eight lanes along the south edge, the PLB column at the centre](runs/images/top_place_2.png)
+![Routed top: eight lanes along the south edge, the PLB column at the centre](runs/images/top_route_2.png)
 
-**The design is not signed off.** The lane level is (SIGNOFF PASS); the top is not. What stands open is listed below and in
-signoff/pending.
+**The design is not signed off.** The lane level is (SIGNOFF PASS); the top
+is routed to GDS but its detailed route does not close, and its sign-off run
+fails. What stands open is listed below and in signoff/pending.
 
 ## Targets and measured results
 
 Figures name the run that produced them; runs/ holds each run's record.
-Lane sign-off figures come from the lane's fourth full sign-off run, which
-gave SIGNOFF PASS (runs/lane_signoff_full_4.txt, on the RTL as of commit
-98ccdc0), top
-figures from the top's flow reports at placement and clock tree
-(runs/top_place_2.rst, runs/top_cts_1.rst), and the throughput from the
-bench on the current RTL.
+Lane figures come from the lane's fourth full sign-off run, which gave
+SIGNOFF PASS (runs/lane_signoff_full_4.txt). Top figures come from the top's
+second full sign-off run on the routed database of commit 9147feb
+(runs/top_signoff_1.rst), and the throughput from the bench. The RTL of both
+is the frozen RTL of commit 98ccdc0.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained throughput, lowest lane | >= 0.3 merged beats/cycle | 0.314 | bench, test=workload (commit 98ccdc0) |
+| Sustained throughput, lowest lane | >= 0.3 merged beats/cycle | 0.314 | bench, test=workload |
 | Divider phase after every reset | checked by the bench | passes in all 12 runs | bench |
 | Lane setup slack, SS, func | >= 0 | +39.9 ps | lane sign-off |
 | Lane hold slack, FF | >= 0 | +12.4 ps | lane sign-off |
@@ -35,17 +35,20 @@ bench on the current RTL.
 | Lane static IR drop (lane's share) | <= 0.5% | 0.293% at 15.9 mW | lane sign-off (ir, power) |
 | Lane utilization at the floorplan | 58% | 58.0% (61.7% routed) | lane flow |
 | Lane cells (planned 24,000) | locked bar 1.5 x 48,000 | 34,810 | lane synthesis, MERGE_SLOTS 8 |
-| Top cells (planned 14,000) | locked bar 1.5 x 28,000 | 65,960 | top synthesis (miss) |
+| Top cells (planned 14,000) | locked bar 1.5 x 28,000 | 64,982 (miss) | top sign-off (size) |
 | Outline | 6:1 | 1097.8 x 182.8 um, 6.006:1 | top floorplan |
 | Channels between lanes | <= 12 um | 11.61 um | top floorplan |
-| SLVT share of cells | <= 25% | lane 0.4%, top 6.7% | lane and top placement |
-| Top setup WNS at placement, clk_core | within 5% (-50 ps) | -25.5 ps | top placement, ideal clocks |
-| clk_core insertion, port to lane pins (top's share) | <= 330 ps | 389 ps (estimate, miss) | top clock tree |
-| clk_core insertion, port to registers | <= 590 ps | about 527 ps (estimate) | top clock tree |
-| clk_host skew at the top | <= 100 ps | 88.9 ps (estimate) | top clock tree |
-| Top routing | no overflow | global route short on 148 gcell edges (miss) | top route |
-| Top sign-off, flat timing, top IR | SIGNOFF PASS | not run | |
-
+| Top setup slack, SS, func | >= 0 | -140.3 ps, 169 endpoints (miss) | top sign-off (slack) |
+| Top hold slack, FF | >= 0 | -21.0 ps func, -36.6 ps shift (miss) | top sign-off (slack) |
+| Top routing | clean | 2,476 router violations, 253 shorts (miss) | top route, sign-off (routing, lvs) |
+| Top static IR drop (top's share) | <= 2.5% | 38.4% VDD, 26.9% VSS (miss) | top sign-off (ir) |
+| Scan shift, every chain | passes | lane 4 chains, top 40 chains (94,051 flops) | project check |
+| Four-state control outputs after reset | none unknown | none, both levels | project check |
+| Flat timing, SS and FF | >= 0 | func setup -145.3 ps, hold -18.4 ps (miss); shift hold not judged (listed) | project check (flat timing) |
+| clk_core and divided clock insertion, flat | <= 590 / 710 ps | 538 / 534 ps (SS) | project check (clocks) |
+| Skew within each clock and at the crossing flops | <= 100 ps | 63 ps clk_core, 9 ps core to media, 47 ps core to host | project check (clocks) |
+| clk_core insertion, port to lane pins (top's share) | <= 330 ps | about 389 ps (estimate, miss) | top clock tree |
+| SLVT share of cells | <= 25% | lane 0.20%, whole block 3.14% | project check (SLVT) |
 
 ## Status
 
@@ -54,31 +57,44 @@ Closed:
 - Specification, interface, design review table and protocol models
   (`make model`: both models pass, 14 counterexamples recorded).
 - The whole RTL at full size with MERGE_SLOTS = 8, the testbench and the
-  reference model. All twelve runs pass, and the sign-off command's bench and
-  mutant checks pass on both levels.
-- The lane from RTL to routed GDS, LEF and Liberty, signed off: its fourth
-  full sign-off run gave SIGNOFF PASS.
-- The top through placement and clock tree in the repository's flow.
+  reference model. All twelve runs pass, and the sign-off command's bench,
+  coverage, mutant and gate-level simulation checks pass on both levels.
+- RTL freeze at commit 98ccdc0 (doc/plan.rst, RTL freeze).
+- The lane from RTL to routed GDS, LEF, Liberty and SPEF, signed off: its
+  fourth full sign-off run gave SIGNOFF PASS.
+- The top from RTL to a routed database and GDS with its eight lanes and
+  16 SRAMs. Its second full sign-off run passes lock, design, structure,
+  bench, coverage, placement, grid, equiv, gatesim, macros, parasitics,
+  corners, power, mutants and rtl.
+- Scan shift through every chain of both levels, and the four-state reset
+  check of both levels.
 
 Open (each stands in signoff/pending or in the runs' records):
 
-- The top's cell count is 65,960 against a locked bar of 42,000. The locked
+- The top's detailed route does not close: 2,476 violations remain over the
+  PLB column's west half and at the pin edges of the four west mask-table
+  banks (runs/top_route_2.rst). The shorts reach the supplies, so the top's
+  LVS and IR figures are not those of a clean layout.
+- The top misses setup by 140 ps and hold by 21 ps (37 ps in shift mode),
+  because the routed timing repair is skipped while the route does not
+  close.
+- The top's static drop reads 38% at the SRAMs. The SRAM grid was thinned
+  on M6 in the same run, and whether the M5 straps over the SRAMs still
+  reach M6 inside the macro grid has not been checked.
+- The top's cell count is 64,982 against a locked bar of 42,000. The locked
   `cells` figures are twice the requirements' estimates of 24,000 and
   14,000, which the pending list also records.
-- The top does not route yet: the global route is short of tracks where the
-  PLB column's bank channels cross the strip, and the tree misses the 330 ps
-  split by about 59 ps.
-- No sign-off run of the top, no flat timing and no top IR analysis have
-  been made.
-- CI took 20.5 minutes on a clean clone, most of it in the top's mutant
-  runs (17 minutes).
-
+- clk_core enters the root scan mux without a port buffer (electrical), and
+  162 pins on routes with violations break the slew limit.
+- The top's clock tree misses the 330 ps split to the lane pins.
+- CI took 23 minutes on a clean clone while a sign-off run shared the
+  machine (all 9 steps passed).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It
-runs the sign-off command's lock, design, bench and mutant checks on both
-levels, the lane's flow through global placement with its own checks for
+runs the sign-off command's lock, design, bench, coverage and mutant checks
+on both levels, the lane's flow through global placement with its own checks for
 unconstrained endpoints, unmatched constraints, illegal macros and
 unconnected supplies, an equivalence proof of that netlist against the RTL,
 the early sign-off runs of both levels and the floorplan check.
@@ -87,7 +103,9 @@ the early sign-off runs of both levels and the floorplan check.
 |---|---|
 | `make ci` | the CI checks above |
 | `make lane-final`, `make lane-views` | the lane from RTL to routed GDS, LEF and Liberty |
-| `make LEVEL=smu_top place` | the top through placement, with the lane's views |
+| `make LEVEL=smu_top final` | the top to routed GDS, with the lane's views |
+| `make lane-handoff`, `make top-handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC in build/handoff/LEVEL |
+| `make signoff` | both levels from a clean checkout to GDS, each level's sign-off run and the project's checks |
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, channels, clocks, flat timing, IR sum |
 | `make model` | the protocol models (outside CI) |
 | `scripts/run_bench.sh` | all twelve testbench runs in Verilator |
