@@ -11,7 +11,9 @@ note repeats none of them.
 Hand-off views
 --------------
 
-The Makefile that builds the block also writes these views.
+The Makefile that builds the block also writes these views, and
+``make lane-handoff`` and ``make top-handoff`` collect each level's set in
+build/handoff/LEVEL under the level's name.
 
 .. list-table::
    :header-rows: 1

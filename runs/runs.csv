@@ -23,3 +23,5 @@ top-route-8,smu_top,route (detailed),-43.0 (global route),-310.1,+10.0 (FF),3 th
 top-route-9,smu_top,route (detailed),-166.3 (global route),-11035.3,+10.0 (FF),4 then 14 gcell edges,10882,,12358 nets over 40 um held to M4-M7; taken back
 top-route-10,smu_top,route (detailed),+7.6 (global route),0.0,+10.0 (FF),2 then 0 gcell edges,2476,,rebuilt from synthesis (65103 cells) with one M6 strap pair every 21.6 um over the SRAMs; routed repair skipped (RCX-0943); see top_route_2.rst
 top-route-11,smu_top,route (second detailed route),,,,,2476,,high effort and another seed on run 10; no change; not kept
+top-signoff-1,smu_top,sign-off (full run; stopped in drc),-223.7,,-77.9 (FF),,,,netlist refused (trunk buffers named as nets); rtl/equiv/structure/crossings/power/ir/gatesim could not run; see top_signoff_1.rst
+top-signoff-2,smu_top,sign-off (full run; stopped in the timing audits),-140.3,,-21.0 (FF func) / -36.6 (FF shift),,349 (drc sample) / 2476 (router),,FAIL: crossings (since listed) electrical lvs ir drc; OPEN: size slack routing; 15 groups pass; IR 38.4% VDD; see top_signoff_1.rst

@@ -24,7 +24,10 @@ Run 2 (commit 9147feb)
 ----------------------
 
 The route was rebuilt from the clock tree and ended as run 10 did, with
-2,476 router violations. The lines are in runs/top_signoff_full_2.txt.
+2,476 router violations. The run was stopped after 2 h 14 min, when the slow
+corner's timing audit sessions of both modes had run for 100 minutes without
+an end, so clocks, sdc, constrained, exceptions, levels, goals, faults and
+record gave no verdict. The lines are in runs/top_signoff_full_2.txt.
 
 ==============  ======  =========================================================
 Group           Result  Figure
@@ -45,6 +48,7 @@ electrical      FAIL    162 pins over the slew limit; clk_core has no port buffe
 lvs             FAIL    253 shorts
 ir              FAIL    38.4% VDD, 26.9% VSS at the SRAMs
 routing         OPEN    4 of 33 rules pass
+drc             FAIL    3 of 10 rules, 349 markers in 7 rules over the west bank channel
 ==============  ======  =========================================================
 
 Diagnosis
@@ -68,7 +72,9 @@ Diagnosis
   checking that its M5 straps still join M6 inside the macro grid.
 - clk_core meets the root scan mux with no buffer between (port_buffers).
   The tree script places the mux under the pin and drives it straight from
-  the port.
+  the port. The timing audits that did not end may be tied to this, since
+  the clk_core input selects the clock ahead of the reference pin there;
+  that was not checked.
 
 Project checks on run 2
 -----------------------
