@@ -87,6 +87,11 @@ Open (each stands in signoff/pending or in the runs' records):
 - clk_core enters the root scan mux without a port buffer (electrical), and
   162 pins on routes with violations break the slew limit.
 - The top's clock tree misses the 330 ps split to the lane pins.
+- The top's second sign-off run was stopped after its slow-corner timing
+  audits ran 100 minutes without an end, so clocks, sdc, constrained,
+  exceptions, levels, goals, faults and record have no verdict for it.
+- Flat timing in shift mode fails on an inferred clock-gating check at the
+  root scan mux, which the script does not yet set aside.
 - CI took 23 minutes on a clean clone while a sign-off run shared the
   machine (all 9 steps passed).
 
