@@ -36,6 +36,32 @@ proc place_fixed {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# The SRAMs' M4 pins are 0.024 um wide at the macro's edge, with supply strips
+# 0.024 um inside them. Where an M5 track crosses a pin, the router drops its
+# via on the pin and the via's M4 end reaches the strip: the four R0 mask-table
+# banks had about 290 violations each, their mirrored twins none. Each SRAM
+# is therefore moved east by less than one M5 pitch, until the nearest M5
+# track lies 0.004 um outside its pin edge, as on the mirrored banks. Returns
+# the x (um) at which the macro was placed.
+proc place_sram {inst x y orientation} {
+  set pitch 48
+  set offset 12
+  set width [[$inst getMaster] getWidth]
+  set x_dbu [flow_dbu $x]
+  if {$orientation eq "R0"} {
+    set edge_offset 0
+    set beyond -4
+  } else {
+    set edge_offset $width
+    set beyond 4
+  }
+  set target [expr {(($offset - $beyond) % $pitch + $pitch) % $pitch}]
+  set shift [expr {(($target - ($x_dbu + $edge_offset)) % $pitch + $pitch) % $pitch}]
+  set x [flow_um [expr {$x_dbu + $shift}]]
+  place_fixed $inst $x $y $orientation
+  return $x
+}
+
 # OUTLINE
 # The lane's size comes from its abstract. The channel is the largest one up
 # to the limit that keeps the lane pitch on the placement grid, and the die
@@ -109,20 +135,20 @@ if {$die_height - $column_top < $host_band} {
     $strip_height [expr {$die_height - $column_top}]]
 }
 
-set x $column_x
-place_fixed [lindex $data 0] $x $column_y R0
+set x [place_sram [lindex $data 0] $column_x $column_y R0]
+set column_x $x
 set x [expr {$x + $data_width + $back_gap}]
-place_fixed [lindex $checks 0] $x [expr {$column_top - $check_height}] MY
-place_fixed [lindex $checks 1] $x $column_y MY
+set x [place_sram [lindex $checks 0] $x [expr {$column_top - $check_height}] MY]
+place_sram [lindex $checks 1] $x $column_y MY
 set x [expr {$x + $check_width + $bank_channel}]
-place_fixed [lindex $data 1] $x $column_y R0
+set x [place_sram [lindex $data 1] $x $column_y R0]
 set x [expr {$x + $data_width + $back_gap}]
-place_fixed [lindex $data 2] $x $column_y MY
+set x [place_sram [lindex $data 2] $x $column_y MY]
 set x [expr {$x + $data_width + $bank_channel}]
-place_fixed [lindex $checks 2] $x [expr {$column_top - $check_height}] R0
-place_fixed [lindex $checks 3] $x $column_y R0
+set x [place_sram [lindex $checks 2] $x [expr {$column_top - $check_height}] R0]
+place_sram [lindex $checks 3] $x $column_y R0
 set x [expr {$x + $check_width + $back_gap}]
-place_fixed [lindex $data 3] $x $column_y MY
+set x [place_sram [lindex $data 3] $x $column_y MY]
 set column_end [expr {$x + $data_width}]
 
 # MASK TABLE
@@ -137,11 +163,11 @@ foreach bank $banks lane $lanes {
   lassign [lane_window $lane] window_low window_high
   if {$index < $lane_count / 2} {
     set x [snap [expr {$window_high + $macro_halo}] $x_grid up]
-    place_fixed $bank $x $bank_y R0
+    set x [place_sram $bank $x $bank_y R0]
     set clear [expr {$x + $bank_width + $macro_halo <= $column_x}]
   } else {
     set x [snap [expr {$window_low - $macro_halo - $bank_width}] $x_grid down]
-    place_fixed $bank $x $bank_y MY
+    set x [place_sram $bank [expr {$x - 0.047}] $bank_y MY]
     set clear [expr {$x - $macro_halo >= $column_end}]
   }
   if {!$clear} {

@@ -10,7 +10,11 @@ set core_margin 0.0             ;# um, the outer lanes stand on the east and wes
 set row_margin 1.08             ;# um between the north and south die edges and the rows
 set macro_halo 1.08             ;# um kept free of cells around every macro
 set host_band 8.1               ;# um, least distance from the PLB column to the north edge
-set bank_channel 8.64            ;# um between PLB macros whose pins face each other
+# Each PLB channel takes the pins of three SRAMs and the buffers of the nets
+# that cross the column. At 8.64 um the router failed on M6 where those nets
+# turn into the channel; 12.96 um keeps 10 um between the column and the
+# mask-table banks beside it.
+set bank_channel 12.96           ;# um between PLB macros whose pins face each other
 set min_row_width 2.0           ;# um, shorter pieces of rows are removed
 
 # PINS
