@@ -56,6 +56,20 @@ foreach iterm [$root_mux getITerms] {
   if {[$iterm isOutputSignal]} { set root_net [$iterm getNet] }
 }
 
+# PORT BUFFER
+# clk_core gets a buffer of its own between the port and the root mux, as
+# every other port has, so the mux's input sees the buffer's drive and not the
+# wire from the pin.
+# Synthesis built the mux with clk_core on more than one of its inputs, and
+# all of them move behind the buffer.
+set port_net [$port getNet]
+set port_iterms [$port_net getITerms]
+set port_buffered [clock_buffer clk_core_port $clock_trunk_buffer $root_x [expr {$root_y + $row_height}] $port_net]
+foreach iterm $port_iterms {
+  $iterm disconnect
+  $iterm connect $port_buffered
+}
+
 # SINKS OF THE ROOT
 # The root feeds the lanes' clk_core pins, the clock gates, the SRAMs and the
 # top's own registers. All are taken off it and fed from the branches below.
