@@ -6,6 +6,12 @@ set_units -time ps -capacitance fF
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds clk_core low while it shifts, as it holds clk_scan low in
+# functional mode. The root mux passes clk_scan only, and clk_core would
+# otherwise be a data input into the clock path ahead of every register that
+# the port budgets count from.
+set_case_analysis 0 [get_ports clk_core]
+
 # CLK_SCAN
 create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 set_clock_uncertainty -setup 300 [get_clocks clk_scan]
@@ -27,12 +33,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # PORTS
-# Every port has 30% of the scan period outside. The root mux leaves clk_core
-# unused, and it is timed as a plain input.
+# Every port has 30% of the scan period outside.
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival clk_scan]
 set inputs [get_ports {host_in_valid host_in_data[*] host_out_ready media*_tx_credit media*_rx_valid
-  media*_rx_last media*_rx_data[*] scan_in[*] scan_mode scan_en clk_core}]
+  media*_rx_last media*_rx_data[*] scan_in[*] scan_mode scan_en}]
 set_input_delay {*}$scan_outside -max 3000 $inputs
 set_input_delay {*}$scan_outside -min 0 $inputs
 set_output_delay {*}$scan_outside -max 3000 [all_outputs]
