@@ -1,5 +1,5 @@
 source flow/common.tcl
-flow_load 5_route {SS FF}
+flow_load 5_2_eco {SS FF}
 
 # LAYOUT
 write_db $build/6_final.odb

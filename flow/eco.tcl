@@ -1,0 +1,65 @@
+source flow/common.tcl
+flow_load 5_route {SS FF}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ROUTING ECO
+# The route stage can end with a few violations that its repair rounds left
+# (route run 17 of the top: 45, all in the PLB column). Every net named in a
+# violation loses its wires and is routed again, with the rest of the routing
+# in place. A clean route passes through unchanged.
+set before $build/reports/eco_before.rpt
+set after $build/reports/eco_drc.rpt
+file delete -force $before $after
+detailed_route -check_only -output_drc $before
+if {![file exists $before]} {
+  error "eco: the router wrote no violation report"
+}
+
+proc violation_nets {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set names {}
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string range $source 4 end]
+      if {$name ni {VDD VSS} && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  return [list $count $names]
+}
+
+lassign [violation_nets $before] count names
+puts "eco: $count violations on [llength $names] signal nets before the ECO"
+if {$count > 0} {
+  set block [flow_block]
+  global_route -start_incremental
+  set destroyed 0
+  foreach name $names {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $name in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $after -bottom_routing_layer M2 -top_routing_layer $max_layer
+  detailed_route -check_only -output_drc $after
+  lassign [violation_nets $after] count_after names_after
+  puts "eco: $destroyed nets rerouted, $count_after violations after the ECO"
+}
+
+flow_save 5_2_eco
