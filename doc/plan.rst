@@ -559,8 +559,14 @@ flow/top/floorplan.tcl derives the top from the lane's abstract:
   on the west and east edges. Its height is the width over six, rounded down
   to whole rows inside the 1.08 um row margins: 182.790 um (6.006:1).
 * The lanes stand on a 4.05 um media band above the south edge, so the
-  strip above them is 94.23 um high. The PLB column spans x = 496.4 to
-  601.6 um, and the host band above it is 9.13 um.
+  strip above them is 94.23 um high. The PLB column spans x = 492.1 to
+  606.1 um, with 12.96 um channels between the SRAMs whose pins face each
+  other, and the host band above it is 9.13 um.
+* Every SRAM stands east of its grid position by less than one M5 pitch
+  (0.048 um), so that the nearest M5 track lies 0.004 um outside its pin
+  edge. With a track through the pins, the router put its vias on the pins
+  and their M4 ends onto the macro's supply strips (about 290 violations at
+  each R0 mask-table bank, top route record 3).
 
 Host ingress pins end just west of the column and host egress pins start
 just east of it, with clk_core on the centre line. With both centred over

@@ -25,3 +25,9 @@ top-route-10,smu_top,route (detailed),+7.6 (global route),0.0,+10.0 (FF),2 then 
 top-route-11,smu_top,route (second detailed route),,,,,2476,,high effort and another seed on run 10; no change; not kept
 top-signoff-1,smu_top,sign-off (full run; stopped in drc),-223.7,,-77.9 (FF),,,,netlist refused (trunk buffers named as nets); rtl/equiv/structure/crossings/power/ir/gatesim could not run; see top_signoff_1.rst
 top-signoff-2,smu_top,sign-off (full run; stopped in the timing audits),-140.3,,-21.0 (FF func) / -36.6 (FF shift),,349 (drc sample) / 2476 (router),,FAIL: crossings (since listed) electrical lvs ir drc; OPEN: size slack routing; 15 groups pass; IR 38.4% VDD; see top_signoff_1.rst
+top-route-12,smu_top,route (detailed),-183.4 (extracted),-52801,-0.6,0 gcell edges (second global route),739,,SRAMs off the M5 track through their pins; PLB channels 12.96 um (commit d8906a9); west mask-table banks clean; see top_route_3.rst
+top-route-13,smu_top,route (detailed),,,,172 gcell edges (second global route),3031,,run 12 with the M6 straps inside the PLB column thinned to one pair in four; not kept; see top_route_3.rst
+top-route-14,smu_top,route (detailed),,,,38 gcell edges (second global route),1445,,run 13 with global routing counting 20% fewer M6 tracks over the column; crowding moved to the host band; not kept
+top-route-15,smu_top,route (detailed),,,,3882 gcell edges (second global route),27596,,run 13 without rows in the PLB channels; cells crowded the column's west side; not kept
+top-route-16,smu_top,route (stopped),,,,5 gcell edges (second global route),,,run 17 with the M6 thinning of run 13; stopped in its first detailed route at 1972 violations where run 17 had 905 at the same pass
+top-route-17,smu_top,route (detailed; routed repair),-24.7 (SS extracted),-856.3,+10.1 (FF),0 gcell edges (second global route),45 (2 after the eco stage),110250.7,commit 6bc3bdb: both root mux inputs behind the clk_core port buffer; 107699 cells; database of top-signoff-3; see top_route_3.rst
