@@ -57,6 +57,9 @@ Runs
   process group; run 17 was run again from its clock tree and followed the
   same course.
 - Run 17: run 12 with both root mux inputs behind the clk_core port buffer.
+- Run 18: run 17 with the two check SRAMs of each stack 0.48 um apart, for
+  the eco stage's last two violations. Stopped in its routed repair (kept
+  round 11 at setup -53.1 ps) to leave memory to sign-off run 3.
 
 ========================================  =========  ==========  ==========  ===========  =========
 Figure                                    Run 12     Run 13      Run 14      Run 15       Run 17
@@ -79,7 +82,7 @@ failed in detailed routing by a wide margin; the two runs that ended with
 none are the two best. Thinning the M6 straps (run 13) eased the first
 global route but not the second, after the repairs had added their buffers.
 Counting fewer M6 tracks over the column (run 14) moved the crowding to the
-host band above it (149% at 538.1, 175.6 um). Without rows in the channels
+host band above it (149% of capacity at 538.1, 175.6 um). Without rows in the channels
 (run 15) the cells that serve the SRAMs were placed against the column's
 west side, and the global route there had 3,879 short edges.
 
@@ -92,10 +95,8 @@ repair at global route met timing by resizing 20,457 cells and inserted no
 buffer (runs 12 to 15 inserted 6,360 to 11,473), and its second global
 route was the least crowded of all (8,706 tracks over 115%). The detailed
 route ended its first call at 905 violations, and the routed repair's
-rounds, each routed again, kept round 14 with 45::
-
-  [INFO RCX-0911] Round 14 kept: setup slack -24.121, total -838.377,
-  hold slack 10.131, pins at or over limits 8572.
+rounds, each routed again, kept round 14 with 45 violations, setup
+-24.1 ps (TNS -838 ps) and hold +10.1 ps on its extracted wires.
 
 The route stage's report (extracted, SS setup and FF hold) gives setup
 -24.7 ps (TNS -856 ps), hold +10.1 ps at FF, 45 router violations, 107,699
@@ -107,11 +108,8 @@ inputs that clk_core fed.
 ECO. The eco stage (commit 31b8ed4) rerouted the 72 nets named in the 45
 violations on run 17's database, in a scratch folder, and left 2, both M4
 spacing where the lowest pin of the upper check SRAM of a stack meets the
-obstruction of the lower one (518.8 and 579.3 um at y 131.66 um)::
-
-  Violations left: 2 Metal Spacing on M4.
-    1 at ( 518.82 131.66 ) - ( 518.84 131.71 ): pins or wires hemmed in
-    by obstructions or supply wires
+obstruction of the lower one (518.8 and 579.3 um at y 131.66 um), which the
+router reports as pins hemmed in by obstructions.
 
 The sign-off run reads run 17 without the ECO, since it started before the
 stage existed.
@@ -120,8 +118,8 @@ Open
 ----
 
 - The crossing count is set by where the read logic of the four banks
-  stands, and the repairs add about 10,000 setup and 12,000 hold buffers at
-  global route, about 7,000 of the latter on the top's scan inputs (SI pins,
+  stands, and the repairs add up to 11,000 setup and about 12,000 hold
+  buffers at global route, about 7,000 of the latter on the top's scan inputs (SI pins,
   where adjacent flops sit on different clock leaves). Neither was changed.
 - The results differ strongly between runs that change little (runs 12, 13
   and 17), so one run per idea does not tell a small gain from chance.

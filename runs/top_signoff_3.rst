@@ -56,15 +56,16 @@ Diagnosis
   analysis, since it selects the root clock, and its repairs leave a net
   under case analysis alone. PLB read data and a few repeaters follow.
 - ir. The worst points are a check SRAM (VDD) and mask-table bank 6 (VSS),
-  as in run 2, which read through the route's supply shorts; none of this
-  route's 47 violations touches VDD or VSS, so those were not the cause. In the DEF, the
-  SRAM grid's M6 straps over check SRAM 1 run from 513.24 to 518.76 um,
-  between the VDD M7 straps at 509.6 and 520.4 um, and over mask-table bank
-  6 no VSS M6 strap lies inside the macro. Those SRAMs' M5 and M4 then reach
-  the supply only along M5 straps to the strip's M6 above the column
-  (3.4 mA on one M5 at 513.3 um, 179.8 um). A wider macro grid halo, which
-  would let the straps reach both rails' M7, stops pdngen (PDN-0008: the
-  halo overlaps rows); the fix is not built.
+  as in run 2, which read through the route's supply shorts. None of this
+  route's 47 violations touches VDD or VSS, so those shorts were not the
+  cause. In the DEF, the SRAM grid's M6 straps over check SRAM 1 run from
+  513.24 to 518.76 um, between the VDD M7 straps at 509.6 and 520.4 um, and
+  over mask-table bank 6 no VSS M6 strap lies inside the macro. Those
+  SRAMs' M5 and M4 can then reach the supply only along the M5 straps to
+  the strip's M6 above the column, which fits the figures but was not
+  proven by a rerun. A wider macro grid halo, which would let the straps
+  reach both rails' M7, is refused by the grid generator because the halo
+  would overlap rows; the fix is not built.
 
 Not run in this record
 ----------------------
