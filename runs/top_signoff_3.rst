@@ -4,9 +4,9 @@ Top sign-off 3
 The top's third full sign-off run reads route run 17 (runs/top_route_3.rst),
 the repository flow at commit 6bc3bdb without the eco stage, which came
 after the run had started. The run started at 18:50 with the command of the
-README (`signoff run signoff/smu_top.toml`). Its lines up to 20:40 are in
-runs/top_signoff_full_3.txt; at that time drc and the slow corner's timing
-audits were still running.
+README (`signoff run signoff/smu_top.toml`). Its lines up to 20:47 are in
+runs/top_signoff_full_3.txt; at that time the slow corner's timing audits
+were still running.
 
 The audits are slow, not stuck: a run of the sdc group alone on route run
 10's database (`--only sdc`, own output folder) passed its 21 items after
@@ -35,6 +35,7 @@ slack           OPEN    setup -34.5 ps func SS; hold -16.9 ps func FF, -32.0 ps 
 lvs             OPEN    30 shorts
 ir              OPEN    39.1% VDD, 27.1% VSS
 routing         OPEN    4 of 11 items; 47 violations, 36 shorts
+drc             OPEN    3 of 5 items; M6.S.2 (4 markers) and V5.S.1-2-3 (1), at the route's violations
 ==============  ======  =============================================================
 
 Against run 2 (route run 10): setup from -140.3 to -34.5 ps, func hold from

@@ -9,19 +9,21 @@ dirty. The block is one top level, `smu_top`, with eight copies of one
 hardened lane, `smu_lane`, and 16 SRAM macros, in a 6:1 strip between the
 host front end (north) and the media back end (south).
 
-![Routed top: eight lanes along the south edge, the PLB column at the centre](runs/images/top_route_2.png)
+![Routed top (route run 17): eight lanes along the south edge, the PLB column at the centre](runs/images/top_route_3.png)
 
 **The design is not signed off.** The lane level is (SIGNOFF PASS); the top
-is routed to GDS but its detailed route does not close, and its sign-off run
-fails. What stands open is listed below and in signoff/pending.
+is routed to GDS with 45 router violations left (2 after the eco stage, not
+yet signed), and its sign-off run does not pass. What stands open is listed
+below and in signoff/pending.
 
 ## Targets and measured results
 
 Figures name the run that produced them; runs/ holds each run's record.
 Lane figures come from the lane's fourth full sign-off run, which gave
 SIGNOFF PASS (runs/lane_signoff_full_4.txt). Top figures come from the top's
-second full sign-off run on the routed database of commit 9147feb
-(runs/top_signoff_1.rst), and the throughput from the bench. The RTL of both
+third full sign-off run on route run 17, the flow of commit 6bc3bdb
+(runs/top_signoff_3.rst), unless the row names another source, and the
+throughput from the bench. The RTL of both
 is the frozen RTL of commit 98ccdc0.
 
 | Target (requirements) | Limit | Measured | Source |
@@ -38,15 +40,15 @@ is the frozen RTL of commit 98ccdc0.
 | Top cells (planned 14,000) | locked bar 1.5 x 28,000 | 64,982 (miss) | top sign-off (size) |
 | Outline | 6:1 | 1097.8 x 182.8 um, 6.006:1 | top floorplan |
 | Channels between lanes | <= 12 um | 11.61 um | top floorplan |
-| Top setup slack, SS, func | >= 0 | -140.3 ps, 169 endpoints (miss) | top sign-off (slack) |
-| Top hold slack, FF | >= 0 | -21.0 ps func, -36.6 ps shift (miss) | top sign-off (slack) |
-| Top routing | clean | 2,476 router violations, 253 shorts (miss) | top route, sign-off (routing, lvs) |
-| Top static IR drop (top's share) | <= 2.5% | 38.4% VDD, 26.9% VSS (miss) | top sign-off (ir) |
+| Top setup slack, SS, func | >= 0 | -34.5 ps, 70 endpoints (miss) | top sign-off (slack) |
+| Top hold slack, FF | >= 0 | -16.9 ps func, -32.0 ps shift (miss) | top sign-off (slack) |
+| Top routing | clean | 47 violations, 30 shorts (miss); 2 after the eco stage, unsigned | top sign-off (routing, lvs), top route record 3 |
+| Top static IR drop (top's share) | <= 2.5% | 39.1% VDD, 27.1% VSS (miss) | top sign-off (ir) |
 | Scan shift, every chain | passes | lane 4 chains, top 40 chains (94,051 flops) | project check |
 | Four-state control outputs after reset | none unknown | none, both levels | project check |
-| Flat timing, SS and FF | >= 0 | func setup -145.3 ps, hold -18.4 ps (miss); shift hold not judged (listed) | project check (flat timing) |
-| clk_core and divided clock insertion, flat | <= 590 / 710 ps | 538 / 534 ps (SS) | project check (clocks) |
-| Skew within each clock and at the crossing flops | <= 100 ps | 63 ps clk_core, 9 ps core to media, 47 ps core to host | project check (clocks) |
+| Flat timing, SS and FF | >= 0 | func setup -145.3 ps, hold -18.4 ps (miss), on route run 10; not rerun | project check (flat timing) |
+| clk_core and divided clock insertion, flat | <= 590 / 710 ps | 538 / 534 ps (SS), on route run 10 | project check (clocks) |
+| Skew within each clock and at the crossing flops | <= 100 ps | 63 ps clk_core, 9 ps core to media, 47 ps core to host, on route run 10 | project check (clocks) |
 | clk_core insertion, port to lane pins (top's share) | <= 330 ps | about 389 ps (estimate, miss) | top clock tree |
 | SLVT share of cells | <= 25% | lane 0.20%, whole block 3.14% | project check (SLVT) |
 
@@ -63,37 +65,40 @@ Closed:
 - The lane from RTL to routed GDS, LEF, Liberty and SPEF, signed off: its
   fourth full sign-off run gave SIGNOFF PASS.
 - The top from RTL to a routed database and GDS with its eight lanes and
-  16 SRAMs. Its second full sign-off run passes lock, design, structure,
-  bench, coverage, placement, grid, equiv, gatesim, macros, parasitics,
-  corners, power, mutants and rtl.
+  16 SRAMs. Its third full sign-off run passes lock, design, structure,
+  bench, coverage, placement, crossings, grid, equiv, gatesim, macros,
+  parasitics, corners, power, mutants and rtl.
+- clk_core has its own port buffer ahead of the root scan mux, and shift
+  mode holds clk_core low, which removes the flat check's inferred
+  clock-gating miss at the mux.
 - Scan shift through every chain of both levels, and the four-state reset
   check of both levels.
 
 Open (each stands in signoff/pending or in the runs' records):
 
-- The top's detailed route does not close: 2,476 violations remain over the
-  PLB column's west half and at the pin edges of the four west mask-table
-  banks (runs/top_route_2.rst). The shorts reach the supplies, so the top's
-  LVS and IR figures are not those of a clean layout.
-- The top misses setup by 140 ps and hold by 21 ps (37 ps in shift mode),
-  because the routed timing repair is skipped while the route does not
-  close.
-- The top's static drop reads 38% at the SRAMs. The SRAM grid was thinned
-  on M6 in the same run, and whether the M5 straps over the SRAMs still
-  reach M6 inside the macro grid has not been checked.
+- The top's route stage leaves 45 violations on M6 at the PLB channels'
+  edges and on M4 at the check SRAM stacks (runs/top_route_3.rst). The eco
+  stage takes them to 2 on the same database, which has not been signed
+  off; the last two lie where the two check SRAMs of a stack abut, and a
+  run with the two apart was stopped before its end.
+- The top misses setup by 34.5 ps (70 endpoints), func hold by 16.9 ps and
+  shift hold by 32.0 ps (the lanes' scan inputs).
+- The top's static drop reads 39% at a check SRAM and 27% at a mask-table
+  bank. The SRAM grid's M6 straps over those SRAMs meet no M7 strap of one
+  rail (runs/top_signoff_3.rst); the fix is not built.
+- 185 pins break the slew limit, led by the scan_mode net, which the flow
+  leaves unrepaired under case analysis.
 - The top's cell count is 64,982 against a locked bar of 42,000. The locked
   `cells` figures are twice the requirements' estimates of 24,000 and
   14,000, which the pending list also records.
-- clk_core enters the root scan mux without a port buffer (electrical), and
-  162 pins on routes with violations break the slew limit.
 - The top's clock tree misses the 330 ps split to the lane pins.
-- The top's second sign-off run was stopped after its slow-corner timing
-  audits ran 100 minutes without an end, so clocks, sdc, constrained,
-  exceptions, levels, goals, faults and record have no verdict for it.
-- Flat timing in shift mode fails on an inferred clock-gating check at the
-  root scan mux, which the script does not yet set aside.
-- CI took 23 minutes on a clean clone while a sign-off run shared the
-  machine (all 9 steps passed).
+- The top's third sign-off run had not ended its timing audits (clocks,
+  sdc, constrained, exceptions) when this was written; levels, goals,
+  faults and record had no verdict then. The audits are slow at the top
+  (the sdc group alone took 3 h 5 min).
+- Flat timing and the flat clock report were not rerun on route run 17.
+- CI took 23 minutes on a clean clone of commit 00268bf while a sign-off
+  run shared the machine (all 9 steps passed).
 
 ## Building and testing
 
@@ -107,7 +112,7 @@ the early sign-off runs of both levels and the floorplan check.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks above |
-| `make lane-final`, `make lane-views` | the lane from RTL to routed GDS, LEF and Liberty |
+| `make lane-final`, `make lane-views` | the lane from RTL to routed GDS, LEF and Liberty (stages synth to route, eco, final) |
 | `make LEVEL=smu_top final` | the top to routed GDS, with the lane's views |
 | `make lane-handoff`, `make top-handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC in build/handoff/LEVEL |
 | `make signoff` | both levels from a clean checkout to GDS, each level's sign-off run and the project's checks |
