@@ -112,7 +112,10 @@ obstruction of the lower one (518.8 and 579.3 um at y 131.66 um), which the
 router reports as pins hemmed in by obstructions.
 
 The sign-off run reads run 17 without the ECO, since it started before the
-stage existed.
+stage existed. On the lane, whose route is clean, the eco stage found no
+violation, and the lane's final DEF, GDS, LEF and netlist came out with the
+same SHA-256 as before the stage, so the lane's SIGNOFF PASS (run 4) stands
+for the flow with the stage.
 
 Open
 ----
