@@ -31,5 +31,5 @@ top-route-14,smu_top,route (detailed),,,,38 gcell edges (second global route),14
 top-route-15,smu_top,route (detailed),,,,3882 gcell edges (second global route),27596,,run 13 without rows in the PLB channels; cells crowded the column's west side; not kept
 top-route-16,smu_top,route (stopped),,,,5 gcell edges (second global route),,,run 17 with the M6 thinning of run 13; stopped in its first detailed route at 1972 violations where run 17 had 905 at the same pass
 top-route-17,smu_top,route (detailed; routed repair),-24.7 (SS extracted),-856.3,+10.1 (FF),0 gcell edges (second global route),45 (2 after the eco stage),110250.7,commit 6bc3bdb: both root mux inputs behind the clk_core port buffer; 107699 cells; database of top-signoff-3; see top_route_3.rst
-top-signoff-3,smu_top,sign-off (full run on route run 17; drc and timing audits still running at 20:40),-34.5,,-16.9 (FF func) / -32.0 (FF shift),,47 (routing),,PASS 17 groups incl. crossings; OPEN size electrical slack lvs ir routing; IR 39.1% VDD from SRAM grid straps that meet no M7; see top_signoff_3.rst
+top-signoff-3,smu_top,sign-off (full run on route run 17; 3 h 44 min),-34.5,,-16.9 (FF func) / -32.0 (FF shift),,47 (routing),,SIGNOFF FAIL: 21 groups pass incl. crossings clocks sdc constrained exceptions; FAIL levels (stale pending row) record (no --record row); OPEN size electrical slack lvs ir routing drc; IR 39.1% VDD from SRAM grid straps that meet no M7; see top_signoff_3.rst
 top-route-18,smu_top,route (stopped in the routed repair),-53.1 (extracted; kept round 11),,-9.3,0 gcell edges (second global route),,,run 17 with the two check SRAMs of each stack 0.48 um apart; stopped to leave memory to sign-off run 3; not kept

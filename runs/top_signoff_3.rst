@@ -4,14 +4,15 @@ Top sign-off 3
 The top's third full sign-off run reads route run 17 (runs/top_route_3.rst),
 the repository flow at commit 6bc3bdb without the eco stage, which came
 after the run had started. The run started at 18:50 with the command of the
-README (`signoff run signoff/smu_top.toml`). Its lines up to 20:47 are in
-runs/top_signoff_full_3.txt; at that time the slow corner's timing audits
-were still running.
+README (`signoff run signoff/smu_top.toml`) and ended after 3 h 44 min with
+SIGNOFF FAIL: 21 groups pass, levels and record fail, and size, routing, ir,
+drc, lvs, slack and electrical are open on the pending list. Its lines are
+in runs/top_signoff_full_3.txt.
 
-The audits are slow, not stuck: a run of the sdc group alone on route run
-10's database (`--only sdc`, own output folder) passed its 21 items after
-11,117 s, nearly all of it in the audit sessions, which search the paths of
-each of the top's ports once before and once after the exceptions.
+The timing audits took most of the time: clocks, sdc, constrained and
+exceptions passed after 13,400 s. A run of the sdc group alone on route run
+10's database (`--only sdc`, own output folder) had passed its 21 items after
+11,117 s, so the audits that were stopped in run 2 were slow, not stuck.
 
 ==============  ======  =============================================================
 Group           Result  Figure
@@ -29,6 +30,13 @@ power           PASS    4 of 4
 mutants         PASS    2 of 2
 parasitics      PASS    3 of 3
 corners         PASS    11 of 11
+clocks          PASS    13 of 13
+sdc             PASS    21 of 21
+constrained     PASS    19 of 19
+exceptions      PASS    3 of 3
+goals           PASS    1 of 1
+levels          FAIL    the lane's level passes; the pending row smu_top:levels had nothing left to hold (removed)
+record          ERROR   runs/signoff.csv has no row for smu_top; the run was made without --record
 size            OPEN    64,982 cells against 42,000
 electrical      OPEN    185 pins over the slew limit, 1 pin 0.01 fF over its capacitance limit
 slack           OPEN    setup -34.5 ps func SS; hold -16.9 ps func FF, -32.0 ps shift FF
@@ -72,4 +80,5 @@ Not run in this record
 ----------------------
 
 The flat timing and clock checks (`make checks`) were not rerun on route
-run 17, and the IR sum was not run, because the top's own figure misses.
+run 17, and the IR sum was not run, because the top's own figure misses. No
+run of the top has been made with --record yet.

@@ -65,9 +65,10 @@ Closed:
 - The lane from RTL to routed GDS, LEF, Liberty and SPEF, signed off: its
   fourth full sign-off run gave SIGNOFF PASS.
 - The top from RTL to a routed database and GDS with its eight lanes and
-  16 SRAMs. Its third full sign-off run passes lock, design, structure,
-  bench, coverage, placement, crossings, grid, equiv, gatesim, macros,
-  parasitics, corners, power, mutants and rtl.
+  16 SRAMs. Its third full sign-off run passes 21 groups: lock, design,
+  structure, bench, coverage, placement, crossings, grid, equiv, gatesim,
+  macros, parasitics, corners, power, mutants, rtl, clocks, sdc,
+  constrained, exceptions and goals.
 - clk_core has its own port buffer ahead of the root scan mux, and shift
   mode holds clk_core low, which removes the flat check's inferred
   clock-gating miss at the mux.
@@ -92,10 +93,10 @@ Open (each stands in signoff/pending or in the runs' records):
   `cells` figures are twice the requirements' estimates of 24,000 and
   14,000, which the pending list also records.
 - The top's clock tree misses the 330 ps split to the lane pins.
-- The top's third sign-off run had not ended its timing audits (clocks,
-  sdc, constrained, exceptions) when this was written; levels, goals,
-  faults and record had no verdict then. The audits are slow at the top
-  (the sdc group alone took 3 h 5 min).
+- The top's third sign-off run ended with SIGNOFF FAIL after 3 h 44 min:
+  besides the open items above, levels failed on a pending row that had
+  nothing left to hold (removed since), and record found no row for the top
+  in runs/signoff.csv, since the run was made without --record.
 - Flat timing and the flat clock report were not rerun on route run 17.
 - CI took 23 minutes on a clean clone of commit 00268bf while a sign-off
   run shared the machine (all 9 steps passed).
