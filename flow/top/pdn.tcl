@@ -36,9 +36,17 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # PLB column is where every net between the two halves of the strip crosses.
 # The macro grid therefore replaces the strip's M6 straps there by one pair
 # every four strap pitches.
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {4 * 5.4}] -offset 0.513
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {4 * 5.4}] -offset 10.0
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# The die's M7 straps lie at one offset for the whole die, and a macro 8.4 to
+# 8.9 um wide can fall between two straps of one rail, so that the macro
+# grid's M6 straps of that rail meet no M7. Each macro therefore carries M7
+# straps of its own at the die's pitch, from 1.0 um inside its edge, so that
+# every macro holds both rails, and joins them to the die's M8 straps.
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}
 
 # LANES
 # The lanes' supply pins are M6 straps, taken by the die's M7 straps.
