@@ -109,6 +109,26 @@ proc flow_read_sdc {{clock_tree_built 0}} {
   flow_hook parasitics
 }
 
+# DESIGN RULES
+# repair_design passes over a net held constant by case analysis. A level
+# names in repair_held_ports the ports held at 0 whose nets still need buffers
+# (at the top, scan_mode, which selects the root clock and opens every scan
+# output gate); they are freed for the repair and held again after it.
+# The wires of nets held constant are not estimated, so the estimate is made
+# again once they are free.
+proc flow_repair_design {} {
+  set held [expr {[info exists ::repair_held_ports] ? $::repair_held_ports : {}}]
+  if {[llength $held]} {
+    unset_case_analysis [get_ports $held]
+    estimate_parasitics -placement
+  }
+  repair_design
+  if {[llength $held]} {
+    set_case_analysis 0 [get_ports $held]
+    estimate_parasitics -placement
+  }
+}
+
 # CHECKPOINTS
 proc flow_load {stage {corners SS}} {
   flow_read_views $corners

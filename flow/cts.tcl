@@ -18,6 +18,12 @@ estimate_parasitics -placement
 flow_read_sdc 1
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+# A level's trunk script may move cells on the nets of held ports (at the
+# top, the root clock mux), so those nets are repaired again.
+if {[info exists repair_held_ports] && [llength $repair_held_ports]} {
+  flow_repair_design
+  detailed_placement
+}
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -30,7 +30,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # DESIGN RULES
-repair_design
+flow_repair_design
 detailed_placement
 
 # SETUP

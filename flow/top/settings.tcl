@@ -53,6 +53,9 @@ set async_inputs {rst_core_n rst_media_n rst_host_n}
 # The flow times scan_en free to build its tree. scan_mode stays held, since
 # it selects the root clock and forces the handshake outputs.
 set free_test_ports {scan_en}
+# scan_mode reaches the root clock mux and every scan output gate, and is
+# repaired for slew with its case analysis lifted.
+set repair_held_ports {scan_mode}
 
 # CLOCK TREE
 # LVT cells, for the 330 ps from clk_core to the lane pins. Clock wires are
