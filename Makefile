@@ -25,7 +25,7 @@ export LEVEL LEVEL_DIR BUILD THREADS PLATFORM FLOW_SDC LEVEL_TOP LEVEL_RTL LEVEL
 all: place
 
 help:
-	@echo "make [LEVEL=smu_lane|smu_top] STAGE     synth floorplan pdn scan_swap global_place scan_stitch place cts route eco final views"
+	@echo "make [LEVEL=smu_lane|smu_top] STAGE     synth floorplan pdn scan_swap global_place scan_stitch place cts route hold eco final views"
 	@echo "make [LEVEL=...] report-place report-cts report-route reports and picture of a stage"
 	@echo "make lane-STAGE, top-STAGE              one stage of one level"
 	@echo "make [LEVEL=...] handoff                 GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff/LEVEL"
@@ -94,7 +94,8 @@ $(eval $(call stage,scan_stitch,flow/scan_stitch.tcl,$(BUILD)/3_1_global_place.o
 $(eval $(call stage,place,flow/place.tcl,$(BUILD)/3_2_scan_stitch.odb,3_3_place))
 $(eval $(call stage,cts,flow/cts.tcl,$(BUILD)/3_3_place.odb,4_cts))
 $(eval $(call stage,route,flow/route.tcl,$(BUILD)/4_cts.odb,5_route))
-$(eval $(call stage,eco,flow/eco.tcl,$(BUILD)/5_route.odb,5_2_eco))
+$(eval $(call stage,hold,flow/hold.tcl,$(BUILD)/5_route.odb constraints/$(LEVEL)_shift.sdc,5_1_hold))
+$(eval $(call stage,eco,flow/eco.tcl,$(BUILD)/5_1_hold.odb,5_2_eco))
 $(eval $(call stage,final,flow/final.tcl,$(BUILD)/5_2_eco.odb,6_final))
 $(BUILD)/6_final.gds $(BUILD)/6_final.lef $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
 

@@ -1,5 +1,5 @@
 source flow/common.tcl
-flow_load 5_route {SS FF}
+flow_load 5_1_hold {SS FF}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ROUTING ECO

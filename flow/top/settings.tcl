@@ -66,6 +66,12 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
 set clock_wire_layer M5
 set hold_margin 10
+# Modes whose hold is repaired once more at the fast corner alone, after the
+# route stage (flow/hold.tcl). The shift mode is timed on clk_scan there.
+set hold_modes {func shift}
+# Hold margin of that repair. At route run 19, the flow's own fast-corner
+# timing read the functional hold 14 ps better than sign-off did.
+set fast_hold_margin 25
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_span 130.0            ;# um, longest unrepeated arm of the lane trunk
 set core_buffer_choices {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L}
