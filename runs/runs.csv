@@ -33,3 +33,12 @@ top-route-16,smu_top,route (stopped),,,,5 gcell edges (second global route),,,ru
 top-route-17,smu_top,route (detailed; routed repair),-24.7 (SS extracted),-856.3,+10.1 (FF),0 gcell edges (second global route),45 (2 after the eco stage),110250.7,commit 6bc3bdb: both root mux inputs behind the clk_core port buffer; 107699 cells; database of top-signoff-3; see top_route_3.rst
 top-signoff-3,smu_top,sign-off (full run on route run 17; 3 h 44 min),-34.5,,-16.9 (FF func) / -32.0 (FF shift),,47 (routing),,SIGNOFF FAIL: 21 groups pass incl. crossings clocks sdc constrained exceptions; FAIL levels (stale pending row) record (no --record row); OPEN size electrical slack lvs ir routing drc; IR 39.1% VDD from SRAM grid straps that meet no M7; see top_signoff_3.rst
 top-route-18,smu_top,route (stopped in the routed repair),-53.1 (extracted; kept round 11),,-9.3,0 gcell edges (second global route),,,run 17 with the two check SRAMs of each stack 0.48 um apart; stopped to leave memory to sign-off run 3; not kept
+top-route-19,smu_top,route (to final),+1.5 (kept round),0.0,+10.1,,2,,SRAMs' own M7 straps in the macro grid; sign-off --only: IR 7.68% VDD / 7.30% VSS; setup -13.3; hold -6.3 func FF / -26.8 shift FF; scratch; see top_route_4.rst
+top-route-20,smu_top,route (stopped in the hold stage),-36.5 (kept round 8),-922.7,+7.8,,101,,run 19 with the check gap and a first hold stage that also repaired slews at FF; stopped
+top-route-21,smu_top,route (stopped),,,,18507 gcell edges (second global route),,,run 20 with slew repair on the global route (61524 buffers); not kept
+top-route-22,smu_top,route (stopped),-169.9 (routed start),-16652.6,+8.8,,563 (first detailed route),,macro-grid M6 every 10.8 um; stopped
+top-route-23,smu_top,route (stopped in the hold stage),,,,,3347 (first detailed route),,macro-grid M6 every 5.4 um; stopped
+top-route-24,smu_top,route (stopped),,,,,887 (first detailed route),,M6 offset 10 um given by mistake to the die's M6 too (21.6 um pitch); stopped
+top-route-25,smu_top,route (to final),-106.2 (kept round 2),-256.4,+4.9,,0,,run 24 with the check gap; sign-off --only: setup -107.0; hold met; 134 slew pins; 5 ports without buffer; not kept
+top-route-26,smu_top,route (to final),+0.9 (SS extracted),0.0,+9.6 (FF),0 gcell edges (second global route),2,110230.5,commit 344f61e; 109566 cells; 44281 buffers; hold stage: shift FF -7.2 to +24.4 ps; database of top sign-off run 4
+top-route-27,smu_top,route (stopped in the routed repair),-52.3 (kept round 9),-92.8,+10.1,,0 (round 9),,run 26 with the check gap; not kept
