@@ -663,6 +663,17 @@ straps, the macros' M4 pins. The supplies are fed at bumps, modelled as
 source points on the M9 straps under each bump pad, with each rail's pads
 40 um apart or less over the PLB column, where the straps are widened.
 
+Over each SRAM a macro grid replaces the strip's M6 and the die's M7
+straps (flow/top/pdn.tcl). Its M6 straps are one pair every 21.6 um, so
+that the nets which cross the PLB column keep their M6 tracks (one pair
+every 10.8 or 5.4 um routed with 563 and 3,347 violations, top route
+record 4); they start 10 um above the macro's lower edge, so that no M5
+strap runs more than about 11 um to one. Its M7 straps, both rails 5.4 um
+apart from 1.0 um inside the macro's edge, give every SRAM both rails'
+M6-M7 vias: with the die's M7 alone, a macro 8.4 or 8.9 um wide could fall
+between two straps of one rail, and six SRAMs had a rail with no M6-M7 via
+(IR drop of 39.1% in sign-off run 3).
+
 The 3% static drop is shared between the levels because their drops add.
 
 .. list-table::
