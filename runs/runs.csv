@@ -42,3 +42,5 @@ top-route-24,smu_top,route (stopped),,,,,887 (first detailed route),,M6 offset 1
 top-route-25,smu_top,route (to final),-106.2 (kept round 2),-256.4,+4.9,,0,,run 24 with the check gap; sign-off --only: setup -107.0; hold met; 134 slew pins; 5 ports without buffer; not kept
 top-route-26,smu_top,route (to final),+0.9 (SS extracted),0.0,+9.6 (FF),0 gcell edges (second global route),2,110230.5,commit 344f61e; 109566 cells; 44281 buffers; hold stage: shift FF -7.2 to +24.4 ps; database of top sign-off run 4
 top-route-27,smu_top,route (stopped in the routed repair),-52.3 (kept round 9),-92.8,+10.1,,0 (round 9),,run 26 with the check gap; not kept
+top-route-28,smu_top,route (to final),-291.8 (kept round),-23154.9,+3.0,,2,,run 26 with macro-grid M5 straps every 2.7 um over every SRAM; sign-off --only ir: 9.09% VDD / 6.36% VSS; not kept
+top-route-29,smu_top,route (stopped in the routed repair),+2.6 (round 7),0.0,+4.2,,,,run 26 with those M5 straps over the mask-table banks alone; stopped

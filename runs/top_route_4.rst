@@ -1,7 +1,7 @@
 Top route 4
 ===========
 
-Runs 19 to 27 of the top, each from the floorplan to the final layout, at
+Runs 19 to 29 of the top, each from the floorplan to the final layout, at
 8 threads, on the lane of its fourth sign-off run. Run 26 is the repository
 flow at commit 344f61e and the database of the top's fourth sign-off run;
 the others were variants in scratch folders. The stages now take minutes
@@ -94,6 +94,16 @@ Runs
 - Run 27: run 26 with the check gap. 906 violations after the first
   detailed route and none from the routed repair's first round on, but
   setup -52.3 ps at its kept round 9. Stopped in the routed repair.
+- Run 28 (after sign-off run 4, for its IR miss): run 26 with M5 straps of
+  the macro grid over every SRAM, one pair every 2.7 um from 1.5 um inside
+  the macro, three of each rail over a bank in place of one or two (v45
+  vias at bank 7: 132 of each rail, from 44). 985 violations after the first
+  detailed route, setup -291.8 ps at the kept round (PLB read data into lane
+  7), 2 violations at the end; sign-off --only ir: 9.09% (VDD, bank 3) and
+  6.36% (VSS). Not kept.
+- Run 29: run 26 with those M5 straps over the mask-table banks alone.
+  Stopped in its routed repair (setup +2.6 ps at round 7), since run 28 had
+  shown the straps to worsen the drop.
 
 ========================================  ======  ======  ======  ======  ===========
 Figure                                    Run 19  Run 20  Run 25  Run 26  Run 27
