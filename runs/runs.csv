@@ -44,3 +44,4 @@ top-route-26,smu_top,route (to final),+0.9 (SS extracted),0.0,+9.6 (FF),0 gcell 
 top-route-27,smu_top,route (stopped in the routed repair),-52.3 (kept round 9),-92.8,+10.1,,0 (round 9),,run 26 with the check gap; not kept
 top-route-28,smu_top,route (to final),-291.8 (kept round),-23154.9,+3.0,,2,,run 26 with macro-grid M5 straps every 2.7 um over every SRAM; sign-off --only ir: 9.09% VDD / 6.36% VSS; not kept
 top-route-29,smu_top,route (stopped in the routed repair),+2.6 (round 7),0.0,+4.2,,,,run 26 with those M5 straps over the mask-table banks alone; stopped
+top-signoff-4,smu_top,sign-off (full run on route run 26; 1 h 47 min; --record),-25.5,,+0.5,,2 (routing),,SIGNOFF FAIL: 21 groups pass; OPEN size ir slack electrical routing; FAIL drc lvs record (stale pending rows) levels (no lane run on this build folder); see top_signoff_4.rst
