@@ -45,3 +45,6 @@ top-route-27,smu_top,route (stopped in the routed repair),-52.3 (kept round 9),-
 top-route-28,smu_top,route (to final),-291.8 (kept round),-23154.9,+3.0,,2,,run 26 with macro-grid M5 straps every 2.7 um over every SRAM; sign-off --only ir: 9.09% VDD / 6.36% VSS; not kept
 top-route-29,smu_top,route (stopped in the routed repair),+2.6 (round 7),0.0,+4.2,,,,run 26 with those M5 straps over the mask-table banks alone; stopped
 top-signoff-4,smu_top,sign-off (full run on route run 26; 1 h 47 min; --record),-25.5,,+0.5,,2 (routing),,SIGNOFF FAIL: 21 groups pass; OPEN size ir slack electrical routing; FAIL drc lvs record (stale pending rows) levels (no lane run on this build folder); see top_signoff_4.rst
+lane-signoff-5,smu_lane,sign-off (full run),+39.9,,+12.4,,0,,SIGNOFF PASS on the lane rebuilt in a new build folder; figures equal run 4 (record 17 of 17); see lane_signoff_full_5.txt
+top-signoff-4-levels,smu_top,sign-off (--only levels; own output folder),,,,,,,levels PASS after lane sign-off run 5
+top-route-30,smu_top,route (stopped in the hold stage),-153.1 (kept round 2),-1084.3,+3.4,,,,run 26 with every input port buffer held by set_dont_touch; not kept

@@ -1,7 +1,7 @@
 Top route 4
 ===========
 
-Runs 19 to 29 of the top, each from the floorplan to the final layout, at
+Runs 19 to 30 of the top, each from the floorplan to the final layout, at
 8 threads, on the lane of its fourth sign-off run. Run 26 is the repository
 flow at commit 344f61e and the database of the top's fourth sign-off run;
 the others were variants in scratch folders. The stages now take minutes
@@ -104,6 +104,9 @@ Runs
 - Run 29: run 26 with those M5 straps over the mask-table banks alone.
   Stopped in its routed repair (setup +2.6 ps at round 7), since run 28 had
   shown the straps to worsen the drop.
+- Run 30: run 26 with every input port's buffer held (set_dont_touch after
+  buffer_ports), for the port that sign-off run 4 found without one. Setup
+  -153.1 ps at the kept round 2; stopped in the hold stage. Not kept.
 
 ========================================  ======  ======  ======  ======  ===========
 Figure                                    Run 19  Run 20  Run 25  Run 26  Run 27
@@ -137,4 +140,5 @@ Open
 - The check gap clears the last two violations (runs 25 and 27) but both
   of those runs missed setup by 50 ps or more, and run 26 keeps them.
 - Routing results still vary strongly between runs that change little.
-- Port buffers that later repairs take out (run 25) are not protected.
+- Port buffers that later repairs take out (runs 25 and 26) are not
+  protected; holding them all (run 30) cost 150 ps of setup.

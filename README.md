@@ -9,22 +9,21 @@ dirty. The block is one top level, `smu_top`, with eight copies of one
 hardened lane, `smu_lane`, and 16 SRAM macros, in a 6:1 strip between the
 host front end (north) and the media back end (south).
 
-![Routed top (route run 17): eight lanes along the south edge, the PLB column at the centre](runs/images/top_route_3.png)
+![Routed top (route run 26): eight lanes along the south edge, the PLB column at the centre](runs/images/top_route_4.png)
 
 **The design is not signed off.** The lane level is (SIGNOFF PASS); the top
-is routed to GDS with 45 router violations left (2 after the eco stage, not
-yet signed), and its sign-off run does not pass. What stands open is listed
-below and in signoff/pending.
+is routed to GDS with 2 router violations left, and its sign-off run does
+not pass. What stands open is listed below and in signoff/pending.
 
 ## Targets and measured results
 
 Figures name the run that produced them; runs/ holds each run's record.
 Lane figures come from the lane's fourth full sign-off run, which gave
 SIGNOFF PASS (runs/lane_signoff_full_4.txt). Top figures come from the top's
-third full sign-off run on route run 17, the flow of commit 6bc3bdb
-(runs/top_signoff_3.rst), unless the row names another source, and the
-throughput from the bench. The RTL of both
-is the frozen RTL of commit 98ccdc0.
+fourth full sign-off run on route run 26, the flow of commit 344f61e
+(runs/top_signoff_4.rst), unless the row names another source, and the
+throughput from the bench. The RTL of both is the frozen RTL of commit
+98ccdc0.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
@@ -40,17 +39,17 @@ is the frozen RTL of commit 98ccdc0.
 | Top cells (planned 14,000) | locked bar 1.5 x 28,000 | 64,982 (miss) | top sign-off (size) |
 | Outline | 6:1 | 1097.8 x 182.8 um, 6.006:1 | top floorplan |
 | Channels between lanes | <= 12 um | 11.61 um | top floorplan |
-| Top setup slack, SS, func | >= 0 | -34.5 ps, 70 endpoints (miss) | top sign-off (slack) |
-| Top hold slack, FF | >= 0 | -16.9 ps func, -32.0 ps shift (miss) | top sign-off (slack) |
-| Top routing | clean | 47 violations, 30 shorts (miss); 2 after the eco stage, unsigned | top sign-off (routing, lvs), top route record 3 |
-| Top static IR drop (top's share) | <= 2.5% | 39.1% VDD, 27.1% VSS (miss) | top sign-off (ir) |
-| Scan shift, every chain | passes | lane 4 chains, top 40 chains (94,051 flops) | project check |
+| Top setup slack, SS, func | >= 0 | -25.5 ps, 7 endpoints, all scan inputs (miss) | top sign-off (slack) |
+| Top hold slack, FF | >= 0 | +0.5 ps, func and shift | top sign-off (slack) |
+| Top routing | clean | 2 violations (miss); no LVS short, no DRC marker | top sign-off (routing, lvs, drc) |
+| Top static IR drop (top's share) | <= 2.5% | 7.57% VDD, 7.46% VSS (miss) | top sign-off (ir) |
+| Scan shift, every chain | passes | lane 4 chains, top 40 chains (94,055 flops) | project check, route run 26 |
 | Four-state control outputs after reset | none unknown | none, both levels | project check |
-| Flat timing, SS and FF | >= 0 | func setup -145.3 ps, hold -18.4 ps (miss), on route run 10; not rerun | project check (flat timing) |
-| clk_core and divided clock insertion, flat | <= 590 / 710 ps | 538 / 534 ps (SS), on route run 10 | project check (clocks) |
-| Skew within each clock and at the crossing flops | <= 100 ps | 63 ps clk_core, 9 ps core to media, 47 ps core to host, on route run 10 | project check (clocks) |
+| Flat timing, SS and FF | >= 0 | func setup -80.3 ps (scan inputs), hold -1.0 ps (miss), on route run 26 | project check (flat timing) |
+| clk_core and divided clock insertion, flat | <= 590 / 710 ps | 557 / 553 ps (SS), on route run 26 | project check (clocks) |
+| Skew within each clock and at the crossing flops | <= 100 ps | 74 ps clk_core (78 at FF), 8 ps core to media, 48 ps core to host, on route run 26 | project check (clocks) |
 | clk_core insertion, port to lane pins (top's share) | <= 330 ps | about 389 ps (estimate, miss) | top clock tree |
-| SLVT share of cells | <= 25% | lane 0.20%, whole block 3.14% | project check (SLVT) |
+| SLVT share of cells | <= 25% | lane 0.20%, whole block 3.44% | project check (SLVT), route run 26 |
 
 ## Status
 
@@ -63,43 +62,51 @@ Closed:
   coverage, mutant and gate-level simulation checks pass on both levels.
 - RTL freeze at commit 98ccdc0 (doc/plan.rst, RTL freeze).
 - The lane from RTL to routed GDS, LEF, Liberty and SPEF, signed off: its
-  fourth full sign-off run gave SIGNOFF PASS.
+  fourth full sign-off run gave SIGNOFF PASS, and its fifth, in a new build
+  folder, again (runs/lane_signoff_full_5.txt).
 - The top from RTL to a routed database and GDS with its eight lanes and
-  16 SRAMs. Its third full sign-off run passes 21 groups: lock, design,
-  structure, bench, coverage, placement, crossings, grid, equiv, gatesim,
-  macros, parasitics, corners, power, mutants, rtl, clocks, sdc,
-  constrained, exceptions and goals.
-- clk_core has its own port buffer ahead of the root scan mux, and shift
-  mode holds clk_core low, which removes the flat check's inferred
-  clock-gating miss at the mux.
+  16 SRAMs (route run 26). Its fourth full sign-off run (1 h 47 min, with
+  --record) passes 21 groups: lock, design, structure, bench, placement,
+  crossings, coverage, equiv, grid, gatesim, power, parasitics, macros,
+  corners, mutants, rtl, exceptions, clocks, constrained, sdc and goals.
+  lvs and drc found nothing and failed only on pending rows left from run
+  3 (removed), and record wrote the top's figures to runs/signoff.csv.
+- Every SRAM's macro grid carries both rails' M7 straps, so every SRAM has
+  both rails' M6-M7 vias; the drop fell from 39.1% to 7.57%.
+- The nets of scan_mode, held by case analysis, are repaired for slew at
+  placement and after the tree.
+- A stage after routing repairs hold at the fast corner alone in each
+  mode; hold is met in func and shift at every corner.
+- No LVS short and no DRC marker on the top; CI passes (9 of 9 steps, 14
+  minutes, on a clean clone of commit 3a70b44).
 - Scan shift through every chain of both levels, and the four-state reset
   check of both levels.
 
 Open (each stands in signoff/pending or in the runs' records):
 
-- The top's route stage leaves 45 violations on M6 at the PLB channels'
-  edges and on M4 at the check SRAM stacks (runs/top_route_3.rst). The eco
-  stage takes them to 2 on the same database, which has not been signed
-  off; the last two lie where the two check SRAMs of a stack abut, and a
-  run with the two apart was stopped before its end.
-- The top misses setup by 34.5 ps (70 endpoints), func hold by 16.9 ps and
-  shift hold by 32.0 ps (the lanes' scan inputs).
-- The top's static drop reads 39% at a check SRAM and 27% at a mask-table
-  bank. The SRAM grid's M6 straps over those SRAMs meet no M7 strap of one
-  rail (runs/top_signoff_3.rst); the fix is not built.
-- 185 pins break the slew limit, led by the scan_mode net, which the flow
-  leaves unrepaired under case analysis.
+- Routing: 2 M4 spacing violations where the two check SRAMs of a stack
+  abut. Setting them 0.48 um apart clears them, but both runs with the gap
+  missed setup by 50 ps or more (runs/top_route_4.rst).
+- Setup: -25.5 ps at 7 endpoints, all from scan_in ports into the lanes'
+  scan inputs, which carry the delay cells that shift hold needs; flat
+  timing reads -80.3 ps on the same kind of path, and hold -1.0 ps at one
+  endpoint.
+- IR: 7.57% (VDD) and 7.46% (VSS) at the mask-table banks' own nodes
+  against the 2.5% share; the grid beside them reads up to 2.95% and 3.7%.
+  Denser M5 straps over the SRAMs made it worse; the fix is not found.
+- Electrical: 166 pins over the slew limit (PLB read data, repeater chains)
+  and one host input without a port buffer.
 - The top's cell count is 64,982 against a locked bar of 42,000. The locked
   `cells` figures are twice the requirements' estimates of 24,000 and
   14,000, which the pending list also records.
 - The top's clock tree misses the 330 ps split to the lane pins.
-- The top's third sign-off run ended with SIGNOFF FAIL after 3 h 44 min:
-  besides the open items above, levels failed on a pending row that had
-  nothing left to hold (removed since), and record found no row for the top
-  in runs/signoff.csv, since the run was made without --record.
-- Flat timing and the flat clock report were not rerun on route run 17.
-- CI took 23 minutes on a clean clone of commit 00268bf while a sign-off
-  run shared the machine (all 9 steps passed).
+- levels failed in the top's whole run because the new build folder held
+  no run of the lane; the lane's fifth full run then gave SIGNOFF PASS, and
+  the top's levels group passed in a run of its own (--only levels).
+- IR sum: lane 0.293% + top 7.567% = 7.860% against 3%.
+- mutants passes, but 8 mutants survive at the top and 8 in the lane
+  (listed in runs/top_signoff_4.rst); no test has been written against
+  them.
 
 ## Building and testing
 
