@@ -77,8 +77,8 @@ Closed:
   placement and after the tree.
 - A stage after routing repairs hold at the fast corner alone in each
   mode; hold is met in func and shift at every corner.
-- No LVS short and no DRC marker on the top; CI passes (9 of 9 steps, 14
-  minutes, on a clean clone of commit 3a70b44).
+- No LVS short and no DRC marker on the top; CI passes (9 of 9 steps, 9
+  minutes, on a clean clone of commit a6c6bd3).
 - Scan shift through every chain of both levels, and the four-state reset
   check of both levels.
 
