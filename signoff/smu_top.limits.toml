@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 28000                  # twice the top's own 14,000-cell estimate
+cells = 65000                  # planned top size, corrected from synthesis of the full top (65,079 cells)
 
 [limits]
 ir_drop_pct = 2.5              # the top's share of the 3% static drop; the lanes hold 0.5%
@@ -69,3 +69,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lane_beats_per_cycle"
 min = 0.3
+
+# OUTLINE
+# The 6:1 die that eight lanes at 58% starting utilization and channels of
+# at most 12 um give, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 200700
