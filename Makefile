@@ -120,17 +120,102 @@ views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(LEVEL)_$(corner).lib) $
 $(BUILD)/views/$(LEVEL).spef: $(BUILD)/views/$(LEVEL)_SS.lib ;
 
 # HAND-OFF
-# Everything the level above or the chip needs, under the level's own name.
+# Every view that the chip needs, from the level's final database, in
+# build/handoff/LEVEL under the level's name. handoff builds both levels
+# first. handoff-views takes the final database as it stands and runs no
+# stage of the flow.
 HANDOFF_DIR = build/handoff/$(LEVEL)
-HANDOFF_VIEWS = $(BUILD)/6_final.gds:gds $(BUILD)/6_final.lef:lef $(BUILD)/6_final.v:v $(BUILD)/views/$(LEVEL).spef:spef \
-	$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(LEVEL)_$(corner).lib:$(corner).lib) \
-	$(FLOW_SDC):func.sdc constraints/$(LEVEL)_shift.sdc:shift.sdc
+HANDOFF_WORK = build/handoff/work/$(LEVEL)
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+BLOCK_NAMES = $(foreach block,$(LEVEL_BLOCKS),$(firstword $(subst =, ,$(block))))
+BLOCK_LEFS = $(foreach block,$(LEVEL_BLOCKS),$(lastword $(subst =, ,$(firstword $(subst :, ,$(block))))))
+BLOCK_LIBS = $(foreach block,$(LEVEL_BLOCKS),$(lastword $(subst :, ,$(block))))
 
-.PHONY: handoff
-handoff: views $(BUILD)/views/$(LEVEL).spef
-	@mkdir -p $(HANDOFF_DIR)
-	$(foreach view,$(HANDOFF_VIEWS),cp $(firstword $(subst :, ,$(view))) $(HANDOFF_DIR)/$(LEVEL)$(if $(filter %.lib %.sdc,$(lastword $(subst :, ,$(view)))),_,.)$(lastword $(subst :, ,$(view)));)
+# The top's flow reads the lane's own views, so the lane's hand-off brings
+# them up to date, and its Liberty must equal them.
+HANDOFF_BLOCK_LEVELS = smu_lane
+HANDOFF_IS_BLOCK = $(filter $(LEVEL),$(HANDOFF_BLOCK_LEVELS))
+
+HANDOFF_FILES = $(foreach view,gds lef v spef,$(HANDOFF_DIR)/$(LEVEL).$(view)) \
+	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(LEVEL)_$(corner).lib) \
+	$(foreach mode,func shift,$(HANDOFF_DIR)/$(LEVEL)_$(mode).sdc)
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py $(LEVEL) $(1) $(addprefix --block ,$(BLOCK_NAMES)) \
+	$(if $(HANDOFF_IS_BLOCK),--same-libs $(BUILD)/views)
+
+$(HANDOFF_WORK)/hash/%.sha: FORCE
+	@mkdir -p $(@D)
+	@$(HASH) $@ $(HASH_INPUTS) -- $(SETTINGS)
+
+# Liberty by corner, and the parasitics from the slow corner's session.
+$(HANDOFF_WORK)/views.sdc: $(FLOW_SDC)
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+define handoff_view
+$(HANDOFF_WORK)/hash/view_$(1).sha: HASH_INPUTS = flow/views.tcl $(FLOW_COMMON) $(BUILD)/6_final.odb $(HANDOFF_WORK)/views.sdc \
+	$(subst _SS.lib,_$(1).lib,$(BLOCK_LIBS))
+$(HANDOFF_WORK)/hash/view_$(1).sha: $(HANDOFF_WORK)/views.sdc
+$(HANDOFF_DIR)/$(LEVEL)_$(1).lib: $(HANDOFF_WORK)/hash/view_$(1).sha
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/logs
+	VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF_DIR) FLOW_SDC=$(HANDOFF_WORK)/views.sdc $(RUN_PNR) flow/views.tcl 2>&1 | \
+	  tee $(HANDOFF_WORK)/logs/view_$(1).log
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_view,$(corner))))
+$(HANDOFF_DIR)/$(LEVEL).spef: $(HANDOFF_DIR)/$(LEVEL)_SS.lib ;
+
+# GDS. A top gets its blocks' layouts merged in from their own GDS, and its
+# SRAMs stay the kit's empty abstracts. A level without blocks is copied.
+$(HANDOFF_WORK)/hash/gds.sha: HASH_INPUTS = scripts/merge_gds.py $(BUILD)/6_final.gds $(BLOCK_LEFS:.lef=.gds)
+$(HANDOFF_DIR)/$(LEVEL).gds: $(HANDOFF_WORK)/hash/gds.sha
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	$(if $(LEVEL_BLOCKS),$(GDS_PYTHON) scripts/merge_gds.py $(BUILD)/6_final.gds \
+	  $(addprefix --block ,$(join $(addsuffix =,$(BLOCK_NAMES)),$(BLOCK_LEFS:.lef=.gds))) $(addprefix --abstract ,$(LEVEL_MACROS)) \
+	  -o $@ 2>&1 | tee $(HANDOFF_WORK)/logs/gds.log,cp $(BUILD)/6_final.gds $@)
+
+# handoff_copy VIEW, SOURCES: the sources one after another
+define handoff_copy
+$(HANDOFF_WORK)/hash/$(notdir $(1)).sha: HASH_INPUTS = $(2)
+$(1): $(HANDOFF_WORK)/hash/$(notdir $(1)).sha
+	@mkdir -p $$(@D)
+	cat $(2) > $$@
+endef
+
+# The netlist holds the scan chains, and a top's its blocks' netlists too.
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(LEVEL).lef,$(BUILD)/6_final.lef))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(LEVEL).v,$(BUILD)/6_final.v $(BLOCK_LEFS:.lef=.v)))
+$(foreach mode,func shift,$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(LEVEL)_$(mode).sdc,constraints/$(LEVEL)_$(mode).sdc)))
+
+.PHONY: handoff lane-handoff top-handoff level-handoff handoff-views handoff-fault
+handoff:
+	$(LEVEL_ENV) $(MAKE) LEVEL=smu_lane level-handoff
+	$(LEVEL_ENV) $(MAKE) LEVEL=smu_top level-handoff
+
+lane-handoff:
+	$(LEVEL_ENV) $(MAKE) LEVEL=smu_lane level-handoff
+
+top-handoff:
+	$(LEVEL_ENV) $(MAKE) LEVEL=smu_top level-handoff
+
+level-handoff: $(BUILD)/6_final.odb $(if $(HANDOFF_IS_BLOCK),views)
+	$(MAKE) handoff-views
+
+handoff-views: $(HANDOFF_FILES)
+	$(call HANDOFF_CHECK,$(HANDOFF_DIR))
 	ls -l $(HANDOFF_DIR)
+
+# A copy of the views with an empty SPEF must fail.
+HANDOFF_FAULT = build/handoff/fault/$(LEVEL)
+handoff-fault: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF_FAULT)
+	mkdir -p $(dir $(HANDOFF_FAULT))
+	cp -al $(HANDOFF_DIR) $(HANDOFF_FAULT)
+	rm $(HANDOFF_FAULT)/$(LEVEL).spef
+	touch $(HANDOFF_FAULT)/$(LEVEL).spef
+	if $(call HANDOFF_CHECK,$(HANDOFF_FAULT)) > $(HANDOFF_FAULT).log; then \
+	  echo "handoff-fault: the check passed an empty SPEF"; exit 1; fi
+	grep -q "^FAIL $(LEVEL).spef is empty" $(HANDOFF_FAULT).log
+	grep "^FAIL\|^check_handoff" $(HANDOFF_FAULT).log
+	@echo "handoff-fault: the check failed the empty SPEF, as it must"
 
 # REPORTS
 # report STAGE, CHECKPOINT
