@@ -12,6 +12,7 @@ PYTHON ?= python3
 FLOW_SDC = constraints/$(LEVEL)_func.sdc
 
 include tools/tools.mk
+include tools/equivalence.mk
 include flow/$(LEVEL_DIR)/config.mk
 -include formal/model.mk
 -include signoff/signoff.mk
@@ -216,6 +217,34 @@ handoff-fault: $(HANDOFF_FILES)
 	grep -q "^FAIL $(LEVEL).spef is empty" $(HANDOFF_FAULT).log
 	grep "^FAIL\|^check_handoff" $(HANDOFF_FAULT).log
 	@echo "handoff-fault: the check failed the empty SPEF, as it must"
+
+# PIN TABLES
+# doc/pins_LEVEL.rst from the routed DEF and both modes' SDC, with the
+# ordering rules checked on the same DEF. A top reads its blocks' DEFs and
+# its macros' sizes too.
+PIN_TABLE = $(PYTHON) scripts/pin_table.py --level $(LEVEL) \
+	--sdc func=constraints/$(LEVEL)_func.sdc --sdc shift=constraints/$(LEVEL)_shift.sdc \
+	$(addprefix --block ,$(join $(addsuffix =,$(BLOCK_NAMES)),$(BLOCK_LEFS:.lef=.def))) \
+	$(foreach macro,$(LEVEL_MACROS),--lef $(PLATFORM)/lef/$(macro).lef)
+
+.PHONY: pin-tables pin-table pin-rules-fault
+pin-tables:
+	$(LEVEL_ENV) $(MAKE) LEVEL=smu_lane pin-table
+	$(LEVEL_ENV) $(MAKE) LEVEL=smu_top pin-table
+
+pin-table:
+	$(PIN_TABLE) --def $(BUILD)/6_final.def --out doc/pins_$(LEVEL).rst
+
+# A copy of the routed DEF with FAULT_PIN moved to the south edge must fail.
+PIN_FAULT = build/handoff/fault/pins_$(LEVEL)
+pin-rules-fault:
+	@mkdir -p $(dir $(PIN_FAULT))
+	$(PYTHON) scripts/move_def_pin.py $(BUILD)/6_final.def $(PIN_FAULT).def $(FAULT_PIN)
+	if $(PIN_TABLE) --def $(PIN_FAULT).def --out $(PIN_FAULT).rst --check > $(PIN_FAULT).log; then \
+	  echo "pin-rules-fault: the rules passed $(FAULT_PIN) on the south edge"; exit 1; fi
+	grep -q "^FAIL .*$(FAULT_PIN)" $(PIN_FAULT).log
+	grep "^FAIL" $(PIN_FAULT).log
+	@echo "pin-rules-fault: the rules failed $(FAULT_PIN) on the south edge, as they must"
 
 # REPORTS
 # report STAGE, CHECKPOINT
