@@ -12,7 +12,6 @@ PYTHON ?= python3
 FLOW_SDC = constraints/$(LEVEL)_func.sdc
 
 include tools/tools.mk
-include tools/equivalence.mk
 include flow/$(LEVEL_DIR)/config.mk
 -include formal/model.mk
 -include signoff/signoff.mk
