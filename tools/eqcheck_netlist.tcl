@@ -1,6 +1,6 @@
 source flow/common.tcl
 flow_read_views
-read_db $build/3_2_scan_stitch.odb
+read_db $build/$::env(EQUIVALENCE_STAGE).odb
 
 # The reference has no scan outputs, so this copy of the netlist loses them
 # too; their nets stay as wires.

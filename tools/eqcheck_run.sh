@@ -18,13 +18,20 @@ done
 touch "$work/in/ref.v.boxes"
 
 # CANDIDATE
-EQUIVALENCE_NETLIST="$work/in/net.v" "$LAYPNR" -exit -no_init -no_splash -threads "$THREADS" \
+# EQUIVALENCE_STAGE names the checkpoint (the stitched one unless given), and
+# the clocks and held test inputs follow the level.
+stage=${EQUIVALENCE_STAGE:-3_2_scan_stitch}
+clocks=${EQUIVALENCE_CLOCKS:-clk_core clk_media}
+constants=${EQUIVALENCE_CONSTANTS:-scan_en}
+EQUIVALENCE_STAGE=$stage EQUIVALENCE_NETLIST="$work/in/net.v" "$LAYPNR" -exit -no_init -no_splash -threads "$THREADS" \
   tools/eqcheck_netlist.tcl
 
 cp -r "$BUILD/synth_stages" "$work/in/stages"
 
 # JOB
 libs=$(printf "'%s', " $SYNTH_LIBS $MACRO_LIBS)
+clock_list=$(printf "'%s', " $clocks)
+constant_list=$(printf "%s: 0, " $constants)
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -35,8 +42,8 @@ liberty_files: [${libs%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk_core', 'clk_media']
-constants: {scan_en: 0}
+clock: [${clock_list%, }]
+constants: {${constant_list%, }}
 control_rule: off
 hints: ['in/stages']
 threads: $THREADS
