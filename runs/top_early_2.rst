@@ -47,7 +47,8 @@ constrained    PASS            PASS
 sdc            PASS            PASS
 =============  ==============  ==============
 
-Run 6 found no lock, since the copy had no shared lock folder beside it.
+In run 6 the lock check did not apply, because the checkout it ran in had
+no locked limits to compare its own with.
 
 The flow's own constraint check (flow/checks.tcl) on the top's stitched
 placement now lists 16 unconstrained endpoints in each mode, the lanes'
