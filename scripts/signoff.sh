@@ -31,17 +31,23 @@ verdict() {
 
 # LANE
 step lane_build make lane-handoff
-step signoff_smu_lane signoff run signoff/smu_lane.toml --out build/signoff/smu_lane
+step signoff_smu_lane signoff run signoff/smu_lane.toml --record --out build/signoff/smu_lane
 verdict smu_lane
 
 # TOP
+# The top's levels check wants the lane's passing run on the same GDS, so the
+# lane goes first.
 step top_build make top-handoff
-step signoff_smu_top signoff run signoff/smu_top.toml --out build/signoff/smu_top
+step signoff_smu_top signoff run signoff/smu_top.toml --record --out build/signoff/smu_top
 verdict smu_top
 
 # PROJECT CHECKS
 step checks make -k checks
 step check_faults make -k checks-faults
+step floorplan_lane make lane-floorplan-check
+step floorplan_top make top-floorplan-check
+step equivalence_lane make lane-equivalence-final
+step equivalence_top make top-equivalence-final
 
 echo "failed: ${failed[*]:-none}"
 [ "${#failed[@]}" -eq 0 ]
