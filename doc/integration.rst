@@ -1,163 +1,538 @@
 Gilleleje-SMU integration notes
 ===============================
 
-Gilleleje-SMU is delivered as one hard block, ``smu_top``, with its eight
-lanes and 16 SRAM macros inside. It fits a 6:1 strip with the host front end
-on its north edge and the media back end on its south edge. The outline in
-the plan (Floorplan) is an estimate until the first synthesis. Sign-off
-status and every measured figure are in the README and in runs/, and this
-note repeats none of them.
+Gilleleje-SMU is delivered as one hard block, ``smu_top``, 1097.766 x
+182.790 um, with its eight lanes and 16 SRAM macros inside. It sits in a
+6:1 strip with the host front end on its north edge and the media back end
+on its south edge. Every signal pin is on M5 on those two edges, and the
+supplies are fed from bumps over its M9 straps. The lane, ``smu_lane``, is
+hardened once and placed eight times, lanes 0 to 3 in R0 and lanes 4 to 7
+mirrored (MY).
+
+The lane is signed off. The top is not, and what stands open is in the
+README (Status) and in the sign-off pending list. Figures below name the
+run they come from, and those that rest on the SRAMs' typical-only models
+are marked as estimates.
 
 Hand-off views
 --------------
 
-The Makefile that builds the block also writes these views, and
-``make lane-handoff`` and ``make top-handoff`` collect each level's set in
-build/handoff/LEVEL under the level's name.
+``make handoff`` builds both levels and writes each level's views into
+build/handoff/LEVEL under the level's name. ``make lane-handoff`` and
+``make top-handoff`` do one level, and ``make lane-handoff-views`` or
+``make top-handoff-views`` write the views from the final databases as they
+stand, without running a flow stage. Every run ends in a check that fails
+on a missing, empty or truncated view and on a lane Liberty that differs
+from the one the top was built with.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 62 24
+   :widths: 22 8 18 52
 
-   * - View
-     - Contents
-     - Copies
-   * - GDS
-     - ``smu_top`` merged with the lane layout and the SRAM macros
-     - one
-   * - LEF
-     - Abstract of ``smu_top``: outline, signal pins on M5, supply pins on
+   * - File
+     - Level
+     - Corner or mode
+     - Written by
+   * - ``smu_top.gds``
+     - top
+     -
+     - the layout tool, then KLayout, which merges the lane from
+       ``smu_lane.gds`` (scripts/merge_gds.py). The SRAM cells stay empty.
+   * - ``smu_top.lef``
+     - top
+     -
+     - the layout tool's abstract: outline, signal pins on M5, supply pins on
        M9, obstructions on M1 to M9
-     - one
-   * - Liberty
-     - Timing model of ``smu_top``, written one corner per session
+   * - ``smu_top.v``
+     - top
+     -
+     - the layout tool, with the scan chains stitched, followed by the lane's
+       netlist
+   * - ``smu_top.spef``
+     - top
      - SS, TT and FF
-   * - Netlist
-     - Verilog of ``smu_top`` and ``smu_lane`` with kit cells and macros
-     - one
-   * - SPEF
-     - Extracted parasitics of each level (the kit has one RC set)
-     - top and lane
-   * - SDC
-     - The block's constraints
-     - func and shift
+     - the layout tool's extraction of the top's own nets
+   * - ``smu_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - top
+     - SS, TT, FF
+     - the layout tool's timing model, one corner a session (estimate)
+   * - ``smu_top_func.sdc``, ``_shift.sdc``
+     - top
+     - func, shift
+     - our constraints, which sign-off reads
+   * - ``smu_lane.gds``
+     - lane
+     -
+     - the layout tool, the GDS that sign-off passed
+   * - ``smu_lane.lef``
+     - lane
+     -
+     - the layout tool's abstract: signal pins on M5, supply pins on M6,
+       obstructions on M1 to M6
+   * - ``smu_lane.v``
+     - lane
+     -
+     - the layout tool, with the scan chains stitched
+   * - ``smu_lane.spef``
+     - lane
+     - SS, TT and FF
+     - the layout tool's extraction
+   * - ``smu_lane_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - lane
+     - SS, TT, FF
+     - the layout tool's timing model, one corner a session, equal to the
+       views the top was built with
+   * - ``smu_lane_func.sdc``, ``_shift.sdc``
+     - lane
+     - func, shift
+     - our constraints, as signed off
 
-The SRAMs have only typical timing views, which the Liberty carries with a
-10% derate. Figures that rest on them are estimates.
+The corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+(0.77 V, 0 C). The kit's extraction rules have a single RC corner, so there
+is one SPEF for each level and every corner uses it. SS, TT and FF all read
+``smu_top.spef`` for the top's nets and ``smu_lane.spef`` for each lane
+instance (``u_lane0`` to ``u_lane7``). Flat timing reads both netlists and
+these two files, the lane's once for each instance.
+
+The SRAMs are the kit's abstracts (``fakeram_256x128``,
+``fakeram7_256x34``, ``fakeregfile_128x64``). They have a LEF and a typical
+Liberty only, and their cells are empty in the GDS, which is how sign-off
+reads them. Their layouts must be merged in by cell name. The top's
+Liberty carries them with the 10% derate of our constraints, so it is an
+estimate at every corner. The lane has no SRAM.
+
+The SDCs source the port-budget helper of the sign-off installation
+(``at_mean_arrival``), which places each budget at the register nearest the
+clock's mean arrival. A timer without it must replace each call by
+``-clock CLOCK`` and account for the insertion given under Clocks.
 
 Pins
 ----
+
+The pin tables (smu_top pins, smu_lane pins) list every port with its
+direction, edge, layer, place, clock and budget in each mode. They are
+generated from the routed DEF and the SDCs by ``make pin-tables``, which
+checks the rules below on the same DEF. Pins are 24 nm wide on M5 tracks
+(48 nm pitch), with at least one free track between neighbours except
+where noted below.
+
+The north edge holds, from west to east:
+
+- the scan ports of lanes 0 to 2, each above its lane's window,
+- the resets, scan_mode, scan_en, clk_scan and scan_in[39:32],
+- host ingress (host_in_valid, host_in_ready, host_in_data), ending just
+  west of the PLB column, with lane 3's scan ports among its pins,
+- clk_core on the centre line,
+- host egress (host_out_valid, host_out_ready, host_out_data, host_phase),
+  starting just east of the column, with lane 4's scan ports among its
+  pins,
+- scan_out[39:32],
+- the scan ports of lanes 5 to 7.
+
+The south edge holds the mediaN_* ports beneath lane N, each straight
+below the lane pin that it feeds or is fed by. The east and west edges have
+no pins.
+
+The rules behind this order are:
+
+- host ingress pins lie west of the PLB column (x = 492.064 to 606.104 um)
+  and egress pins east of it, so that the host logic sits beside the
+  column and not in the thin band above it,
+- clk_core is on the centre line (x = 548.883 um), over the root of the
+  clock tree,
+- each lane's media pins lie on the south edge beneath that lane, so that a
+  media path crosses only the south band's port buffer,
+- each lane's top-facing window is at the lane's outer end, away from the
+  PLB column, which the mirrored placement of lanes 4 to 7 gives.
+
+On route run 26 every rule holds. clk_core is 9 nm east of the centre line,
+and every media pin is exactly below its lane pin. One placement detail
+departs from the plan. The scan ports of lanes 3 and 4 (scan_in and
+scan_out [19:12]) stand on the free tracks between host_in_data[137:122]
+and host_out_data[446:431], so those 48 pins have neighbours one track
+away. Inside the lane the window runs, from its inner end, the resets,
+clocks, ``scan_*`` and ``cfg_*``, then ``rsp_*``, ``shd_*`` and ``cmd_*`` at
+the outer end, which is not the order of the plan (Pin windows).
+
+Clocks
+------
+
+clk_core enters at the centre of the north edge and passes a port buffer
+and the root mux (which selects clk_scan in shift) under the pin. From the
+root an H-tree reaches the eight lanes' clock entries, where each lane gets
+clk_core through a delay buffer and clk_media from its clock gate. The
+top's own registers hang on a separate tree from the same root, and the
+host logic on a branch with the clk_host gate. clk_scan enters on the north
+edge west of host ingress and joins at the root mux.
+
+The chip must deliver clk_core at 1.0 GHz with its jitter inside our 30 ps
+of setup uncertainty, and clk_scan at 100 MHz. clk_core must run while any
+reset is asserted or released, because the registers reset synchronously
+and the divided clocks are made from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - From the clk_core port to
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Source
+   * - the top's registers, mean
+     - 494.6
+     - 371.0
+     - 302.2
+     - top sign-off run 4
+   * - the host registers (clk_host), mean
+     - 513.2
+     - 375.5
+     - 297.4
+     - top sign-off run 4
+   * - every register (clk_core), flat
+     - 482.7 to 556.8
+     -
+     - 290.9 to 368.7
+     - clock check, route run 26
+   * - every register (clk_media), flat
+     - 531.1 to 552.7
+     -
+     - 347.6 to 366.9
+     - clock check, route run 26
+   * - the lanes' clock pins, late (budget 330)
+     - about 389
+     -
+     -
+     - top clock tree record (estimate)
+   * - the top's registers on clk_scan (shift), mean
+     - 571.1
+     - 422.0
+     - 339.3
+     - top sign-off run 4
+
+The lane's own tree adds 144.7 ps (SS), 106.2 ps (TT) and 85.0 ps (FF) from
+its clock pins, with 10.9 ps of skew (lane sign-off run 5). Flat, clk_core
+has 74.1 ps of skew at SS and 77.8 ps at FF over its 94,145 registers, and
+the crossing flops are within 8.5 ps (core to media) and 47.7 ps (core to
+host) at SS, 6.2 ps and 42.2 ps at FF, all against the 100 ps limit (clock
+check on route run 26 with top sign-off run 4's parasitics). The port
+budgets count from the mean register arrival, so a neighbour on the chip's
+clk_core must see its own registers clocked at that arrival, or move its
+budget by the difference.
+
+Divider phase
+~~~~~~~~~~~~~
+
+clk_media (2 ns) and clk_host (4 ns) are made inside by gating clk_core,
+and no divided clock leaves the block. A neighbour runs on clk_core and
+finds the phase from ``mediaN_phase`` and ``host_phase``. Each toggles on
+every rise of its clock, which is a clk_core edge E, and the constraints
+make the toggle settle before edge E + 1 and hold past edge E. A neighbour
+that samples the output at every clk_core edge therefore sees the toggle
+first at E + 1 and knows that E was a divided rise. clk_media then rises at
+E + 2, E + 4 and so on, and clk_host at E + 4, E + 8 and so on. Every
+clk_host rise is also a clk_media rise.
+
+The dividers keep their phase through a core, media or host reset, and a
+prediction learned once stays right. A block reset (all three resets
+asserted together) reloads the divider, and clk_media and clk_host first
+rise together on the ninth clk_core edge after the first reset is
+released. A phase output is low while its own domain is in reset, and the
+neighbour must learn the phase again from its first toggle after a block
+reset. The phase outputs toggle again within 16 (media) and 32 (host)
+clk_core cycles of their domain's release.
+
+Port budgets
+------------
+
+Every budget is the delay outside the block, against the mean clock
+arrival at the block's registers. Every minimum delay is 0, every input is
+taken as driven by BUFx4_ASAP7_75t_R and every output as loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - Ports of smu_top
+     - Clock
+     - func
+     - shift
+   * - host_in_*, host_out_*
+     - clk_host
+     - 1.8 ns of 4 ns, in and out
+     - 3.0 ns of 10 ns on clk_scan
+   * - host_phase
+     - clk_host, clk_core
+     - 1.8 ns, and 0.5 ns against clk_core
+     - 3.0 ns
+   * - mediaN_* data, valid, last, credits
+     - clk_media
+     - 0.8 ns of 2 ns, in and out
+     - 3.0 ns
+   * - mediaN_phase
+     - clk_media, clk_core
+     - 0.8 ns, and 0.5 ns against clk_core
+     - 3.0 ns
+   * - scan_in[39:0], scan_out[39:0]
+     - clk_core in func, clk_scan in shift
+     - 0.5 ns
+     - 3.0 ns
+   * - scan_mode, scan_en
+     - static
+     - held at 0
+     - held at 1
+   * - clk_scan, clk_core
+     - clocks
+     - clk_scan held at 0
+     - clk_core held at 0
+   * - rst_core_n, rst_media_n, rst_host_n
+     - asynchronous
+     - 1.0 ns from the port to the synchronizers, no hold check
+     - 3.0 ns
+
+A host or media port moves data only on its divided edges, so a neighbour
+on clk_core launches at a divided rise and the block captures at the next
+one, 4 ns or 2 ns later. In func the chains hold still, but the scan ports
+are timed as clk_core ports, which keeps a hold check at every chain head.
+The lane's own budgets, which the top's wiring meets, are in the plan (Port
+budgets) and in the lane's pin table.
+
+Resets
+------
+
+The three resets are active low and asynchronous, and each must stay
+asserted for at least 40 ns (ten clk_host cycles). They may be asserted and
+released at any time, in any order. The first reset after power-up must be
+a block reset, which sets the divider phase and clears the mask table. The
+home and shadow pointers are not reset and must be loaded by CFG_WRITE
+before a line is used.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
-   * - Edge
-     - Ports
-   * - north
-     - clk_core at mid-north, with clk_scan, the three resets, scan_mode,
-       scan_en, scan_in[39:0], scan_out[39:0], host_in_*, host_out_* and
-       host_phase in one group centred on it
-   * - south
-     - mediaN_* directly beneath lane N
-   * - east, west
-     - none
+   * - Reset alone
+     - What the ports show
+   * - rst_core_n
+     - host_in_ready falls at once and stays low through the table sweep,
+       128 clk_host cycles after the release. Complete requests queued in
+       the ingress, the open transaction, the PLB and every unacknowledged
+       merge are lost, and their responses never come. A home line holds
+       its old or its new words, never a mix. A response cut while it leaves
+       on host_out_data is completed with fill codewords (data zero, check
+       byte 0xFF). A write frame that the reset cuts on a media link is
+       ended as aborted. The host framing and the media links keep running,
+       and the core-reset generation steps.
+   * - rst_media_n
+     - mediaN_tx_valid and mediaN_rx_credit are low during the reset. Both
+       ends then start with zero credits, and the unit returns its eight
+       receive credits, none before the fifth clk_media edge after the
+       release.
+       Every unacknowledged merge and every READ waiting for home data
+       starts again from its home read. The generation returns to 0.
+   * - rst_host_n
+     - host_in_ready and host_out_valid are low during the reset. A packet
+       partly received is dropped and responses not yet sent are lost.
+       Transactions, merges and the table are kept.
 
-The lanes' own pins face only the top and are not part of the hand-off.
+The media back end must:
 
-Clocks, resets and modes
-------------------------
-
-* clk_core is 1.0 GHz from the chip PLL. Our constraints carry 30 ps of
-  setup uncertainty, and the PLL's jitter at the pin must fit in it.
-  clk_core must run while any reset is asserted or released, because the
-  synchronous registers reset on its edges and the divided clocks are made
-  from it.
-* clk_scan is 100 MHz from a test pin and is used in shift only.
-  scan_mode is static. In func scan_mode and scan_en are low and scan_out
-  is zero.
-* rst_core_n, rst_media_n and rst_host_n are active low and may be
-  asserted and released at any time. Each must stay asserted for at least
-  40 ns.
-* The first reset after power-up must assert all three together (block
-  reset). This sets the divider phase and clears the mask table. The home
-  and shadow pointers of every line must then be loaded by CONFIG before
-  the line is used. After a block or core reset host_in_ready stays low
-  while the table sweep runs.
-* host_phase and mediaN_phase toggle on every rise of clk_host and
-  clk_media and are low while their own domain is in reset. A neighbour on
-  clk_core sees each toggle at the next clk_core edge. Both are timed
-  against clk_core as well as against their own clock.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Ports
-     - Clock
-     - Input and output delay, against the mean clock arrival
-   * - host_*
-     - clk_host
-     - 1.8 ns
-   * - mediaN_*
-     - clk_media
-     - 0.8 ns
-   * - host_phase, mediaN_phase, also
-     - clk_core
-     - 0.5 ns output
-   * - every port, shift
-     - clk_scan
-     - 3.0 ns
-
-Every input is taken as driven by BUFx4_ASAP7_75t_R and every output as
-loaded with 5 fF.
-
-Media back end
---------------
-
-The back end must:
-
-* reset its end of every link with rst_media_n, start with zero credits
+- reset its end of every link with rst_media_n, start with zero credits
   after the reset and return one credit for each flit buffer it has, by a
-  one-cycle pulse on mediaN_tx_credit,
-* send no more flits than the credits it holds (the unit returns eight
-  after a media reset),
-* answer requests in the order it receives them,
-* answer a read with a header that echoes the identifier and pointer, then
-  the eight data flits,
-* send a write acknowledgement, a header alone that echoes the
-  identifier, only once the written line is in persistent media,
-* discard a write frame that ends with mediaN_tx_last high while
-  mediaN_tx_valid is low (aborted), whatever its length, and any write frame
-  shorter than a header and eight data flits,
-* echo the 16-bit identifier unchanged, because the unit uses it to drop
-  answers to requests made before a core reset.
+  one-cycle pulse on mediaN_tx_credit, none before the fifth clk_media
+  edge after the release,
+- send no more flits than the credits it holds,
+- answer requests in the order it receives them, a read with a header that
+  echoes the identifier and pointer and then eight data flits, and echo the
+  16-bit identifier unchanged,
+- send a write acknowledgement only once the written line is in persistent
+  media,
+- discard a write frame that ends with mediaN_tx_last high while
+  mediaN_tx_valid is low (aborted), whatever its length. The unit aborts a
+  frame only when a core reset cuts it.
 
-The frame formats are in the interface specification, Media link. For full
-throughput a merge's home read and write acknowledgement must complete
-within the time given in the plan, Throughput.
+Identifier bits [7:5] carry the core-reset generation, which steps at every
+assertion of rst_core_n. After a core reset the back end may still return
+answers to older requests, read data and acknowledgements alike, and the
+unit takes them off the link, drops them and returns their credits. The
+generation has three bits and wraps after eight core resets, so an answer
+must reach the unit before the eighth core reset that follows its request.
+This bound is a count of resets, not a time. Where the chip can issue core
+resets faster than the back end answers, it must reset the media links with
+rst_media_n before the eighth, which clears the generation and restarts
+every merge from its home read.
 
 The host front end resets its end of the host link with rst_host_n, packs
 requests by codeword and takes responses in completion order, matched by
-tag.
+tag. Frame formats are in the interface specification (Host requests,
+Responses, Media link).
 
 Power
 -----
 
-The supplies are VDD and VSS. The block's supply pins are its M9 straps, and
-bump pads must sit over them. Over the PLB column (the centre 120 um of the
-top strip) each rail's pads must be 40 um apart or less. The IR analysis
-feeds the grid at source points on the M9 straps under each pad.
+The supplies are VDD and VSS at 0.7 V. The top's supply pins are its M9
+straps, and the bumps must sit over them. The figures below come from the
+top's grid (flow/top/pdn.tcl) and the bump list that sign-off reads.
 
-The block's static drop from its bumps is at most 3% per rail, 2.5% in the
-top and 0.5% in a lane. The chip's drop up to the bumps is not part of this
-share. For the analysis the SRAMs draw 6 mW for each 256x128, 3 mW for each
-128x64 and 2 mW for each 256x34, which are estimates.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Layer
+     - Top
+     - Lane
+   * - M1, M2
+     - rails under every row, 0.018 um
+     - the same, M1 doubled on M2
+   * - M5
+     - straps 0.12 um every 5.4 um in the strip and bands, and over the
+       SRAMs to their M4 pins
+     - straps 0.12 um every 5.4 um
+   * - M6
+     - straps 0.288 um every 5.4 um, one pair every 21.6 um over the SRAMs
+     - straps 0.288 um every 5.4 um, the supply pins (16 a rail)
+   * - M7
+     - straps 0.544 um every 10.8 um over the whole die, which take the
+       lanes' M6 pins, and straps of both rails over each SRAM
+     -
+   * - M8
+     - straps 1.6 um every 20 um
+     -
+   * - M9
+     - straps 1.6 um under the bump columns (2.0 um over the PLB column),
+       VDD and VSS alternating every 20 um, which are the supply pins
+     -
+
+Bumps stand in nine rows 20 um apart, VDD and VSS rows alternating, so each
+rail has a bump every 40 um in x and in y. VDD bumps are at x = 19.2 + 40i
+and y = 11.395 + 40j um (135 bumps), VSS bumps at x = 39.2 + 40i and
+y = 31.395 + 40j um (108 bumps), with 16 um pads. The analysis feeds each
+bump at five points 3.5 um apart on the M9 strap under its pad.
+
+The static drop is shared between the levels because their drops add: 0.5%
+inside a lane from its M6 pins and 2.5% in the top from the bumps to the
+lane pins, 3% (21 mV) in all. The chip's drop up to the bumps is not part
+of it. The table holds the figures in force and is replaced as runs come
+in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 28 22
+
+   * - Figure
+     - Lane
+     - Top
+     - Sum
+   * - Static drop, VDD
+     - 0.293%, 2.05 mV (worst rail)
+     - 7.567%, 53.0 mV (estimate)
+     - 7.860% against 3%
+   * - Static drop, VSS
+     - 0.293% or less
+     - 7.460%, 52.2 mV (estimate)
+     -
+   * - Share
+     - 0.5%
+     - 2.5%
+     - 3%
+   * - Power at TT on the workload
+     - 15.9 mW a lane, 127 mW for eight
+     - 138.3 mW, 106.6 mW of it SRAMs (estimate)
+     - about 265 mW (estimate)
+   * - Run
+     - lane sign-off run 5
+     - top sign-off run 4
+     - IR sum check on both
+
+The top's worst drop lies at the mask-table banks' own nodes, and the worst
+standard cell reads 2.95% (VDD) and 3.7% (VSS). The SRAM power is their
+typical Liberty's 50.6 mW plus the analysis' own estimate of 6 mW for each
+256x128, 3 mW for each 128x64 and 2 mW for each 256x34 (56 mW), so the
+top's power and drop are estimates until the SRAMs have real figures.
+
+Test
+----
+
+There are 40 scan chains, four in each lane and eight in the top, all
+shifted on clk_scan at 100 MHz. Chain 4N + c runs through lane N, and
+chains 32 to 39 through the top. Each lane's scan_in and scan_out bits
+stand on the north edge above its window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - Chains
+     - Registers
+     - Length
+     - Output
+   * - 4N, 4N + 1, 4N + 2
+     - lane N, clk_core
+     - 2,413
+     - inverted
+   * - 4N + 3
+     - lane N, clk_media
+     - 2,641
+     - inverted
+   * - 32 to 38
+     - top
+     - 1,877
+     - inverted
+   * - 39
+     - top
+     - 1,876
+     - true
+
+A load therefore takes 2,641 shifts (26.4 us). The chains hold 94,055
+flops, and every chain shifts in the project's scan check on route run 26.
+The kit's scan flop has only an inverted output, so a chain of odd length
+delivers its data inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - clk_core
+     - clk_scan
+   * - func
+     - 0
+     - 0
+     - 1.0 GHz
+     - held low
+   * - shift
+     - 1
+     - 1
+     - held low
+     - 100 MHz
+
+In shift the root mux selects clk_scan, every clock gate is held open (the
+dividers are bypassed) and the reset synchronizer outputs are held
+inactive. The scan outputs are gated by scan_mode, so they are 0 in func.
+Only func and shift are constrained, and capture (scan_mode high, scan_en
+low) has no constraints of its own.
+
+Performance
+-----------
+
+With all eight lanes busy on hazard-free 64-byte writes the slowest lane
+merges 0.314 beats per core cycle (0.312 with a strided word pattern),
+against the target of 0.3 (the bench's workload run, as both levels'
+sign-off runs record it). This was measured with the back end answering
+every read request and write frame 16 clk_media cycles (32 ns) after the
+request's last flit. One commit is in flight at a time, so the back end's
+latency is in the loop, and at 40 clk_media cycles (80 ns) the rate falls
+to 0.226 (the same run with ``+latency=40``). The target is shown at 16 clk_media cycles and is missed at 40,
+so the back end's answer latency is a limit of the integration and must be
+held near the former.
 
 Rebuilding
 ----------
 
 From a clean checkout with the installed tools, ``make signoff`` builds the
 lane and then the top to GDS, writes the views above and runs sign-off and
-the project's own checks on every level. ``make model`` runs the protocol
-models. Tool versions and which tool runs each step are listed in tools/.
+the project's own checks on every level. ``make handoff`` alone builds both
+levels and their views. Tool versions and which tool runs each step are
+listed in tools/.
