@@ -12,8 +12,9 @@ TOP_MACRO_MODELS = $(foreach macro,$(TOP_MACROS),--models tb/models/$(macro).sv)
 
 .PHONY: checks checks-faults
 checks: check-scan-lane check-scan-top check-four-state-lane check-four-state-top \
-	check-slvt-lane check-slvt-top check-utilization-lane check-clocks check-flat-timing check-ir
-checks-faults: check-scan-fault check-four-state-fault check-slvt-fault check-channels-fault check-ir-fault
+	check-slvt-lane check-slvt-top check-utilization-lane check-clocks check-flat-timing check-ir check-scan-noise
+checks-faults: check-scan-fault check-four-state-fault check-slvt-fault check-channels-fault check-ir-fault \
+	check-scan-noise-fault
 
 # SCAN SHIFT
 # In shift mode the lane's two clock inputs both carry the scan clock, and the
@@ -203,3 +204,32 @@ check-ir-fault:
 	  echo "check-ir-fault: the check passed a 3.1% sum"; exit 1; fi
 	cat $(CHECKS_DIR)/ir_fault/check.log
 	@echo "check-ir-fault: the check failed the 3.1% sum, as it must"
+
+# SCAN NOISE
+# A functional run of the top bench on the final netlists, with scan_in
+# changing at random in every core cycle and scan_en and scan_mode low. It
+# backs the false path on scan_in in the functional mode.
+LANE_FINAL_NETLIST ?= build/smu_lane/6_final.v
+TOP_FINAL_NETLIST ?= build/smu_top/6_final.v
+SCAN_NOISE_RUN ?= +test=workload
+SCAN_NOISE = $(PYTHON) tb/scan_noise_sim.py --simulator $(FOUR_STATE_SIM) --design designs/smu_top.json \
+	$(TOP_MACRO_MODELS) --run "$(SCAN_NOISE_RUN)"
+
+.PHONY: check-scan-noise check-scan-noise-fault
+check-scan-noise:
+	$(SCAN_NOISE) --netlist $(TOP_FINAL_NETLIST) --netlist $(LANE_FINAL_NETLIST) --out $(CHECKS_DIR)/scan_noise
+
+# Every scan flop of a copy of the lane's netlist has scan_en tied high, so
+# it takes its scan input, and the bench must then fail.
+check-scan-noise-fault:
+	@mkdir -p $(CHECKS_DIR)/scan_noise_fault
+	awk '/^ SDF[HL]x[0-9]+_ASAP7_75t_/ { flop = 1 } flop && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b1)") } /;/ { flop = 0 } { print }' \
+	  $(LANE_FINAL_NETLIST) > $(CHECKS_DIR)/scan_noise_fault/smu_lane.v
+	test "$$(grep -c "SE(1'b1)" $(CHECKS_DIR)/scan_noise_fault/smu_lane.v)" -eq "$$(grep -c '^ SDF[HL]x[0-9]*_ASAP7_75t_' $(LANE_FINAL_NETLIST))"
+	if $(SCAN_NOISE) --netlist $(TOP_FINAL_NETLIST) --netlist $(CHECKS_DIR)/scan_noise_fault/smu_lane.v \
+	  --out $(CHECKS_DIR)/scan_noise_fault > $(CHECKS_DIR)/scan_noise_fault/check.log; then \
+	  echo "check-scan-noise-fault: the check passed a lane whose flops take scan_in"; exit 1; fi
+	grep -q 'bench verdict BENCH FAIL' $(CHECKS_DIR)/scan_noise_fault/check.log
+	grep -m 3 '^ERROR' $(CHECKS_DIR)/scan_noise_fault/sim.log
+	tail -1 $(CHECKS_DIR)/scan_noise_fault/check.log
+	@echo "check-scan-noise-fault: the bench failed the lane with scan_en tied high, as it must"

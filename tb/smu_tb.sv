@@ -36,6 +36,7 @@ module smu_tb;
   logic [287:0] media_rx_data [8];
   logic [7:0]   media_rx_credit;
   logic [7:0]   media_phase;
+  logic [39:0]  scan_in = '0;
   logic [39:0]  scan_out;
   logic         host_edge;
   logic         media_edge;
@@ -60,7 +61,7 @@ module smu_tb;
     .rst_host_n     (rst_host_n),
     .scan_mode      (1'b0),
     .scan_en        (1'b0),
-    .scan_in        (40'd0),
+    .scan_in        (scan_in),
     .scan_out       (scan_out),
     .host_in_valid  (host_in_valid),
     .host_in_ready  (host_in_ready),
@@ -201,6 +202,29 @@ module smu_tb;
     if (env != null && env.armed && scan_out !== '0) env.fail($sformatf("scan_out is %h with scan_mode low", scan_out));
   end
 
+  // SCAN NOISE
+  // With +scan_noise every scan input takes a new random value on each
+  // falling core edge. The generator is the bench's own and has its own
+  // seed, so the traffic is the same with and without the noise.
+  bit          scan_noise   = 0;
+  smu_random   noise;
+  int unsigned noise_cycles = 0;
+  longint      noise_flips  = 0;
+
+  always @(negedge clk_core) begin
+    logic [39:0] value;
+    if (scan_noise && noise != null) begin
+      value = 40'(noise.next());
+      noise_flips += $countones(value ^ scan_in);
+      noise_cycles++;
+      scan_in = value;
+    end
+  end
+
+  final begin
+    if (scan_noise) $display("SCAN NOISE %0d core cycles, %0d scan_in bit changes", noise_cycles, noise_flips);
+  end
+
   // WATCHDOG
   always @(negedge clk_core) begin
     if (env != null && env.armed) begin
@@ -246,6 +270,8 @@ module smu_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    scan_noise = $test$plusargs("scan_noise");
+    noise = new(64'h5ca7_0000_0000_0000 ^ 64'(seed));
     name_hash = 0;
     for (int i = 0; i < test_name.len(); i++) name_hash = name_hash * 31 + 64'(test_name[i]);
     env = new(name_hash ^ (64'(seed) << 32));
