@@ -12,6 +12,7 @@ PYTHON ?= python3
 FLOW_SDC = constraints/$(LEVEL)_func.sdc
 
 include tools/tools.mk
+include tools/units.mk
 include tools/equivalence.mk
 include flow/$(LEVEL_DIR)/config.mk
 -include formal/model.mk
