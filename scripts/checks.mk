@@ -184,6 +184,32 @@ lane-timing-%:
 	  { $(call verdict,$(CHECKS_DIR)/lane_timing_$*.log,flat_timing); exit 1; }
 	$(call verdict,$(CHECKS_DIR)/lane_timing_$*.log,flat_timing)
 
+# CLOCK SHARE
+# The top's share of the clk_core insertion, read at every lane's clk_core
+# and clk_media pins on the routed database in the functional mode. The
+# parasitics are sign-off's SPEF of the corner, which must be newer than the
+# database. CLOCK_SHARE_PARASITICS=extract extracts them in the session
+# instead, for a database that sign-off has not read yet.
+CLOCK_SHARE_DB ?= build/smu_top/6_final.odb
+CLOCK_SHARE_LANE_LEF ?= build/smu_lane/6_final.lef
+CLOCK_SHARE_LANE_VIEWS ?= build/smu_lane/views
+CLOCK_SHARE_PARASITICS ?= signoff
+CLOCK_SHARE_LIMIT ?= 420
+
+.PHONY: check-clock-share
+check-clock-share: clock-share-SS clock-share-FF
+
+clock-share-%: THREADS = $(CHECK_THREADS)
+clock-share-%:
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_DB=$(CLOCK_SHARE_DB) CHECK_CORNER=$* CHECK_MACROS="$(TOP_MACROS)" CHECK_LANES="$(LANE_INSTANCES)" \
+	  CHECK_LANE_LEF=$(CLOCK_SHARE_LANE_LEF) CHECK_LANE_LIB=$(CLOCK_SHARE_LANE_VIEWS)/smu_lane_$*.lib \
+	  CHECK_SPEF=$(if $(filter extract,$(CLOCK_SHARE_PARASITICS)),,$(SIGNOFF_DIR)/smu_top/parasitics/$(SPEF_$*).spef) \
+	  CHECK_SDC=constraints/smu_top_func.sdc CHECK_LIMIT=$(CLOCK_SHARE_LIMIT) CHECK_REPORT=$(CHECKS_DIR)/clock_share_$*.rpt \
+	  $(RUN_PNR) scripts/clock_share.tcl > $(CHECKS_DIR)/clock_share_$*.log 2>&1 || \
+	  { $(call verdict,$(CHECKS_DIR)/clock_share_$*.log,clock_share); exit 1; }
+	$(call verdict,$(CHECKS_DIR)/clock_share_$*.log,clock_share)
+
 # STATIC IR DROP
 # The lane's drop and the top's drop to the lane pins add, and the sum is
 # held to the requirement's 3%.
