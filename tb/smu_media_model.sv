@@ -142,6 +142,7 @@ module smu_media_model #(
         st.request_cycle.push_back(env.cycle);
         st.request_pointer.push_back(pointer);
         st.request_write.push_back(0);
+        st.request_slot.push_back(id[4:0]);
         queue_answer(FRAME_READ, pointer, id);
       end else if (kind == FRAME_WRITE) begin
         env.check(last === 1'b0, $sformatf("media%0d write frame header with last", LANE));
@@ -152,6 +153,7 @@ module smu_media_model #(
         st.request_cycle.push_back(env.cycle);
         st.request_pointer.push_back(pointer);
         st.request_write.push_back(1);
+        st.request_slot.push_back(id[4:0]);
       end else begin
         env.fail($sformatf("media%0d frame header of kind %0d", LANE, kind));
       end

@@ -71,6 +71,7 @@ package smu_tb_pkg;
     int unsigned request_cycle[$];
     int          request_pointer[$];
     bit          request_write[$];
+    int          request_slot[$];          // identifier bits [4:0]
 
     function new(int lane_number);
       lane         = lane_number;

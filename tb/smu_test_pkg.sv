@@ -901,6 +901,219 @@ package smu_test_pkg;
       set_threshold(24);
     endtask
 
+    // MERGE SLOTS
+    // With its home read answers held, a lane puts one READ of each merge
+    // slot on its link and no more, and the commands behind wait in the
+    // crossbar stage.
+    localparam int MERGE_SLOTS = 8;
+
+    function void check_slots(int lane, int first, string when);
+      bit [31:0] seen;
+      int count;
+      seen = '0;
+      count = 0;
+      for (int i = first; i < env.media[lane].request_slot.size(); i++) begin
+        if (!env.media[lane].request_write[i]) begin
+          count++;
+          seen[env.media[lane].request_slot[i]] = 1;
+        end
+      end
+      env.check(count == MERGE_SLOTS,
+                $sformatf("%s: lane %0d sent %0d home reads with the answers held, %0d expected", when, lane, count, MERGE_SLOTS));
+      env.check(seen == (32'(1) << MERGE_SLOTS) - 32'(1),
+                $sformatf("%s: lane %0d home reads used merge slots %0h, expected %0h", when, lane, seen,
+                          (32'(1) << MERGE_SLOTS) - 32'(1)));
+    endfunction
+
+    // READs of table indices first to first + 7 fill every slot of every
+    // lane. With spoil, the fifth READ of each lane is of index 10, whose
+    // PLB beat has a spoiled tag, so that it takes slot 4. Then a READ that
+    // pins a PLB slot (index 8) waits with a plain READ (index 9) behind it.
+    task fill_slots(int first, bit spoil, string when);
+      int reads[LANES];
+      int start[LANES];
+      bit full;
+      for (int n = 0; n < LANES; n++) begin
+        env.media[n].hold_reads = 1;
+        reads[n] = env.media[n].read_requests;
+        start[n] = env.media[n].request_slot.size();
+      end
+      for (int k = 0; k < MERGE_SLOTS; k++)
+        for (int n = 0; n < LANES; n++) read(lane_line(n, spoil && k == 4 ? 10 : first + k));
+      wait_start = env.cycle;
+      full = 0;
+      while (!full && !expired(wait_start, 3000, {when, ": home reads of every merge slot"})) begin
+        @(negedge vif.clk_core);
+        full = 1;
+        for (int n = 0; n < LANES; n++) if (env.media[n].read_requests - reads[n] < MERGE_SLOTS) full = 0;
+      end
+      for (int n = 0; n < LANES; n++) begin
+        read(lane_line(n, 8));
+        read(lane_line(n, 9));
+      end
+      cycles(200);
+      for (int n = 0; n < LANES; n++) check_slots(n, start[n], when);
+      for (int n = 0; n < LANES; n++) env.media[n].hold_reads = 0;
+      quiet(5000, when);
+    endtask
+
+    // A merge takes slot 0 and a READ slot 1, and the READ's home data is
+    // held until the merge's write frame is out and READs fill slots 2 to 7,
+    // with one more READ waiting. The READ's response then runs while the
+    // merge's acknowledgement arrives, so slot 1 and slot 0 are freed on
+    // consecutive edges and the waiting READ takes slot 1 alone.
+    function bit all_lanes_above(int counts[LANES], int least[LANES]);
+      for (int n = 0; n < LANES; n++) if (counts[n] < least[n]) return 0;
+      return 1;
+    endfunction
+
+    task slot_handover();
+      int reads[LANES];
+      int frames[LANES];
+      int flits[LANES];
+      int counts[LANES];
+      int least[LANES];
+      int others[6] = '{15, 16, 17, 18, 19, 11};
+      bit held;
+      int latency;
+      latency = 30;
+      for (int n = 0; n < LANES; n++) begin
+        env.media[n].latency = latency;
+        reads[n]  = env.media[n].read_requests;
+        frames[n] = env.media[n].write_frames;
+        flits[n]  = env.media[n].flits_sent;
+        write(lane_line(n, 13), 32'h0000_00f0);
+      end
+      commit();
+
+      wait_start = env.cycle;
+      do begin
+        @(negedge vif.clk_core);
+        foreach (counts[n]) begin
+          counts[n] = env.media[n].read_requests;
+          least[n]  = reads[n] + 1;
+        end
+      end while (!all_lanes_above(counts, least) && !expired(wait_start, 3000, "home reads of the merges in slot 0"));
+      for (int n = 0; n < LANES; n++) read(lane_line(n, 14));
+
+      // The merge's home data is under way once its first flit has left
+      wait_start = env.cycle;
+      do begin
+        @(negedge vif.clk_core);
+        foreach (counts[n]) begin
+          counts[n] = env.media[n].read_requests;
+          least[n]  = reads[n] + 2;
+          if (env.media[n].flits_sent > flits[n]) env.media[n].hold_reads = 1;
+        end
+      end while (!all_lanes_above(counts, least) && !expired(wait_start, 3000, "home reads of the READs in slot 1"));
+      wait_start = env.cycle;
+      do begin
+        @(negedge vif.clk_core);
+        foreach (counts[n]) begin
+          counts[n] = env.media[n].write_frames;
+          least[n]  = frames[n] + 1;
+          if (env.media[n].flits_sent > flits[n]) env.media[n].hold_reads = 1;
+        end
+      end while (!all_lanes_above(counts, least) && !expired(wait_start, 3000, "write frames of the merges in slot 0"));
+      for (int n = 0; n < LANES; n++) env.check(env.media[n].hold_reads, $sformatf("lane %0d: merge write frame before its home data left", n));
+
+      foreach (reads[n]) foreach (others[k]) read(lane_line(n, others[k]));
+      wait_start = env.cycle;
+      do begin
+        @(negedge vif.clk_core);
+        foreach (counts[n]) begin
+          counts[n] = env.media[n].read_requests;
+          least[n]  = reads[n] + MERGE_SLOTS;
+        end
+      end while (!all_lanes_above(counts, least) && !expired(wait_start, 3000, "home reads of slots 2 to 7"));
+      for (int n = 0; n < LANES; n++) read(lane_line(n, 2));
+      cycles(4 * latency + 40);
+
+      // The acknowledgement waits behind the READ's home data, then follows
+      // it while the READ's response is still leaving the lane
+      for (int n = 0; n < LANES; n++) begin
+        env.media[n].hold_acks  = 1;
+        env.media[n].hold_reads = 0;
+        counts[n] = env.media[n].answers_sent;
+        least[n]  = 0;
+      end
+      wait_start = env.cycle;
+      do begin
+        @(negedge vif.clk_core);
+        held = 0;
+        foreach (counts[n]) begin
+          if (env.media[n].hold_acks) begin
+            if (least[n] == 0 && env.media[n].answers_sent > counts[n]) least[n] = env.cycle + 6;
+            if (least[n] != 0 && env.cycle >= least[n]) env.media[n].hold_acks = 0;
+            else held = 1;
+          end
+        end
+      end while (held && !expired(wait_start, 3000, "home data of the READs in slot 1"));
+      for (int n = 0; n < LANES; n++) env.media[n].hold_acks = 0;
+      quiet(5000, "slot 0 freed right after slot 1");
+      for (int n = 0; n < LANES; n++) env.media[n].latency = 10;
+    endtask
+
+    task directed_slots();
+      smu_request rewrite[LANES];
+      int reads[LANES];
+      bit seen;
+
+      // A merge in slot 0 retires right behind the last beat of a READ while
+      // more READs wait for slots, so that a slot is taken in the cycle
+      // after slot 0 is freed
+      for (int n = 0; n < LANES; n++) begin
+        write(lane_line(n, 12), 32'h0000_0f00);
+        reads[n] = env.media[n].read_requests;
+      end
+      commit();
+      wait_start = env.cycle;
+      seen = 0;
+      while (!seen && !expired(wait_start, 3000, "home reads of the merges")) begin
+        @(negedge vif.clk_core);
+        seen = 1;
+        for (int n = 0; n < LANES; n++) if (env.media[n].read_requests == reads[n]) seen = 0;
+      end
+      for (int k = 0; k < 16; k++)
+        for (int n = 0; n < LANES; n++) read(lane_line(n, k));
+      quiet(5000, "READs queued behind a merge");
+      slot_handover();
+
+      for (int n = 0; n < LANES; n++) write(lane_line(n, 8), 32'h1 << (2 * n));
+      fill_slots(0, 0, "every merge slot busy");
+
+      for (int n = 0; n < LANES; n++) begin
+        smu_request request;
+        request = make_cfg_write(REG_INJECT, 0, 64'h1);
+        send(request);
+        wait_done(request, 2000, "inject write");
+        request = make_write(lane_line(n, 10), 32'h0000_0100);
+        send(request);
+        wait_done(request, 2000, "WRITE with a spoiled tag");
+      end
+      fill_slots(0, 1, "every merge slot busy again, spoiled READ in slot 4");
+
+      // The pinning READs are done, so a WRITE of the same words goes ahead
+      for (int n = 0; n < LANES; n++) begin
+        rewrite[n] = make_write(lane_line(n, 8), 32'h1 << (2 * n));
+        send(rewrite[n]);
+      end
+      for (int n = 0; n < LANES; n++) wait_done(rewrite[n], 3000, "WRITE to a line whose READs have completed");
+      for (int n = 0; n < LANES; n++) read(lane_line(n, 8));
+      commit();
+      settle("merge slots");
+    endtask
+
+    // Pointer reads of a lane's lines keep coming while a READ of that lane
+    // sends its data, and none may land inside the READ response.
+    task directed_pointer_reads();
+      for (int n = 0; n < LANES; n++) begin
+        read(lane_line(n, 11));
+        for (int k = 0; k < 32; k++) cfg_read(k % 2 == 0 ? REG_HOME : REG_SHADOW, lane_line(n, k % per_lane));
+      end
+      settle("pointer reads beside READ responses");
+    endtask
+
     task test_directed();
       per_lane = 20;
       start_pool(per_lane);
@@ -908,6 +1121,8 @@ package smu_test_pkg;
       for (int n = 0; n < LANES; n++) env.media[n].latency = 10;
       env.idle_percent = 0;
       env.gap_percent  = 0;
+      directed_slots();
+      directed_pointer_reads();
       directed_beats();
       directed_early_retire();
       directed_pinned_reads();
