@@ -1121,8 +1121,6 @@ package smu_test_pkg;
       for (int n = 0; n < LANES; n++) env.media[n].latency = 10;
       env.idle_percent = 0;
       env.gap_percent  = 0;
-      directed_slots();
-      directed_pointer_reads();
       directed_beats();
       directed_early_retire();
       directed_pinned_reads();
@@ -1135,6 +1133,13 @@ package smu_test_pkg;
       directed_media_resets();
       directed_generation();
       directed_response_window();
+
+      // The slot cases come last, so that the cases above keep the PLB
+      // slots they have always had
+      commit();
+      settle("before the merge slot cases");
+      directed_slots();
+      directed_pointer_reads();
     endtask
 
     // ERRORS
@@ -1635,7 +1640,7 @@ package smu_test_pkg;
           finish_run(600);
         end
         "directed": begin
-          env.deadline = 45000;
+          env.deadline = 55000;
           test_directed();
           finish_run(300);
         end
