@@ -199,11 +199,16 @@ and the divided clocks are made from it.
      -
      - 347.6 to 366.9
      - clock check, route run 26
-   * - the lanes' clock pins, late (budget 330)
-     - about 389
+   * - the lanes' clk_core pins
+     - 402.3 to 417.6
      -
+     - 269.9 to 281.9
+     - clock share check, route run 26
+   * - the lanes' clk_media pins
+     - 394.8 to 410.4
      -
-     - top clock tree record (estimate)
+     - 265.7 to 278.0
+     - clock share check, route run 26
    * - the top's registers on clk_scan (shift), mean
      - 571.1
      - 422.0
@@ -211,11 +216,11 @@ and the divided clocks are made from it.
      - top sign-off run 4
 
 The lane's own tree adds 144.7 ps (SS), 106.2 ps (TT) and 85.0 ps (FF) from
-its clock pins, with 10.9 ps of skew (lane sign-off run 5). Flat, clk_core
-has 74.1 ps of skew at SS and 77.8 ps at FF over its 94,145 registers, and
-the crossing flops are within 8.5 ps (core to media) and 47.7 ps (core to
-host) at SS, 6.2 ps and 42.2 ps at FF, all against the 100 ps limit (clock
-check on route run 26 with top sign-off run 4's parasitics). The port
+its clock pins, with 10.9 ps of skew (lane sign-off run 5). The checks on
+route run 26 read top sign-off run 4's parasitics. Flat, clk_core has 74.1
+ps of skew at SS and 77.8 ps at FF over its 94,145 registers, and the
+crossing flops are within 8.5 ps (core to media) and 47.7 ps (core to host)
+at SS, 6.2 ps and 42.2 ps at FF, all against the 100 ps limit. The port
 budgets count from the mean register arrival, so a neighbour on the chip's
 clk_core must see its own registers clocked at that arrival, or move its
 budget by the difference.
