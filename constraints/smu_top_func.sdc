@@ -86,6 +86,12 @@ set_output_delay {*}$core_outside -min 0 -add_delay $phase_outputs
 # tree.
 set_input_delay {*}$core_outside -max 500 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+# scan_en is held low in this mode, so no scan flop takes its scan input,
+# and a path from a scan_in port has no functional meaning. Its setup check
+# is removed and its hold check kept. The proof is the equivalence of the
+# final netlist with scan_en and scan_mode at 0 against the RTL, and a bench
+# run on that netlist with scan_in random in every cycle (the plan, Scan).
+set_false_path -setup -from [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside -max 0 [get_ports {scan_mode scan_en}]

@@ -508,6 +508,39 @@ four in each lane and eight in the top. A lane has no clk_scan pin. In
 shift both its clock pins carry clk_scan, and its shift SDC creates
 clk_scan on both.
 
+Scan
+~~~~
+
+The chains are stitched by location after the first global placement, four
+in each lane and eight in the top, 40 in all. Each chain starts at a
+scan_in port and ends at a scan_out port. They shift on clk_scan (10 ns)
+with scan_mode and scan_en high. At a chain head the shift clock arrives
+late against the port, so the hold repair puts delay cells between the
+scan_in port and the first scan flop (two cells, about 190 ps at SS, on the
+chains into the lanes).
+
+In func scan_en is held low, so no scan flop takes its scan input and a
+path from a scan_in port ends at a mux input that is never selected.
+Timed against clk_core with the 500 ps input budget of a core port, those
+paths missed setup by up to 25.5 ps at 7 endpoints (top sign-off run 4),
+all through the shift hold cells. We remove the setup check of every path
+from a scan_in port in func (``set_false_path -setup`` in the top's
+functional SDC) and keep its hold check. Flat timing reads the same SDC,
+so the exception applies there too. The other choice was a retiming flop
+on the falling edge of the shift clock at each chain head, inserted by the
+scan stage, which would need no delay cells for shift hold. It adds a cell
+and a falling-edge flop to every chain and changes the scan stage, and it
+would still leave a functional timing check on a path that has no
+function, so it was not taken.
+
+The exception rests on two checks:
+
+- the final routed netlist of each level, with scan_en and scan_mode held
+  at 0, is proved equal to the RTL, whose scan inputs go nowhere (``make
+  lane-equivalence-final`` and ``make top-equivalence-final``);
+- a bench run on the final netlists with scan_in random in every core
+  cycle matches the reference model (``make check-scan-noise``).
+
 Floorplan
 ---------
 
