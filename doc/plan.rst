@@ -607,6 +607,111 @@ the column, the global route overflowed by 11,906 tracks, almost all in the
 column. Beside it, the overflow fell to a few hundred tracks (the top's
 placement records in runs/).
 
+Top cells by unit
+~~~~~~~~~~~~~~~~~
+
+The flat synthesis of the top has 65,079 standard cells besides its 16
+SRAMs and eight lanes, and 15,025 of them are registers. Registers keep
+their hierarchical names in that netlist and combinational cells do not,
+so we synthesize every unit alone with the top's libraries, dont-use list
+and clocks (``make unit-cells``, reports in build/units). Each crossbar
+stage is synthesized with its own LANE. The top's own logic is the top
+with every unit as a black box, so no cell is counted twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 13 13 14
+
+   * - Unit
+     - Instance
+     - Registers
+     - Other cells
+     - Cells
+   * - Host ingress
+     - ``u_host_rx``
+     - 3,251
+     - 9,478
+     - 12,729
+   * - Host egress
+     - ``u_host_tx``
+     - 2,339
+     - 6,619
+     - 8,958
+   * - Crossbar stage, each
+     - ``u_xbar.g_stage[N].u_stage``
+     - 589
+     - 2,060 to 2,078
+     - 2,649 to 2,667
+   * - Crossbar stages, all eight
+     -
+     - 4,712
+     - 16,555
+     - 21,267
+   * - Crossbar without its stages
+     - ``u_xbar``
+     - 1,641
+     - 5,658
+     - 7,299
+   * - Mask table
+     - ``u_mask_table``
+     - 10
+     - 1,123
+     - 1,133
+   * - PLB
+     - ``u_plb``
+     - 2,877
+     - 13,602
+     - 16,479
+   * - Configuration
+     - ``u_cfg``
+     - 103
+     - 454
+     - 557
+   * - Clock generation
+     - ``u_clkgen`` and 17 clock gates (``u_host_clock``,
+       ``g_lane_clock[N]``)
+     - 34
+     - 55
+     - 89
+   * - Top's own logic (threshold copies, host-side reset synchronizers,
+       host phase)
+     - ``smu_top``
+     - 58
+     - 70
+     - 128
+   * - Sum of the units
+     -
+     - 15,025
+     - 53,614
+     - 68,639
+   * - Flat synthesis
+     -
+     - 15,025
+     - 50,054
+     - 65,079
+
+Per-unit synthesis is not the flat netlist. The registers agree unit by
+unit with the register names of the flat netlist, but the units'
+combinational cells add up to 3,560 more than the flat count, so their sum
+is 5.5% above it. A unit alone inverts every register output that leaves
+it (about 1,900 more inverters than flat), buffers its ports (about 470)
+and ties its constant outputs (57). The remaining 1,100 or so are most
+likely logic that the flat run removes across unit boundaries, such as the
+chain inputs that are tied off at the two edge stages. A unit's ports carry
+no input or output delay, so its port paths are built for area.
+
+The top is about 4.6 times its first estimate of 14,000 cells because its
+datapaths are wide and repeated for each lane. The eight crossbar stages
+take 21,267 cells, a third of the top, and half of each stage's 589
+registers are the two-entry skid buffer of the 149-bit response chain. The
+PLB takes 16,479 cells: its 64-slot directory (1,109 registers, with a
+10-bit owner compare in every slot and a pin count), eight read queues of
+eight entries, the 648 read data registers at the banks and the eight
+162-bit bank selects. The 576-bit host flits take 21,687 cells in ingress
+and egress together, with a five-flit row buffer (2,880 registers) and its
+codeword select in ingress, and a two-row codeword queue with 576-bit skid
+and output registers (2,304 registers) in egress.
+
 Placement
 ~~~~~~~~~
 
@@ -615,9 +720,9 @@ Placement
   end, clear of the PLB column.
 * The strip is 95 um high because the PLB data macro is 84 um high. A 2 um
   halo below it and a host band of about 9 um above make up the rest. The
-  top's own 14,000 cells take about 2,500 um2 at the lane's mix of flops
-  and logic, so they do not set the height, and the spare area carries the
-  wide buses and their repeaters.
+  top's own 65,000 cells (Top cells by unit) take about 12,700 um2 after
+  placement (route run 26), so they do not set the height, and the spare
+  area carries the wide buses and their repeaters.
 * The PLB column is about 120 um wide (11,400 um2). The eight macros take
   102.6 um, and the rest is pin-edge space for the read registers and the
   hold buffers on the macro inputs. Each check macro is half the data
@@ -829,29 +934,74 @@ Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off measures each level alone, so the 590 ps limit for clk_core is
-split at the lane's clock pin.
+split at the lane's clock pins. The lane's share is its measured mean of
+145 ps (lane sign-off) plus a margin of 25 ps, 170 ps in all. The margin
+covers the lane's own skew of 10.9 ps and leaves about 14 ps for a later
+build of the lane. The top keeps the rest, 420 ps from the clk_core port to
+the lanes' clk_core and clk_media pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 40 20 20 20
 
-   * - Segment
-     - Estimate (SS)
-   * - clk_core port buffer and root mux
-     - 55 ps
-   * - Trunk from mid-north to lane 0's clock pins, about 560 um on M7 and
-       M6
-     - 200 ps
-   * - Clock gate, or the equal buffer on the core branch
-     - 35 ps
-   * - Branch to the lane pins
-     - 40 ps
-   * - Top, port to lane pins (budget)
+   * - Segment, SS
+     - First budget
+     - Split
+     - Measured
+   * - Top, port to lane clock pins
      - 330 ps
-   * - Lane, pin to registers, about 8,000 sinks in five LVT levels
+     - 420 ps
+     - 417.6 ps latest, 409.5 ps mean
+   * - Lane, pin to registers
      - 260 ps
-   * - Total at lane registers
+     - 170 ps
+     - 145 ps mean
+   * - Total at the lane registers
      - 590 ps
+     - 590 ps
+     - 557 ps flat
+
+The top's share is measured on the routed top database of route run 26
+with sign-off's parasitics, in the functional mode (``make
+check-clock-share``). A pin's arrival is the mean of its early and late
+arrival from the clk_core port, as in the flat clock check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - Lane pins
+     - Corner
+     - Mean
+     - Earliest
+     - Latest
+   * - clk_core
+     - SS
+     - 409.5 ps
+     - 402.3 ps
+     - 417.6 ps
+   * - clk_media
+     - SS
+     - 402.3 ps
+     - 394.8 ps
+     - 410.4 ps
+   * - clk_core
+     - FF
+     - 275.6 ps
+     - 269.9 ps
+     - 281.9 ps
+   * - clk_media
+     - FF
+     - 271.7 ps
+     - 265.7 ps
+     - 278.0 ps
+
+The latest pin, ``u_lane2/clk_core`` at SS, meets the top's 420 ps with
+2.4 ps to spare, so the split holds only while the top's tree does not
+grow. The flat check's latest register (556.8 ps) is in lane 2, 139 ps
+behind that pin, close to the lane's own mean of 145 ps. Parasitics
+extracted in the session with the kit's rules read every pin 13 to 24 ps
+earlier (400.7 ps latest at SS).
 
 The top's own registers are balanced to the same 590 ps, within 50 ps, so
 that flat skew stays under the 100 ps limit. Inside a lane the clk_media
