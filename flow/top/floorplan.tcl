@@ -129,7 +129,8 @@ set back_gap $macro_halo
 set column_width [expr {4 * $data_width + 2 * $check_width + 2 * $bank_channel + 3 * $back_gap}]
 set column_x [snap [expr {($die_width - $column_width) / 2}] $x_grid nearest]
 set column_y [snap [expr {$lane_top + $macro_halo}] $y_grid up]
-set column_top [expr {$column_y + $data_height}]
+set check_top [expr {$column_y + 2 * $check_height + $check_gap}]
+set column_top [expr {max($column_y + $data_height, $check_top)}]
 if {$die_height - $column_top < $host_band} {
   error [format "floorplan: the strip (%.2f um) leaves %.2f um above the PLB column" \
     $strip_height [expr {$die_height - $column_top}]]
@@ -138,14 +139,14 @@ if {$die_height - $column_top < $host_band} {
 set x [place_sram [lindex $data 0] $column_x $column_y R0]
 set column_x $x
 set x [expr {$x + $data_width + $back_gap}]
-set x [place_sram [lindex $checks 0] $x [expr {$column_top - $check_height}] MY]
+set x [place_sram [lindex $checks 0] $x [expr {$check_top - $check_height}] MY]
 place_sram [lindex $checks 1] $x $column_y MY
 set x [expr {$x + $check_width + $bank_channel}]
 set x [place_sram [lindex $data 1] $x $column_y R0]
 set x [expr {$x + $data_width + $back_gap}]
 set x [place_sram [lindex $data 2] $x $column_y MY]
 set x [expr {$x + $data_width + $bank_channel}]
-set x [place_sram [lindex $checks 2] $x [expr {$column_top - $check_height}] R0]
+set x [place_sram [lindex $checks 2] $x [expr {$check_top - $check_height}] R0]
 place_sram [lindex $checks 3] $x $column_y R0
 set x [expr {$x + $check_width + $back_gap}]
 set x [place_sram [lindex $data 3] $x $column_y MY]

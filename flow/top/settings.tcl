@@ -15,6 +15,10 @@ set host_band 8.1               ;# um, least distance from the PLB column to the
 # turn into the channel; 12.96 um keeps 10 um between the column and the
 # mask-table banks beside it.
 set bank_channel 12.96           ;# um between PLB macros whose pins face each other
+# The two check SRAMs of a stack stand one above the other. Abutting, the
+# wires to the top pin of the lower one broke M4 spacing to the upper one
+# (route run 26), so the upper one stands 0.48 um (ten M4 pitches) higher.
+set check_gap 0.48              ;# um between the two check SRAMs of a stack
 set min_row_width 2.0           ;# um, shorter pieces of rows are removed
 
 # PINS
