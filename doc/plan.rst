@@ -812,6 +812,128 @@ M6-M7 vias: with the die's M7 alone, a macro 8.4 or 8.9 um wide could fall
 between two straps of one rail, and six SRAMs had a rail with no M6-M7 via
 (IR drop of 39.1% in sign-off run 3).
 
+Power grid
+~~~~~~~~~~
+
+We traced the supply current of the worst SRAMs through the grid from the
+sign-off ir report of top sign-off run 4 (route run 26), which lists the
+current of every grid resistor. From the macro's M4 pin we followed the
+resistor with the largest current up to M6, and took each segment's
+resistance from the technology LEF (sheet resistance of 0.487, 0.463 and
+0.38 ohm a square on M4, M5 and M6, 11.8 ohm for each V4 and V5 cut) and
+the wire's width and length. The segments below M6 hold nearly all of the
+drop. Their sum (55.5 mV at the bank, 41.0 mV at the check SRAM) is a
+little more than the drop that the report gives at the macro (53.0 and
+36.4 mV), because the solver spreads the macro's current over all of its
+pin nodes rather than the one taken here, so the split is good to about
+10% and the part above M7 is a few millivolts at most.
+
+Mask-table bank 7 (128x64 register file, 6.5 mW at sign-off), VDD:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 12 12 16
+
+   * - Segment
+     - Geometry
+     - Current
+     - Drop
+     - Share of 53.0 mV
+   * - M4 pin to the M5 strap
+     - 0.87 um of 0.096 um, 4.4 ohm
+     - 1.48 mA
+     - 6.6 mV
+     - 12%
+   * - V4
+     - 2 cuts, 5.9 ohm
+     - 1.48 mA
+     - 8.7 mV
+     - 16%
+   * - M5 strap to the M6 strap
+     - 2.67 um of 0.12 um, 10.3 ohm
+     - 2.5 to 2.9 mA
+     - 28.5 mV
+     - 54%
+   * - V5
+     - 2 cuts, 5.9 ohm
+     - 1.98 mA
+     - 11.7 mV
+     - 22%
+   * - M6, V6, M7, M8, M9 and bump
+     - rest of the path
+     - below 1.5 mA
+     - under 1 mV
+     -
+
+Check SRAM of PLB bank 3 (256x34, 4.8 mW), VDD:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 12 12 16
+
+   * - Segment
+     - Geometry
+     - Current
+     - Drop
+     - Share of 36.4 mV
+   * - M4 pin to the M5 strap
+     - 0.29 um of 0.096 um, 1.5 ohm
+     - 1.09 mA
+     - 1.6 mV
+     - 4%
+   * - V4
+     - 2 cuts, 5.9 ohm
+     - 1.09 mA
+     - 6.4 mV
+     - 18%
+   * - V5
+     - 2 cuts, 5.9 ohm
+     - 3.6 mA
+     - 21.3 mV
+     - 58%
+   * - M6 strap to the SRAM's M7 strap
+     - 2.2 um of 0.288 um, 2.9 ohm
+     - 3.6 mA
+     - 10.6 mV
+     - 29%
+   * - V6, M7 and above
+     - rest of the path
+     -
+     - about 1 mV
+     -
+
+The cause is the same at both. The strip's 0.12 um M5 straps, one of each
+rail every 5.4 um, cross a macro once or twice, so a bank's 9 mA enter M5
+through one column of V4 cuts, and the macro grid's M6 straps, one pair
+every 21.6 um, leave two M5-M6 crossings of each rail for the whole macro.
+Every milliampere then runs along thin M5 and through two V5 cuts. The
+grid beside the banks and at the top of the check stacks (2.95% and 3.7%)
+sits on the same M5 straps, which carry the macro's current past the
+rows in its halo to the nearest M6 strap, so it is the same segment and
+not M7, M8 or the bump pitch.
+
+The fix is a macro grid for each kind of macro, built from the M4 pins up:
+
+- M5 straps of the macro's own, 0.312 um wide and one pair every 2.7 um,
+  since the SRAMs block only M1 to M4 (three of each rail over a bank,
+  six V4 cuts for each M4 pin of a rail in place of two);
+- over a mask-table bank, which stands above its lane where no column bus
+  crosses, M6 straps at the strip's 5.4 um pitch, and two M7 straps of
+  each rail, so that no M5 segment runs more than 2.7 um to its M6 and no
+  M6 segment more than 2.7 um to its M7;
+- over the PLB SRAMs the M6 straps stay at one pair every 21.6 um, for the
+  nets that cross the column, and the wider M5 and its more numerous M5-M6
+  crossings carry the current to them; a check SRAM, which has only two
+  M6 crossings of each rail, carries two M7 straps of each rail;
+- M8 straps every 5.4 um for each rail in place of 20 um, 1.1 um apart,
+  since M8 carries no signal, so that no M7 strap runs more than 2.7 um to
+  its M8.
+
+With the first form of this grid (M8 every 10 um and one M7 strap of each
+rail over a check SRAM, route run 31) the worst drop fell from 7.57% and
+7.46% to 2.47% (VDD, check SRAMs) and 2.84% (VSS, upper check SRAMs); the
+banks fell to 1.95% and 1.30% (top route record 5).
+
 The 3% static drop is shared between the levels because their drops add.
 
 .. list-table::
