@@ -129,6 +129,44 @@ proc flow_repair_design {} {
   }
 }
 
+# SETUP REPAIR
+# Buffer removal can take out a port's own buffer: route run 26 lost the one
+# of host_in_data[325] in the placement repair. Where a level sets
+# keep_port_buffers, the buffers on port nets are held through the repair,
+# and a second repair, which removes no buffer, may then size them.
+proc flow_port_buffers {} {
+  set names {}
+  foreach bterm [[flow_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[[$iterm getInst] isDoNotTouch]} continue
+      if {![$master isBlock] && [string match BUF* [$master getName]]} {
+        lappend names [[$iterm getInst] getName]
+      }
+    }
+  }
+  return $names
+}
+
+proc flow_repair_setup {} {
+  if {![info exists ::keep_port_buffers] || !$::keep_port_buffers} {
+    repair_timing -setup
+    return
+  }
+  set names [flow_port_buffers]
+  if {![llength $names]} {
+    repair_timing -setup
+    return
+  }
+  set buffers [get_cells $names]
+  puts "repair: [llength $buffers] port buffers held through buffer removal"
+  set_dont_touch $buffers
+  repair_timing -setup
+  unset_dont_touch $buffers
+  repair_timing -setup -skip_buffer_removal
+}
+
 # CHECKPOINTS
 proc flow_load {stage {corners SS}} {
   flow_read_views $corners

@@ -24,7 +24,7 @@ if {[info exists repair_held_ports] && [llength $repair_held_ports]} {
   flow_repair_design
   detailed_placement
 }
-repair_timing -setup
+flow_repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

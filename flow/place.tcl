@@ -35,7 +35,7 @@ detailed_placement
 
 # SETUP
 estimate_parasitics -placement
-repair_timing -setup
+flow_repair_setup
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -60,6 +60,8 @@ set free_test_ports {scan_en}
 # scan_mode reaches the root clock mux and every scan output gate, and is
 # repaired for slew with its case analysis lifted.
 set repair_held_ports {scan_mode}
+# The port buffers are kept out of buffer removal (flow_repair_setup).
+set keep_port_buffers 1
 
 # CLOCK TREE
 # LVT cells, for the 330 ps from clk_core to the lane pins. Clock wires are
