@@ -23,15 +23,24 @@ touch "$work/in/ref.v.boxes"
 stage=${EQUIVALENCE_STAGE:-3_2_scan_stitch}
 clocks=${EQUIVALENCE_CLOCKS:-clk_core clk_media}
 constants=${EQUIVALENCE_CONSTANTS:-scan_en}
+resets=${EQUIVALENCE_RESETS:-}
+budget=${EQUIVALENCE_BUDGET:-900}
 EQUIVALENCE_STAGE=$stage EQUIVALENCE_NETLIST="$work/in/net.v" "$LAYPNR" -exit -no_init -no_splash -threads "$THREADS" \
   tools/eqcheck_netlist.tcl
 
 cp -r "$BUILD/synth_stages" "$work/in/stages"
 
 # JOB
-libs=$(printf "'%s', " $SYNTH_LIBS $MACRO_LIBS)
+# The job runs in the work folder, so every library is named by its real path.
+libs=$(for lib in $SYNTH_LIBS $MACRO_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
 clock_list=$(printf "'%s', " $clocks)
 constant_list=$(printf "%s: 0, " $constants)
+reset_lines=""
+if [ -n "$resets" ]; then
+  reset_list=$(printf "%s: 0, " $resets)
+  reset_lines="reset: {${reset_list%, }}
+reset_cycles: 4"
+fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -44,10 +53,11 @@ golden_x: free
 coarse_cells: true
 clock: [${clock_list%, }]
 constants: {${constant_list%, }}
+$reset_lines
 control_rule: off
 hints: ['in/stages']
 threads: $THREADS
-budget_wall_s: 900
+budget_wall_s: $budget
 report_json: report.json
 log_file: eqcheck.log
 JOB

@@ -1,17 +1,27 @@
 # EQUIVALENCE OF THE FINAL NETLIST
-# The routed netlist with scan_en and scan_mode held low against the RTL,
+# The routed netlist with the test inputs held low against the RTL,
 # whose scan inputs go nowhere. It proves that no functional path starts at
 # a scan input, for the functional false path on scan_in.
 EQUIVALENCE_CLOCKS_smu_lane = clk_core clk_media
-EQUIVALENCE_CLOCKS_smu_top = clk_core clk_scan
+# The functional mode holds clk_scan low, and the root mux then passes
+# clk_core alone.
+EQUIVALENCE_CLOCKS_smu_top = clk_core
+EQUIVALENCE_CONSTANTS_smu_lane = scan_en scan_mode
+EQUIVALENCE_CONSTANTS_smu_top = scan_en scan_mode clk_scan
+# The top's search found no relation between its registers from an unknown
+# start, so it starts from the reset of all three domains, with more time.
+EQUIVALENCE_RESETS_smu_top = rst_core_n rst_media_n rst_host_n
+EQUIVALENCE_BUDGET_smu_lane = 900
+EQUIVALENCE_BUDGET_smu_top = 2400
 
-$(BUILD)/hash/equivalence_final.sha: HASH_INPUTS = tools/eqcheck_run.sh tools/eqcheck_netlist.tcl $(LEVEL_RTL) \
+$(BUILD)/hash/equivalence_final.sha: HASH_INPUTS = tools/equivalence.mk tools/eqcheck_run.sh tools/eqcheck_netlist.tcl $(LEVEL_RTL) \
 	$(BUILD)/6_final.odb $(BUILD)/1_synth.v
 $(BUILD)/hash/equivalence_final.sha: $(BUILD)/6_final.odb
 $(BUILD)/equivalence_final.pass: $(BUILD)/hash/equivalence_final.sha
 	@mkdir -p $(BUILD)/logs
 	EQUIVALENCE_STAGE=6_final EQUIVALENCE_CLOCKS='$(EQUIVALENCE_CLOCKS_$(LEVEL))' \
-	  EQUIVALENCE_CONSTANTS='scan_en scan_mode' \
+	  EQUIVALENCE_CONSTANTS='$(EQUIVALENCE_CONSTANTS_$(LEVEL))' EQUIVALENCE_RESETS='$(EQUIVALENCE_RESETS_$(LEVEL))' \
+	  EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET_$(LEVEL)) \
 	  $(RUN_EQUIVALENCE) $(BUILD)/equivalence_final 2>&1 | tee $(BUILD)/logs/equivalence_final.log
 	touch $@
 
