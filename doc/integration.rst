@@ -278,7 +278,11 @@ taken as driven by BUFx4_ASAP7_75t_R and every output as loaded with 5 fF.
      - clk_media, clk_core
      - 0.8 ns, and 0.5 ns against clk_core
      - 3.0 ns
-   * - scan_in[39:0], scan_out[39:0]
+   * - scan_in[39:0]
+     - clk_core in func, clk_scan in shift
+     - 0.5 ns, hold check only
+     - 3.0 ns
+   * - scan_out[39:0]
      - clk_core in func, clk_scan in shift
      - 0.5 ns
      - 3.0 ns
@@ -297,8 +301,17 @@ taken as driven by BUFx4_ASAP7_75t_R and every output as loaded with 5 fF.
 
 A host or media port moves data only on its divided edges, so a neighbour
 on clk_core launches at a divided rise and the block captures at the next
-one, 4 ns or 2 ns later. In func the chains hold still, but the scan ports
-are timed as clk_core ports, which keeps a hold check at every chain head.
+one, 4 ns or 2 ns later.
+
+In func scan_mode and scan_en are held at 0, so no scan flop takes its scan
+input and a path from a scan_in port has no function. Our functional SDC
+therefore removes the setup check of every path from a scan_in port and
+keeps its hold check, with the 0.5 ns budget against clk_core. The exception
+rests on the equivalence of each level's final netlist with both test inputs
+at 0 against the RTL, and on a bench run of the final netlists with scan_in
+random in every cycle (the plan, Scan). The scan_out ports are 0 in func and
+keep their 0.5 ns output budget.
+
 The lane's own budgets, which the top's wiring meets, are in the plan (Port
 budgets) and in the lane's pin table.
 
@@ -376,12 +389,15 @@ Power
 -----
 
 The supplies are VDD and VSS at 0.7 V. The top's supply pins are its M9
-straps, and the bumps must sit over them. The figures below come from the
-top's grid (flow/top/pdn.tcl) and the bump list that sign-off reads.
+straps, and the bumps must sit over them. The grid below is the one the
+flow builds now (flow/top/pdn.tcl). The database of route run 26, from
+which the present views are written, still has the strip's M5 straps
+across the SRAMs, one M7 strap of each rail over a macro and M8 every
+20 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 12 58 30
 
    * - Layer
      - Top
@@ -390,18 +406,21 @@ top's grid (flow/top/pdn.tcl) and the bump list that sign-off reads.
      - rails under every row, 0.018 um
      - the same, M1 doubled on M2
    * - M5
-     - straps 0.12 um every 5.4 um in the strip and bands, and over the
-       SRAMs to their M4 pins
+     - straps 0.12 um every 5.4 um in the strip and bands, and over each
+       SRAM straps of its own, 0.312 um, one pair every 2.7 um, which take
+       its M4 pins
      - straps 0.12 um every 5.4 um
    * - M6
-     - straps 0.288 um every 5.4 um, one pair every 21.6 um over the SRAMs
-     - straps 0.288 um every 5.4 um, the supply pins (16 a rail)
+     - straps 0.288 um every 5.4 um, one pair every 21.6 um over the PLB
+       column
+     - straps 0.288 um every 5.4 um, which are the supply pins (16 a rail)
    * - M7
      - straps 0.544 um every 10.8 um over the whole die, which take the
-       lanes' M6 pins, and straps of both rails over each SRAM
+       lanes' M6 pins, and straps of both rails of each SRAM's own, two of
+       each rail over the check SRAMs and the mask-table banks
      -
    * - M8
-     - straps 1.6 um every 20 um
+     - straps 1.6 um, one of each rail every 5.4 um
      -
    * - M9
      - straps 1.6 um under the bump columns (2.0 um over the PLB column),
@@ -414,43 +433,44 @@ and y = 11.395 + 40j um (135 bumps), VSS bumps at x = 39.2 + 40i and
 y = 31.395 + 40j um (108 bumps), with 16 um pads. The analysis feeds each
 bump at five points 3.5 um apart on the M9 strap under its pad.
 
-The static drop is shared between the levels because their drops add: 0.5%
-inside a lane from its M6 pins and 2.5% in the top from the bumps to the
+The static drop is shared between the levels because their drops add. A
+lane may drop 0.5% from its M6 pins and the top 2.5% from the bumps to the
 lane pins, 3% (21 mV) in all. The chip's drop up to the bumps is not part
-of it. The table holds the figures in force and is replaced as runs come
-in.
+of it. The table holds the figures in force and is the one to update as
+runs come in.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 22 28 22
+   :widths: 22 22 28 28
 
    * - Figure
      - Lane
-     - Top
-     - Sum
+     - Top, route run 26
+     - Top, route run 31
    * - Static drop, VDD
-     - 0.293%, 2.05 mV (worst rail)
+     - 0.293%, 2.05 mV
      - 7.567%, 53.0 mV (estimate)
-     - 7.860% against 3%
+     - 2.47% (estimate)
    * - Static drop, VSS
      - 0.293% or less
      - 7.460%, 52.2 mV (estimate)
+     - 2.84%, 19.9 mV (estimate)
+   * - Lane and top, worst rail
      -
-   * - Share
-     - 0.5%
-     - 2.5%
-     - 3%
+     - 7.860% against 3%
+     - 3.13% against 3%
    * - Power at TT on the workload
      - 15.9 mW a lane, 127 mW for eight
      - 138.3 mW, 106.6 mW of it SRAMs (estimate)
-     - about 265 mW (estimate)
-   * - Run
+     - not run
+   * - Source
      - lane sign-off run 5
-     - top sign-off run 4
-     - IR sum check on both
+     - top sign-off run 4, IR sum check
+     - sign-off with --only ir, summed by hand
 
-The top's worst drop lies at the mask-table banks' own nodes, and the worst
-standard cell reads 2.95% (VDD) and 3.7% (VSS). The SRAM power is their
+On route run 26 the worst drop lies at the mask-table banks' own nodes. On
+route run 31 it lies at the upper check SRAMs (VSS), and the worst
+standard cell reads 1.43% (VDD) and 1.87% (VSS). The SRAM power is their
 typical Liberty's 50.6 mW plus the analysis' own estimate of 6 mW for each
 256x128, 3 mW for each 128x64 and 2 mW for each 256x34 (56 mW), so the
 top's power and drop are estimates until the SRAMs have real figures.

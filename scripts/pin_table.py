@@ -290,10 +290,14 @@ class Constraints:
             if sides.get("min", 0):
                 text += f" (min {sides['min']:.2f})"
             words.append(text)
-        if name in self.false_setup:
-            words.append("false path")
         if name in self.max_delay:
             words.append(f"max delay {self.max_delay[name]:.2f}")
+        if name in self.false_setup and name in self.false_hold:
+            words.append("false path")
+        elif name in self.false_setup:
+            words.append("no setup check")
+        elif name in self.false_hold:
+            words.append("no hold check")
         return ", ".join(words) or "none"
 
     def domain(self, name, modes):
