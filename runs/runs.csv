@@ -48,3 +48,6 @@ top-signoff-4,smu_top,sign-off (full run on route run 26; 1 h 47 min; --record),
 lane-signoff-5,smu_lane,sign-off (full run),+39.9,,+12.4,,0,,SIGNOFF PASS on the lane rebuilt in a new build folder; figures equal run 4 (record 17 of 17); see lane_signoff_full_5.txt
 top-signoff-4-levels,smu_top,sign-off (--only levels; own output folder),,,,,,,levels PASS after lane sign-off run 5
 top-route-30,smu_top,route (stopped in the hold stage),-153.1 (kept round 2),-1084.3,+3.4,,,,run 26 with every input port buffer held by set_dont_touch; not kept
+top-route-31,smu_top,final + sign-off --only ir slack electrical routing,-77.2,-191.5,+1.0,,0,,macro grid per kind (M5 0.312 um every 2.7 um; banks M6 5.4 um and two M7 of each rail); M8 every 10 um; check SRAMs 0.48 um apart; setup false path from scan_in in func; IR 2.47% VDD 2.84% VSS; 128 slew pins; see top_route_5.rst
+top-route-32,smu_top,route (stopped in its routed repair),-149.2 (kept round 4),-16266.2,-1.6,,,,run 31 with the PLB read registers moved beside their SRAM pins and the port buffers kept out of buffer removal; not kept
+top-route-33,smu_top,final + sign-off --only ir slack electrical routing,-56.9,-371.9,+0.5,,0,,run 31 with M8 every 5.4 um; two M7 straps of each rail over the check SRAMs; port buffers kept out of buffer removal; IR 1.67% VDD 1.29% VSS (pass); routing clean; 64 slew pins; clk_scan without a port buffer; see top_route_5.rst
