@@ -12,7 +12,8 @@ TOP_MACRO_MODELS = $(foreach macro,$(TOP_MACROS),--models tb/models/$(macro).sv)
 
 .PHONY: checks checks-faults
 checks: check-scan-lane check-scan-top check-four-state-lane check-four-state-top \
-	check-slvt-lane check-slvt-top check-utilization-lane check-clocks check-flat-timing check-ir check-scan-noise
+	check-slvt-lane check-slvt-top check-utilization-lane check-clocks check-clock-share check-flat-timing check-ir \
+	check-scan-noise
 checks-faults: check-scan-fault check-four-state-fault check-slvt-fault check-channels-fault check-ir-fault \
 	check-scan-noise-fault
 
