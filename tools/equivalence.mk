@@ -9,10 +9,12 @@ EQUIVALENCE_CLOCKS_smu_top = clk_core
 EQUIVALENCE_CONSTANTS_smu_lane = scan_en scan_mode
 EQUIVALENCE_CONSTANTS_smu_top = scan_en scan_mode clk_scan
 # The top's search found no relation between its registers from an unknown
-# start, so it starts from the reset of all three domains, with more time.
+# start in 900 s, nor from the reset of all three domains in 2400 s; it
+# starts from the reset and keeps the lane's 900 s, and its verdict stays
+# open until the search is given hints.
 EQUIVALENCE_RESETS_smu_top = rst_core_n rst_media_n rst_host_n
 EQUIVALENCE_BUDGET_smu_lane = 900
-EQUIVALENCE_BUDGET_smu_top = 2400
+EQUIVALENCE_BUDGET_smu_top = 900
 
 $(BUILD)/hash/equivalence_final.sha: HASH_INPUTS = tools/equivalence.mk tools/eqcheck_run.sh tools/eqcheck_netlist.tcl $(LEVEL_RTL) \
 	$(BUILD)/6_final.odb $(BUILD)/1_synth.v
