@@ -932,7 +932,9 @@ The fix is a macro grid for each kind of macro, built from the M4 pins up:
 With the first form of this grid (M8 every 10 um and one M7 strap of each
 rail over a check SRAM, route run 31) the worst drop fell from 7.57% and
 7.46% to 2.47% (VDD, check SRAMs) and 2.84% (VSS, upper check SRAMs); the
-banks fell to 1.95% and 1.30% (top route record 5).
+banks fell to 1.95% and 1.30%. With the grid as listed (route run 33) the
+top reads 1.67% (VDD, data SRAMs) and 1.29% (VSS, cells), and the sum with
+the lane's 0.293% is 1.96% against 3% (top route record 5).
 
 The 3% static drop is shared between the levels because their drops add.
 
