@@ -28,4 +28,6 @@ set words {}
 foreach option $options {
   lappend words -display_option $option
 }
-save_image -resolution 0.1 {*}$words $build/reports/$::env(IMAGE_STAGE).png
+# IMAGE_RESOLUTION (um a pixel) gives a smaller picture, for the README.
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution {*}$words $build/reports/$::env(IMAGE_STAGE).png
