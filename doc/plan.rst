@@ -780,6 +780,17 @@ two tracks, centred on clk_core at mid-north. The top's mediaN ports are on
 the south edge directly beneath lane N's media pins. The east and west
 edges have no pins.
 
+As built (doc/pins_smu_lane.rst and doc/pins_smu_top.rst, generated from
+the routed DEFs), two things depart from this. The lane's window runs,
+from its inner end, resets, clocks, ``scan_*``, ``cfg_*``, ``rsp_*``,
+``shd_*`` and ``cmd_*``, and spans x = 8.5 to 56.1 um, not the outermost
+48 um. At the top, the scan ports of lanes 3 and 4 (scan_in and scan_out
+[19:12]) sit on the free tracks between host_in_data[137:122] and
+host_out_data[446:431], so those 48 pins have a neighbour one track away.
+The host ingress pins stand west of the PLB column and the egress pins
+east of it, clk_core is on the centre line, and every media pin is under
+its own lane. No pin has been moved, since that would rebuild the lane.
+
 Wires across the PLB column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
