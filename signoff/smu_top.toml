@@ -51,6 +51,16 @@ from = ["rst_core_n", "rst_media_n"]
 to = ["u_lane*.rst_core_n", "u_lane*.rst_media_n"]
 reason = "reset inputs of the hardened lanes, synchronized inside each lane"
 
+# The functional SDC takes the setup check off the scan inputs, so the
+# crossing search counts them as asynchronous. In func scan_en is held low
+# and no scan flop takes its scan input (the plan, Scan).
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "scan inputs, which no flop takes while scan_en is held low in the functional mode; a bench run on the final netlists with scan_in random in every cycle matches the reference model, and the lane's final netlist with the test inputs held low is proved equal to the RTL"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_media_n", "rst_host_n"]
