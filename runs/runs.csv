@@ -51,3 +51,7 @@ top-route-30,smu_top,route (stopped in the hold stage),-153.1 (kept round 2),-10
 top-route-31,smu_top,final + sign-off --only ir slack electrical routing,-77.2,-191.5,+1.0,,0,,macro grid per kind (M5 0.312 um every 2.7 um; banks M6 5.4 um and two M7 of each rail); M8 every 10 um; check SRAMs 0.48 um apart; setup false path from scan_in in func; IR 2.47% VDD 2.84% VSS; 128 slew pins; see top_route_5.rst
 top-route-32,smu_top,route (stopped in its routed repair),-149.2 (kept round 4),-16266.2,-1.6,,,,run 31 with the PLB read registers moved beside their SRAM pins and the port buffers kept out of buffer removal; not kept
 top-route-33,smu_top,final + sign-off --only ir slack electrical routing,-56.9,-371.9,+0.5,,0,,run 31 with M8 every 5.4 um; two M7 straps of each rail over the check SRAMs; port buffers kept out of buffer removal; IR 1.67% VDD 1.29% VSS (pass); routing clean; 64 slew pins; clk_scan without a port buffer; see top_route_5.rst
+release-1-lane,smu_lane,make signoff on a clean clone of 0a98239 (lane sign-off --record),+39.9,,+12.4,,0,6343.7,SIGNOFF PASS; see release_1.rst
+release-1-top,smu_top,make signoff on a clean clone of 0a98239 (top sign-off --record; 1 h 42 min),-56.9,-371.9,+0.5,,0,14943,SIGNOFF FAIL: 25 groups pass; OPEN slack electrical; FAIL crossings (listed after) clocks (60.47 ps TT); IR 1.67% / 1.29%; flat func SS -61.9 ps; see release_1.rst
+top-crossings-1,smu_top,sign-off --only crossings on release run 1's build (commit 81262fc),,,,,,,crossings PASS with the scan inputs listed as static in func
+ci-0a98239,both,CI (.ci/run) on a clean clone,,,,,,,9 of 9 steps PASS in 20 min 40 s
