@@ -190,25 +190,25 @@ and the divided clocks are made from it.
      - 297.4
      - top sign-off run 4
    * - every register (clk_core), flat
-     - 482.7 to 556.8
+     - 504.5 to 572.6
      -
-     - 290.9 to 368.7
-     - clock check, route run 26
+     - 296.9 to 379.5
+     - clock check, release run 1
    * - every register (clk_media), flat
-     - 531.1 to 552.7
+     - 513.6 to 561.4
      -
-     - 347.6 to 366.9
-     - clock check, route run 26
+     - 333.8 to 377.7
+     - clock check, release run 1
    * - the lanes' clk_core pins
-     - 402.3 to 417.6
+     - 384.1 to 426.3
      -
-     - 269.9 to 281.9
-     - clock share check, route run 26
+     - 256 to 293
+     - clock share check, release run 1
    * - the lanes' clk_media pins
-     - 394.8 to 410.4
+     - 377 to 419
      -
-     - 265.7 to 278.0
-     - clock share check, route run 26
+     - 252 to 289
+     - clock share check, release run 1
    * - the top's registers on clk_scan (shift), mean
      - 571.1
      - 422.0
@@ -216,11 +216,13 @@ and the divided clocks are made from it.
      - top sign-off run 4
 
 The lane's own tree adds 144.7 ps (SS), 106.2 ps (TT) and 85.0 ps (FF) from
-its clock pins, with 10.9 ps of skew (lane sign-off run 5). The checks on
-route run 26 read top sign-off run 4's parasitics. Flat, clk_core has 74.1
-ps of skew at SS and 77.8 ps at FF over its 94,145 registers, and the
-crossing flops are within 8.5 ps (core to media) and 47.7 ps (core to host)
-at SS, 6.2 ps and 42.2 ps at FF, all against the 100 ps limit. The port
+its clock pins, with 10.9 ps of skew (lane sign-off run 5). The checks of
+release run 1 read that run's sign-off parasitics. Flat, clk_core has 68.0
+ps of skew at SS and 82.6 ps at FF over its 94,145 registers, and the
+crossing flops are within 8.3 ps (core to media) and 46.5 ps (core to host)
+at SS and 37.3 ps (core to host) at FF, all against the 100 ps limit. The
+rows from top sign-off run 4 are of route run 26 and were not measured
+again. The port
 budgets count from the mean register arrival, so a neighbour on the chip's
 clk_core must see its own registers clocked at that arrival, or move its
 budget by the difference.
@@ -446,31 +448,31 @@ runs come in.
    * - Figure
      - Lane
      - Top, route run 26
-     - Top, route run 31
+     - Top, release run 1
    * - Static drop, VDD
      - 0.293%, 2.05 mV
      - 7.567%, 53.0 mV (estimate)
-     - 2.47% (estimate)
+     - 1.67%, 11.7 mV (estimate)
    * - Static drop, VSS
      - 0.293% or less
      - 7.460%, 52.2 mV (estimate)
-     - 2.84%, 19.9 mV (estimate)
+     - 1.29%, 9.0 mV (estimate)
    * - Lane and top, worst rail
      -
      - 7.860% against 3%
-     - 3.13% against 3%
+     - 1.962% against 3%
    * - Power at TT on the workload
      - 15.9 mW a lane, 127 mW for eight
      - 138.3 mW, 106.6 mW of it SRAMs (estimate)
-     - not run
+     - 265.7 mW, as the top's sign-off gives it (estimate)
    * - Source
      - lane sign-off run 5
      - top sign-off run 4, IR sum check
-     - sign-off with --only ir, summed by hand
+     - top sign-off of release run 1, IR sum check
 
-On route run 26 the worst drop lies at the mask-table banks' own nodes. On
-route run 31 it lies at the upper check SRAMs (VSS), and the worst
-standard cell reads 1.43% (VDD) and 1.87% (VSS). The SRAM power is their
+On route run 26 the worst drop lies at the mask-table banks' own nodes. In
+release run 1 (route run 33) it lies at a data SRAM (VDD) and at the
+standard cells (VSS), and the banks read 1.09% and 0.94%. The SRAM power is their
 typical Liberty's 50.6 mW plus the analysis' own estimate of 6 mW for each
 256x128, 3 mW for each 128x64 and 2 mW for each 256x34 (56 mW), so the
 top's power and drop are estimates until the SRAMs have real figures.
