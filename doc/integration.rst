@@ -145,7 +145,8 @@ The rules behind this order are:
 - each lane's top-facing window is at the lane's outer end, away from the
   PLB column, which the mirrored placement of lanes 4 to 7 gives.
 
-On route run 26 every rule holds. clk_core is 9 nm east of the centre line,
+On route run 26 and release run 1, whose pins are the same, every rule
+holds. clk_core is 9 nm east of the centre line,
 and every media pin is exactly below its lane pin. One placement detail
 departs from the plan. The scan ports of lanes 3 and 4 (scan_in and
 scan_out [19:12]) stand on the free tracks between host_in_data[137:122]
@@ -392,10 +393,8 @@ Power
 
 The supplies are VDD and VSS at 0.7 V. The top's supply pins are its M9
 straps, and the bumps must sit over them. The grid below is the one the
-flow builds now (flow/top/pdn.tcl). The database of route run 26, from
-which the present views are written, still has the strip's M5 straps
-across the SRAMs, one M7 strap of each rail over a macro and M8 every
-20 um.
+flow builds (flow/top/pdn.tcl), and the database of release run 1, from
+which the views of release 1.0 are written, has it.
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +510,7 @@ stand on the north edge above its window.
      - true
 
 A load therefore takes 2,641 shifts (26.4 us). The chains hold 94,055
-flops, and every chain shifts in the project's scan check on route run 26.
+flops, and every chain shifts in the project's scan check of release run 1.
 The kit's scan flop has only an inverted output, so a chain of odd length
 delivers its data inverted.
 
