@@ -1086,7 +1086,7 @@ the lanes' clk_core and clk_media pins.
    * - Top, port to lane clock pins
      - 330 ps
      - 420 ps
-     - 417.6 ps latest, 409.5 ps mean
+     - 426.3 ps latest, 397.5 ps mean
    * - Lane, pin to registers
      - 260 ps
      - 170 ps
@@ -1094,10 +1094,10 @@ the lanes' clk_core and clk_media pins.
    * - Total at the lane registers
      - 590 ps
      - 590 ps
-     - 557 ps flat
+     - 573 ps flat
 
-The top's share is measured on the routed top database of route run 26
-with sign-off's parasitics, in the functional mode (``make
+The top's share is measured on the routed top database of release run 1
+(route run 33) with sign-off's parasitics, in the functional mode (``make
 check-clock-share``). A pin's arrival is the mean of its early and late
 arrival from the clk_core port, as in the flat clock check.
 
@@ -1112,31 +1112,32 @@ arrival from the clk_core port, as in the flat clock check.
      - Latest
    * - clk_core
      - SS
-     - 409.5 ps
-     - 402.3 ps
-     - 417.6 ps
+     - 397.5 ps
+     - 384.1 ps
+     - 426.3 ps
    * - clk_media
      - SS
-     - 402.3 ps
-     - 394.8 ps
-     - 410.4 ps
+     - 390.5 ps
+     - 377.4 ps
+     - 419.0 ps
    * - clk_core
      - FF
-     - 275.6 ps
-     - 269.9 ps
-     - 281.9 ps
+     - 267.3 ps
+     - 255.6 ps
+     - 292.7 ps
    * - clk_media
      - FF
-     - 271.7 ps
-     - 265.7 ps
-     - 278.0 ps
+     - 263.6 ps
+     - 252.0 ps
+     - 288.7 ps
 
-The latest pin, ``u_lane2/clk_core`` at SS, meets the top's 420 ps with
-2.4 ps to spare, so the split holds only while the top's tree does not
-grow. The flat check's latest register (556.8 ps) is in lane 2, 139 ps
-behind that pin, close to the lane's own mean of 145 ps. Parasitics
-extracted in the session with the kit's rules read every pin 13 to 24 ps
-earlier (400.7 ps latest at SS).
+The latest pin, ``u_lane2/clk_core`` at SS, misses the top's 420 ps by
+6.3 ps, and lane 3's pin is at 417.5 ps; the six other lanes are at 384 to
+393 ps. On route run 26 the latest pin was at 417.6 ps. Lanes 2 and 3 are
+the two beside the PLB column, whose trunk arm runs around it, so the
+split is missed there while the flat insertion (573 ps) meets its 590 ps.
+Parasitics extracted in the session with the kit's rules read every pin
+13 to 24 ps earlier (route run 26).
 
 The top's own registers are balanced to the same 590 ps, within 50 ps, so
 that flat skew stays under the 100 ps limit. Inside a lane the clk_media
