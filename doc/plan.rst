@@ -1133,9 +1133,9 @@ arrival from the clk_core port, as in the flat clock check.
 
 The latest pin, ``u_lane2/clk_core`` at SS, misses the top's 420 ps by
 6.3 ps, and lane 3's pin is at 417.5 ps; the six other lanes are at 384 to
-393 ps. On route run 26 the latest pin was at 417.6 ps. Lanes 2 and 3 are
-the two beside the PLB column, whose trunk arm runs around it, so the
-split is missed there while the flat insertion (573 ps) meets its 590 ps.
+393 ps. On route run 26 the latest pin was at 417.6 ps. Lanes 2 and 3
+share the trunk's arm clk_pair_2_3, which arrives latest, so the split is
+missed on that arm while the flat insertion (573 ps) meets its 590 ps.
 Parasitics extracted in the session with the kit's rules read every pin
 13 to 24 ps earlier (route run 26).
 
