@@ -115,7 +115,7 @@ are that run's. The commits after it add the static crossing entry of the
 scan inputs (which `signoff run --only crossings` then passed on the same
 build), the pending rows, the records and the documents. CI passed on clean
 clones of commit 0a98239 (9 of 9 steps, 20 min 40 s, beside the release
-run) and of commit 02224e8.
+run), of commit 02224e8 and of the commit tagged `v1.0`.
 
 Known limits:
 
