@@ -84,6 +84,20 @@ set core_buffer_choices {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L B
 set balance_buffer BUFx2_ASAP7_75t_L
 set balance_step 18.0           ;# ps, a little over one balance buffer's delay
 
+# ROUTED REPAIR
+# The routed repair of route run 33 found 6,071 nets over the lanes and SRAMs
+# that neighbours could disturb and gave them over 5,000 repeaters in each
+# round. Those rounds left thousands of violations and were undone, so the
+# slew and setup repairs that came with them were lost. No limit asks for
+# that buffering, and it is turned off at the top.
+set route_noise_repair 0
+# The late nets run 600 um from the PLB to the outer lanes. The repair may
+# shorten nets that go round and move the clocks of late registers, and one
+# percent of period is worth ten of area, since the die is fixed and the core
+# has room (80,000 um2 free at route run 33).
+set route_all_gains 1
+set route_area_per_period 10
+
 # CONGESTION
 # Nets with more pins than this (clocks and scan_en) get their trees later and
 # are left out of the placement's global route.
