@@ -35,7 +35,6 @@ proc net_driver {net} {
 }
 
 set leaves {}
-set sram_leaves [dict create]
 foreach net [tree_leaves [$block findNet clk_registers]] {
   set driver [net_driver $net]
   if {$driver ne ""} { lappend leaves [list $net {*}[$driver getLocation]] }
@@ -54,19 +53,8 @@ foreach iterm $sram_pins {
     }
   }
   $iterm connect $best
-  dict set sram_leaves [$best getName] $best
 }
 puts "cts: [llength $sram_pins] SRAM clock pins on [llength $leaves] register leaves"
-
-# An SRAM clock pin loads its leaf as much as fifty register clock pins, and
-# the leaf buffer was sized for its registers alone. At route run 33 three
-# registers on the leaf of mask-table bank 3 saw 60.5 ps of clock slew at TT.
-# Each leaf that takes an SRAM gets the largest clock buffer.
-set sram_leaf_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
-dict for {name net} $sram_leaves {
-  [net_driver $net] swapMaster $sram_leaf_master
-}
-puts "cts: [dict size $sram_leaves] SRAM leaves driven by [$sram_leaf_master getName]"
 
 # BRANCH BALANCE
 # The lanes' registers lie one lane latency behind their clk_core pins, which

@@ -70,18 +70,6 @@ foreach iterm $port_iterms {
   $iterm connect $port_buffered
 }
 
-# clk_scan reaches the same mux from its pin west of the host ports and gets
-# a buffer beside that pin.
-set scan_port [$block findBTerm clk_scan]
-set scan_net [$scan_port getNet]
-set scan_iterms [$scan_net getITerms]
-set scan_x [flow_um [expr {([[$scan_port getBBox] xMin] + [[$scan_port getBBox] xMax]) / 2}]]
-set scan_buffered [clock_buffer clk_scan_port $clock_trunk_buffer $scan_x [expr {$root_y + $row_height}] $scan_net]
-foreach iterm $scan_iterms {
-  $iterm disconnect
-  $iterm connect $scan_buffered
-}
-
 # SINKS OF THE ROOT
 # The root feeds the lanes' clk_core pins, the clock gates, the SRAMs and the
 # top's own registers. All are taken off it and fed from the branches below.
