@@ -9,9 +9,11 @@ EQUIVALENCE_CLOCKS_smu_top = clk_core
 EQUIVALENCE_CONSTANTS_smu_lane = scan_en scan_mode
 EQUIVALENCE_CONSTANTS_smu_top = scan_en scan_mode clk_scan
 # The top's search found no relation between its registers from an unknown
-# start in 900 s, nor from the reset of all three domains in 2400 s; it
-# starts from the reset and keeps the lane's 900 s, and its verdict stays
-# open until the search is given hints.
+# start in 900 s, nor from the reset of all three domains in 2400 s, nor
+# with the registers that no reset sets chosen after the reset in 1800 s
+# (unset_registers: chosen_after_reset). It starts from the reset and keeps
+# the lane's 900 s, and its verdict stays open until the search is given
+# hints.
 EQUIVALENCE_RESETS_smu_top = rst_core_n rst_media_n rst_host_n
 EQUIVALENCE_BUDGET_smu_lane = 900
 EQUIVALENCE_BUDGET_smu_top = 900
