@@ -6,7 +6,10 @@ RUN_SYNTH = $(GATESYN) tools/synth.tcl
 
 # PLACE AND ROUTE
 LAYPNR ?= laypnr
-RUN_PNR = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
+# A stage may run at a thread count of its own (PNR_THREADS), since its
+# result repeats exactly only at the count that it was judged at.
+PNR_THREADS = $(THREADS)
+RUN_PNR = $(LAYPNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
 
 # PICTURES
 # The layout tool draws none, so pictures come from OpenROAD's viewer.
