@@ -78,12 +78,15 @@ synth: $(BUILD)/1_synth.v
 
 # LAYOUT STAGES
 # stage NAME, SCRIPT, INPUT, OUTPUT CHECKPOINT
+# A level may pin a stage's thread count in THREADS_NAME.
 define stage
 $(BUILD)/hash/$(1).sha: HASH_INPUTS = $(2) $(FLOW_COMMON) $(call LEVEL_FILES,$(1)) $(3)
+$(BUILD)/hash/$(1).sha: HASH_SETTINGS = STAGE_THREADS=$(THREADS_$(1))
 $(BUILD)/hash/$(1).sha: $(3)
+$(BUILD)/$(4).odb: private PNR_THREADS = $(or $(THREADS_$(1)),$(THREADS))
 $(BUILD)/$(4).odb: $(BUILD)/hash/$(1).sha
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	$(RUN_PNR) $(2) 2>&1 | tee $(BUILD)/logs/$(1).log
+	$$(RUN_PNR) $(2) 2>&1 | tee $(BUILD)/logs/$(1).log
 $(BUILD)/$(4).def: $(BUILD)/$(4).odb ;
 .PHONY: $(1)
 $(1): $(BUILD)/$(4).odb

@@ -9,6 +9,14 @@ LEVEL_RTL ?= \
 # MACROS
 LEVEL_MACROS = fakeregfile_128x64 fakeram_256x128 fakeram7_256x34
 
+# THREADS
+# The route stage and those after it were judged at 4 threads (route run 35,
+# which met setup at sign-off), and the result repeats only at that count.
+THREADS_route = 4
+THREADS_hold = 4
+THREADS_eco = 4
+THREADS_final = 4
+
 # BLOCKS
 # The lane's abstract and slow-corner timing view from the lane flow. The
 # other corners' views lie beside the slow one.

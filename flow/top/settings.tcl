@@ -92,8 +92,11 @@ set balance_step 18.0           ;# ps, a little over one balance buffer's delay
 # that buffering, and it is turned off at the top.
 set route_noise_repair 0
 # The late nets run 600 um from the PLB to the outer lanes. The repair may
-# shorten nets that go round and move the clocks of late registers.
+# shorten nets that go round and move the clocks of late registers, and one
+# percent of period is worth ten of area, since the die is fixed and the core
+# has room (80,000 um2 free at route run 33).
 set route_all_gains 1
+set route_area_per_period 10
 
 # CONGESTION
 # Nets with more pins than this (clocks and scan_en) get their trees later and
