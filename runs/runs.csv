@@ -55,3 +55,8 @@ release-1-lane,smu_lane,make signoff on a clean clone of 0a98239 (lane sign-off 
 release-1-top,smu_top,make signoff on a clean clone of 0a98239 (top sign-off --record; 1 h 42 min),-56.9,-371.9,+0.5,,0,14943,SIGNOFF FAIL: 25 groups pass; OPEN slack electrical; FAIL crossings (listed after) clocks (60.47 ps TT); IR 1.67% / 1.29%; flat func SS -61.9 ps; see release_1.rst
 top-crossings-1,smu_top,sign-off --only crossings on release run 1's build (commit 81262fc),,,,,,,crossings PASS with the scan inputs listed as static in func
 ci-0a98239,both,CI (.ci/run) on a clean clone,,,,,,,9 of 9 steps PASS in 20 min 40 s
+top-route-34,smu_top,route to final from release run 1's tree (8 threads; noise buffering off; all gains),-85.3,-215.1,+8.8,,0,,sign-off --only slack electrical: 3 setup endpoints miss (flow read +18.3 ps); 46 slew pins SS; see top_route_6.rst
+top-route-35,smu_top,route to final from release run 1's tree (4 threads; as run 34 with area price 10),+21.7,0.0,+8.2,,0,,sign-off --only slack electrical: slack PASS in func and shift at SS TT FF; 43 slew pins SS 3 TT 3 FF; clk_scan without port buffer; flat func SS +21.6 ps hold func FF +7.6 shift FF +0.3; see top_route_6.rst
+top-route-36,smu_top,cts to route from release run 1's placement (SRAM leaves BUFx12f; clk_scan port buffer; run 35 settings),-309.6,-126590.7,,,,,stopped in the routed repair at -231.8 ps after two rounds; changes taken back; see top_route_6.rst
+top-equivalence-3,smu_top,final equivalence of release run 1 with unreset registers chosen after reset (1800 s; 4 threads),,,,,,,INCONCLUSIVE: no relation between the registers found; see top_route_6.rst
+top-route-37,smu_top,route to final from release run 1's tree with the flow of commit 7e2cc00 (route stages at 4 threads),,,,,,,final DEF byte-identical to route run 35 (sha256 e4d22363...); see top_route_6.rst
