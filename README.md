@@ -18,6 +18,15 @@ the clock-pin slew limit by 0.47 ps at 3 pins, so its sign-off run does
 not pass. Release 1.0 is cut from these databases; what is open, with its
 best figure and cause, is listed below and in signoff/pending.
 
+Since release 1.0 the top's routed repair no longer buffers nets against
+their neighbours' switching, which no limit asks for and whose repeaters
+had every repair round undone. From the release run's clock tree, route
+run 35 then met setup and hold at sign-off in both modes at every corner
+(+21.7 ps at SS, +8.2 ps hold at FF) and flat (+21.6 ps), with 43 slew
+pins left at SS (runs/top_route_6.rst). These figures come from
+`signoff run --only slack,electrical` and the flat timing check, not from a
+clean `make signoff`, which has not been run on this flow.
+
 ## Targets and measured results
 
 Lane and top figures come from release run 1, the `make signoff` run of
@@ -87,20 +96,22 @@ Closed:
 
 Open (each stands in signoff/pending or in the runs' records):
 
-- Setup: -56.9 ps at 15 endpoints in func SS (flat -61.9 ps), on the PLB
-  read data from the bank registers into lane 7 and on lane responses into
-  the crossbar stages across the PLB column. Their nets run around the
-  column. Moving the read registers to their SRAM pins made it worse
-  (route run 32, -149 ps).
-- Slew: 64 pins at SS (worst 0.756 ns against 0.32 ns), on nets that the
-  router laid 2.6 to 5 times their pins' distance; clk_scan reaches the
-  root mux without a port buffer.
-- Clock-pin slew: 3 pins at 60.47 ps against 60 ps at TT, at lane 3's
-  table clock gate.
+- A clean `make signoff` of the present flow. Setup, which missed by
+  56.9 ps at 15 endpoints in release run 1, met in route run 35 at
+  sign-off --only slack (+21.7 ps) and flat; route run 34, the same flow at
+  8 threads without the area price, missed by 85.3 ps at 3 endpoints.
+- Slew: 43 pins at SS and 3 at TT and FF in route run 35 (worst 0.602 ns
+  against 0.32 ns), on nets that the router lays round the PLB column and
+  that the flow's own extraction reads within the limit; clk_scan reaches
+  the root mux without a port buffer.
+- Clock-pin slew: 3 pins at 60.47 ps against 60 ps at TT in release run 1,
+  on the leaf that also clocks mask-table bank 3. Sizing the SRAM leaves up
+  (route run 36) lost 250 ps of setup and was taken back.
 - The top's share of the clock insertion: 426 ps against 420 ps at the
   latest lane pin (397 ps mean); flat insertion meets its 590 ps.
 - The top's final netlist is not proved equal to the RTL with the test
-  inputs held low: the proof is undecided. The lane's proof and the
+  inputs held low: three searches (from an unknown start, from reset, and
+  with the unreset registers chosen after reset) were undecided. The lane's proof and the
   scan-noise bench run on both final netlists pass.
 - Two surviving mutants have no test yet (lane 30, top 94), and eight are
   listed as not exposable by legal stimulus (runs/mutants_1.rst).
