@@ -16,11 +16,9 @@ over 5,000 repeaters in each round for nets over the lanes and SRAMs that
 neighbours could disturb (6,071 nets found). No limit asks for that
 buffering. Those rounds left 1,500 to 5,200 routing violations, and the
 repair then put back up to 19,466 cells with their wires, so the slew and
-setup repairs of the same round were lost::
-
-  Routed: setup slack -54.939, total -251.041, hold slack -6.984, pins at or over limits 9562.
-  Round 3 undone: most of its cells did not route and went back, ...
-  Round 12 undone: ... setup slack -54.945, total -259.319, ...
+setup repairs of the same round were lost. The repair began at -54.9 ps
+(TNS -251 ps) and ended twelve rounds later at -54.9 ps (TNS -259 ps),
+with ten of the rounds undone.
 
 The failing paths, listed by register with the share of logic, buffers and
 wire, confirm that the PLB read data into lane 7 ran at 943 ps/mm against
@@ -96,9 +94,9 @@ Final equivalence of the top
 
 A third search on release run 1's final netlist let the registers that no
 reset sets power up as chosen after the reset, which the search's own
-diagnosis proposed, with 1800 s and 4 threads. It was undecided too::
-
-  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1548 s; no-proof no relation between the registers was found
+diagnosis proposed, with 1800 s and 4 threads. It was undecided too: the
+search for a relation between the registers used up its share of the
+budget at 1548 s and found none.
 
 The 128 reference registers without a partner are constant bits of the
 PLB queue entries (u_plb.g_queue[*].entry_beat and entry_bank), which
