@@ -60,3 +60,4 @@ top-route-35,smu_top,route to final from release run 1's tree (4 threads; as run
 top-route-36,smu_top,cts to route from release run 1's placement (SRAM leaves BUFx12f; clk_scan port buffer; run 35 settings),-309.6,-126590.7,,,,,stopped in the routed repair at -231.8 ps after two rounds; changes taken back; see top_route_6.rst
 top-equivalence-3,smu_top,final equivalence of release run 1 with unreset registers chosen after reset (1800 s; 4 threads),,,,,,,INCONCLUSIVE: no relation between the registers found; see top_route_6.rst
 top-route-37,smu_top,route to final from release run 1's tree with the flow of commit 7e2cc00 (route stages at 4 threads),,,,,,,final DEF byte-identical to route run 35 (sha256 e4d22363...); see top_route_6.rst
+top-signoff-37,smu_top,sign-off --only routing ir on route run 37,,,,,0,,routing PASS (6 of 6); ir PASS 1.67% VDD 1.29% VSS

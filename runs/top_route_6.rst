@@ -113,7 +113,10 @@ lane's of release run 1, and passed::
   flat_timing: PASS shift SS smu_top flat, setup 2059.8 ps, hold 32.6 ps
   flat_timing: PASS shift FF smu_top flat, setup 2472.8 ps, hold 0.3 ps
 
-No whole sign-off and none of the clock checks were run on runs 34 and
-35, and no `make signoff` on a clean clone of this flow. The sign-off
-figures above are from --only slack,electrical. The clock-pin slew, the
-IR drop, routing, DRC and LVS of run 35 are therefore not known.
+Sign-off --only routing,ir on run 37 passed both groups: the route is
+clean (6 of 6 items), and the static drop is 1.67% (VDD) and 1.29% (VSS),
+as in release run 1.
+
+No whole sign-off and none of the clock checks were run on runs 34 to
+37, and no `make signoff` on a clean clone of this flow. The clock-pin
+slew, DRC and LVS of the new layout are therefore not known.

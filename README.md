@@ -23,9 +23,10 @@ their neighbours' switching, which no limit asks for and whose repeaters
 had every repair round undone. From the release run's clock tree, route
 run 35 then met setup and hold at sign-off in both modes at every corner
 (+21.7 ps at SS, +8.2 ps hold at FF) and flat (+21.6 ps), with 43 slew
-pins left at SS (runs/top_route_6.rst). These figures come from
-`signoff run --only slack,electrical` and the flat timing check, not from a
-clean `make signoff`, which has not been run on this flow.
+pins left at SS, a clean route and 1.67% / 1.29% of IR drop
+(runs/top_route_6.rst). These figures come from `signoff run --only` and
+the flat timing check, not from a clean `make signoff`, which has not been
+run on this flow.
 
 ## Targets and measured results
 
