@@ -1147,6 +1147,34 @@ lane pins alone does not give that. The divided clocks' limit of 710 ps
 does not bind, because the 100 ps crossing skew limit holds them within
 690 ps wherever they meet clk_core.
 
+Routed ECO
+~~~~~~~~~~
+
+The top's ECO stage edits the routed database after the fast-corner hold
+repair (``flow/top/eco.tcl``), before the routing ECO clears what is left:
+
+- Clock leaves. The specification holds register clock pins to 60 ps of
+  slew at the typical corner, which the tree builder does not aim at. Every
+  leaf driver with a register clock pin over 57 ps at TT, on exact
+  extraction, takes the next clock buffer up. On route run 37 that was nine
+  BUFx6f leaves of 1 to 21 registers, each now a BUFx8; no other cell of the
+  tree changes.
+- clk_scan gets a port buffer beside its pin, as clk_core has, since every
+  port that switches drives a buffer. Both clocks pass the same root mux, so
+  the buffer moves every shift-mode register and the virtual clocks that
+  follow the tree alike.
+- Slew and load limits are repaired once more on exact extraction of every
+  net. The route stage's repair prices only the nets that can decide timing
+  exactly and read the nets laid round the PLB column within the limit; a
+  full extraction of the same layout put 58 pins over it at SS.
+
+On route run 38 (this ECO on the routed database of route run 37) the limit
+repair took three rounds to no pin over a limit at SS, TT and FF, and sign-off
+--only slack,electrical passed both groups: setup +22.7 ps at SS, hold
++4.7 ps at FF, no pin over the slew or load limit and a buffer at every
+port. With sign-off's typical-corner parasitics of that run, the worst
+register clock pin reads 56.2 ps. See top route record 7.
+
 Port budgets
 ~~~~~~~~~~~~
 

@@ -1,6 +1,13 @@
 source flow/common.tcl
-flow_load 5_1_hold {SS FF}
+# The typical corner is loaded for a level's own ECO, which may judge the
+# clock-pin slew there, as the specification does.
+flow_load 5_1_hold {SS FF TT}
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# LEVEL ECO
+# A level's own edits of the routed design come first, so that the routing
+# ECO below clears what they leave.
+flow_level_source eco
 
 # ROUTING ECO
 # The route stage can end with a few violations that its repair rounds left

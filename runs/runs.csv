@@ -61,3 +61,4 @@ top-route-36,smu_top,cts to route from release run 1's placement (SRAM leaves BU
 top-equivalence-3,smu_top,final equivalence of release run 1 with unreset registers chosen after reset (1800 s; 4 threads),,,,,,,INCONCLUSIVE: no relation between the registers found; see top_route_6.rst
 top-route-37,smu_top,route to final from release run 1's tree with the flow of commit 7e2cc00 (route stages at 4 threads),,,,,,,final DEF byte-identical to route run 35 (sha256 e4d22363...); see top_route_6.rst
 top-signoff-37,smu_top,sign-off --only routing ir on route run 37,,,,,0,,routing PASS (6 of 6); ir PASS 1.67% VDD 1.29% VSS
+top-route-38,smu_top,ECO and final on route run 37's routed database (4 threads; clock leaves sized; clk_scan port buffer; limits on exact extraction),+22.7,0.0,+4.7,,0,,sign-off --only slack electrical: both PASS; 0 slew pins at SS TT FF; worst register clock pin 56.2 ps at TT on sign-off parasitics; flat func SS +26.5 ps hold func FF +4.2 shift FF +0.3; see top_route_7.rst

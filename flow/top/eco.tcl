@@ -1,0 +1,203 @@
+# ECO OF THE ROUTED TOP
+# Three edits on the routed database, after the fast-corner hold repair and
+# before the routing ECO of flow/eco.tcl:
+# - clk_scan gets a port buffer, as clk_core has, since every port that
+#   switches is to drive a buffer (the shift clock switches in shift mode);
+# - the clock leaves whose register clock pins read over the aim at the
+#   typical corner are driven by a larger clock buffer;
+# - slew and load limits are repaired on exact extraction of every net.
+# The first two change no tree but at the cells named, so the routing stays
+# as judged. See the plan, Clock insertion delay.
+source $level_dir/queries.tcl
+
+# Slew aimed at on register clock pins at TT, 5% under the specification's
+# 60 ps, since the flow's extraction and sign-off's differ by about 1 ps
+# there: at the pin that sign-off read at 60.5 ps in release run 1, the
+# flow's exact extraction of route run 37 reads 61.3 ps.
+set clock_pin_slew_aim 57.0
+set clock_pin_slew_limit 60.0
+# Leaf drivers, smallest first; the largest is the root's.
+set clock_leaf_sizes [concat $clock_buffers [list $clock_root_buffer]]
+
+proc eco_register_clock_slews {corner aim} {
+  # Register clock pins over aim (ps) at the corner, without the clock
+  # gates' own clock pins, as {pin slew} pairs. The report lists every pin
+  # over a limit, and the clock path's limit is set to the aim for this.
+  set file $::build/reports/eco_clock_slew_$corner.rpt
+  # The limit is lifted again at once, so that no repair sees it.
+  set_max_transition $aim -clock_path [all_clocks]
+  report_check_types -max_slew -violators -corner $corner > $file
+  set_max_transition 1e6 -clock_path [all_clocks]
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set limit [format %.2f $aim]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match "*(VIOLATED)" $line]} continue
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)$} $line -> name line_limit slew slack]} {
+      error "eco: unread line in $file: $line"
+    }
+    if {$line_limit ne $limit} continue
+    set pin [get_pins $name]
+    if {![get_property $pin is_register_clock]} continue
+    if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} continue
+    lappend pins [list $name $slew]
+  }
+  return $pins
+}
+
+proc eco_pin_driver {name} {
+  set net [get_nets -of_objects [get_pins $name]]
+  return [get_property [get_pins -of_objects $net -filter "direction==output"] instance]
+}
+
+flow_hook eco_extract
+flow_read_sdc 1
+set block [flow_block]
+set db [ord::get_db]
+# The fillers give way to the edits and come back at the end.
+remove_fillers
+global_route -start_incremental
+
+# CLOCK LEAVES
+# Each leaf driver over the aim takes the next clock buffer up, until its
+# pins meet the aim or it is the largest. The wires stay as extracted, so the
+# timer judges each size at once.
+set touched {}
+for {set pass 1} {$pass <= [llength $clock_leaf_sizes]} {incr pass} {
+  set over [eco_register_clock_slews TT $clock_pin_slew_aim]
+  set drivers {}
+  foreach entry $over {
+    set driver [get_full_name [eco_pin_driver [lindex $entry 0]]]
+    if {$driver ni $drivers} {
+      lappend drivers $driver
+    }
+  }
+  puts "eco: pass $pass, [llength $over] register clock pins over $clock_pin_slew_aim ps at TT on [llength $drivers] drivers"
+  set sized 0
+  foreach driver $drivers {
+    set inst [$block findInst $driver]
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $clock_leaf_sizes $master]
+    if {$index < 0 || $index == [llength $clock_leaf_sizes] - 1} {
+      puts "eco: $driver ($master) is not sized up"
+      continue
+    }
+    set bigger [lindex $clock_leaf_sizes [expr {$index + 1}]]
+    replace_cell $driver $bigger
+    puts "eco: $driver $master -> $bigger"
+    if {$driver ni $touched} {
+      lappend touched $driver
+    }
+    incr sized
+  }
+  if {!$sized} break
+}
+
+# CLK_SCAN PORT BUFFER
+# The buffer stands beside the pin and drives the root mux, which keeps its
+# other input behind clk_core's own port buffer.
+set scan_port [$block findBTerm clk_scan]
+set scan_net [$scan_port getNet]
+set buffered 0
+foreach iterm [$scan_net getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set buffered 1
+  }
+}
+if {!$buffered} {
+  set loads [$scan_net getITerms]
+  set cell [$db findMaster $clock_root_buffer]
+  set inst [odb::dbInst_create $block $cell clk_scan_port_buffer]
+  set net [odb::dbNet_create $block clk_scan_port]
+  $net setSigType CLOCK
+  if {[$scan_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$scan_net getWire]
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $scan_net
+  [$inst findITerm Y] connect $net
+  set box [$scan_port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$cell getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$cell getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend touched clk_scan_port_buffer
+  puts "eco: clk_scan port buffer $clock_root_buffer at [flow_um $x] [flow_um $y] um"
+} else {
+  puts "eco: clk_scan has a port buffer"
+}
+
+# The cells that the legalizer moves lose their wires with those of the
+# cells changed, and are routed again.
+if {[llength $touched]} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  check_placement -verbose
+  set moved $touched
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation] && $name ni $moved} {
+      lappend moved $name
+    }
+  }
+  set destroyed 0
+  foreach name $moved {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+  }
+  puts "eco: [llength $touched] cells changed, [expr {[llength $moved] - [llength $touched]}] moved, $destroyed nets to route again"
+}
+global_route -end_incremental
+if {[llength $touched]} {
+  detailed_route -output_drc $build/reports/eco_clock_drc.rpt -bottom_routing_layer M2 -top_routing_layer $max_layer
+}
+
+flow_hook eco_extract
+flow_read_sdc 1
+set over [eco_register_clock_slews TT $clock_pin_slew_limit]
+puts "eco: after the clock edits, [llength $over] register clock pins over $clock_pin_slew_limit ps at TT"
+foreach entry [lrange $over 0 9] {
+  puts "eco:   [lindex $entry 0] [lindex $entry 1] ps"
+}
+
+# LIMITS
+flow_hook eco_repair
+
+# FILL
+# As the route stage lays it: each Vt gets fillers of its own flavour.
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+flow_hook eco_extract
+flow_read_sdc 1
+foreach corner {SS TT FF} {
+  set file $build/reports/eco_slew_$corner.rpt
+  report_check_types -max_slew -max_capacitance -violators -corner $corner > $file
+  set stream [open $file]
+  set count [regexp -all -line {\(VIOLATED\)$} [read $stream]]
+  close $stream
+  puts "eco: $count pins over a slew or load limit at $corner"
+}
+puts [format "eco: worst setup slack %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
