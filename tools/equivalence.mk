@@ -31,3 +31,32 @@ $(BUILD)/equivalence_final.pass: $(BUILD)/hash/equivalence_final.sha
 
 .PHONY: equivalence-final
 equivalence-final: $(BUILD)/equivalence_final.pass
+
+# EQUIVALENCE OF THE LAYOUT
+# The final netlist against the synthesized one, register by register, with
+# the same clocks and held test inputs (tools/eqcheck_layout.sh). The fault
+# run turns the buffer at one output port into an inverter, and passes only
+# if eqcheck itself then finds a difference (exit 1); a failure to build the
+# netlists fails it.
+EQUIVALENCE_FAULT_PORT_smu_top = host_in_ready
+RUN_LAYOUT_EQUIVALENCE = tools/eqcheck_layout.sh
+
+$(BUILD)/hash/equivalence_layout.sha: HASH_INPUTS = tools/equivalence.mk tools/eqcheck_layout.sh tools/eqcheck_netlist.tcl \
+	$(BUILD)/6_final.odb $(BUILD)/1_synth.v
+$(BUILD)/hash/equivalence_layout.sha: $(BUILD)/6_final.odb
+$(BUILD)/equivalence_layout.pass: $(BUILD)/hash/equivalence_layout.sha
+	@mkdir -p $(BUILD)/logs
+	EQUIVALENCE_CLOCKS='$(EQUIVALENCE_CLOCKS_$(LEVEL))' EQUIVALENCE_CONSTANTS='$(EQUIVALENCE_CONSTANTS_$(LEVEL))' \
+	  EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET_$(LEVEL)) \
+	  $(RUN_LAYOUT_EQUIVALENCE) $(BUILD)/equivalence_layout 2>&1 | tee $(BUILD)/logs/equivalence_layout.log
+	touch $@
+
+.PHONY: equivalence-layout equivalence-layout-fault
+equivalence-layout: $(BUILD)/equivalence_layout.pass
+equivalence-layout-fault: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/logs
+	status=0; EQUIVALENCE_CLOCKS='$(EQUIVALENCE_CLOCKS_$(LEVEL))' EQUIVALENCE_CONSTANTS='$(EQUIVALENCE_CONSTANTS_$(LEVEL))' \
+	  EQUIVALENCE_BUDGET=$(EQUIVALENCE_BUDGET_$(LEVEL)) EQUIVALENCE_FAULT_PORT=$(EQUIVALENCE_FAULT_PORT_$(LEVEL)) \
+	  $(RUN_LAYOUT_EQUIVALENCE) $(BUILD)/equivalence_layout_fault > $(BUILD)/logs/equivalence_layout_fault.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -qx "layout equivalence: eqcheck exit 1" $(BUILD)/logs/equivalence_layout_fault.log; then echo "layout equivalence fault run: PASS, the inverter at $(EQUIVALENCE_FAULT_PORT_$(LEVEL)) was found"; \
+	else echo "layout equivalence fault run: FAIL, exit $$status where a difference (exit 1) was due"; exit 1; fi
