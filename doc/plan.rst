@@ -1086,7 +1086,7 @@ the lanes' clk_core and clk_media pins.
    * - Top, port to lane clock pins
      - 330 ps
      - 420 ps
-     - 426.3 ps latest, 397.5 ps mean
+     - 430.4 ps latest, 401.1 ps mean
    * - Lane, pin to registers
      - 260 ps
      - 170 ps
@@ -1094,10 +1094,10 @@ the lanes' clk_core and clk_media pins.
    * - Total at the lane registers
      - 590 ps
      - 590 ps
-     - 573 ps flat
+     - 577 ps flat
 
-The top's share is measured on the routed top database of release run 1
-(route run 33) with sign-off's parasitics, in the functional mode (``make
+The top's share is measured on the routed top database of release run 2
+(route run 38) with sign-off's parasitics, in the functional mode (``make
 check-clock-share``). A pin's arrival is the mean of its early and late
 arrival from the clk_core port, as in the flat clock check.
 
@@ -1112,28 +1112,31 @@ arrival from the clk_core port, as in the flat clock check.
      - Latest
    * - clk_core
      - SS
-     - 397.5 ps
-     - 384.1 ps
-     - 426.3 ps
+     - 401.1 ps
+     - 385.9 ps
+     - 430.4 ps
    * - clk_media
      - SS
-     - 390.5 ps
-     - 377.4 ps
-     - 419.0 ps
+     - 394.1 ps
+     - 379.1 ps
+     - 423.2 ps
    * - clk_core
      - FF
-     - 267.3 ps
-     - 255.6 ps
-     - 292.7 ps
+     - 270.1 ps
+     - 256.7 ps
+     - 296.0 ps
    * - clk_media
      - FF
-     - 263.6 ps
-     - 252.0 ps
-     - 288.7 ps
+     - 266.3 ps
+     - 253.1 ps
+     - 292.0 ps
 
 The latest pin, ``u_lane2/clk_core`` at SS, misses the top's 420 ps by
-6.3 ps, and lane 3's pin is at 417.5 ps; the six other lanes are at 384 to
-393 ps. On route run 26 the latest pin was at 417.6 ps. Lanes 2 and 3
+10.4 ps, lane 2's clk_media pin by 3.2 ps, and lane 3's clk_core pin is at
+421.8 ps; the six other lanes are at 386 to 396 ps. In release run 1
+(route run 33) the latest pin was at 426.3 ps, and on route run 26 at
+417.6 ps. The arm's driver feeds both pair buffers over 365 um of wire, and
+the lane 2/3 pair buffer takes 94 ps at SS against 71 ps for lanes 0/1. Lanes 2 and 3
 share the trunk's arm clk_pair_2_3, which arrives latest, so the split is
 missed on that arm while the flat insertion (573 ps) meets its 590 ps.
 Parasitics extracted in the session with the kit's rules read every pin

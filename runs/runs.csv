@@ -62,3 +62,6 @@ top-equivalence-3,smu_top,final equivalence of release run 1 with unreset regist
 top-route-37,smu_top,route to final from release run 1's tree with the flow of commit 7e2cc00 (route stages at 4 threads),,,,,,,final DEF byte-identical to route run 35 (sha256 e4d22363...); see top_route_6.rst
 top-signoff-37,smu_top,sign-off --only routing ir on route run 37,,,,,0,,routing PASS (6 of 6); ir PASS 1.67% VDD 1.29% VSS
 top-route-38,smu_top,ECO and final on route run 37's routed database (4 threads; clock leaves sized; clk_scan port buffer; limits on exact extraction),+22.7,0.0,+4.7,,0,,sign-off --only slack electrical: both PASS; 0 slew pins at SS TT FF; worst register clock pin 56.2 ps at TT on sign-off parasitics; flat func SS +26.5 ps hold func FF +4.2 shift FF +0.3; see top_route_7.rst
+release-2-lane,smu_lane,make signoff on a clean clone of faba685,+39.9,0.0,+12.4,,0,,SIGNOFF PASS smu_lane (27 passed); outputs equal to release run 1; see release_2.rst
+release-2-top,smu_top,make signoff on a clean clone of faba685,+22.7,0.0,+4.7,,0,,SIGNOFF PASS smu_top (29 passed); final DEF equal to route run 38; clock share FAIL (430.4 ps against 420); final equivalence undecided in 900 s; layout equivalence PASS; see release_2.rst
+top-equivalence-4,smu_top,RTL against the synthesized netlist (not the final one) in four jobs: reset without and with unreset registers chosen after reset (1500 s and 1800 s); unknown start; moved registers only (4 threads),,,,,,,INCONCLUSIVE in all four: no relation between the registers found; the same 128 constant bits of u_plb.g_queue entry_beat and entry_bank have no partner; see release_2.rst

@@ -9,30 +9,26 @@ dirty. The block is one top level, `smu_top`, with eight copies of one
 hardened lane, `smu_lane`, and 16 SRAM macros, in a 6:1 strip between the
 host front end (north) and the media back end (south).
 
-![Routed top of release 1.0: eight lanes along the south edge, the PLB column at the centre](runs/images/top_release_1.png)
+![Routed top of release run 2: eight lanes along the south edge, the PLB column at the centre](runs/images/top_release_2.png)
 
-**The design is not signed off.** The lane gives SIGNOFF PASS. The top is
-routed to GDS with a clean route, no LVS fault and no DRC marker, and meets
-its IR drop, but it misses setup by 56.9 ps, the slew limit at 64 pins and
-the clock-pin slew limit by 0.47 ps at 3 pins, so its sign-off run does
-not pass. Release 1.0 is cut from these databases; what is open, with its
-best figure and cause, is listed below and in signoff/pending.
-
-Since release 1.0 the top's routed repair no longer buffers nets against
-their neighbours' switching, which no limit asks for and whose repeaters
-had every repair round undone. From the release run's clock tree, route
-run 35 then met setup and hold at sign-off in both modes at every corner
-(+21.7 ps at SS, +8.2 ps hold at FF) and flat (+21.6 ps), with 43 slew
-pins left at SS, a clean route and 1.67% / 1.29% of IR drop
-(runs/top_route_6.rst). These figures come from `signoff run --only` and
-the flat timing check, not from a clean `make signoff`, which has not been
-run on this flow.
+**Both levels give SIGNOFF PASS; the design is not yet released.** In
+release run 2, `make signoff` on a clean clone of commit faba685
+(runs/release_2.rst), the sign-off command passed the lane (27 checks) and
+the top (29 checks): setup +22.7 ps at SS, hold +4.7 ps at FF in both
+modes, no pin over a slew or load limit, a buffer at every port, clock-pin
+slew 56.2 ps at TT, a clean route, DRC and LVS, and 1.67% / 1.29% of IR
+drop. Two project items stay open and stand in signoff/pending: the top's
+share of the clock insertion (430.4 ps against the plan's 420 ps at lane 2;
+flat insertion meets its 590 ps), and the top's final equivalence against
+the RTL, which is undecided (the final netlist is proved equal to the
+synthesized one, register by register). `signoff run --release` was not
+run, since these two items are open.
 
 ## Targets and measured results
 
-Lane and top figures come from release run 1, the `make signoff` run of
-commit 0a98239 on a clean clone with an empty build folder
-(runs/release_1.rst), and the throughput from the bench. The RTL of both is the frozen RTL of commit 98ccdc0.
+Lane and top figures come from release run 2, the `make signoff` run of
+commit faba685 on a clean clone with an empty build folder
+(runs/release_2.rst), and the throughput from the bench. The RTL of both is the frozen RTL of commit 98ccdc0.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
@@ -49,20 +45,21 @@ commit 0a98239 on a clean clone with an empty build folder
 | Top cells | planned 65,000 | 65,079 (size passes) | top sign-off (size) |
 | Top die, 6:1 | <= 200,700 um2 | 200,660 um2, 1097.8 x 182.8 um | top sign-off (goals) |
 | Channels between lanes | <= 12 um | 11.56 to 11.63 um | project check (channels) |
-| Top setup slack, SS, func | >= 0 | -56.9 ps, 15 endpoints (miss) | top sign-off (slack) |
-| Top hold slack, FF | >= 0 | +0.5 ps, func and shift | top sign-off (slack) |
-| Top slew, capacitance, port buffers | within limits | 64 slew pins at SS, clk_scan without a port buffer (miss) | top sign-off (electrical) |
-| Top clock-pin slew, TT | <= 60 ps | 60.47 ps at 3 of 15,025 pins (miss) | top sign-off (clocks) |
+| Top setup slack, SS, func | >= 0 | +22.7 ps | top sign-off (slack) |
+| Top hold slack, FF | >= 0 | +4.7 ps, func and shift | top sign-off (slack) |
+| Top slew, capacitance, port buffers | within limits | 0 pins over at SS, TT, FF (worst 312.6 ps of 320); every port buffered | top sign-off (electrical) |
+| Top clock-pin slew, TT | <= 60 ps | 56.2 ps worst of 15,025 pins | top sign-off (clocks) |
 | Top routing, DRC, LVS | clean | clean, no DRC marker, no LVS fault | top sign-off |
 | Top static IR drop (top's share) | <= 2.5% | 1.67% VDD, 1.29% VSS | top sign-off (ir) |
 | IR drop, lane plus top | <= 3% | 1.962% | project check (IR sum) |
 | Scan shift, every chain | passes | lane 4 chains, top 40 chains (94,055 flops) | project check |
 | Four-state control outputs after reset | none unknown | none, both levels | project check |
-| Flat timing, SS and FF | >= 0 | func SS setup -61.9 ps (miss); hold +7.7 ps func FF, +0.3 ps shift FF | project check (flat timing) |
-| clk_core and divided clock insertion, flat | <= 590 / 710 ps | 573 / 561 ps (SS) | project check (clocks) |
-| Skew within each clock and at the crossing flops | <= 100 ps | 68 ps clk_core (83 at FF), 8 ps core to media, 46 ps core to host | project check (clocks) |
-| clk_core insertion, port to lane pins (top's share) | <= 420 ps (plan's split) | 426 ps latest, 397 ps mean (miss) | project check (clock share) |
-| SLVT share of cells | <= 25% | lane 0.20%, whole block 2.65% | project check (SLVT) |
+| Flat timing, SS and FF | >= 0 | func SS setup +26.5 ps; hold +4.2 ps func FF, +0.3 ps shift FF | project check (flat timing) |
+| clk_core and divided clock insertion, flat | <= 590 / 710 ps | 577 / 566 ps (SS) | project check (clocks) |
+| Skew within each clock and at the crossing flops | <= 100 ps | 73 ps clk_core (85 at FF), 8 ps core to media, 47 ps core to host | project check (clocks) |
+| clk_core insertion, port to lane pins (top's share) | <= 420 ps (plan's split) | 430.4 ps latest, 401.1 ps mean; clk_media 423.2 ps (miss) | project check (clock share) |
+| SLVT share of cells | <= 25% | lane 0.20%, whole block 2.64% | project check (SLVT) |
+| Final netlist equal to the RTL, test inputs low | proved | lane proved; top undecided in 900 s (miss); top final netlist equal to its synthesized netlist, register by register | project checks (final and layout equivalence) |
 
 ## Status
 
@@ -94,26 +91,26 @@ Closed:
   levels, four-state reset, SLVT share, channels, floorplan and the IR sum.
 - Hand-off views of both levels (`make handoff`), the pin tables and the
   integration notes (doc/integration.rst).
+- The top from RTL to routed GDS, signed off (SIGNOFF PASS in release
+  run 2): setup met once the routed repair stopped buffering against
+  neighbour noise (runs/top_route_6.rst); the slew pins, the clock-pin slew
+  and clk_scan's port buffer closed by the top's routed ECO, which sizes
+  nine clock leaves, buffers clk_scan and repairs limits on exact
+  extraction (doc/plan.rst, Routed ECO; runs/top_route_7.rst).
+- Flat timing in both modes at SS and FF.
 
 Open (each stands in signoff/pending or in the runs' records):
 
-- A clean `make signoff` of the present flow. Setup, which missed by
-  56.9 ps at 15 endpoints in release run 1, met in route run 35 at
-  sign-off --only slack (+21.7 ps) and flat; route run 34, the same flow at
-  8 threads without the area price, missed by 85.3 ps at 3 endpoints.
-- Slew: 43 pins at SS and 3 at TT and FF in route run 35 (worst 0.602 ns
-  against 0.32 ns), on nets that the router lays round the PLB column and
-  that the flow's own extraction reads within the limit; clk_scan reaches
-  the root mux without a port buffer.
-- Clock-pin slew: 3 pins at 60.47 ps against 60 ps at TT in release run 1,
-  on the leaf that also clocks mask-table bank 3. Sizing the SRAM leaves up
-  (route run 36) lost 250 ps of setup and was taken back.
-- The top's share of the clock insertion: 426 ps against 420 ps at the
-  latest lane pin (397 ps mean); flat insertion meets its 590 ps.
+- The top's share of the clock insertion: 430.4 ps at lane 2's clk_core
+  pin (mean 401.1 ps) and 423.2 ps at its clk_media pin, against the plan's
+  420 ps; lanes 2 and 3 hang on the trunk arm whose driver feeds both pair
+  buffers over 365 um. Flat insertion meets its 590 ps (577 ps).
 - The top's final netlist is not proved equal to the RTL with the test
-  inputs held low: three searches (from an unknown start, from reset, and
-  with the unreset registers chosen after reset) were undecided. The lane's proof and the
-  scan-noise bench run on both final netlists pass.
+  inputs held low. Split in two, the final netlist equals the synthesized
+  one register by register, and the RTL against the synthesized netlist is
+  undecided in every search tried (runs/release_2.rst). The lane's proof
+  and the scan-noise bench run on both final netlists pass.
+- `signoff run --release` has not been run.
 - Two surviving mutants have no test yet (lane 30, top 94), and eight are
   listed as not exposable by legal stimulus (runs/mutants_1.rst).
 - The lane's pin window order and 48 top pins with a neighbour one track
@@ -140,8 +137,8 @@ Known limits:
   rests on them is an estimate.
 - Every row of signoff/pending.
 
-`signoff run --release` was not run, because the top does not give SIGNOFF
-PASS.
+`signoff run --release` was not run for release 1.0, because its top does
+not give SIGNOFF PASS.
 
 ## Building and testing
 
