@@ -19,12 +19,14 @@ touch "$work/in/ref.v.boxes"
 
 # CANDIDATE
 # EQUIVALENCE_STAGE names the checkpoint (the stitched one unless given), and
-# the clocks and held test inputs follow the level.
+# the clocks, held test inputs and reading of the reference's x follow the
+# level. EQUIVALENCE_FAULT_PORT, if set, reaches the netlist writer.
 stage=${EQUIVALENCE_STAGE:-3_2_scan_stitch}
 clocks=${EQUIVALENCE_CLOCKS:-clk_core clk_media}
 constants=${EQUIVALENCE_CONSTANTS:-scan_en}
 resets=${EQUIVALENCE_RESETS:-}
 budget=${EQUIVALENCE_BUDGET:-900}
+golden_x=${EQUIVALENCE_GOLDEN_X:-free}
 EQUIVALENCE_STAGE=$stage EQUIVALENCE_NETLIST="$work/in/net.v" "$LAYPNR" -exit -no_init -no_splash -threads "$THREADS" \
   tools/eqcheck_netlist.tcl
 
@@ -49,7 +51,7 @@ verilog_design1_top: '$LEVEL_TOP'
 verilog_design2_top: '$LEVEL_TOP'
 liberty_files: [${libs%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [${clock_list%, }]
 constants: {${constant_list%, }}
