@@ -48,6 +48,7 @@ step floorplan_lane make lane-floorplan-check
 step floorplan_top make top-floorplan-check
 step equivalence_lane make lane-equivalence-final
 step equivalence_top make top-equivalence-final
+step equivalence_fault_top make top-equivalence-final-fault
 step equivalence_layout_top make top-equivalence-layout
 step equivalence_layout_fault_top make top-equivalence-layout-fault
 

@@ -158,7 +158,8 @@ RTL, the early sign-off runs of both levels and the floorplan check.
 | `make pin-tables` | the pin tables in doc/ from the routed DEFs |
 | `make signoff` | both levels from a clean checkout to GDS, each level's sign-off run with --record and the project's checks |
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, channels, clocks, clock share, flat timing, IR sum, scan noise |
-| `make lane-equivalence-final`, `make top-equivalence-final` | each level's final netlist against the RTL with the test inputs held low |
+| `make lane-equivalence-final`, `make top-equivalence-final` | each level's final netlist against the RTL with the test inputs held low (at the top, from the reset, with the RTL's x taken as any value) |
+| `make top-equivalence-final-fault` | the top's final equivalence on a copy with one output buffer turned into an inverter, which must fail |
 | `make top-equivalence-layout`, `make top-equivalence-layout-fault` | the top's final netlist against its synthesized netlist, register by register, and the same with one output buffer turned into an inverter, which must fail |
 | `make unit-cells` | the top's cells by unit |
 | `make model` | the protocol models (outside CI) |
