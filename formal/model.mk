@@ -71,3 +71,46 @@ model-cases: model-tools
 	  fi; \
 	  echo "$$name: $$(grep -A 2 'error trace for' $$case.trace | tail -n 1 | sed 's/^\s*//')"; \
 	done
+
+# HOST INGRESS ROW BOUNDS
+HOST_ROWS_BUILD := build/formal/host_rows
+HOST_ROWS_TIMEOUT := 300
+HOST_ROWS_SBY = (cd formal && timeout $(HOST_ROWS_TIMEOUT) sby -f -d ../$(HOST_ROWS_BUILD)/$(1) host_rows.sby $(1))
+HOST_ROWS_LOG = $(HOST_ROWS_BUILD)/$(1)/logfile.txt
+
+.PHONY: formal-host-rows formal-host-rows-fault
+
+# Yosys cannot read the $time terms of the module's own checks, so the proof
+# reads a copy without its CHECKS section. The copy must differ from the RTL by
+# removed lines alone.
+$(HOST_ROWS_BUILD)/rtl/smu_host_rx.sv: rtl/smu_host_rx.sv
+	mkdir -p $(@D)
+	sed '/^  \/\/ CHECKS$$/,/^endmodule/{/^endmodule/!d}' $< > $@
+	grep -q '^  // CHECKS$$' $<
+	! diff $< $@ | grep -q '^>'
+	! grep -q 'assert\|property' $@
+
+# The fault copy reads the next row without the wrap after row 4.
+$(HOST_ROWS_BUILD)/rtl_fault/smu_host_rx.sv: $(HOST_ROWS_BUILD)/rtl/smu_host_rx.sv
+	mkdir -p $(@D)
+	sed "s/^\(  assign next_row *= \)row_after(read_row);/\1read_row + 4'd1;/" $< > $@
+	[ "$$(diff $< $@ | grep -c '^>')" -eq 1 ]
+
+formal-host-rows: $(HOST_ROWS_BUILD)/rtl/smu_host_rx.sv
+	$(call HOST_ROWS_SBY,prove) > /dev/null || { tail -n 30 $(call HOST_ROWS_LOG,prove); echo "host rows: proof failed"; exit 1; }
+	grep -q 'DONE (PASS, rc=0)' $(call HOST_ROWS_LOG,prove)
+	grep -q 'successful proof by k-induction' $(call HOST_ROWS_LOG,prove)
+	$(call HOST_ROWS_SBY,cover) > /dev/null || { tail -n 30 $(call HOST_ROWS_LOG,cover); echo "host rows: cover failed"; exit 1; }
+	grep -q 'reached cover statement .*read_last_row' $(call HOST_ROWS_LOG,cover)
+	grep -h 'Temporal induction successful\|summary: Elapsed clock\|reached cover\|DONE' \
+	  $(call HOST_ROWS_LOG,prove) $(call HOST_ROWS_LOG,cover)
+
+# Passes only when the base case fails on the next row bound. An error, an
+# unknown result or a time-out fails the target.
+formal-host-rows-fault: $(HOST_ROWS_BUILD)/rtl_fault/smu_host_rx.sv
+	status=0; $(call HOST_ROWS_SBY,fault) > /dev/null || status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q 'DONE (FAIL, rc=2)' $(call HOST_ROWS_LOG,fault) \
+	   || ! grep -q 'failed assertion .*next_row_bound' $(call HOST_ROWS_LOG,fault); then \
+	  tail -n 30 $(call HOST_ROWS_LOG,fault); echo "host rows fault: no failure of next_row_bound (sby exit $$status)"; exit 1; \
+	fi
+	grep -h 'failed assertion\|summary: Elapsed clock\|DONE' $(call HOST_ROWS_LOG,fault)
