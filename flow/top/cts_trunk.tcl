@@ -156,9 +156,51 @@ set lane_top 0.0
 foreach lane [insts_of_master smu_lane] {
   set lane_top [expr {max($lane_top, [flow_um [[$lane getBBox] yMax]])}]
 }
-set node_y [expr {$lane_top + $macro_halo + 2 * $row_height}]
 set entry_y [expr {$lane_top + $macro_halo}]
 set lanes [lsort -integer [dict keys $lane_pins]]
+
+# TRUNK ROW
+# The trunk's M6 wire runs at the height of its buffers' pins. Each mask-table
+# bank has M6 straps of its own, 2.7 um below the core's, so a wire on the
+# first row above the lanes meets one at every bank that it crosses and has to
+# leave M6 there. The buffers go to the first row whose M6 is free of supply
+# straps along the whole trunk.
+set trunk_low [flow_dbu [expr {[pin_x [dict get $lane_pins [lindex $lanes 0]]] - 1.0}]]
+set trunk_high [flow_dbu [expr {[pin_x [dict get $lane_pins [lindex $lanes end]]] + 1.0}]]
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+      if {[$box xMax] < $trunk_low || [$box xMin] > $trunk_high} continue
+      lappend straps [list [flow_um [$box yMin]] [flow_um [$box yMax]]]
+    }
+  }
+}
+set trunk_clearance 0.15            ;# um from a buffer's row to a strap
+set core_low [flow_um [$core yMin]]
+set entry_row [expr {$core_low + ceil(($entry_y - $core_low) / $row_height - 1e-6) * $row_height}]
+set node_y ""
+for {set step 2} {$step < 40} {incr step} {
+  set y [expr {$entry_row + $step * $row_height}]
+  set free 1
+  foreach strap $straps {
+    lassign $strap low high
+    if {$y + $row_height + $trunk_clearance > $low && $y - $trunk_clearance < $high} {
+      set free 0
+      break
+    }
+  }
+  if {$free} {
+    set node_y $y
+    break
+  }
+}
+if {$node_y eq ""} {
+  error "cts_trunk: no row above the lanes has M6 free of straps along the trunk"
+}
+puts [format "cts_trunk: trunk row at %.3f um, %d rows above the lane entries" $node_y $step]
 set halves [list [lrange $lanes 0 [expr {$lane_count / 2 - 1}]] [lrange $lanes [expr {$lane_count / 2}] end]]
 
 proc entry_x {index} {

@@ -102,3 +102,14 @@ set route_area_per_period 10
 # Nets with more pins than this (clocks and scan_en) get their trees later and
 # are left out of the placement's global route.
 set unbuffered_fanout 1000
+
+# ROUTING ORDER
+# The lane trunk's arms run just above the lanes, across the mask-table banks'
+# pin fields. Routed among the signal nets in route run 38, the arm to lanes
+# 2 and 3 went up to 35 um round them on M7 and arrived 23 ps after the arm to
+# lanes 0 and 1. The arms and the pair nets are routed first, on M6 and M7.
+# Routing the whole trunk first (route run 41) also moved the nets round the
+# PLB column, whose slew the ECO could then no longer repair within setup.
+set route_first_nets {clk_trunk_*_3 clk_pair_*}
+set route_first_layers M6-M7
+set route_first_slack 0.1
