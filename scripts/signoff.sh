@@ -49,6 +49,8 @@ step floorplan_top make top-floorplan-check
 step equivalence_lane make lane-equivalence-final
 step equivalence_top make top-equivalence-final
 step equivalence_fault_top make top-equivalence-final-fault
+step host_rows make formal-host-rows
+step host_rows_fault make formal-host-rows-fault
 step equivalence_layout_top make top-equivalence-layout
 step equivalence_layout_fault_top make top-equivalence-layout-fault
 
