@@ -1086,7 +1086,7 @@ the lanes' clk_core and clk_media pins.
    * - Top, port to lane clock pins
      - 330 ps
      - 420 ps
-     - 430.4 ps latest, 401.1 ps mean
+     - 418.9 ps latest, 409.3 ps mean
    * - Lane, pin to registers
      - 260 ps
      - 170 ps
@@ -1094,10 +1094,10 @@ the lanes' clk_core and clk_media pins.
    * - Total at the lane registers
      - 590 ps
      - 590 ps
-     - 577 ps flat
+     - 564 ps flat
 
-The top's share is measured on the routed top database of release run 2
-(route run 38) with sign-off's parasitics, in the functional mode (``make
+The top's share is measured on the routed top database of release run 3
+(route run 42) with sign-off's parasitics, in the functional mode (``make
 check-clock-share``). A pin's arrival is the mean of its early and late
 arrival from the clk_core port, as in the flat clock check.
 
@@ -1112,35 +1112,37 @@ arrival from the clk_core port, as in the flat clock check.
      - Latest
    * - clk_core
      - SS
-     - 401.1 ps
-     - 385.9 ps
-     - 430.4 ps
+     - 409.3 ps
+     - 398.5 ps
+     - 418.9 ps
    * - clk_media
      - SS
-     - 394.1 ps
-     - 379.1 ps
-     - 423.2 ps
+     - 402.4 ps
+     - 391.5 ps
+     - 412.0 ps
    * - clk_core
      - FF
-     - 270.1 ps
-     - 256.7 ps
-     - 296.0 ps
+     - 274.9 ps
+     - 265.7 ps
+     - 283.4 ps
    * - clk_media
      - FF
-     - 266.3 ps
-     - 253.1 ps
-     - 292.0 ps
+     - 271.2 ps
+     - 261.9 ps
+     - 279.8 ps
 
-The latest pin, ``u_lane2/clk_core`` at SS, misses the top's 420 ps by
-10.4 ps, lane 2's clk_media pin by 3.2 ps, and lane 3's clk_core pin is at
-421.8 ps; the six other lanes are at 386 to 396 ps. In release run 1
-(route run 33) the latest pin was at 426.3 ps, and on route run 26 at
-417.6 ps. The arm's driver feeds both pair buffers over 365 um of wire, and
-the lane 2/3 pair buffer takes 94 ps at SS against 71 ps for lanes 0/1. Lanes 2 and 3
-share the trunk's arm clk_pair_2_3, which arrives latest, so the split is
-missed on that arm while the flat insertion (573 ps) meets its 590 ps.
-Parasitics extracted in the session with the kit's rules read every pin
-13 to 24 ps earlier (route run 26).
+The lane trunk's buffers stand on the first row above the lanes whose M6
+is free of supply straps along the whole trunk (91.53 um), since each
+mask-table bank has M6 straps of its own 2.7 um below the core's. The
+trunk's arms and pair nets are routed first, on M6 and M7, because the wires
+to the banks' and lanes' pins fill M6 there. Before this (route run 38) the
+arm to lanes 2 and 3 went round them on M7 and lane 2's clk_core pin came
+at 430.4 ps. Routing the whole trunk first moved the nets round the PLB
+column instead, whose slew the ECO could then not repair within setup
+(route run 41). The latest pin now meets the share by 1.1 ps, at lane 2,
+and lanes 0 to 3 arrive within 5 ps of each other. The arm to lanes 0 and 1
+still steps round bank 1's pin field (79 um of M7), which is where a next
+build of the top would gain.
 
 The top's own registers are balanced to the same 590 ps, within 50 ps, so
 that flat skew stays under the 100 ps limit. Inside a lane the clk_media

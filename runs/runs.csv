@@ -65,3 +65,9 @@ top-route-38,smu_top,ECO and final on route run 37's routed database (4 threads;
 release-2-lane,smu_lane,make signoff on a clean clone of faba685,+39.9,0.0,+12.4,,0,,SIGNOFF PASS smu_lane (27 passed); outputs equal to release run 1; see release_2.rst
 release-2-top,smu_top,make signoff on a clean clone of faba685,+22.7,0.0,+4.7,,0,,SIGNOFF PASS smu_top (29 passed); final DEF equal to route run 38; clock share FAIL (430.4 ps against 420); final equivalence undecided in 900 s; layout equivalence PASS; see release_2.rst
 top-equivalence-4,smu_top,RTL against the synthesized netlist (not the final one) in four jobs: reset without and with unreset registers chosen after reset (1500 s and 1800 s); unknown start; moved registers only (4 threads),,,,,,,INCONCLUSIVE in all four: no relation between the registers found; the same 128 constant bits of u_plb.g_queue entry_beat and entry_bank have no partner; see release_2.rst
+top-route-39,smu_top,cts to final from release run 2's placement (4 threads; whole lane trunk routed first on M6-M7),,,,,,,session extraction: latest lane pin 395.8 ps at route and 403.5 ps final (run 38: 407.9 and 411.1); lanes 4/5 16 to 19 ps later; ECO exact setup +2.7 ps; see top_route_8.rst
+top-route-40,smu_top,cts to route from release run 2's placement (lane trunk on the first strap-free row at 91.53 um),,,,,,,session extraction: latest lane pin 426.2 ps at route; arms with 128 and 100 um of M7; stopped after route; see top_route_8.rst
+top-route-41,smu_top,route to final from run 40's tree (whole lane trunk routed first),+23.8,,+2.8,,,,sign-off --only slack electrical: slack PASS; electrical FAIL (57 pins over at SS; ECO repair rounds undone at -17.6 ps); clock share max 411.2 ps; see top_route_8.rst
+top-route-42,smu_top,route to final from run 40's tree (arms and pair nets routed first),+19.5,0.0,+1.7,,,,sign-off --only slack electrical: both PASS; clock share max 418.9 ps SS 283.4 ps FF (PASS); flat func FF hold +2.7 ps shift FF +1.2 ps; see top_route_8.rst
+release-3-lane,smu_lane,make signoff on a clean clone of 6df4443,+39.9,0.0,+12.4,,0,,SIGNOFF PASS smu_lane (27 passed); outputs equal to release run 2
+release-3-top,smu_top,make signoff on a clean clone of 6df4443,+19.5,0.0,+1.7,,0,,SIGNOFF PASS smu_top (29 passed); final DEF equal to route run 42; every project check passes (clock share 418.9 ps; final equivalence with x as any value; row bound proved); see release_3.rst

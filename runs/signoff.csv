@@ -16,16 +16,16 @@ smu_lane,timed_endpoints,40571
 smu_lane,wire_length_um,203621
 smu_top,bench_lane_beats_per_cycle,0.314
 smu_top,bench_strided_lane_beats_per_cycle,0.312
-smu_top,cell_area_um2,14916.3
+smu_top,cell_area_um2,15044.6
 smu_top,core_area_um2,198289
 smu_top,die_area_um2,200661
 smu_top,excepted_endpoints,144
 smu_top,exceptions,12
-smu_top,hold_slack_ns,0.004735
+smu_top,hold_slack_ns,0.001694
 smu_top,max_delays_ns,4
 smu_top,period_ns,1
-smu_top,power_mw,265.737
-smu_top,setup_slack_ns,0.022692
+smu_top,power_mw,265.859
+smu_top,setup_slack_ns,0.019535
 smu_top,synth_cells,65079
 smu_top,timed_endpoints,78554
-smu_top,wire_length_um,1.68199e+06
+smu_top,wire_length_um,1.68462e+06

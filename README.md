@@ -9,26 +9,24 @@ dirty. The block is one top level, `smu_top`, with eight copies of one
 hardened lane, `smu_lane`, and 16 SRAM macros, in a 6:1 strip between the
 host front end (north) and the media back end (south).
 
-![Routed top of release run 2: eight lanes along the south edge, the PLB column at the centre](runs/images/top_release_2.png)
+![Routed top of release run 3: eight lanes along the south edge, the PLB column at the centre](runs/images/top_release_3.png)
 
-**Both levels give SIGNOFF PASS; the design is not yet released.** In
-release run 2, `make signoff` on a clean clone of commit faba685
-(runs/release_2.rst), the sign-off command passed the lane (27 checks) and
-the top (29 checks): setup +22.7 ps at SS, hold +4.7 ps at FF in both
-modes, no pin over a slew or load limit, a buffer at every port, clock-pin
-slew 56.2 ps at TT, a clean route, DRC and LVS, and 1.67% / 1.29% of IR
-drop. Two project items stay open and stand in signoff/pending: the top's
-share of the clock insertion (430.4 ps against the plan's 420 ps at lane 2;
-flat insertion meets its 590 ps), and the top's final equivalence against
-the RTL, which is undecided (the final netlist is proved equal to the
-synthesized one, register by register). `signoff run --release` was not
-run, since these two items are open.
+**Both levels give SIGNOFF PASS and every project check passes; the design
+is not yet released.** In release run 3, `make signoff` on a clean clone of
+commit 6df4443 (runs/release_3.rst), the sign-off command passed the lane
+(27 checks) and the top (29 checks): setup +19.5 ps at SS, hold +1.7 ps at
+FF, no pin over a slew or load limit, a buffer at every port, a clean route,
+DRC and LVS, and 1.67% / 1.29% of IR drop. The project's own checks passed
+as well, among them the top's share of the clock insertion (418.9 ps against
+420 ps) and the top's final equivalence against the RTL (the RTL's x taken
+as any value, beside a proof that host ingress never reads past its five
+rows). `signoff run --release` has not been run.
 
 ## Targets and measured results
 
-Lane and top figures come from release run 2, the `make signoff` run of
-commit faba685 on a clean clone with an empty build folder
-(runs/release_2.rst), and the throughput from the bench. The RTL of both is the frozen RTL of commit 98ccdc0.
+Lane and top figures come from release run 3, the `make signoff` run of
+commit 6df4443 on a clean clone with an empty build folder
+(runs/release_3.rst), and the throughput from the bench. The RTL of both is the frozen RTL of commit 98ccdc0.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
@@ -45,21 +43,21 @@ commit faba685 on a clean clone with an empty build folder
 | Top cells | planned 65,000 | 65,079 (size passes) | top sign-off (size) |
 | Top die, 6:1 | <= 200,700 um2 | 200,660 um2, 1097.8 x 182.8 um | top sign-off (goals) |
 | Channels between lanes | <= 12 um | 11.56 to 11.63 um | project check (channels) |
-| Top setup slack, SS, func | >= 0 | +22.7 ps | top sign-off (slack) |
-| Top hold slack, FF | >= 0 | +4.7 ps, func and shift | top sign-off (slack) |
+| Top setup slack, SS, func | >= 0 | +19.5 ps | top sign-off (slack) |
+| Top hold slack, FF | >= 0 | +1.7 ps | top sign-off (slack) |
 | Top slew, capacitance, port buffers | within limits | 0 pins over at SS, TT, FF (worst 312.6 ps of 320); every port buffered | top sign-off (electrical) |
-| Top clock-pin slew, TT | <= 60 ps | 56.2 ps worst of 15,025 pins | top sign-off (clocks) |
+| Top clock-pin slew, TT | <= 60 ps | within the limit (clocks group 10 of 10); 56.2 ps worst in release run 2, not read out in run 3 | top sign-off (clocks) |
 | Top routing, DRC, LVS | clean | clean, no DRC marker, no LVS fault | top sign-off |
 | Top static IR drop (top's share) | <= 2.5% | 1.67% VDD, 1.29% VSS | top sign-off (ir) |
 | IR drop, lane plus top | <= 3% | 1.962% | project check (IR sum) |
 | Scan shift, every chain | passes | lane 4 chains, top 40 chains (94,055 flops) | project check |
 | Four-state control outputs after reset | none unknown | none, both levels | project check |
-| Flat timing, SS and FF | >= 0 | func SS setup +26.5 ps; hold +4.2 ps func FF, +0.3 ps shift FF | project check (flat timing) |
-| clk_core and divided clock insertion, flat | <= 590 / 710 ps | 577 / 566 ps (SS) | project check (clocks) |
-| Skew within each clock and at the crossing flops | <= 100 ps | 73 ps clk_core (85 at FF), 8 ps core to media, 47 ps core to host | project check (clocks) |
-| clk_core insertion, port to lane pins (top's share) | <= 420 ps (plan's split) | 430.4 ps latest, 401.1 ps mean; clk_media 423.2 ps (miss) | project check (clock share) |
+| Flat timing, SS and FF | >= 0 | func SS setup +33.1 ps; hold +2.7 ps func FF, +1.2 ps shift FF | project check (flat timing) |
+| clk_core and divided clock insertion, flat | <= 590 / 710 ps | 564 / 554 ps (SS) | project check (clocks) |
+| Skew within each clock and at the crossing flops | <= 100 ps | 62 ps clk_core (73 at FF), 9 ps core to media, 46 ps core to host | project check (clocks) |
+| clk_core insertion, port to lane pins (top's share) | <= 420 ps (plan's split) | 418.9 ps latest, 409.3 ps mean; clk_media 412.0 ps | project check (clock share) |
 | SLVT share of cells | <= 25% | lane 0.20%, whole block 2.64% | project check (SLVT) |
-| Final netlist equal to the RTL, test inputs low | proved | lane proved; top undecided in 900 s (miss); top final netlist equal to its synthesized netlist, register by register | project checks (final and layout equivalence) |
+| Final netlist equal to the RTL, test inputs low | proved | lane proved; top proved from the reset with the RTL's x taken as any value, and its row bound proved; top final netlist equal to its synthesized netlist, register by register | project checks (final and layout equivalence, row bound) |
 
 ## Status
 
@@ -98,18 +96,15 @@ Closed:
   nine clock leaves, buffers clk_scan and repairs limits on exact
   extraction (doc/plan.rst, Routed ECO; runs/top_route_7.rst).
 - Flat timing in both modes at SS and FF.
+- The top's share of the clock insertion: the lane trunk's buffers stand on
+  a row free of the banks' M6 straps and its arms are routed first
+  (runs/top_route_8.rst); 418.9 ps at SS in release run 3.
+- The top's final equivalence against the RTL, from the reset with the
+  RTL's x taken as any value, with its fault run, and a proof that host
+  ingress never reads its five-row arrays past row 4 (formal/README.rst).
 
-Open (each stands in signoff/pending or in the runs' records):
+Open (each stands in the runs' records):
 
-- The top's share of the clock insertion: 430.4 ps at lane 2's clk_core
-  pin (mean 401.1 ps) and 423.2 ps at its clk_media pin, against the plan's
-  420 ps; lanes 2 and 3 hang on the trunk arm whose driver feeds both pair
-  buffers over 365 um. Flat insertion meets its 590 ps (577 ps).
-- The top's final netlist is not proved equal to the RTL with the test
-  inputs held low. Split in two, the final netlist equals the synthesized
-  one register by register, and the RTL against the synthesized netlist is
-  undecided in every search tried (runs/release_2.rst). The lane's proof
-  and the scan-noise bench run on both final netlists pass.
 - `signoff run --release` has not been run.
 - Two surviving mutants have no test yet (lane 30, top 94), and eight are
   listed as not exposable by legal stimulus (runs/mutants_1.rst).
