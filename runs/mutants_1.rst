@@ -160,8 +160,8 @@ directed run.
 
 Commands::
 
-  signoff run signoff/smu_lane.toml --only mutants -j 4 --out /var/cache/smu-try/h1_lane_mut
-  signoff run signoff/smu_top.toml --only mutants -j 4 --out /var/cache/smu-try/h1_top_mut
+  signoff run signoff/smu_lane.toml --only mutants -j 4 --out build/mutants_smu_lane
+  signoff run signoff/smu_top.toml --only mutants -j 4 --out build/mutants_smu_top
 
 The directed run on a mutated copy of the RTL was built as
 ``scripts/run_bench.sh`` builds the bench, with the file list pointed at the
