@@ -55,6 +55,13 @@ $(BUILD)/hash/top_image.sha: $(BUILD)/3_3_place.odb
 $(BUILD)/reports/top_place.png: $(BUILD)/hash/top_image.sha
 	$(RUN_VIEWER) flow/top/image.tcl 2>&1 | tee $(BUILD)/logs/top_image.log
 
-.PHONY: congestion top-picture
+# The floorplan picture names the lanes and SRAMs over the final DEF's wires.
+$(BUILD)/hash/floorplan_picture.sha: HASH_INPUTS = flow/top/floorplan_picture.py $(BUILD)/6_final.def
+$(BUILD)/hash/floorplan_picture.sha: $(BUILD)/6_final.def
+$(BUILD)/reports/top_floorplan.png: $(BUILD)/hash/floorplan_picture.sha
+	PICTURE_WIDTH=2000 $(GDS_PYTHON) flow/top/floorplan_picture.py 2>&1 | tee $(BUILD)/logs/floorplan_picture.log
+
+.PHONY: congestion top-picture floorplan-picture
 congestion: $(BUILD)/reports/congestion.rpt
 top-picture: $(BUILD)/reports/top_place.png
+floorplan-picture: $(BUILD)/reports/top_floorplan.png
