@@ -5,6 +5,17 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# With --release each level's run is the release run, which holds every
+# check and the release bars, and compares its figures with runs/signoff.csv
+# instead of recording them.
+run_flags=(--record)
+if [ "${1:-}" = "--release" ]; then
+  run_flags=(--release)
+elif [ $# -gt 0 ]; then
+  echo "usage: scripts/signoff.sh [--release]" >&2
+  exit 2
+fi
+
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
 failed=()
@@ -31,14 +42,14 @@ verdict() {
 
 # LANE
 step lane_build make lane-handoff
-step signoff_smu_lane signoff run signoff/smu_lane.toml --record --out build/signoff/smu_lane
+step signoff_smu_lane signoff run signoff/smu_lane.toml "${run_flags[@]}" --out build/signoff/smu_lane
 verdict smu_lane
 
 # TOP
 # The top's levels check wants the lane's passing run on the same GDS, so the
 # lane goes first.
 step top_build make top-handoff
-step signoff_smu_top signoff run signoff/smu_top.toml --record --out build/signoff/smu_top
+step signoff_smu_top signoff run signoff/smu_top.toml "${run_flags[@]}" --out build/signoff/smu_top
 verdict smu_top
 
 # PROJECT CHECKS

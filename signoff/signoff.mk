@@ -4,7 +4,7 @@
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-early-lane ci-early-top signoff-function signoff
+.PHONY: ci ci-early-lane ci-early-top signoff-function signoff signoff-release
 
 ci:
 	scripts/ci.sh
@@ -24,3 +24,7 @@ signoff-function:
 # project's own checks.
 signoff:
 	scripts/signoff.sh
+
+# The same with each level's run under --release.
+signoff-release:
+	scripts/signoff.sh --release
