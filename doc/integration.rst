@@ -549,10 +549,12 @@ against the target of 0.3 (the bench's workload run, as both levels'
 sign-off runs record it). This was measured with the back end answering
 every read request and write frame 16 clk_media cycles (32 ns) after the
 request's last flit. One commit is in flight at a time, so the back end's
-latency is in the loop, and at 40 clk_media cycles (80 ns) the rate falls
-to 0.226 (the same run with ``+latency=40``). The target is shown at 16 clk_media cycles and is missed at 40,
-so the back end's answer latency is a limit of the integration and must be
-held near the former.
+latency is in the loop of this figure.
+
+The back end must answer within 17 clk_media cycles (34 ns) of the last
+flit of a request for the target to hold. The workload run gives 0.305 at
+17 cycles and 0.297 at 18, and stays below 0.3 from 20 cycles on (0.216 at
+40). The runs are in runs/latency_1.rst.
 
 Rebuilding
 ----------
