@@ -741,37 +741,53 @@ Pin windows
 ~~~~~~~~~~~
 
 Pins on a north or south edge are on M5, whose tracks are vertical at a
-48 nm pitch. We leave one free track between pins (96 nm), because the
-top's wires arrive on M4 and M6 and need room to drop to each pin.
+48 nm pitch. Pins stand on M5 tracks and never closer than the next track
+(48 nm). Where a window has room we leave one free track between pins
+(96 nm), which every pin of the lane's north window and every host port
+has. The free track is not needed for access, as the top's release run
+shows (below).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 14 56
 
-   * - Lane top-facing group
+   * - Lane top-facing group, as built
      - Pins
-     - Order in the window, from its inner end
-   * - ``shd_*``
-     - 174
-     - first, nearest the PLB column
-   * - ``rsp_*``
-     - 213
-     - second
-   * - clk_core, clk_media
-     - 2
-     - under the lane's clock gate
+     - Order in the window, from its outer end
    * - ``cmd_*``
      - 90
+     - first, at x = 8.5 um (lanes 0 to 3)
+   * - ``shd_*``
+     - 174
      -
-   * - ``cfg_*``, rst_core_n, rst_media_n
-     - 8
+   * - ``rsp_*``
+     - 213
+     -
+   * - ``cfg_*``
+     - 6
      -
    * - ``scan_*``
      - 10
-     - last
+     -
+   * - clk_core, clk_media
+     - 2
+     -
+   * - rst_core_n, rst_media_n
+     - 2
+     - last, at x = 56.1 um
    * - Total
      - 497
-     - 497 x 0.096 um = 48 um at the outer end of the north edge
+     - 497 x 0.096 um = 47.7 um, x = 8.5 to 56.1 um
+
+The order is the order of the interfaces in the lane's port list, which the
+floorplan script places from the outer end of the north edge (flow/lane/
+settings.tcl, top_facing_pins). The first plan had ``shd_*`` at the inner
+end, nearest the PLB column, and the test and clock pins outermost. We kept
+the built order because the top closed on it: ``shd_*`` and ``rsp_*`` sit
+in the middle of the window, whose inner end is 1.3 um from the lane's
+mask-table bank, and both meet their port budgets (Timing) with the top's
+setup slack positive at SS. Lanes 4 to 7 are mirrored, which puts their
+window at the east end of the north edge.
 
 The lane's 583 media pins take three M5 tracks each (0.144 um), 84 um
 centred on its south edge above the top's port buffers. The top's 1,244
@@ -780,16 +796,20 @@ two tracks, centred on clk_core at mid-north. The top's mediaN ports are on
 the south edge directly beneath lane N's media pins. The east and west
 edges have no pins.
 
-As built (doc/pins_smu_lane.rst and doc/pins_smu_top.rst, generated from
-the routed DEFs), two things depart from this. The lane's window runs,
-from its inner end, resets, clocks, ``scan_*``, ``cfg_*``, ``rsp_*``,
-``shd_*`` and ``cmd_*``, and spans x = 8.5 to 56.1 um, not the outermost
-48 um. At the top, the scan ports of lanes 3 and 4 (scan_in and scan_out
+At the top, the scan ports of lanes 3 and 4 (scan_in and scan_out
 [19:12]) sit on the free tracks between host_in_data[137:122] and
-host_out_data[446:431], so those 48 pins have a neighbour one track away.
-The host ingress pins stand west of the PLB column and the egress pins
-east of it, clk_core is on the centre line, and every media pin is under
-its own lane. No pin has been moved, since that would rebuild the lane.
+host_out_data[446:431], so those 48 pins have a neighbour on the next
+track. We kept them there rather than reopen the top's closure, and state
+the rule from what the route did at them (scripts/pin_access.py on the
+final DEF of release run 3). The route reaches every one of the
+48 on M5 and leaves it as the other host pins are left. Within 0.5 um of
+the pin, 24 stay on M5, 21 have dropped to M4 or below, 2 have risen to M6
+and 1 does both, against 556, 562, 37 and 2 of the 1,157 host pins with a
+free track.
+Sign-off's routing check finds no violation and no short on the die, and
+its DRC passes. Pins on adjacent tracks are therefore allowed at the top's
+north edge, and any new pin should still take a free track where there is
+room.
 
 Wires across the PLB column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
