@@ -191,6 +191,7 @@ module smu_host_model (
         if (s_out_valid === 1'b1 && s_out_ready) begin
           if ($isunknown(s_out_data)) env.fail("host_out_data has unknown bits in a valid flit");
           env.flits_out++;
+          if (env.hold_egress && env.egress_budget > 0) env.egress_budget--;
           for (int k = 0; k < 8; k++) take_codeword(s_out_data[72*k +: 72]);
         end
         if (held_valid && s_rst_host_n)
@@ -227,7 +228,7 @@ module smu_host_model (
             host_in_data  = junk_flit();
           end
         end
-        host_out_ready = !env.hold_egress && !env.random.chance(env.stall_percent);
+        host_out_ready = !(env.hold_egress && env.egress_budget == 0) && !env.random.chance(env.stall_percent);
       end
     end
   end

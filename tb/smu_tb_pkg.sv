@@ -148,6 +148,7 @@ package smu_tb_pkg;
     int             gap_percent;      // host cycles with host_in_valid low
     int             stall_percent;    // host cycles with host_out_ready low
     bit             hold_egress;
+    int             egress_budget;    // flits still taken while hold_egress is set
     bit             hold_ingress;
 
     bit             armed;            // checks start once the first reset is asserted
@@ -183,6 +184,7 @@ package smu_tb_pkg;
       gap_percent     = 0;
       stall_percent   = 0;
       hold_egress     = 0;
+      egress_budget   = 0;
       hold_ingress    = 0;
       armed           = 0;
       requests_sent   = 0;
