@@ -87,7 +87,8 @@
    "+test=reset_block",
    "+test=reset_cross",
    "+test=errors",
-   "+test=limits"
+   "+test=limits",
+   "+test=slot_reuse"
   ]
  },
  "spec": "doc/interface.rst",

@@ -16,6 +16,7 @@ runs=(
   "+test=reset_cross"
   "+test=errors"
   "+test=limits"
+  "+test=slot_reuse"
 )
 
 mkdir -p "$build"

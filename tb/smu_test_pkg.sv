@@ -1346,6 +1346,89 @@ package smu_test_pkg;
       settle("host egress stalled");
     endtask
 
+    // SLOT REUSE
+    // Lane 0 sends a READ from merge slot 4 while its merges in slots 0 to 3
+    // wait to retire and nine more READs wait for slots. With host egress
+    // stalled behind a READ of lane 4, the egress then takes one flit at a
+    // time, so that lane 0's response path stops at each point near the end
+    // of that READ and the retires behind it. The CFG_READs of a round move
+    // those stops by one codeword pair.
+    localparam int REUSE_STEPS = 8;
+    localparam int REUSE_HOLD  = 24;
+
+    task slot_reuse_round(int offset);
+      int reads;
+      int answers;
+      int blocker;
+      int flits;
+      $display("cycle %0d: slot reuse, offset %0d", env.cycle, offset);
+      reads   = env.media[0].read_requests;
+      answers = env.media[0].answers_sent;
+      blocker = env.media[4].answers_sent;
+
+      // Merges in slots 0 to 3, home data held
+      env.hold_egress = 1;
+      env.media[0].hold_reads = 1;
+      for (int k = 0; k < 4; k++) write(lane_line(0, k), 32'h0000_0f00 >> k);
+      commit();
+      for (int k = 0; k < offset; k++) cfg_read(REG_THRESHOLD, 0);
+
+      // Egress filled by lane 4
+      read(lane_line(4, 0));
+      wait_start = env.cycle;
+      while (env.media[4].answers_sent == blocker && !expired(wait_start, 2000, "home data of the READ of lane 4"))
+        @(negedge vif.clk_core);
+      cycles(40);
+
+      // READ in slot 4, answered ahead of the merges' acknowledgements
+      wait_start = env.cycle;
+      while (env.media[0].read_requests < reads + 4 && !expired(wait_start, 2000, "home reads of the merges"))
+        @(negedge vif.clk_core);
+      read(lane_line(0, 4));
+      wait_start = env.cycle;
+      while (env.media[0].read_requests < reads + 5 && !expired(wait_start, 2000, "home read of the READ in slot 4"))
+        @(negedge vif.clk_core);
+      env.media[0].hold_acks  = 1;
+      env.media[0].hold_reads = 0;
+      wait_start = env.cycle;
+      while (env.media[0].answers_sent < answers + 5 && !expired(wait_start, 2000, "home data of the READ in slot 4"))
+        @(negedge vif.clk_core);
+      cycles(30);
+
+      // READs behind it, more than the free slots
+      for (int k = 5; k < 14; k++) read(lane_line(0, k));
+      env.media[0].hold_acks = 0;
+      cycles(100);
+
+      // Egress one flit at a time
+      repeat (REUSE_STEPS) begin
+        flits = env.flits_out;
+        env.egress_budget = 1;
+        wait_start = env.cycle;
+        while (env.flits_out == flits && !expired(wait_start, 200, "response flit through the stalled egress"))
+          @(negedge vif.clk_core);
+        cycles(REUSE_HOLD);
+      end
+      env.egress_budget = 0;
+      env.hold_egress   = 0;
+      quiet(5000, $sformatf("slot reuse, offset %0d", offset));
+    endtask
+
+    task test_slot_reuse();
+      int lines[$];
+      per_lane = 14;
+      pick_lines(per_lane, pool);
+      foreach (pool[i]) if (lane_of(pool[i]) == 0 || lane_of(pool[i]) == 4) lines.push_back(pool[i]);
+      load_pointers(lines);
+      settle("pointers loaded");
+      for (int n = 0; n < LANES; n++) env.media[n].latency = 10;
+      env.idle_percent  = 0;
+      env.gap_percent   = 0;
+      env.stall_percent = 0;
+      for (int offset = 0; offset < 4; offset++) slot_reuse_round(offset);
+      settle("slot reuse");
+    endtask
+
     // RESETS
     // Core and block resets come with the host ingress idle, so that every
     // request the unit holds was taken before the reset; merges, READs and
@@ -1653,6 +1736,11 @@ package smu_test_pkg;
           env.deadline = 40000;
           test_limits();
           finish_run(300);
+        end
+        "slot_reuse": begin
+          env.deadline = 20000;
+          test_slot_reuse();
+          finish_run(50);
         end
         "reset_core": begin
           env.deadline = 45000;
