@@ -19,6 +19,7 @@ runs=(
   "+test=reset_cross"
   "+test=errors"
   "+test=limits"
+  "+test=slot_reuse"
 )
 
 failed=0
