@@ -146,8 +146,12 @@ WRITE that needs a slot, all 64 in use     Held while a commit is in flight. Ref
                                            (refused bit set) when no commit is in flight.
 Two WRITEs of one beat's two words         The second read-modify-writes the beat, so both
                                            words are kept.
-Two lanes reading one PLB bank             The arbiter serves one per cycle in rotation.
-                                           Each lane's reads return in its request order.
+Two lanes reading one PLB bank             The arbiter serves one per cycle in rotation,
+                                           starting after the lane it served last, so a
+                                           waiting lane is served before any other lane
+                                           is served twice. Host writes to the bank go
+                                           first. Each lane's reads return in its request
+                                           order.
 All merge slots of a lane busy             The lane's commands wait in the crossbar stage.
                                            Commands for other lanes are not held.
 Media transmit credits exhausted           The lane stops sending. No frame is cut.
