@@ -88,7 +88,8 @@
    "+test=reset_cross",
    "+test=errors",
    "+test=limits",
-   "+test=slot_reuse"
+   "+test=slot_reuse",
+   "+test=bank_contention"
   ]
  },
  "spec": "doc/interface.rst",

@@ -17,6 +17,7 @@ runs=(
   "+test=errors"
   "+test=limits"
   "+test=slot_reuse"
+  "+test=bank_contention"
 )
 
 mkdir -p "$build"

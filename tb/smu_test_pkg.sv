@@ -1688,6 +1688,114 @@ package smu_test_pkg;
       end
     endtask
 
+    // BANK CONTENTION
+    // Slots are handed out in rotation and beat b of slot s sits in bank
+    // (b + s) mod 4, so the bench counts the slots that its WRITEs take and
+    // aims whole beats at one bank. The count starts with every slot free
+    // but not from a known slot, so the banks it names are relative and
+    // the rounds visit all four.
+    localparam int GRANT_ALLOWANCE = 8;   // seven other lanes, then the next clk_media edge
+
+    int slots_taken;
+
+    function bit [31:0] bank_mask(int slot, int bank, int beats);
+      bit [31:0] mask;
+      mask = '0;
+      for (int b = 0; b < BEATS && beats > 0; b++) begin
+        if ((b + slot) % 4 == bank) begin
+          mask[2 * b +: 2] = 2'b11;
+          beats--;
+        end
+      end
+      return mask;
+    endfunction
+
+    task bank_write(int line, int bank, int beats);
+      write(line, bank_mask(slots_taken, bank, beats));
+      slots_taken++;
+    endtask
+
+    // Core cycles from a lane's next home read request to the write data
+    // flit that carries a beat
+    function int flit_after_read(int lane, int requests, int flits, int beat);
+      for (int i = requests; i < env.media[lane].request_cycle.size(); i++) begin
+        if (!env.media[lane].request_write[i] && env.media[lane].beat_cycle.size() >= flits + 8)
+          return int'(env.media[lane].beat_cycle[flits + beat / 2] - env.media[lane].request_cycle[i]);
+      end
+      return -1;
+    endfunction
+
+    // Lane 0 merges a line with one dirty beat. Alone, its shadow read waits
+    // for nothing. Behind three lines of every other lane on the same bank,
+    // it may wait for each of them once.
+    task lane_alone(int beat, output int elapsed);
+      int requests;
+      int flits;
+      requests = env.media[0].request_cycle.size();
+      flits    = env.media[0].beat_cycle.size();
+      write(lane_line(0, 0), 32'b11 << (2 * beat));
+      slots_taken++;
+      commit();
+      quiet(5000, "lane 0 alone");
+      elapsed = flit_after_read(0, requests, flits, beat);
+    endtask
+
+    task lane_behind_others(int bank, int alone[4]);
+      int requests;
+      int flits;
+      int beat;
+      int elapsed;
+      requests = env.media[0].request_cycle.size();
+      flits    = env.media[0].beat_cycle.size();
+      for (int k = 0; k < 3; k++)
+        for (int n = 1; n < LANES; n++) bank_write(lane_line(n, k), bank, 4);
+      beat = ((bank - slots_taken) % 4 + 4) % 4;
+      bank_write(lane_line(0, 0), bank, 1);
+      commit();
+      quiet(5000, "every lane on one bank");
+      elapsed = flit_after_read(0, requests, flits, beat);
+      $display("bank %0d: lane 0 beat %0d leaves %0d core cycles after its home read, %0d alone",
+               bank, beat, elapsed, alone[beat]);
+      env.check(elapsed > 0 && alone[beat] > 0, $sformatf("bank %0d: no write frame from lane 0", bank));
+      env.check(elapsed <= alone[beat] + GRANT_ALLOWANCE,
+                $sformatf("bank %0d: lane 0 shadow read waited %0d core cycles longer than alone, limit %0d",
+                          bank, elapsed - alone[beat], GRANT_ALLOWANCE));
+    endtask
+
+    // Lane 1 merges a line with every beat dirty, so it requests eight beats
+    // back to back, the first on the bank that the other lanes read. Host
+    // WRITEs of whole beats on that bank right behind the COMMIT keep the
+    // first request waiting until all eight are queued.
+    task lane_queue_full();
+      int bank;
+      bank = (slots_taken + LANES - 1) % 4;
+      for (int n = 0; n < LANES; n++) if (n != 1) bank_write(lane_line(n, 0), bank, 4);
+      write(lane_line(1, 0), 32'h5555_5555);
+      slots_taken++;
+      commit();
+      for (int n = 0; n < LANES; n++) bank_write(lane_line(n, 1), bank, 4);
+      quiet(5000, "lane 1 queue full");
+      commit();
+      settle($sformatf("lane 1 queue full on bank %0d", bank));
+    endtask
+
+    task test_bank_contention();
+      int alone[4];
+      per_lane = 3;
+      start_pool(per_lane);
+      env.idle_percent  = 0;
+      env.gap_percent   = 0;
+      env.stall_percent = 0;
+      for (int n = 0; n < LANES; n++) begin
+        env.media[n].latency      = 2;
+        env.media[n].credit_delay = 1;
+      end
+      slots_taken = 0;
+      for (int beat = 0; beat < 4; beat++) lane_alone(beat, alone[beat]);
+      for (int bank = 0; bank < 4; bank++) lane_behind_others(bank, alone);
+      repeat (2) lane_queue_full();
+    endtask
+
     // RUN
     task finish_run(int least);
       settle("end of run");
@@ -1731,6 +1839,11 @@ package smu_test_pkg;
           env.deadline = 12000;
           test_errors();
           finish_run(60);
+        end
+        "bank_contention": begin
+          env.deadline = 10000;
+          test_bank_contention();
+          finish_run(150);
         end
         "limits": begin
           env.deadline = 40000;
