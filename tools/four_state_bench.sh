@@ -20,6 +20,7 @@ runs=(
   "+test=errors"
   "+test=limits"
   "+test=slot_reuse"
+  "+test=bank_contention"
 )
 
 failed=0
