@@ -141,6 +141,9 @@ Open
    lanes' shadow reads and the host writes on one bank at once. We built no
    case for it.
 
+Both now have tests, and reason 6 a stated bound with its check
+(runs/mutants_2.rst).
+
 Sign-off
 --------
 
