@@ -341,49 +341,49 @@ The lane's top-facing ports are all on clk_core. ``cmd`` and ``rsp`` are
 valid/ready interfaces, and a transfer happens when both are high at a
 clock edge.
 
-=======================  =====  ============================================
-Port                     Dir    Function
-=======================  =====  ============================================
-clk_core, clk_media      in     clk_media is the lane's gated divided clock
-rst_core_n, rst_media_n  in     raw asynchronous resets
-cmd_valid, cmd_ready     in/out command handshake
-cmd_read                 in     1: READ, 0: commit of one line
+=======================  ======  ============================================
+Port                     Dir     Function
+=======================  ======  ============================================
+clk_core, clk_media      in      clk_media is the lane's gated divided clock
+rst_core_n, rst_media_n  in      raw asynchronous resets
+cmd_valid, cmd_ready     in/out  command handshake
+cmd_read                 in      1: READ, 0: commit of one line
 cmd_line[9:0]            in
-cmd_mask[31:0]           in     dirty mask from the table entry
-cmd_slot[5:0]            in     PLB slot from the table entry
-cmd_epoch[3:0]           in     transaction epoch of the mask and slot
-cmd_home[12:0]           in     home pointer
-cmd_shadow[12:0]         in     shadow pointer
-cmd_tag[7:0]             in     READ tag
-cmd_pin                  in     READ: the top pinned cmd_slot for it
-shd_req_valid            out    one PLB beat read
+cmd_mask[31:0]           in      dirty mask from the table entry
+cmd_slot[5:0]            in      PLB slot from the table entry
+cmd_epoch[3:0]           in      transaction epoch of the mask and slot
+cmd_home[12:0]           in      home pointer
+cmd_shadow[12:0]         in      shadow pointer
+cmd_tag[7:0]             in      READ tag
+cmd_pin                  in      READ: the top pinned cmd_slot for it
+shd_req_valid            out     one PLB beat read
 shd_req_slot[5:0]        out
 shd_req_beat[3:0]        out
-shd_rsp_valid            in     the read data, in request order
-shd_rsp_data[143:0]      in     the stored beat (two codewords)
-shd_rsp_tag[17:0]        in     stored tag {epoch, line, beat}
-rsp_valid, rsp_ready     out/in response handshake
-rsp_kind[1:0]            out    0 read header, 1 read data beat, 2 retire
-rsp_tag[7:0]             out    read header: the READ's tag
-rsp_line[9:0]            out    read header and retire
-rsp_error                out    read header and retire: a check failed
-rsp_error_count[5:0]     out    read header and retire: failing codewords
-rsp_tag_error            out    read header and retire: a PLB tag mismatched
-rsp_slot[5:0]            out    read header: pinned slot; retire: slot freed
-rsp_pin                  out    read header: rsp_slot is to be unpinned
-rsp_epoch[3:0]           out    retire: the line's transaction epoch
-rsp_flip                 out    retire: the line was flipped
-rsp_home[12:0]           out    retire: home pointer after the retire
-rsp_shadow[12:0]         out    retire: shadow pointer after the retire
-rsp_data[143:0]          out    read data beat
-rsp_last                 out    last read data beat
-cfg_flip_threshold[5:0]  in     static
+shd_rsp_valid            in      the read data, in request order
+shd_rsp_data[143:0]      in      the stored beat (two codewords)
+shd_rsp_tag[17:0]        in      stored tag {epoch, line, beat}
+rsp_valid, rsp_ready     out/in  response handshake
+rsp_kind[1:0]            out     0 read header, 1 read data beat, 2 retire
+rsp_tag[7:0]             out     read header: the READ's tag
+rsp_line[9:0]            out     read header and retire
+rsp_error                out     read header and retire: a check failed
+rsp_error_count[5:0]     out     read header and retire: failing codewords
+rsp_tag_error            out     read header and retire: a PLB tag mismatched
+rsp_slot[5:0]            out     read header: pinned slot; retire: slot freed
+rsp_pin                  out     read header: rsp_slot is to be unpinned
+rsp_epoch[3:0]           out     retire: the line's transaction epoch
+rsp_flip                 out     retire: the line was flipped
+rsp_home[12:0]           out     retire: home pointer after the retire
+rsp_shadow[12:0]         out     retire: shadow pointer after the retire
+rsp_data[143:0]          out     read data beat
+rsp_last                 out     last read data beat
+cfg_flip_threshold[5:0]  in      static
 scan_mode, scan_en       in
 scan_in[3:0]             in
-scan_out[3:0]            out    zero while scan_mode is low
-media_*                  io     the lane's link, named as at the top
-                                without the lane number
-=======================  =====  ============================================
+scan_out[3:0]            out     zero while scan_mode is low
+media_*                  io      the lane's link, named as at the top
+                                 without the lane number
+=======================  ======  ============================================
 
 A lane may have at most eight PLB reads without a response, and the top
 accepts every request within that count. A READ's response from a lane is
