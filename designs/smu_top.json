@@ -87,9 +87,7 @@
    "+test=reset_block",
    "+test=reset_cross",
    "+test=errors",
-   "+test=limits",
-   "+test=slot_reuse",
-   "+test=bank_contention"
+   "+test=limits"
   ]
  },
  "spec": "doc/interface.rst",

@@ -16,8 +16,6 @@ runs=(
   "+test=reset_cross"
   "+test=errors"
   "+test=limits"
-  "+test=slot_reuse"
-  "+test=bank_contention"
 )
 
 mkdir -p "$build"

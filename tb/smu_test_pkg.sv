@@ -1414,6 +1414,21 @@ package smu_test_pkg;
       quiet(5000, $sformatf("slot reuse, offset %0d", offset));
     endtask
 
+    // The slot reuse and bank contention cases follow the limit cases in
+    // one run, and start from the back end's and host's power-up settings.
+    task calm_defaults();
+      for (int n = 0; n < LANES; n++) begin
+        env.media[n].latency      = 12;
+        env.media[n].jitter       = 0;
+        env.media[n].gap_percent  = 0;
+        env.media[n].credit_delay = 1;
+      end
+      env.idle_percent  = 0;
+      env.gap_percent   = 0;
+      env.stall_percent = 0;
+      settle("back to calm settings");
+    endtask
+
     task test_slot_reuse();
       int lines[$];
       per_lane = 14;
@@ -1840,20 +1855,14 @@ package smu_test_pkg;
           test_errors();
           finish_run(60);
         end
-        "bank_contention": begin
-          env.deadline = 10000;
-          test_bank_contention();
-          finish_run(150);
-        end
         "limits": begin
           env.deadline = 40000;
           test_limits();
-          finish_run(300);
-        end
-        "slot_reuse": begin
-          env.deadline = 20000;
+          calm_defaults();
           test_slot_reuse();
-          finish_run(50);
+          calm_defaults();
+          test_bank_contention();
+          finish_run(500);
         end
         "reset_core": begin
           env.deadline = 45000;

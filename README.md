@@ -66,7 +66,7 @@ Closed:
 - Specification, interface, design review table and protocol models
   (`make model`: both models pass, 14 counterexamples recorded).
 - The whole RTL at full size with MERGE_SLOTS = 8, the testbench and the
-  reference model. All fourteen runs pass in Verilator and in the four-state
+  reference model. All twelve runs pass in Verilator and in the four-state
   simulator, and the sign-off command's bench, coverage, mutant and
   gate-level simulation checks pass on both levels. Directed cases written
   against the 16 surviving mutants killed 6 (runs/mutants_1.rst).
@@ -158,7 +158,7 @@ RTL, the early sign-off runs of both levels and the floorplan check.
 | `make top-equivalence-layout`, `make top-equivalence-layout-fault` | the top's final netlist against its synthesized netlist, register by register, and the same with one output buffer turned into an inverter, which must fail |
 | `make unit-cells` | the top's cells by unit |
 | `make model` | the protocol models (outside CI) |
-| `scripts/run_bench.sh` | all fourteen testbench runs in Verilator |
+| `scripts/run_bench.sh` | all twelve testbench runs in Verilator |
 | `tools/four_state_bench.sh` | the same runs in the four-state simulator |
 
 `make handoff` builds both levels and writes each level's views into
