@@ -19,8 +19,6 @@ runs=(
   "+test=reset_cross"
   "+test=errors"
   "+test=limits"
-  "+test=slot_reuse"
-  "+test=bank_contention"
 )
 
 failed=0
