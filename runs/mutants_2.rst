@@ -3,10 +3,11 @@ Surviving mutants 2
 
 Two of the survivors of runs/mutants_1.rst had no test (lane 30 and top 94),
 and the reason given for top 30 rested on a bound that neither the
-interface specification nor the plan stated. Each now has a bench run of
-its own, added after the older runs so that they keep their PLB slots and
-cycle counts. The older runs' logs are unchanged line for line, with the
-same figures. Each case was applied by hand to a copy of the RTL outside
+interface specification nor the plan stated. Each now has a case at the
+end of the limits run (``+test=limits``), after the older cases, so that
+those keep their PLB slots and cycle counts, and each new case starts from
+the back end's and the host's power-up settings. The other runs' logs are
+unchanged line for line, with the same figures. Each case was applied by hand to a copy of the RTL outside
 the repository, fails there and on sign-off's mutated netlist
 (``+signoff_mutant=N``), and passes on the RTL.
 
@@ -23,7 +24,7 @@ release it in steps, so we added a flit budget (``egress_budget``): with
 host behaves exactly as before, and the twelve older runs print the same
 lines and cycle counts.
 
-The new run ``+test=slot_reuse`` works in lane 0. Host egress is stalled
+The slot reuse case works in lane 0. Host egress is stalled
 behind a READ of lane 4, merges of four lines take slots 0 to 3 with
 their home data held, and a READ takes slot 4. Its home data is let
 through ahead of the merges' acknowledgements, so the merges wait at
@@ -42,18 +43,18 @@ steps no round does.
 =====  ======  ==============================  ==================================  ======
 Level  Mutant  Change                          Test or reason                      Killed
 =====  ======  ==============================  ==================================  ======
-lane   30      slot 4 freed whenever           slot_reuse: READ data of another    yes
+lane   30      slot 4 freed whenever           slot reuse: READ data of another    yes
                read_slot is 4                  line, tag answered twice, READ
                                                lost
 =====  ======  ==============================  ==================================  ======
 
-The run takes 4,475 core cycles (0.4 s in Verilator) and passes in
+The case took 4,475 core cycles (0.4 s in Verilator) as a run of its own and passed in
 Verilator, in the four-state simulator and on the lane's gate-level
 bench. It fails on a copy of the RTL with the mutant applied by hand, in
 both simulators, and on sign-off's mutated netlist with
 ``+signoff_mutant=30``. The lane's mutants group now catches 29 of 30
 drawn (bar 26) and 18 of 20 in control (bar 14), and leaves 24, 92 and
-93. The top's group is unchanged at 27 of 30 and 17 of 20, with the new
+93. The top's group was unchanged at 27 of 30 and 17 of 20, with the new
 run passing on the top's netlist. The case covers lane 0 only and relies
 on the stall stepping through the end of the READ within eight flits, so
 deeper crossbar or egress buffers would call for more steps.
@@ -70,7 +71,7 @@ bound that the RTL gives. The rotation starts again after the lane served
 last, so a waiting lane is served before any other lane is served twice,
 and host writes to the bank go first.
 
-The new run ``+test=bank_contention`` counts the PLB slots that its WRITEs
+The bank contention case counts the PLB slots that its WRITEs
 take. It uses (beat + slot) mod 4 to place whole beats in one bank. The
 count is relative, so the rounds cover all four banks. First lane 0
 merges a line with one dirty beat, once alone for each beat position and
@@ -100,24 +101,50 @@ mutant 94 the eighth read of lane 1 went to the seventh read's bank:
 =====  ======  ==============================  ==================================  ======
 Level  Mutant  Change                          Test or reason                      Killed
 =====  ======  ==============================  ==================================  ======
-top    30      bank 3 rotation bit 0 cleared   bank_contention: lane 0 waits 14    yes
+top    30      bank 3 rotation bit 0 cleared   bank contention: lane 0 waits 14    yes
                                                cycles more than alone, limit 8
-top    94      lane 1 PLB queue entry 7 takes  bank_contention: COMMIT error       yes
+top    94      lane 1 PLB queue entry 7 takes  bank contention: COMMIT error       yes
                the previous push's bank        flag, a tag error, lane 1 words 14
                                                and 22 wrong in media
 =====  ======  ==============================  ==================================  ======
 
 Both verdicts were the same on a hand-mutated copy of the RTL and on
-sign-off's mutated netlist (``+signoff_mutant=30`` and ``94``). The run
-takes 3,555 core cycles (0.4 s in Verilator and 0.8 s in the four-state
-simulator). All fourteen runs pass in both simulators. The older runs' logs
-are unchanged line for line, with the same figures and cycle counts.
+sign-off's mutated netlist (``+signoff_mutant=30`` and ``94``). As a run
+of its own the case took 3,555 core cycles (0.4 s in Verilator and 0.8 s
+in the four-state simulator).
+
+Both cases were first written as runs of their own. The first attempt of
+release run 4 then failed the lane's design check, because sign-off allows
+at most twelve bench runs::
+
+  FAIL  design       13 of 14 items passed, 53 s
+          fail bench/runs: 14 runs (at most 12)
+
+So both cases moved to the end of the limits run, each after a return to
+the back end's and the host's power-up settings (latency 12, no jitter, no
+gaps, credits after one cycle). The limits run then ends at cycle 21,771,
+within its watchdog of 40,000, and must check at least 500 responses. On
+the RTL copies with each mutant it fails with the same errors as the runs of
+their own did:
+
+=======  ======  =================================================================
+Mutant   Errors  First error of the limits run
+=======  ======  =================================================================
+lane 30  20      READ tag 115 line 40 (lane 0): word 0 is 9b9a7f...ee, expected
+                 9dc1ff...0e
+top 30   1       bank 3: lane 0 shadow read waited 14 core cycles longer than
+                 alone, limit 8
+top 94   11      COMMIT tag 91 (lane 6): error flag 1, expected 0
+=======  ======  =================================================================
+
+All twelve runs pass in Verilator and in the four-state simulator, and the
+other eleven runs' logs are unchanged.
 
 Sign-off
 --------
 
-Each case was first judged alone by the mutants group on the build of
-release run 3, whose RTL is unchanged:
+Each case was first judged as a run of its own by the mutants group on
+the build of release run 3, whose RTL is unchanged:
 
 =====  ======  =====  ==============================  ================================
 Level  Before  After  Caught of 30 drawn (bar 26)     Caught of 20 in control (bar 14)
@@ -126,11 +153,19 @@ lane   4       3      29                              18
 top    6       4      28                              18
 =====  ======  =====  ==============================  ================================
 
+With both cases in the limits run, the design, bench and mutants groups
+ran again on the same build (lane 5 minutes, top 19 minutes, four cores
+each). Both passed their design check with twelve runs, and the mutants
+groups gave the same counts, now from ``test=limits``::
+
+  30,all,caught,test=limits,"rtl/smu_lane_cam.sv:244: u_cam.release_valid stuck at 1 ...
+  30,all,caught,test=limits,"rtl/smu_plb.sv:264: bit 0 of the value after ...
+  94,control,caught,test=limits,"rtl/smu_plb.sv:129: '!next_valid[index] && ...
+
 The lane now leaves 24, 92 and 93, and the top 17, 19, 98 and 105, which
 keep their reasons in runs/mutants_1.rst (reasons 1 to 5, 7 and 8; reason 6
-is answered above). The lane's group took under 3 minutes and the top's
-about 12, each with four cores. Both runs of the whole bench are in the
-release run's mutants groups (runs/release_4.rst).
+is answered above). The release run's mutants groups are in
+runs/release_4.rst.
 
 Not checked:
 
@@ -155,5 +190,4 @@ Commands::
 
   signoff run signoff/smu_lane.toml --only mutants -j 4 --out build/mutants_smu_lane
   signoff run signoff/smu_top.toml --only mutants -j 4 --out build/mutants_smu_top
-  build/bench/obj/smu_tb +test=slot_reuse +period_ns=1.0
-  build/bench/obj/smu_tb +test=bank_contention +period_ns=1.0
+  build/bench/obj/smu_tb +test=limits +period_ns=1.0
