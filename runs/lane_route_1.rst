@@ -34,17 +34,17 @@ Fix
 Result
 ------
 
-=============================  =================  =================
-Figure                         Run 1              Run 2
-=============================  =================  =================
-Setup WNS at SS                +17.9 ps           +14.3 ps
-Hold WNS at SS                 -16.7 ps           +27.7 ps
-Hold WNS at FF                 -14.7 ps           +15.6 ps
-Hold TNS at FF                 -122.2 ps          0
+=============================  ===================  =================
+Figure                         Run 1                Run 2
+=============================  ===================  =================
+Setup WNS at SS                +17.9 ps             +14.3 ps
+Hold WNS at SS                 -16.7 ps             +27.7 ps
+Hold WNS at FF                 -14.7 ps             +15.6 ps
+Hold TNS at FF                 -122.2 ps            0
 clk_core mean latency at SS    105.1 ps (no wires)  152.2 ps
 clk_media mean latency at SS   105.2 ps (no wires)  147.5 ps
-Router violations              0                  0
-=============================  =================  =================
+Router violations              0                    0
+=============================  ===================  =================
 
 The clock tree uses LVT buffers (BUFx16f root, BUFx6f to BUFx12f below) with
 a skew bound of 40 ps. Run 2's latencies are 152.2 ps for clk_core and

@@ -31,19 +31,19 @@ Vt mix (placed cells)       72.9% RVT, 15.0% LVT, 12.0% SLVT
 Timing is at SS with ideal clocks, 5% derates, each clock's uncertainty and
 scan_en free.
 
-======================  ==============  ==============
-Figure                  Host pins over  Host pins beside
-                        the column      the column
-======================  ==============  ==============
-clk_core WNS            -54.5 ps        -45.4 ps
-clk_media WNS           +52.5 ps        +7.7 ps
-clk_host WNS            -1033.6 ps      -1032.5 ps
-TNS                     -1522.1 ps      -1611.4 ps
-Hold WNS at SS          +14.2 ps        +13.2 ps
-Overflow, all layers    11,906          448
-Overflow in the column  11,181          338
-Overflow M2 / M4 / M6   1,972 / 5,585 / 4,201   17 / 151 / 182
-======================  ==============  ==============
+======================  =====================  ================
+Figure                  Host pins over         Host pins beside
+                        the column             the column
+======================  =====================  ================
+clk_core WNS            -54.5 ps               -45.4 ps
+clk_media WNS           +52.5 ps               +7.7 ps
+clk_host WNS            -1033.6 ps             -1032.5 ps
+TNS                     -1522.1 ps             -1611.4 ps
+Hold WNS at SS          +14.2 ps               +13.2 ps
+Overflow, all layers    11,906                 448
+Overflow in the column  11,181                 338
+Overflow M2 / M4 / M6   1,972 / 5,585 / 4,201  17 / 151 / 182
+======================  =====================  ================
 
 Overflow counts tracks short over all gcell edges, from the global route of
 the placed top with the clock and scan enable nets left out (more than 1,000
@@ -75,15 +75,15 @@ the top of the channel between lanes 3 and 4, under the column.
 Worst paths
 -----------
 
-=====================================================  =========
+=====================================================  ==========
 Endpoint                                               Slack
-=====================================================  =========
+=====================================================  ==========
 host_in_ready (output, from u_clkgen.u_core_reset)     -1032.5 ps
 u_lane0/shd_rsp_data[85] (PLB read to the far lane)    -45.4 ps
 u_lane0/shd_rsp_data[125]                              -39.8 ps
 u_lane7/scan_en (free in the flow only)                -36.1 ps
 u_lane7/shd_rsp_data[74]                               -33.1 ps
-=====================================================  =========
+=====================================================  ==========
 
 host_in_ready is forced low by the core-domain synchronizer output, which is
 released on a clk_core edge. That edge can lie one core period before the

@@ -61,19 +61,19 @@ Runs
   the eco stage's last two violations. Stopped in its routed repair (kept
   round 11 at setup -53.1 ps) to leave memory to sign-off run 3.
 
-========================================  =========  ==========  ==========  ===========  =========
-Figure                                    Run 12     Run 13      Run 14      Run 15       Run 17
-========================================  =========  ==========  ==========  ===========  =========
-First global route, worst gcell           141%       137%        147%        191%         134%
-First global route, tracks over 115%      10,380     8,500       13,936      33,202       8,280
-First global route, short gcell edges     1          0           0           3,079        2
-Setup buffers added at global route       9,944      11,403      11,473      6,360        none
-Hold buffers added at global route        12,665     11,922      12,276      11,944       11,648
-Second global route, tracks over 115%     13,413     19,231      22,179      35,728       8,706
-Second global route, short gcell edges    0          172         38          3,882        0
-Violations after the first detailed route 780        3,031       1,445       27,596       905
-Violations at the end of the stage        739        3,031       1,445       27,596       45
-========================================  =========  ==========  ==========  ===========  =========
+=============================================  =========  ==========  ==========  ===========  =========
+Figure                                         Run 12     Run 13      Run 14      Run 15       Run 17
+=============================================  =========  ==========  ==========  ===========  =========
+First global route, worst gcell                141%       137%        147%        191%         134%
+First global route, tracks over 115%           10,380     8,500       13,936      33,202       8,280
+First global route, short gcell edges          1          0           0           3,079        2
+Setup buffers added at global route            9,944      11,403      11,473      6,360        none
+Hold buffers added at global route             12,665     11,922      12,276      11,944       11,648
+Second global route, tracks over 115%          13,413     19,231      22,179      35,728       8,706
+Second global route, short gcell edges         0          172         38          3,882        0
+Violations after the first detailed route 780             3,031       1,445       27,596       905
+Violations at the end of the stage             739        3,031       1,445       27,596       45
+=============================================  =========  ==========  ==========  ===========  =========
 
 The mask-table banks' violations went from about 1,150 to none in run 12.
 
