@@ -71,3 +71,5 @@ top-route-41,smu_top,route to final from run 40's tree (whole lane trunk routed 
 top-route-42,smu_top,route to final from run 40's tree (arms and pair nets routed first),+19.5,0.0,+1.7,,,,sign-off --only slack electrical: both PASS; clock share max 418.9 ps SS 283.4 ps FF (PASS); flat func FF hold +2.7 ps shift FF +1.2 ps; see top_route_8.rst
 release-3-lane,smu_lane,make signoff on a clean clone of 6df4443,+39.9,0.0,+12.4,,0,,SIGNOFF PASS smu_lane (27 passed); outputs equal to release run 2
 release-3-top,smu_top,make signoff on a clean clone of 6df4443,+19.5,0.0,+1.7,,0,,SIGNOFF PASS smu_top (29 passed); final DEF equal to route run 42; every project check passes (clock share 418.9 ps; final equivalence with x as any value; row bound proved); see release_3.rst
+release-4-lane,smu_lane,make signoff-release on a clean clone of bc0a684,+39.9,0.0,+12.4,,0,,SIGNOFF PASS smu_lane under --release (28 passed; record 17 of 17); outputs equal to release run 3; mutants 29 of 30 and 18 of 20; see release_4.rst
+release-4-top,smu_top,make signoff-release on a clean clone of bc0a684,+19.5,0.0,+1.7,,0,,SIGNOFF PASS smu_top under --release (30 passed; record 17 of 17); final DEF equal to release run 3; mutants 28 of 30 and 18 of 20; every project check passes (failed: none); release 1.1
