@@ -9,10 +9,10 @@ supplies are fed from bumps over its M9 straps. The lane, ``smu_lane``, is
 hardened once and placed eight times, lanes 0 to 3 in R0 and lanes 4 to 7
 mirrored (MY).
 
-The lane is signed off. The top is not, and what stands open is in the
-README (Status) and in the sign-off pending list. Figures below name the
-run they come from, and those that rest on the SRAMs' typical-only models
-are marked as estimates.
+Both levels are signed off. The figures below are those of release run 4,
+the release run of release 1.1 (README), unless a row names another run,
+and those that rest on the SRAMs' typical-only models are marked as
+estimates.
 
 Hand-off views
 --------------
@@ -113,8 +113,8 @@ The pin tables (smu_top pins, smu_lane pins) list every port with its
 direction, edge, layer, place, clock and budget in each mode. They are
 generated from the routed DEF and the SDCs by ``make pin-tables``, which
 checks the rules below on the same DEF. Pins are 24 nm wide on M5 tracks
-(48 nm pitch), with at least one free track between neighbours except
-where noted below.
+(48 nm pitch), with one free track between neighbours except where
+noted below.
 
 The north edge holds, from west to east:
 
@@ -145,15 +145,14 @@ The rules behind this order are:
 - each lane's top-facing window is at the lane's outer end, away from the
   PLB column, which the mirrored placement of lanes 4 to 7 gives.
 
-On route run 26 and release run 1, whose pins are the same, every rule
-holds. clk_core is 9 nm east of the centre line,
-and every media pin is exactly below its lane pin. One placement detail
-departs from the plan. The scan ports of lanes 3 and 4 (scan_in and
-scan_out [19:12]) stand on the free tracks between host_in_data[137:122]
-and host_out_data[446:431], so those 48 pins have neighbours one track
-away. Inside the lane the window runs, from its inner end, the resets,
-clocks, ``scan_*`` and ``cfg_*``, then ``rsp_*``, ``shd_*`` and ``cmd_*`` at
-the outer end, which is not the order of the plan (Pin windows).
+In release run 4 every rule holds. clk_core is 9 nm east of the centre
+line, and every media pin is exactly below its lane pin. The scan ports of
+lanes 3 and 4 (scan_in and scan_out [19:12]) stand on the tracks between
+host_in_data[137:122] and host_out_data[446:431], so those 48 pins have a
+neighbour on the next track, which the plan allows at the top's north edge
+(Pin windows). Inside the lane the window runs from its outer end
+``cmd_*``, ``shd_*``, ``rsp_*``, ``cfg_*``, ``scan_*``, the clocks and the
+resets.
 
 Clocks
 ------
@@ -180,53 +179,53 @@ and the divided clocks are made from it.
      - TT (ps)
      - FF (ps)
      - Source
-   * - the top's registers, mean
-     - 494.6
-     - 371.0
-     - 302.2
-     - top sign-off run 4
+   * - the top's port registers (clk_core), mean
+     - 517.2
+     - 390.8
+     - 320.3
+     - top sign-off, clocks
    * - the host registers (clk_host), mean
-     - 513.2
-     - 375.5
-     - 297.4
-     - top sign-off run 4
+     - 514.5
+     - 377.1
+     - 299.4
+     - top sign-off, clocks
    * - every register (clk_core), flat
-     - 504.5 to 572.6
+     - 502.2 to 563.8
      -
-     - 296.9 to 379.5
-     - clock check, release run 1
+     - 297.2 to 370.2
+     - clock check
    * - every register (clk_media), flat
-     - 513.6 to 561.4
+     - 527.8 to 554.3
      -
-     - 333.8 to 377.7
-     - clock check, release run 1
+     - 343.8 to 368.7
+     - clock check
    * - the lanes' clk_core pins
-     - 384.1 to 426.3
+     - 398.5 to 418.9
      -
-     - 256 to 293
-     - clock share check, release run 1
+     - 265.7 to 283.4
+     - clock share check
    * - the lanes' clk_media pins
-     - 377 to 419
+     - 391.5 to 412.0
      -
-     - 252 to 289
-     - clock share check, release run 1
-   * - the top's registers on clk_scan (shift), mean
-     - 571.1
-     - 422.0
-     - 339.3
-     - top sign-off run 4
+     - 261.9 to 279.8
+     - clock share check
+   * - the top's port registers on clk_scan (shift), mean
+     - 556.7
+     - 422.4
+     - 346.6
+     - top sign-off, clocks
 
 The lane's own tree adds 144.7 ps (SS), 106.2 ps (TT) and 85.0 ps (FF) from
-its clock pins, with 10.9 ps of skew (lane sign-off run 5). The checks of
-release run 1 read that run's sign-off parasitics. Flat, clk_core has 68.0
-ps of skew at SS and 82.6 ps at FF over its 94,145 registers, and the
-crossing flops are within 8.3 ps (core to media) and 46.5 ps (core to host)
-at SS and 37.3 ps (core to host) at FF, all against the 100 ps limit. The
-rows from top sign-off run 4 are of route run 26 and were not measured
-again. The port
-budgets count from the mean register arrival, so a neighbour on the chip's
-clk_core must see its own registers clocked at that arrival, or move its
-budget by the difference.
+its clock pins, with 10.9 ps of skew (lane sign-off). The project's checks
+read the sign-off parasitics of the same run. Flat, clk_core has 61.6 ps of
+skew at SS and 73.0 ps at FF over its 94,145 registers, and the crossing
+flops are within 8.5 ps (core to media) and 45.6 ps (core to host) at SS
+and 37.5 ps (core to host) at FF, all against the 100 ps limit. The latest
+lane clk_core pin is 1.1 ps inside the top's 420 ps share at SS. The worst
+clock-pin slew at TT is 56.1 ps against 60 ps. The port budgets count from
+the mean register arrival, so a neighbour on the chip's clk_core must see
+its own registers clocked at that arrival, or move its budget by the
+difference.
 
 Divider phase
 ~~~~~~~~~~~~~
@@ -393,8 +392,8 @@ Power
 
 The supplies are VDD and VSS at 0.7 V. The top's supply pins are its M9
 straps, and the bumps must sit over them. The grid below is the one the
-flow builds (flow/top/pdn.tcl), and the database of release run 1, from
-which the views of release 1.0 are written, has it.
+flow builds (flow/top/pdn.tcl), and the database of release run 4, from
+which the views of release 1.1 are written, has it.
 
 .. list-table::
    :header-rows: 1
@@ -442,39 +441,72 @@ runs come in.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 28 28
+   :widths: 30 35 35
 
    * - Figure
      - Lane
-     - Top, route run 26
-     - Top, release run 1
+     - Top
    * - Static drop, VDD
      - 0.293%, 2.05 mV
-     - 7.567%, 53.0 mV (estimate)
-     - 1.67%, 11.7 mV (estimate)
+     - 1.670%, 11.7 mV (estimate)
    * - Static drop, VSS
      - 0.293% or less
-     - 7.460%, 52.2 mV (estimate)
-     - 1.29%, 9.0 mV (estimate)
+     - 1.295%, 9.06 mV (estimate)
    * - Lane and top, worst rail
      -
-     - 7.860% against 3%
      - 1.962% against 3%
    * - Power at TT on the workload
-     - 15.9 mW a lane, 127 mW for eight
-     - 138.3 mW, 106.6 mW of it SRAMs (estimate)
-     - 265.7 mW, as the top's sign-off gives it (estimate)
+     - 15.9 mW a lane
+     - 265.9 mW with the lanes (estimate)
    * - Source
-     - lane sign-off run 5
-     - top sign-off run 4, IR sum check
-     - top sign-off of release run 1, IR sum check
+     - lane sign-off
+     - top sign-off, IR sum check
 
-On route run 26 the worst drop lies at the mask-table banks' own nodes. In
-release run 1 (route run 33) it lies at a data SRAM (VDD) and at the
-standard cells (VSS), and the banks read 1.09% and 0.94%. The SRAM power is their
-typical Liberty's 50.6 mW plus the analysis' own estimate of 6 mW for each
-256x128, 3 mW for each 128x64 and 2 mW for each 256x34 (56 mW), so the
-top's power and drop are estimates until the SRAMs have real figures.
+The worst VDD drop lies at a data SRAM (u_plb.g_bank[3].u_data) and the
+worst VSS drop at a clock buffer beside the PLB column.
+
+The top's power is the sign-off figure at TT over the whole workload run
+(4,994.5 ns), with the activity of the bench. It counts every lane at the
+power of the lane's own sign-off run and every SRAM twice, once from its
+typical Liberty and once from the analysis' estimate for the macro. It is
+an estimate, because the SRAM models are typical-only stand-ins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Group
+     - mW
+     - Share
+   * - Eight lanes, 15.91 mW each from the lane's sign-off
+     - 127.3
+     - 47.9%
+   * - SRAM estimates of the analysis (6 mW for each 256x128, 3 mW for each
+       128x64, 2 mW for each 256x34)
+     - 56.0
+     - 21.1%
+   * - SRAMs by their typical Liberty (eight 128x64 banks 27.9, four 256x128
+       11.4, four 256x34 11.3)
+     - 50.6
+     - 19.0%
+   * - Top registers
+     - 15.0
+     - 5.6%
+   * - Combinational cells of the top
+     - 9.0
+     - 3.4%
+   * - Clock network of the top
+     - 7.9
+     - 3.0%
+   * - Total
+     - 265.9
+     -
+
+Leakage is 2.3 mW of the top's own cells and SRAMs. The top's sign-off run
+4 gave 138.3 mW because that run counted each lane only by its Liberty
+view, which carries no power, so the lanes' 127 mW were missing. Release
+run 1 and later count them from the lane's run. Each SRAM counted once,
+from its Liberty alone, would bring the total to 209.9 mW.
 
 Test
 ----
@@ -510,7 +542,7 @@ stand on the north edge above its window.
      - true
 
 A load therefore takes 2,641 shifts (26.4 us). The chains hold 94,055
-flops, and every chain shifts in the project's scan check of release run 1.
+flops, and every chain shifts in the project's scan check of release run 4.
 The kit's scan flop has only an inverted output, so a chain of odd length
 delivers its data inverted.
 
