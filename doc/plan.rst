@@ -796,20 +796,19 @@ two tracks, centred on clk_core at mid-north. The top's mediaN ports are on
 the south edge directly beneath lane N's media pins. The east and west
 edges have no pins.
 
-At the top, the scan ports of lanes 3 and 4 (scan_in and scan_out
-[19:12]) sit on the free tracks between host_in_data[137:122] and
+At the top, the scan ports of lanes 3 and 4 (scan_in and scan_out [19:12])
+sit on the free tracks between host_in_data[137:122] and
 host_out_data[446:431], so those 48 pins have a neighbour on the next
 track. We kept them there rather than reopen the top's closure, and state
 the rule from what the route did at them (scripts/pin_access.py on the
-final DEF of release run 3). The route reaches every one of the
-48 on M5 and leaves it as the other host pins are left. Within 0.5 um of
-the pin, 24 stay on M5, 21 have dropped to M4 or below, 2 have risen to M6
-and 1 does both, against 556, 562, 37 and 2 of the 1,157 host pins with a
-free track.
-Sign-off's routing check finds no violation and no short on the die, and
-its DRC passes. Pins on adjacent tracks are therefore allowed at the top's
-north edge, and any new pin should still take a free track where there is
-room.
+final DEF of release runs 3 and 4, which are the same). The route reaches
+every one of the 48 on M5 and leaves it as the other host pins are left.
+Within 0.5 um of the pin, 24 stay on M5, 21 have dropped to M4 or below, 2
+have risen to M6 and 1 does both, against 556, 562, 37 and 2 of the 1,157
+host pins with a free track. Sign-off's routing check finds no violation
+and no short on the die, and its DRC passes. Pins on adjacent tracks are
+therefore allowed at the top's north edge, and any new pin should still
+take a free track where there is room.
 
 Wires across the PLB column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
