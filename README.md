@@ -9,24 +9,29 @@ dirty. The block is one top level, `smu_top`, with eight copies of one
 hardened lane, `smu_lane`, and 16 SRAM macros, in a 6:1 strip between the
 host front end (north) and the media back end (south).
 
-![Routed top of release run 3: eight lanes along the south edge, the PLB column at the centre](runs/images/top_release_3.png)
+<img src="runs/images/top_floorplan_release_4.png" width="720" alt="Floorplan of the routed top, release run 4: eight lanes along the south edge, each lane's mask-table bank above it, the PLB column's data and check SRAMs at the centre, drawn three times larger below">
 
-**Both levels give SIGNOFF PASS and every project check passes; the design
-is not yet released.** In release run 3, `make signoff` on a clean clone of
-commit 6df4443 (runs/release_3.rst), the sign-off command passed the lane
-(27 checks) and the top (29 checks): setup +19.5 ps at SS, hold +1.7 ps at
-FF, no pin over a slew or load limit, a buffer at every port, a clean route,
-DRC and LVS, and 1.67% / 1.29% of IR drop. The project's own checks passed
-as well, among them the top's share of the clock insertion (418.9 ps against
-420 ps) and the top's final equivalence against the RTL (the RTL's x taken
-as any value, beside a proof that host ingress never reads past its five
-rows). `signoff run --release` has not been run.
+The picture names the lanes and the 16 SRAMs over the top's routing, with
+the pins as ticks on the north and south edges (flow/top/floorplan_picture.py,
+`make LEVEL=smu_top floorplan-picture`). The routed top alone is
+runs/images/top_release_4.png.
+
+**The design is signed off.** Release 1.1 is commit bc0a684. In release
+run 4, `make signoff-release` on a clean clone of that commit with an empty
+build folder (runs/release_4.rst), `signoff run --release` gave SIGNOFF
+PASS for the lane (28 checks) and for the top (30 checks), and every
+project check passed: setup +19.5 ps at SS, hold +1.7 ps at FF, no pin
+over a slew or load limit, a buffer at every port, a clean route, DRC and
+LVS, 1.67% / 1.29% of IR drop, the top's share of the clock insertion
+(418.9 ps against 420 ps) and the top's final equivalence against the RTL
+(the RTL's x taken as any value, beside a proof that host ingress never
+reads past its five rows).
 
 ## Targets and measured results
 
-Lane and top figures come from release run 3, the `make signoff` run of
-commit 6df4443 on a clean clone with an empty build folder
-(runs/release_3.rst), and the throughput from the bench. The RTL of both is the frozen RTL of commit 98ccdc0.
+Lane and top figures come from release run 4, the `make signoff-release`
+run of commit bc0a684 on a clean clone with an empty build folder
+(runs/release_4.rst), and the throughput from the bench. The RTL of both is the frozen RTL of commit 98ccdc0.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
@@ -46,7 +51,7 @@ commit 6df4443 on a clean clone with an empty build folder
 | Top setup slack, SS, func | >= 0 | +19.5 ps | top sign-off (slack) |
 | Top hold slack, FF | >= 0 | +1.7 ps | top sign-off (slack) |
 | Top slew, capacitance, port buffers | within limits | 0 pins over at SS, TT, FF (worst 312.6 ps of 320); every port buffered | top sign-off (electrical) |
-| Top clock-pin slew, TT | <= 60 ps | within the limit (clocks group 10 of 10); 56.2 ps worst in release run 2, not read out in run 3 | top sign-off (clocks) |
+| Top clock-pin slew, TT | <= 60 ps | 56.1 ps worst | top sign-off (clocks) |
 | Top routing, DRC, LVS | clean | clean, no DRC marker, no LVS fault | top sign-off |
 | Top static IR drop (top's share) | <= 2.5% | 1.67% VDD, 1.29% VSS | top sign-off (ir) |
 | IR drop, lane plus top | <= 3% | 1.962% | project check (IR sum) |
@@ -56,7 +61,7 @@ commit 6df4443 on a clean clone with an empty build folder
 | clk_core and divided clock insertion, flat | <= 590 / 710 ps | 564 / 554 ps (SS) | project check (clocks) |
 | Skew within each clock and at the crossing flops | <= 100 ps | 62 ps clk_core (73 at FF), 9 ps core to media, 46 ps core to host | project check (clocks) |
 | clk_core insertion, port to lane pins (top's share) | <= 420 ps (plan's split) | 418.9 ps latest, 409.3 ps mean; clk_media 412.0 ps | project check (clock share) |
-| SLVT share of cells | <= 25% | lane 0.20%, whole block 2.64% | project check (SLVT) |
+| SLVT share of cells | <= 25% | lane 0.20%, whole block 2.67% | project check (SLVT) |
 | Final netlist equal to the RTL, test inputs low | proved | lane proved; top proved from the reset with the RTL's x taken as any value, and its row bound proved; top final netlist equal to its synthesized netlist, register by register | project checks (final and layout equivalence, row bound) |
 
 ## Status
@@ -69,7 +74,9 @@ Closed:
   reference model. All twelve runs pass in Verilator and in the four-state
   simulator, and the sign-off command's bench, coverage, mutant and
   gate-level simulation checks pass on both levels. Directed cases written
-  against the 16 surviving mutants killed 6 (runs/mutants_1.rst).
+  against the 16 surviving mutants killed 6 (runs/mutants_1.rst), and two
+  cases at the end of the limits run kill lane 30 and top 94 and check the
+  PLB arbiter's stated bound, which kills top 30 (runs/mutants_2.rst).
 - RTL freeze at commit 98ccdc0 (doc/plan.rst, RTL freeze).
 - The lane from RTL to routed GDS, LEF, Liberty and SPEF, signed off
   (SIGNOFF PASS in the release run, as in its fourth and fifth runs).
@@ -98,42 +105,71 @@ Closed:
 - Flat timing in both modes at SS and FF.
 - The top's share of the clock insertion: the lane trunk's buffers stand on
   a row free of the banks' M6 straps and its arms are routed first
-  (runs/top_route_8.rst); 418.9 ps at SS in release run 3.
+  (runs/top_route_8.rst); 418.9 ps at SS in release run 4.
 - The top's final equivalence against the RTL, from the reset with the
   RTL's x taken as any value, with its fault run, and a proof that host
   ingress never reads its five-row arrays past row 4 (formal/README.rst).
 
+- The release bars: `signoff run --release` passes on both levels
+  (release run 4).
+- The pin rule, restated from the route of the 48 top pins that have a
+  neighbour on the next track, and the lane's window order as built
+  (doc/plan.rst, Pin windows).
+- The back end's answer latency bound, 17 clk_media cycles
+  (runs/latency_1.rst).
+
 Open (each stands in the runs' records):
 
-- `signoff run --release` has not been run.
-- Two surviving mutants have no test yet (lane 30, top 94), and eight are
-  listed as not exposable by legal stimulus (runs/mutants_1.rst).
-- The lane's pin window order and 48 top pins with a neighbour one track
-  away depart from the plan (doc/plan.rst, Pin windows).
+- Seven mutants survive with a reason why no legal stimulus exposes them:
+  lane 24, 92 and 93, top 17, 19, 98 and 105 (runs/mutants_1.rst).
+- The top's share of the clock insertion holds by 1.1 ps and the top's
+  hold by 1.7 ps at FF. Both margins are thin.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and flow
-are those of commit 0a98239, on which release run 1 ran, and the databases
-are that run's. The commits after it add the static crossing entry of the
-scan inputs (which `signoff run --only crossings` then passed on the same
-build), the pending rows, the records and the documents. CI passed on clean
-clones of commit 0a98239 (9 of 9 steps, 20 min 40 s, beside the release
-run), of commit 02224e8 and of the commit tagged `v1.0`.
+Release 1.1 is commit bc0a684, signed off by release run 4
+(runs/release_4.rst): `make signoff-release` on a clean clone with an empty
+build folder, which rebuilt both levels to GDS, ran
+`signoff run signoff/NAME.toml --release` on each level and then every
+project check (`failed: none`).
+
+```
+SIGNOFF PASS smu_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+SIGNOFF PASS smu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+failed: none
+```
+
+Its views are those that `make handoff` writes from that commit, and the
+figures above are that run's. CI passed on a clean clone of the release
+commit (9 of 9 steps, 12 min 37 s). The commits after it add only records
+and documents.
 
 Known limits:
 
 - Throughput depends on the back end's answer latency, because one commit
-  is in flight at a time: 0.314 merged beats per cycle at 16 media cycles,
-  0.226 at 40 (doc/integration.rst, Performance).
+  is in flight at a time. The target of 0.3 merged beats per cycle holds up
+  to 17 clk_media cycles (34 ns) from a request's last flit to its answer:
+  0.305 at 17, 0.297 at 18 (doc/integration.rst, Performance;
+  runs/latency_1.rst).
 - A core reset's 3-bit generation bounds how long the back end may take to
-  answer a READ of an older generation (doc/integration.rst, Resets).
-- The SRAMs have typical-only models, so every timing and power figure that
-  rests on them is an estimate.
-- Every row of signoff/pending.
+  answer a READ of an older generation: before the eighth core reset that
+  follows its request (doc/integration.rst, Resets).
+- The SRAMs have typical-only models, so every timing, power and drop
+  figure that rests on them is an estimate.
+- The top's share of the clock insertion meets its 420 ps by 1.1 ps, and
+  the top's hold slack at FF is 1.7 ps.
 
-`signoff run --release` was not run for release 1.0, because its top does
-not give SIGNOFF PASS.
+## Release 1.0
+
+Release 1.0 is commit 6bb305d, the earlier release, which is not signed
+off. Its RTL, constraints and flow are those of commit 0a98239, on which
+release run 1 ran, and the databases are that run's. The commits after
+0a98239 up to 6bb305d add the static crossing entry of the scan inputs
+(which `signoff run --only crossings` then passed on the same build), the
+pending rows, the records and the documents. CI passed on clean clones of
+commits 0a98239 (9 of 9 steps, 20 min 40 s, beside the release run),
+02224e8 and 6bb305d. Its top did not give SIGNOFF PASS, and
+`signoff run --release` was not run for it.
 
 ## Building and testing
 
@@ -152,6 +188,7 @@ RTL, the early sign-off runs of both levels and the floorplan check.
 | `make handoff` | both levels' GDS (the top's with the lanes merged in), LEF, Liberty by corner, netlist, SPEF and SDC by mode in build/handoff/LEVEL |
 | `make pin-tables` | the pin tables in doc/ from the routed DEFs |
 | `make signoff` | both levels from a clean checkout to GDS, each level's sign-off run with --record and the project's checks |
+| `make signoff-release` | the same with each level's sign-off run under --release, which compares the figures with runs/signoff.csv |
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, channels, clocks, clock share, flat timing, IR sum, scan noise |
 | `make lane-equivalence-final`, `make top-equivalence-final` | each level's final netlist against the RTL with the test inputs held low (at the top, from the reset, with the RTL's x taken as any value) |
 | `make top-equivalence-final-fault` | the top's final equivalence on a copy with one output buffer turned into an inverter, which must fail |
