@@ -24,6 +24,9 @@ EQUIVALENCE_VERILOG="$BUILD/1_synth.v" EQUIVALENCE_NETLIST="$work/in/synth.v" EQ
   "$LAYPNR" -exit -no_init -no_splash -threads "$THREADS" tools/eqcheck_netlist.tcl
 touch "$work/in/boxes"
 
+# The layout moves registers between the clock gates of one enable (leaf
+# clusters), so each library clock gate is read as an enable, and a paired
+# register may sit behind another gate of the same enable.
 libs=$(for lib in $SYNTH_LIBS $MACRO_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
 clock_list=$(printf "'%s', " $clocks)
 constant_list=$(printf "%s: 0, " $constants)
@@ -38,6 +41,8 @@ registers: paired
 clock: [${clock_list%, }]
 constants: {${constant_list%, }}
 control_rule: off
+clock_gates: as_enables
+cloned_gates: allow
 threads: $THREADS
 budget_wall_s: $budget
 report_json: report.json

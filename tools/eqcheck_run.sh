@@ -33,6 +33,8 @@ EQUIVALENCE_STAGE=$stage EQUIVALENCE_NETLIST="$work/in/net.v" "$LAYPNR" -exit -n
 cp -r "$BUILD/synth_stages" "$work/in/stages"
 
 # JOB
+# Each library clock gate of the candidate is read as the enable of the
+# registers behind it (clock_gates: as_enables).
 # The job runs in the work folder, so every library is named by its real path.
 libs=$(for lib in $SYNTH_LIBS $MACRO_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
 clock_list=$(printf "'%s', " $clocks)
@@ -57,6 +59,7 @@ clock: [${clock_list%, }]
 constants: {${constant_list%, }}
 $reset_lines
 control_rule: off
+clock_gates: as_enables
 hints: ['in/stages']
 threads: $THREADS
 budget_wall_s: $budget

@@ -36,6 +36,19 @@ foreach module $::env(LEVEL_BLACK_BOXES) {
 }
 read_rtl -top $top {*}$boxes {*}$::env(LEVEL_RTL)
 read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
+# A level may add constraints for synthesis alone (SYNTH_SDC).
+if {$::env(SYNTH_SDC) ne ""} {
+  read_sdc $::env(SYNTH_SDC)
+}
+
+# CLOCK GATES
+# Load enables become clock gates (settings in tools/tools.mk). An enable that
+# arrives late, or a bank under the least, keeps its feedback multiplexer.
+# The gate's test enable comes out tied low; the scan swap joins it to
+# scan_en.
+set_clock_gating -cells $::env(CLOCK_GATE_CELL) \
+  -min_bits $::env(CLOCK_GATE_MIN_BITS) -max_bits $::env(CLOCK_GATE_MAX_BITS) \
+  -except $::env(CLOCK_GATE_EXCEPT)
 
 # SYNTHESIS
 synthesize -stages $build/synth_stages
@@ -43,4 +56,7 @@ report_results
 report_cell_usage > $build/reports/synth_cells.rpt
 report_design_area > $build/reports/synth_area.rpt
 report_checks -path_count 20 > $build/reports/synth_paths.rpt
+# Each register bit with its cell and the clock gate before it, for the
+# clock gating report.
+write_register_record -flat $build/reports/synth_registers.tsv
 write_netlist $build/1_synth.v

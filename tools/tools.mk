@@ -4,6 +4,34 @@
 GATESYN ?= gatesyn
 RUN_SYNTH = $(GATESYN) tools/synth.tcl
 
+# CLOCK GATES
+# Synthesis turns the registers' load enables into the kit's integrated clock
+# gate, LVT like the clock buffers, for banks of at least CLOCK_GATE_MIN_BITS
+# registers on one enable and at most CLOCK_GATE_MAX_BITS behind one gate.
+# The most is one leaf buffer's load: the lane's release 1.1 tree drove 20
+# registers a leaf net on average (495 leaf nets, at most 32) from BUFx6f, and
+# the gate is the weaker cell, so a gate takes 16. ICGx4 is the size that
+# synthesis starts from: at 16 loads at SS it is 9 ps faster than ICGx2, which
+# put the lane's mean insertion 4 ps later, and the tree builder sizes each
+# gate again by its load. The larger DC gates, with 2.7 times the clock pin
+# load, gave no earlier tree. Not gated: the reset
+# synchronizers, and at the top the divider (phase counter, divider gates and
+# the registers that feed them).
+CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+CLOCK_GATE_MIN_BITS = 8
+CLOCK_GATE_MAX_BITS = 16
+CLOCK_GATE_EXCEPT_smu_lane = u_core_reset.* u_media_reset.* u_core_reset_media.* u_media_reset_core.*
+CLOCK_GATE_EXCEPT_smu_top = u_clkgen.* u_host_clock.* g_lane_clock*.* u_host_reset.* u_core_reset_host.*
+CLOCK_GATE_EXCEPT = $(CLOCK_GATE_EXCEPT_$(LEVEL))
+export CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_GATE_MAX_BITS CLOCK_GATE_EXCEPT
+
+# Constraints that synthesis alone reads after the level's SDC: at the top,
+# the clock at the root mux's output, without which synthesis sees no clock
+# at the top's registers and gates none.
+SYNTH_SDC_smu_lane =
+SYNTH_SDC_smu_top = constraints/smu_top_synth.sdc
+export SYNTH_SDC = $(SYNTH_SDC_$(LEVEL))
+
 # PLACE AND ROUTE
 LAYPNR ?= laypnr
 # A stage may run at a thread count of its own (PNR_THREADS), since its
