@@ -47,8 +47,10 @@ MACRO_LIBS = $(foreach macro,$(LEVEL_MACROS),$(PLATFORM)/lib/NLDM/$(macro).lib) 
 	$(foreach block,$(LEVEL_BLOCKS),$(lastword $(subst :, ,$(block))))
 
 # Flops without a scan twin, the scan flops themselves and latches are barred,
-# beside the kit's own list of cells that crowd the routing.
-SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+# beside the kit's own list of cells that crowd the routing. The integrated
+# clock gates are free: synthesis puts them on load enables, and repair sizes
+# them.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*
 export SYNTH_LIBS = $(SS_LIBS)
 export MACRO_LIBS SYNTH_DONT_USE
 
@@ -58,7 +60,7 @@ export MACRO_LIBS SYNTH_DONT_USE
 HASH = $(PYTHON) scripts/content_hash.py
 SETTINGS = LEVEL=$(LEVEL) THREADS=$(THREADS) PLATFORM=$(PLATFORM)
 BLOCK_FILES = $(foreach block,$(LEVEL_BLOCKS),$(subst :, ,$(lastword $(subst =, ,$(block)))))
-FLOW_COMMON = flow/common.tcl flow/$(LEVEL_DIR)/settings.tcl flow/$(LEVEL_DIR)/config.mk $(FLOW_SDC) \
+FLOW_COMMON = flow/common.tcl flow/clock_gates.tcl flow/$(LEVEL_DIR)/settings.tcl flow/$(LEVEL_DIR)/config.mk $(FLOW_SDC) \
 	tools/tools.mk $(wildcard tools/hooks/*.tcl) $(BLOCK_FILES) $(wildcard flow/$(LEVEL_DIR)/queries.tcl)
 LEVEL_FILES = $(wildcard flow/$(LEVEL_DIR)/$(1).tcl flow/$(LEVEL_DIR)/$(1)_*.tcl)
 
@@ -67,7 +69,7 @@ $(BUILD)/hash/%.sha: FORCE
 	@$(HASH) $@ $(HASH_INPUTS) -- $(SETTINGS) $(HASH_SETTINGS)
 
 # SYNTHESIS
-$(BUILD)/hash/synth.sha: HASH_INPUTS = tools/synth.tcl $(LEVEL_RTL) $(FLOW_SDC) flow/$(LEVEL_DIR)/config.mk $(BLOCK_FILES)
+$(BUILD)/hash/synth.sha: HASH_INPUTS = tools/synth.tcl tools/tools.mk $(LEVEL_RTL) $(FLOW_SDC) $(SYNTH_SDC) flow/$(LEVEL_DIR)/config.mk $(BLOCK_FILES)
 $(BUILD)/hash/synth.sha: HASH_SETTINGS = DONT_USE='$(SYNTH_DONT_USE)' RTL='$(LEVEL_RTL)' MACROS='$(LEVEL_MACROS)'
 $(BUILD)/1_synth.v: $(BUILD)/hash/synth.sha
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -75,6 +77,24 @@ $(BUILD)/1_synth.v: $(BUILD)/hash/synth.sha
 
 .PHONY: synth
 synth: $(BUILD)/1_synth.v
+
+# CLOCK GATING REPORT
+# Registers gated and ungated by unit, with the ungated banks, from the
+# synthesized netlist and its register record. The fault run drops a field
+# from one record line, which the report must refuse.
+CLOCK_GATING_REPORT = $(PYTHON) scripts/clock_gating_report.py --netlist $(BUILD)/1_synth.v \
+	--log $(BUILD)/logs/synth.log --except-patterns '$(CLOCK_GATE_EXCEPT)'
+.PHONY: clock-gating clock-gating-fault
+clock-gating: $(BUILD)/1_synth.v
+	$(CLOCK_GATING_REPORT) --registers $(BUILD)/reports/synth_registers.tsv --out $(BUILD)/reports/clock_gating.rpt
+
+clock-gating-fault: $(BUILD)/1_synth.v
+	@mkdir -p $(BUILD)/fault
+	awk -F'\t' -v OFS='\t' 'NR == 10 { NF = 5 } { print }' $(BUILD)/reports/synth_registers.tsv > $(BUILD)/fault/synth_registers.tsv
+	if $(CLOCK_GATING_REPORT) --registers $(BUILD)/fault/synth_registers.tsv > $(BUILD)/fault/clock_gating.log 2>&1; then \
+	  echo "clock-gating-fault: the report passed a record with a short line"; exit 1; fi
+	grep "^clock_gating_report: FAIL register record line not read" $(BUILD)/fault/clock_gating.log
+	@echo "clock-gating-fault: the report refused the short line, as it must"
 
 # LAYOUT STAGES
 # stage NAME, SCRIPT, INPUT, OUTPUT CHECKPOINT

@@ -17,9 +17,11 @@ create_clock -name clk_core -period 1000 [get_ports clk_core]
 # DIVIDED CLOCKS
 # The divided clocks are gated copies of clk_core, high for half a core period.
 # clk_media rises on every second core edge and clk_host on every fourth, so
-# both are defined on the gate outputs by edges of clk_core.
-set media_gates [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ *media*"]
-set host_gates [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name !~ *media*"]
+# both are defined on the gate outputs by edges of clk_core. The divider
+# gates are the RTL's own (u_gate in each divided clock); the clock gates that
+# synthesis puts on load enables stay under the clock that reaches them.
+set media_gates [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ *u_media_clock.u_gate*"]
+set host_gates [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ *_clock.u_gate* && full_name !~ *u_media_clock*"]
 create_generated_clock -name clk_media -source [get_ports clk_core] -edges {1 2 5} \
   [get_pins -of_objects $media_gates -filter "direction == output"]
 create_generated_clock -name clk_host -source [get_ports clk_core] -edges {1 2 9} \

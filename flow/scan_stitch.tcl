@@ -4,6 +4,12 @@ flow_load 3_1_global_place
 set block [flow_block]
 set db [ord::get_db]
 
+# CLOCK GATE CLUSTERS
+# Each inserted gate takes a cluster of placed registers of its enable
+# (flow/clock_gates.tcl), before the chains are cut by place.
+source flow/clock_gates.tcl
+clock_gates_cluster $scan_enable_port $::env(CLOCK_GATE_MAX_BITS) $build/reports/clock_gates.rpt
+
 # CLOCK DOMAINS
 # A flop's domain is the port that its clock pin reaches back through
 # buffers, inverters and clock gates.

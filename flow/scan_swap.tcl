@@ -54,6 +54,10 @@ foreach inst [[flow_block] getInsts] {
 }
 global_connect
 
+# The inserted clock gates open in shift.
+source flow/clock_gates.tcl
+clock_gates_join_test_enable $scan_enable_port
+
 puts "scan_swap: $swapped flops swapped, [llength $plain] flops left without scan"
 foreach entry $plain {
   puts "scan_swap: not swapped $entry"

@@ -71,8 +71,10 @@ foreach iterm $port_iterms {
 }
 
 # SINKS OF THE ROOT
-# The root feeds the lanes' clk_core pins, the clock gates, the SRAMs and the
+# The root feeds the lanes' clk_core pins, the divider gates, the SRAMs and the
 # top's own registers. All are taken off it and fed from the branches below.
+# The clock gates that synthesis put on load enables count as registers: they
+# hang on the register tree, at its leaves beside their registers.
 set lane_pins [dict create]
 set media_gates [dict create]
 set table_gates [dict create]
@@ -91,7 +93,7 @@ foreach iterm [$root_net getITerms] {
     dict set media_gates $index $inst
   } elseif {[string match ICG* $master] && [regexp {g_lane_clock\[([0-9]+)\]\.u_table_clock} $name -> index]} {
     dict set table_gates $index $inst
-  } elseif {[string match ICG* $master]} {
+  } elseif {[string match ICG* $master] && [regexp {^u_host_clock\.} $name]} {
     lappend host_gates $inst
   } elseif {[[$inst getMaster] isBlock]} {
     lappend sram_pins $iterm
