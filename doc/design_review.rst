@@ -261,3 +261,46 @@ are in formal/README.rst.
        after a media reset.
      - ``make model`` (cx_read_overtaken_by_merge), directed (READ, WRITE
        and COMMIT of one line with the lane's transmit credits withheld)
+
+Review of the clock gating plan (release 1.2)
+---------------------------------------------
+
+The plan's section on clock gating for power was reviewed against the
+requirements before release 1.2 began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - The gearbox's 288-bit media word has one enable near the lane's south
+       pins. One gate for the whole bank drives about fourteen leaf loads,
+       more than the largest gate drives within the 60 ps clock-pin slew,
+       so buffers go under it and a gated register sees one more cell
+       (about 45 ps at SS): the lane's mean insertion rises past its 170 ps
+       share and flat insertion past 590 ps, or flat skew past 100 ps. The
+       host egress word and the PLB read registers at the top are the same
+       case.
+     - serious
+     - A gate drives at most one leaf buffer's load (16 registers, from the
+       released tree's leaf fanout) and stands in place of that leaf
+       buffer: after global placement the registers of one enable are cut
+       into clusters by place, one gate each. The routed ECO sizes a slow
+       gate as it sizes a leaf buffer. The gated lane's mean insertion is
+       held to 159 ps before the top is rebuilt.
+     - the gated lane's clock report after its first tree (runs/
+       clock_gating_1.rst), lane sign-off clocks, and the flat clock check
+       of all eight lanes at SS and FF
+   * - R17
+     - Eight lanes at exactly 11.1 mW are 88.8 mW, and with the top's own
+       part unchanged at 138.6 mW the top reads 227.4 mW against 225 mW.
+     - moderate
+     - The top's own part (the top's figure less eight lanes) is held to
+       136.2 mW or less and reported.
+     - the power record's table of lanes, SRAMs and the top's own
+       registers, logic and clock, before and after (runs/power_1.rst)

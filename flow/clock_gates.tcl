@@ -61,27 +61,32 @@ proc clock_gates_join_test_enable {port} {
 # LEAF CLUSTERS
 # Synthesis splits a wide bank among its gates by bit, not by place. Once
 # the registers are placed, the registers of all gates on one enable are cut
-# again into clusters by place, each of at most max_bits, and each gate is
+# again into clusters by place, each of at most max_bits registers within
+# max_span_um (the level's clock_gate_max_span), and each gate is
 # moved to the middle of its cluster, so that it stands at the leaf of the
 # tree beside the registers that it drives. Gates on one enable, clock and
 # test enable are the same function, so which gate drives which register
 # does not change what any register loads.
-proc clock_gate_split {points max_bits} {
+# A cluster holds at most max_bits registers, and its registers' bounding box
+# is at most max_span (dbu, width plus height) unless it holds one register.
+# A set is cut across its wider side, in proportion to the clusters that its
+# count needs, or in half where only its span is too wide.
+proc clock_gate_split {points max_bits max_span} {
   set count [llength $points]
-  if {$count <= $max_bits} {
-    return [list $points]
-  }
-  set parts [expr {($count + $max_bits - 1) / $max_bits}]
-  set low_parts [expr {$parts / 2}]
-  set low_count [expr {int(round(double($count) * $low_parts / $parts))}]
   set xs [lmap p $points {lindex $p 1}]
   set ys [lmap p $points {lindex $p 2}]
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $max_bits && ($count == 1 || $dx + $dy <= $max_span)} {
+    return [list $points]
+  }
+  set parts [expr {max(2, ($count + $max_bits - 1) / $max_bits)}]
+  set low_parts [expr {$parts / 2}]
+  set low_count [expr {max(1, int(round(double($count) * $low_parts / $parts)))}]
   set axis [expr {$dx >= $dy ? 1 : 2}]
   set sorted [lsort -integer -index $axis $points]
-  return [concat [clock_gate_split [lrange $sorted 0 [expr {$low_count - 1}]] $max_bits] \
-            [clock_gate_split [lrange $sorted $low_count end] $max_bits]]
+  return [concat [clock_gate_split [lrange $sorted 0 [expr {$low_count - 1}]] $max_bits $max_span] \
+            [clock_gate_split [lrange $sorted $low_count end] $max_bits $max_span]]
 }
 
 # The port that a net reaches back through buffers and pairs of inverters
@@ -109,7 +114,8 @@ proc clock_gate_source {net} {
   return ""
 }
 
-proc clock_gates_cluster {port max_bits report_file} {
+proc clock_gates_cluster {port max_bits max_span_um report_file} {
+  set max_span [expr {int(round($max_span_um * [[ord::get_db_block] getDbUnitsPerMicron]))}]
   set block [ord::get_db_block]
   set groups {}
   foreach inst [$block getInsts] {
@@ -142,7 +148,7 @@ proc clock_gates_cluster {port max_bits report_file} {
         lappend points [list $iterm $x $y]
       }
     }
-    set clusters [clock_gate_split $points $max_bits]
+    set clusters [clock_gate_split $points $max_bits $max_span]
     # Keep the gates in their order, make copies where there are more
     # clusters than gates, and remove those left without a cluster.
     set gates [lmap pair [lsort -dictionary -index 0 [lmap g $gates {list [$g getName] $g}]] {lindex $pair 1}]

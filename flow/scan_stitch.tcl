@@ -8,7 +8,7 @@ set db [ord::get_db]
 # Each inserted gate takes a cluster of placed registers of its enable
 # (flow/clock_gates.tcl), before the chains are cut by place.
 source flow/clock_gates.tcl
-clock_gates_cluster $scan_enable_port $::env(CLOCK_GATE_MAX_BITS) $build/reports/clock_gates.rpt
+clock_gates_cluster $scan_enable_port $::env(CLOCK_GATE_MAX_BITS) $clock_gate_max_span $build/reports/clock_gates.rpt
 
 # CLOCK DOMAINS
 # A flop's domain is the port that its clock pin reaches back through

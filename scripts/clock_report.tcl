@@ -111,8 +111,12 @@ foreach clock [all_clocks] {
   }
   set latest -1e9
   set earliest 1e9
+  set sum 0.0
+  set slew 0.0
   foreach pin $pins {
     set value [latency $pin]
+    set sum [expr {$sum + $value}]
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
     if {$value > $latest} {
       set latest $value
       set latest_pin [get_full_name $pin]
@@ -123,8 +127,8 @@ foreach clock [all_clocks] {
     }
   }
   set skew [expr {$latest - $earliest}]
-  puts $report [format "clock %s: %d registers, latency %.1f to %.1f ps, skew %.1f ps (%s, %s)" \
-    $name [llength $pins] $earliest $latest $skew $earliest_pin $latest_pin]
+  puts $report [format "clock %s: %d registers, latency %.1f to %.1f ps, mean %.1f ps, skew %.1f ps (%s, %s), worst clock-pin slew %.1f ps" \
+    $name [llength $pins] $earliest $latest [expr {$sum / [llength $pins]}] $skew $earliest_pin $latest_pin $slew]
   lappend figures [format "%s skew %.0f insertion %.0f" $name $skew $latest]
   if {$skew > $skew_limit} {
     problem [format "%s skew %.1f ps, limit %.0f" $name $skew $skew_limit]

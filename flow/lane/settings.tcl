@@ -47,3 +47,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
 set clock_wire_layer M5
 set hold_margin 10
+
+# CLOCK GATES
+# A gate's cluster of registers spans at most this (um, width plus height of
+# its bounding box). The lane's clusters of 16 span 17.5 um at the median and
+# 48 um at most, and its worst clock-pin slew was 46 ps with estimated wires,
+# so the bound cuts none of them.
+set clock_gate_max_span 50.0

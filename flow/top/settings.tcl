@@ -113,3 +113,10 @@ set unbuffered_fanout 1000
 set route_first_nets {clk_trunk_*_3 clk_pair_*}
 set route_first_layers M6-M7
 set route_first_slack 0.1
+
+# CLOCK GATES
+# A gate's cluster of registers spans at most this (um, width plus height of
+# its bounding box). Cut by count alone, 38 of the top's clusters spanned
+# over 40 um, up to 256 um across the crossbar's lane-wide banks, and gave
+# clock-pin slews of up to 165 ps behind the largest gate.
+set clock_gate_max_span 40.0
