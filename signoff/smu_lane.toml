@@ -40,6 +40,19 @@ workload = "test=workload"
 from_ns = 1800
 to_ns = 4200
 
+# POWER TARGET
+# At most 11.1 mW on this window at TT, 30% below release 1.1's 15.91 mW
+# (the plan, Release 1.2: clock gating for power).
+[[goal]]
+figure = "power_mw"
+max = 11.1
+
+# The lane draws at most 11.1 mW on the workload window below at TT, 30% below
+# release 1.1's 15.91 mW (the plan, Release 1.2: clock gating for power).
+[[goal]]
+figure = "power_mw"
+max = 11.1
+
 # PORT BUDGETS
 # The top's share of each lane port path, derived in the plan, Timing.
 [[timing.port]]

@@ -74,3 +74,12 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# POWER TARGET
+# The top draws at most 225 mW on the workload at TT (the plan, Release 1.2:
+# clock gating for power). Sign-off's figure counts each lane at the power of
+# the lane's own sign-off run and adds the top's own part; the power record
+# in runs/ gives that part, which the plan holds to 136.2 mW.
+[[goal]]
+figure = "power_mw"
+max = 225
