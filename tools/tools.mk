@@ -14,14 +14,19 @@ RUN_SYNTH = $(GATESYN) tools/synth.tcl
 # synthesis starts from: at 16 loads at SS it is 9 ps faster than ICGx2, which
 # put the lane's mean insertion 4 ps later, and the tree builder sizes each
 # gate again by its load. The larger DC gates, with 2.7 times the clock pin
-# load, gave no earlier tree. Not gated: the reset
-# synchronizers, and at the top the divider (phase counter, divider gates and
-# the registers that feed them).
+# load, gave no earlier tree. Not gated: the reset synchronizers, at the top
+# the divider (phase counter, divider gates and the registers that feed
+# them), and the PLB's read registers (bank_data_q, bank_check_q). Gated,
+# those put the top's global route at placement 1,658 gcell edges (2,792
+# tracks) short in the PLB column, against none ungated, and the detailed
+# route left 18,130 violations; with them ungated and the rest of the PLB
+# gated the column is 1 edge short (release 1.1: none).
 CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 CLOCK_GATE_MIN_BITS = 8
 CLOCK_GATE_MAX_BITS = 16
 CLOCK_GATE_EXCEPT_smu_lane = u_core_reset.* u_media_reset.* u_core_reset_media.* u_media_reset_core.*
-CLOCK_GATE_EXCEPT_smu_top = u_clkgen.* u_host_clock.* g_lane_clock*.* u_host_reset.* u_core_reset_host.*
+CLOCK_GATE_EXCEPT_smu_top = u_clkgen.* u_host_clock.* g_lane_clock*.* u_host_reset.* u_core_reset_host.* \
+	u_plb.bank_data_q* u_plb.bank_check_q*
 CLOCK_GATE_EXCEPT = $(CLOCK_GATE_EXCEPT_$(LEVEL))
 export CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_GATE_MAX_BITS CLOCK_GATE_EXCEPT
 
