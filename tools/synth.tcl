@@ -42,13 +42,16 @@ if {$::env(SYNTH_SDC) ne ""} {
 }
 
 # CLOCK GATES
-# Load enables become clock gates (settings in tools/tools.mk). An enable that
+# At the levels that gate, load enables become clock gates (settings in
+# tools/tools.mk). An enable that
 # arrives late, or a bank under the least, keeps its feedback multiplexer.
 # The gate's test enable comes out tied low; the scan swap joins it to
 # scan_en.
-set_clock_gating -cells $::env(CLOCK_GATE_CELL) \
-  -min_bits $::env(CLOCK_GATE_MIN_BITS) -max_bits $::env(CLOCK_GATE_MAX_BITS) \
-  -except $::env(CLOCK_GATE_EXCEPT)
+if {$::env(CLOCK_GATE_ON) ne ""} {
+  set_clock_gating -cells $::env(CLOCK_GATE_CELL) \
+    -min_bits $::env(CLOCK_GATE_MIN_BITS) -max_bits $::env(CLOCK_GATE_MAX_BITS) \
+    -except $::env(CLOCK_GATE_EXCEPT)
+}
 
 # SYNTHESIS
 synthesize -stages $build/synth_stages

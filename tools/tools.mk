@@ -7,20 +7,24 @@ RUN_SYNTH = $(GATESYN) tools/synth.tcl
 # CLOCK GATES
 # Synthesis turns the registers' load enables into the kit's integrated clock
 # gate, LVT like the clock buffers, for banks of at least CLOCK_GATE_MIN_BITS
-# registers on one enable and at most CLOCK_GATE_MAX_BITS behind one gate.
-# The most is one leaf buffer's load: the lane's release 1.1 tree drove 20
-# registers a leaf net on average (495 leaf nets, at most 32) from BUFx6f, and
-# the gate is the weaker cell, so a gate takes 16. ICGx4 is the size that
-# synthesis starts from: at 16 loads at SS it is 9 ps faster than ICGx2, which
-# put the lane's mean insertion 4 ps later, and the tree builder sizes each
-# gate again by its load. The larger DC gates, with 2.7 times the clock pin
-# load, gave no earlier tree. Not gated: the reset synchronizers, at the top
-# the divider (phase counter, divider gates and the registers that feed
-# them), and the PLB's read registers (bank_data_q, bank_check_q). Gated,
-# those put the top's global route at placement 1,658 gcell edges (2,792
-# tracks) short in the PLB column, against none ungated, and the detailed
-# route left 18,130 violations; with them ungated and the rest of the PLB
-# gated the column is 1 edge short (release 1.1: none).
+# registers on one enable and at most CLOCK_GATE_MAX_BITS behind one gate,
+# at the levels in CLOCK_GATE_LEVELS. The most is one leaf buffer's load: the
+# lane's release 1.1 tree drove 20 registers a leaf net on average (495 leaf
+# nets, at most 32) from BUFx6f, and the gate is the weaker cell, so a gate
+# takes 16. ICGx4 is the size that synthesis starts from: at 16 loads at SS
+# it is 9 ps faster than ICGx2, which put the lane's mean insertion 4 ps
+# later, and the tree builder sizes each gate again by its load. The larger
+# DC gates, with 2.7 times the clock pin load, gave no earlier tree. Not
+# gated: the reset synchronizers, and at the top the divider (phase counter,
+# divider gates and the registers that feed them).
+#
+# Only the lane gates. With the top's own registers gated, the top's
+# detailed route did not close in the PLB column in any of four runs (all
+# gated, the PLB's read registers ungated, the PLB ungated, and on release
+# 1.1's outline), where the same top ungated closes (the top's route record
+# of release 1.2). The top's settings stay below for the next attempt: the
+# PLB's read registers were excepted in the second and fourth run.
+CLOCK_GATE_LEVELS = smu_lane
 CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 CLOCK_GATE_MIN_BITS = 8
 CLOCK_GATE_MAX_BITS = 16
@@ -28,14 +32,15 @@ CLOCK_GATE_EXCEPT_smu_lane = u_core_reset.* u_media_reset.* u_core_reset_media.*
 CLOCK_GATE_EXCEPT_smu_top = u_clkgen.* u_host_clock.* g_lane_clock*.* u_host_reset.* u_core_reset_host.* \
 	u_plb.bank_data_q* u_plb.bank_check_q*
 CLOCK_GATE_EXCEPT = $(CLOCK_GATE_EXCEPT_$(LEVEL))
-export CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_GATE_MAX_BITS CLOCK_GATE_EXCEPT
+CLOCK_GATE_ON = $(filter $(LEVEL),$(CLOCK_GATE_LEVELS))
+export CLOCK_GATE_ON CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_GATE_MAX_BITS CLOCK_GATE_EXCEPT
 
-# Constraints that synthesis alone reads after the level's SDC: at the top,
-# the clock at the root mux's output, without which synthesis sees no clock
-# at the top's registers and gates none.
+# Constraints that synthesis alone reads after the level's SDC, where the
+# level gates: at the top, the clock at the root mux's output, without which
+# synthesis sees no clock at the top's registers and gates none.
 SYNTH_SDC_smu_lane =
 SYNTH_SDC_smu_top = constraints/smu_top_synth.sdc
-export SYNTH_SDC = $(SYNTH_SDC_$(LEVEL))
+export SYNTH_SDC = $(if $(CLOCK_GATE_ON),$(SYNTH_SDC_$(LEVEL)))
 
 # PLACE AND ROUTE
 LAYPNR ?= laypnr
