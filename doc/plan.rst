@@ -607,6 +607,25 @@ the column, the global route overflowed by 11,906 tracks, almost all in the
 column. Beside it, the overflow fell to a few hundred tracks (the top's
 placement records in runs/).
 
+Outline of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 gates the lane's registers' clocks (Release 1.2 below), which
+takes the feedback multiplexers of the gated registers out of the lane. By
+the rules above, the gated netlist (20,079 cells, 4,827.7 um2 of cells at
+the floorplan) gives a lane core of 116.748 x 71.550 um inside a die of
+118.962 x 73.710 um, and a top of 1035.234 x 172.530 um with 11.934 um
+channels. The strip is 94.770 um high and holds the PLB column at x =
+460.5 to 574.6 um.
+
+That outline does not route: the top's detailed route stopped at 511
+violations in the PLB column with the top ungated, and at more with its
+own clock gates (runs/top_route_9.rst). Release 1.2 therefore keeps
+release 1.1's lane core, 2,313 sites by 305 rows (``lane_core_sites`` and
+``lane_core_rows`` in flow/lane/settings.tcl), and with it the top's
+outline above. The gated lane fills 47.0% of that core at the floorplan
+(4,835.6 um2 of cells), against the 58% by which the outline was derived.
+
 Top cells by unit
 ~~~~~~~~~~~~~~~~~
 
@@ -1288,3 +1307,64 @@ Open items at the freeze that may call for such a change:
 - Throughput depends on the back end's write acknowledgement latency,
   because one commit is in flight at a time (0.314 merged beats per cycle at
   the bench's latency, 0.226 at 40 media cycles).
+
+Release 1.2
+-----------
+
+Release 1.2 gates the clocks of the lane's registers that hold their
+value, for power, and changes no function: the RTL stays as frozen at
+98ccdc0, and the testbench and reference model are those of release 1.1.
+
+Gates
+~~~~~
+
+Synthesis turns each load enable of a bank of 8 or more registers into the
+kit's integrated clock gate (ICGx4, LVT), at most 16 registers behind one
+gate: the lane's release 1.1 tree drove 20 registers a leaf net on average
+from BUFx6f, and the gate is the weaker cell. Synthesis keeps the feedback
+multiplexer of an enable that arrives late or has no timing. The settings
+are in tools/tools.mk, and ``make LEVEL=NAME clock-gating`` reports the
+registers gated and ungated by unit (runs/clock_gating_1.rst). The lane's
+reset synchronizers are not gated.
+
+Only the lane gates (``CLOCK_GATE_LEVELS``). With the top's own registers
+gated, the top's detailed route did not close in the PLB column in four
+runs, on either outline (runs/top_route_9.rst). The settings for the top
+stay for the next attempt: the divider (phase counter, divider gates and
+the registers that feed them) and the PLB's read registers are excepted,
+and a synthesis-only SDC (constraints/smu_top_synth.sdc) gives clk_core
+again at the clock generator's output, since synthesis traces no clock
+through the root mux, which the RTL writes as logic; without it synthesis
+gated none of the top's registers. Host ingress and egress, on clk_host
+behind the RTL's own divider gate, got no gate even so (5,585 bits with a
+late or untimed enable by synthesis' count).
+
+Leaf clusters
+~~~~~~~~~~~~~
+
+Synthesis shares a bank among its gates by bit. After global placement
+(flow/clock_gates.tcl, called from the scan stitch) the registers of all
+gates on one enable are cut again by place into clusters of at most 16,
+spanning at most 50 um (lane) or 40 um (top) in width plus height, one gate
+a cluster, and each gate moves to the middle of its cluster. The tree
+builder then takes each gate as a sink at the leaf level, so a gated
+register sees as many cells from the clock pin (three buffers and its gate)
+as an ungated one (four buffers), and it sizes each gate by its load. The
+top's routed ECO would size a gate whose registers read over the
+clock-pin slew aim up through the gate sizes of its Vt, as it does a leaf
+buffer; the lane's own tree needs no such step (worst clock-pin slew
+30.6 ps at TT).
+
+Each inserted gate's test enable is scan_en (joined by the scan swap), so
+in shift every gate is open. The gates are not scan cells, and the chain
+counts stay 4 a lane and 8 at the top. The divided clocks are defined on
+the RTL's divider gates alone (u_gate in each divided clock), so an
+inserted gate stays under the clock that reaches it.
+
+Equivalence
+~~~~~~~~~~~
+
+The final and layout equivalence jobs read each library clock gate as the
+enable of the registers behind it, and the layout job lets a register sit
+behind another gate of its enable, since the clusters move registers
+between the gates of one enable.

@@ -1,19 +1,19 @@
 name,figure,value
 smu_lane,bench_lane_beats_per_cycle,0.314
 smu_lane,bench_strided_lane_beats_per_cycle,0.312
-smu_lane,cell_area_um2,5217.35
-smu_lane,core_area_um2,8357.18
-smu_lane,die_area_um2,8768.69
+smu_lane,cell_area_um2,5215.88
+smu_lane,core_area_um2,10285.7
+smu_lane,die_area_um2,10738
 smu_lane,excepted_endpoints,32
 smu_lane,exceptions,8
-smu_lane,hold_slack_ns,0.011217
+smu_lane,hold_slack_ns,0.011691
 smu_lane,max_delays_ns,4
 smu_lane,period_ns,1
-smu_lane,power_mw,6.54404
-smu_lane,setup_slack_ns,0.036221
+smu_lane,power_mw,6.65414
+smu_lane,setup_slack_ns,0.033269
 smu_lane,synth_cells,20079
-smu_lane,timed_endpoints,41631
-smu_lane,wire_length_um,153925
+smu_lane,timed_endpoints,41635
+smu_lane,wire_length_um,158250
 smu_top,bench_lane_beats_per_cycle,0.314
 smu_top,bench_strided_lane_beats_per_cycle,0.312
 smu_top,cell_area_um2,15044.6

@@ -42,6 +42,12 @@ set site_width 0.054
 set row_height 0.270
 set sites [expr {int(ceil(($lane_width - 2 * $core_margin) / $site_width))}]
 set rows [expr {int(ceil(($lane_height - 2 * $core_margin) / $row_height))}]
+# A fixed outline (lane_core_sites and lane_core_rows in the settings)
+# takes the place of the derived one.
+if {[info exists lane_core_sites]} {
+  set sites $lane_core_sites
+  set rows $lane_core_rows
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]

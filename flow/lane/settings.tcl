@@ -2,6 +2,15 @@
 # The die is 6:1 with the top strip above a row of eight lanes, so the lane's
 # width and height both follow from its area.
 set utilization 0.58
+# Release 1.2 keeps release 1.1's lane core, 2,313 sites by 305 rows
+# (124.902 x 82.350 um in a die of 127.062 x 84.510 um), in place of the one
+# derived from the gated netlist (116.748 x 71.550 um). On the derived
+# outline the top's detailed route stopped at 511 to 18,656 violations in
+# the PLB column in four runs, with and without the top's own clock gates,
+# where release 1.1's outline closes (the top's route record of release
+# 1.2). The lane's utilization at the floorplan is then 47%, not 58%.
+set lane_core_sites 2313
+set lane_core_rows 305
 set outline_aspect 6.0
 set lane_count 8
 set lane_channel 12.0           ;# um between lanes
