@@ -16,8 +16,16 @@ source $level_dir/queries.tcl
 # flow's exact extraction of route run 37 reads 61.3 ps.
 set clock_pin_slew_aim 57.0
 set clock_pin_slew_limit 60.0
-# Leaf drivers, smallest first; the largest is the root's.
+# Leaf drivers, smallest first; the largest is the root's. A clock gate that
+# drives its registers in place of a leaf buffer steps through the gate
+# sizes of its own Vt.
 set clock_leaf_sizes [concat $clock_buffers [list $clock_root_buffer]]
+proc clock_gate_sizes {master} {
+  if {![regexp {^ICG.*_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
+    return {}
+  }
+  return [lmap size {x2 x3 x4 x5 x6p67DC x8DC} { string cat ICG $size _ASAP7_75t_ $vt }]
+}
 
 proc eco_register_clock_slews {corner aim} {
   # Register clock pins over aim (ps) at the corner, without the clock
@@ -79,12 +87,13 @@ for {set pass 1} {$pass <= [llength $clock_leaf_sizes]} {incr pass} {
   foreach driver $drivers {
     set inst [$block findInst $driver]
     set master [[$inst getMaster] getName]
-    set index [lsearch -exact $clock_leaf_sizes $master]
-    if {$index < 0 || $index == [llength $clock_leaf_sizes] - 1} {
+    set sizes [expr {[string match ICG* $master] ? [clock_gate_sizes $master] : $clock_leaf_sizes}]
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
       puts "eco: $driver ($master) is not sized up"
       continue
     }
-    set bigger [lindex $clock_leaf_sizes [expr {$index + 1}]]
+    set bigger [lindex $sizes [expr {$index + 1}]]
     replace_cell $driver $bigger
     puts "eco: $driver $master -> $bigger"
     if {$driver ni $touched} {
