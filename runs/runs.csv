@@ -73,3 +73,11 @@ release-3-lane,smu_lane,make signoff on a clean clone of 6df4443,+39.9,0.0,+12.4
 release-3-top,smu_top,make signoff on a clean clone of 6df4443,+19.5,0.0,+1.7,,0,,SIGNOFF PASS smu_top (29 passed); final DEF equal to route run 42; every project check passes (clock share 418.9 ps; final equivalence with x as any value; row bound proved); see release_3.rst
 release-4-lane,smu_lane,make signoff-release on a clean clone of bc0a684,+39.9,0.0,+12.4,,0,,SIGNOFF PASS smu_lane under --release (28 passed; record 17 of 17); outputs equal to release run 3; mutants 29 of 30 and 18 of 20; see release_4.rst
 release-4-top,smu_top,make signoff-release on a clean clone of bc0a684,+19.5,0.0,+1.7,,0,,SIGNOFF PASS smu_top under --release (30 passed; record 17 of 17); final DEF equal to release run 3; mutants 28 of 30 and 18 of 20; every project check passes (failed: none); release 1.1
+lane-gated-1,smu_lane,sign-off of the gated lane on its derived outline (118.962 x 73.710 um),+36.2,0.0,+11.2,,0,5217.4,SIGNOFF PASS but record (figures moved); power 6.544 mW; clk_core mean 150.4 ps SS; see clock_gating_1.rst
+lane-gated-2,smu_lane,sign-off --record of the gated lane on release 1.1's outline,+33.3,0.0,+11.7,,0,5215.9,SIGNOFF PASS smu_lane (27 passed); power 6.654 mW; utilization 47.0% at the floorplan; see power_1.rst
+top-gated-route-1,smu_top,derived outline; all load enables gated (283 gates),,,,1658 edges (placement),18130,,detailed route does not close; see top_route_9.rst
+top-gated-route-3,smu_top,derived outline; PLB read registers ungated (239 gates),,,,1 edge (placement),524,,stopped after 30 min of detailed route; see top_route_9.rst
+top-gated-route-4,smu_top,derived outline; PLB ungated (99 gates),,,,2 edges (placement),18656,,detailed route does not close; see top_route_9.rst
+top-gated-route-5,smu_top,derived outline; top ungated,,,,0 (placement),511,,stuck at 511 violations; see top_route_9.rst
+top-gated-route-6,smu_top,release 1.1 outline; PLB read registers ungated (239 gates),,,,,1414,,detailed route does not close; see top_route_9.rst
+top-gated-route-7,smu_top,release 1.1 outline; top ungated; gated lanes,-11.9 (flow ECO),,,,126,,partial sign-off: setup -7.0 ps; hold -18.7 ps FF; 41 slew pins; power 192.364 mW; see top_signoff_5.rst
