@@ -27,6 +27,10 @@ LVS, 1.67% / 1.29% of IR drop, the top's share of the clock insertion
 (the RTL's x taken as any value, beside a proof that host ingress never
 reads past its five rows).
 
+The commits after release 1.1 carry release 1.2, which gates the lane's
+clocks and is not released: its lane is signed off, its top is not closed
+(Release 1.2 below). The figures in the tables below are release 1.1's.
+
 ## Targets and measured results
 
 Lane and top figures come from release run 4, the `make signoff-release`
@@ -125,6 +129,52 @@ Open (each stands in the runs' records):
 - The top's share of the clock insertion holds by 1.1 ps and the top's
   hold by 1.7 ps at FF. Both margins are thin.
 
+## Release 1.2 (in progress, not released)
+
+Release 1.2 gates the registers' clocks for power and changes no function
+(doc/plan.rst, Release 1.2). It is not released: the lane is done and
+signed off, the top is not closed on the gated lane, and no release run
+was made. Release 1.1 stays the signed-off release.
+
+Done:
+
+- The lane's synthesis puts the kit's clock gate (ICGx4) on load enables
+  of 8 to 16 registers: 530 gates for 8,163 of its 9,880 registers, and
+  its cells fall from 34,810 to 20,079 (runs/clock_gating_1.rst,
+  `make LEVEL=smu_lane clock-gating`). Each gate drives one cluster of
+  registers cut by place after global placement and stands at the leaf of
+  the tree, so a gated register sees as many cells from the clock pin as an
+  ungated one. Every gate opens on scan_en in shift, the 4 chains shift end
+  to end, and the final netlist is proved equal to the RTL with each gate
+  read as an enable.
+- The lane's sign-off run with --record on the candidate: SIGNOFF PASS
+  smu_lane (27 checks). Power 6.654 mW against 15.911 mW in release 1.1
+  (target 11.1 mW), clk_core mean insertion 150.4 ps at SS (bound 159 ps),
+  skew 17.4 ps, clock-pin slew 30.5 ps, setup +33.3 ps, hold +11.7 ps
+  (runs/power_1.rst).
+- The top built on the gated lane reads 192.364 mW against its 225 mW
+  target (partial sign-off, runs/top_signoff_5.rst).
+- The design review's findings R16 and R17 are in doc/design_review.rst.
+
+Open:
+
+- The top is not closed on the gated lane: hold misses by 18.7 ps at FF at
+  the lanes' command inputs (138 endpoints; the gated lane's inputs now
+  reach clock gate enables and ask more hold), setup by 7.0 ps, the slew
+  limit at 41 pins, and the route ends with 126 violations
+  (runs/top_signoff_5.rst).
+- The top's own registers are not gated: with them gated the top's
+  detailed route did not close in the PLB column in four runs
+  (runs/top_route_9.rst). Its own part of the power is 139.1 mW against
+  the 136.2 mW that review finding R17 asks for.
+- The lane keeps release 1.1's outline: on the outline derived from the
+  gated netlist (118.962 x 73.710 um) the top did not route even ungated.
+  The lane fills it to 47.0% at the floorplan against the plan's 58%, and
+  the project's utilization check fails on it (`make
+  check-utilization-lane`: 47.7% after scan stitching).
+- Host ingress and egress (5,585 registers on clk_host) get no gate from
+  synthesis even where the top gates.
+
 ## Release 1.1
 
 Release 1.1 is commit bc0a684, signed off by release run 4
@@ -194,6 +244,7 @@ RTL, the early sign-off runs of both levels and the floorplan check.
 | `make top-equivalence-final-fault` | the top's final equivalence on a copy with one output buffer turned into an inverter, which must fail |
 | `make top-equivalence-layout`, `make top-equivalence-layout-fault` | the top's final netlist against its synthesized netlist, register by register, and the same with one output buffer turned into an inverter, which must fail |
 | `make unit-cells` | the top's cells by unit |
+| `make LEVEL=NAME clock-gating`, `make LEVEL=NAME clock-gating-fault` | registers gated and ungated by unit from the synthesized netlist, and the same on a record with a short line, which must fail |
 | `make model` | the protocol models (outside CI) |
 | `scripts/run_bench.sh` | all twelve testbench runs in Verilator |
 | `tools/four_state_bench.sh` | the same runs in the four-state simulator |
