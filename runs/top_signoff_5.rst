@@ -40,6 +40,12 @@ Causes, as far as read:
   the lanes' pins. The flow's fast-corner hold stage read these endpoints
   at +1.3 ps and did not repair them up to its 25 ps margin; sign-off reads
   them 20 ps lower, about what release 1.1's flow and sign-off differed by.
+  The layout tool's own timer, given sign-off's FF parasitics of this run
+  in place of its own extraction, reads the same endpoint at -18.5 ps (the
+  worst at -18.6 ps), so the gap lies in the extraction, not the timer:
+  sign-off extracts with the kit's via resistances, the flow with the
+  technology LEF's. The next step is a hold repair that reads parasitics
+  as sign-off extracts them.
 - Setup and slew. The route stage's timing repair started 390 ps short
   (at a crossbar stage), against 288 ps at the same stage of release 1.1's
   build, and left 144 pins over their limits, which the routed ECO did not
