@@ -16,8 +16,26 @@ set target [dict get $targets $::env(LEVEL)]
 set utilization_tolerance 0.02
 set macro_orients {R0 MY}
 
+# LISTED MISSES
+# A level may list a target that it misses, by name and with its reason,
+# in floorplan_listed_misses (its settings). Such an item prints MISS with
+# the reason and does not fail the check; a listed item that passes fails,
+# so that the list stays true. Items: utilization.
+set listed [expr {[info exists floorplan_listed_misses] ? $floorplan_listed_misses : {}}]
+set misses 0
+
 set failures 0
-proc check {ok text} {
+proc check {ok text {item ""}} {
+  if {$item ne "" && [dict exists $::listed $item]} {
+    if {$ok} {
+      puts "FAIL $text, but $item is listed as a miss: take it off the list"
+      incr ::failures
+    } else {
+      puts "MISS $text (listed: [dict get $::listed $item])"
+      incr ::misses
+    }
+    return
+  }
   if {$ok} {
     puts "PASS $text"
   } else {
@@ -75,7 +93,7 @@ set placed [expr {$cell_area / $core_area}]
 if {$wanted ne ""} {
   check [expr {abs($placed - $wanted) <= $utilization_tolerance}] \
     [format "placed utilization %.1f%% within %.0f points of %.0f%%" [expr {100 * $placed}] \
-      [expr {100 * $utilization_tolerance}] [expr {100 * $wanted}]]
+      [expr {100 * $utilization_tolerance}] [expr {100 * $wanted}]] utilization
 }
 
 # KEEP-OUTS
@@ -386,4 +404,8 @@ if {$failures} {
   puts "check_floorplan: $failures checks failed"
   exit 1
 }
-puts "check_floorplan: all checks passed"
+if {$misses} {
+  puts "check_floorplan: all checks passed but $misses listed misses"
+} else {
+  puts "check_floorplan: all checks passed"
+}

@@ -11,6 +11,8 @@ set utilization 0.58
 # 1.2). The lane's utilization at the floorplan is then 47%, not 58%.
 set lane_core_sites 2313
 set lane_core_rows 305
+# The floorplan check prints the placed utilization as a listed miss.
+set floorplan_listed_misses {utilization "release 1.2 keeps release 1.1's lane core, which the gated netlist fills to about 47%; on the outline derived at 58% the top did not route (runs/top_route_9.rst)"}
 set outline_aspect 6.0
 set lane_count 8
 set lane_channel 12.0           ;# um between lanes
