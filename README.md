@@ -171,7 +171,9 @@ Open:
   gated netlist (118.962 x 73.710 um) the top did not route even ungated.
   The lane fills it to 47.0% at the floorplan against the plan's 58%, and
   the project's utilization check fails on it (`make
-  check-utilization-lane`: 47.7% after scan stitching).
+  check-utilization-lane`: 47.7% after scan stitching). The floorplan
+  check in CI prints it as a listed miss with its reason
+  (`floorplan_listed_misses` in flow/lane/settings.tcl).
 - Host ingress and egress (5,585 registers on clk_host) get no gate from
   synthesis even where the top gates.
 
