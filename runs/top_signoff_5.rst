@@ -43,9 +43,14 @@ Causes, as far as read:
   The layout tool's own timer, given sign-off's FF parasitics of this run
   in place of its own extraction, reads the same endpoint at -18.5 ps (the
   worst at -18.6 ps), so the gap lies in the extraction, not the timer:
-  sign-off extracts with the kit's via resistances, the flow with the
-  technology LEF's. The next step is a hold repair that reads parasitics
-  as sign-off extracts them.
+  sign-off's extraction gives the cut layers the platform's via
+  resistances before it extracts. The same setting before the flow's own
+  extraction (a hook, tried from the route stage on) left the route
+  stage's figures and the hold stage's readings (+1.3 ps func, -11.6 ps
+  shift before repair) as they were, so the layout tool's extraction does
+  not take via resistance from the cut layers, and the change was not
+  kept. The next step is a hold repair that reads parasitics extracted as
+  sign-off extracts them.
 - Setup and slew. The route stage's timing repair started 390 ps short
   (at a crossbar stage), against 288 ps at the same stage of release 1.1's
   build, and left 144 pins over their limits, which the routed ECO did not
