@@ -123,6 +123,9 @@ def main():
     parser.add_argument("--slvt-max", type=float, default=25.0, help="percent of cells")
     parser.add_argument("--utilization", type=float, help="target utilization in percent")
     parser.add_argument("--utilization-tolerance", type=float, default=2.0, help="points")
+    parser.add_argument("--utilization-listed-miss", metavar="REASON",
+                        help="the utilization target is a listed miss: a miss prints MISS with this reason, "
+                             "and a utilization within the target fails, so that the list stays true")
     parser.add_argument("--channel-max", type=float, default=12.0, help="um between neighbouring blocks")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -167,9 +170,17 @@ def main():
             ratio, cell_area, core_area = utilization(design, sizes, site_height)
             lines.append(f"{name}: cell area {cell_area:.1f} um2, core less macros {core_area:.1f} um2")
             figures.append(f"utilization {100 * ratio:.1f}%")
-            if abs(100 * ratio - arguments.utilization) > arguments.utilization_tolerance:
-                problems.append(f"utilization {100 * ratio:.1f}%, target {arguments.utilization:g}% "
-                                f"within {arguments.utilization_tolerance:g} points")
+            text = (f"utilization {100 * ratio:.1f}%, target {arguments.utilization:g}% "
+                    f"within {arguments.utilization_tolerance:g} points")
+            missed = abs(100 * ratio - arguments.utilization) > arguments.utilization_tolerance
+            if arguments.utilization_listed_miss is None:
+                if missed:
+                    problems.append(text)
+            elif missed:
+                lines.append(f"MISS {text} (listed: {arguments.utilization_listed_miss})")
+                print(f"check_slvt: MISS {text} (listed: {arguments.utilization_listed_miss})")
+            else:
+                problems.append(f"{text} is met, but listed as a miss: take it off the list")
 
         # Channels
         # Neighbouring blocks in one row, ordered by x, leave channels between

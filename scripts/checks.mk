@@ -89,8 +89,13 @@ check-slvt-lane:
 check-slvt-top:
 	$(CHECK_SLVT) $(TOP_FINAL_DEF) --block smu_lane=$(LANE_FINAL_DEF) --report $(CHECKS_DIR)/slvt_smu_top.rpt
 
+# Release 1.2 keeps release 1.1's lane core, which the gated lane fills to
+# about 47%: the utilization target is a listed miss (the plan, Outline of
+# release 1.2).
+LANE_UTILIZATION_MISS = release 1.2 keeps release 1.1's lane core; on the outline derived at 58% the top did not route (runs/top_route_9.rst)
 check-utilization-lane:
-	$(CHECK_SLVT) $(LANE_START_DEF) --utilization 58 --report $(CHECKS_DIR)/utilization_smu_lane.rpt
+	$(CHECK_SLVT) $(LANE_START_DEF) --utilization 58 --utilization-listed-miss "$(LANE_UTILIZATION_MISS)" \
+	  --report $(CHECKS_DIR)/utilization_smu_lane.rpt
 
 # A copy of the stitched lane with its three most common cells in SLVT.
 check-slvt-fault:
