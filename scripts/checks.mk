@@ -97,10 +97,15 @@ check-utilization-lane:
 	$(CHECK_SLVT) $(LANE_START_DEF) --utilization 58 --utilization-listed-miss "$(LANE_UTILIZATION_MISS)" \
 	  --report $(CHECKS_DIR)/utilization_smu_lane.rpt
 
-# A copy of the stitched lane with its three most common cells in SLVT.
+# A copy of the stitched lane with its three most common RVT cells in SLVT,
+# counted on the DEF itself, since the cell mix follows the netlist (the
+# gated lane has fewer multiplexers).
 check-slvt-fault:
 	@mkdir -p $(CHECKS_DIR)/slvt_fault
-	sed -E 's/ (AO32x1|INVxp33|OA332x1)_ASAP7_75t_R / \1_ASAP7_75t_SL /' $(LANE_START_DEF) > $(CHECKS_DIR)/slvt_fault/smu_lane.def
+	cells=$$(grep -oE ' [A-Za-z0-9]+_ASAP7_75t_R ' $(LANE_START_DEF) | grep -v TAPCELL | sort | uniq -c | sort -rn | \
+	  head -3 | awk '{print $$2}' | sed 's/_ASAP7_75t_R$$//' | paste -sd'|'); \
+	echo "check-slvt-fault: $$cells to SLVT"; \
+	sed -E "s/ ($$cells)_ASAP7_75t_R / \1_ASAP7_75t_SL /" $(LANE_START_DEF) > $(CHECKS_DIR)/slvt_fault/smu_lane.def
 	if $(CHECK_SLVT) $(CHECKS_DIR)/slvt_fault/smu_lane.def --report $(CHECKS_DIR)/slvt_fault/slvt.rpt \
 	  > $(CHECKS_DIR)/slvt_fault/check.log; then \
 	  echo "check-slvt-fault: the check passed a lane with most cells in SLVT"; exit 1; fi
