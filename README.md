@@ -169,11 +169,12 @@ Open:
   the 136.2 mW that review finding R17 asks for.
 - The lane keeps release 1.1's outline: on the outline derived from the
   gated netlist (118.962 x 73.710 um) the top did not route even ungated.
-  The lane fills it to 47.0% at the floorplan against the plan's 58%, and
-  the project's utilization check fails on it (`make
-  check-utilization-lane`: 47.7% after scan stitching). The floorplan
-  check in CI prints it as a listed miss with its reason
-  (`floorplan_listed_misses` in flow/lane/settings.tcl).
+  The lane fills it to 47.0% at the floorplan against the plan's 58%
+  (47.7% after scan stitching). The target stays 58%: the floorplan check
+  in CI and `make check-utilization-lane` print the figure as a listed
+  miss with its reason (`floorplan_listed_misses` in
+  flow/lane/settings.tcl, `LANE_UTILIZATION_MISS` in scripts/checks.mk),
+  and fail if it is ever met while listed.
 - Host ingress and egress (5,585 registers on clk_host) get no gate from
   synthesis even where the top gates.
 
