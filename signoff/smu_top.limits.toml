@@ -70,6 +70,11 @@ load_ff = 5.0
 figure = "bench_lane_beats_per_cycle"
 min = 0.3
 
+# The same target on 64-byte WRITEs of eight words in eight beats (words o, o+4, ... o+28).
+[[goal]]
+figure = "bench_strided_lane_beats_per_cycle"
+min = 0.3
+
 # OUTLINE
 # The 6:1 die that eight lanes at 58% starting utilization and channels of
 # at most 12 um give, fixed at RTL freeze.
