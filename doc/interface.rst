@@ -68,6 +68,8 @@ Opcode   Name        Data codewords after the header
 other    (unknown)   none; answered with opcode 15 and the error flag
 =======  ==========  ====================================================
 
+Fields that an opcode does not use are ignored.
+
 ``host_in_data`` is taken when ``host_in_valid`` and ``host_in_ready`` are
 both high at a clk_host edge. The unit never splits or reorders packets.
 
@@ -83,9 +85,10 @@ COMMIT
   Closes the open transaction and opens the next one. Every line of the
   closed transaction is merged when its dirty count is below the flip
   threshold and flipped otherwise. The response is sent once the last line
-  of the transaction has retired, or at once for an empty transaction. One
-  commit is in flight at a time: a COMMIT that arrives while another is in
-  flight is held until that one's response has been sent.
+  of the transaction has retired or, for an empty transaction, as soon as
+  the COMMIT is taken, without waiting for any lane. One commit is in
+  flight at a time: a COMMIT that arrives while another is in flight is
+  held until that one's response has been sent.
 
 READ
   Returns the line as the host would see it after every open and in-flight
@@ -106,7 +109,7 @@ Bits       Field
 =========  ==============================================================
 [3:0]      the request's opcode (15 for an unknown one)
 [11:4]     tag
-[21:12]    line
+[21:12]    line, copied from the request's [21:12]
 [22]       error: a codeword failed its check or a PLB tag mismatched
            (READ, COMMIT), the address is unknown (CFG), or the opcode
            is unknown
@@ -136,6 +139,8 @@ READ of a line whose merge or flip is in   Returns the committed words, as if th
 flight                                     retired. Whether it reads home before or after
                                            the merge's write is free, since both give the
                                            same line.
+CFG_READ of a pointer of a line whose      Returns the pointer before or after the swap.
+flip is in flight                          Which one is free.
 WRITE to a line whose merge or flip has    The WRITE is held (host_in_ready falls) until
 not retired                                that line retires, then proceeds.
 WRITE to a line whose PLB slot is pinned   The WRITE is held until every READ that pinned
@@ -175,13 +180,17 @@ Address   Name              Access  Reset        Contents
 0x03      status            RO                   [6:0] PLB slots in use, [11:8] open
                                                  transaction epoch, [12] commit in flight,
                                                  [13] table sweep running
-0x04      codeword_errors   RW      0            [31:0]: codewords that failed their check;
+0x04      codeword_errors   RW      0            [31:0]: failing codewords among the 32
+                                                 that a READ returns or a merge writes;
                                                  any write clears it
-0x05      tag_errors        RW      0            [31:0]: PLB tag mismatches; a write clears
+0x05      tag_errors        RW      0            [31:0]: READs and merges that met a PLB
+                                                 tag mismatch; a write clears
 0x06      refused_writes    RW      0            [31:0]: refused WRITEs; a write clears
 0x07      inject            RW      0            [0]: invert tag bit 0 of the next PLB write;
                                                  clears itself once used
 ========  ================  ======  ===========  ==========================================
+
+Bits outside each field, and status bits 7 and 14 to 63, read as 0.
 
 Pointers are not reset. They must be loaded by CONFIG after power-up and
 before the line is first used.
@@ -198,13 +207,13 @@ Media link
 
 Each lane has one link on clk_media. A flit moves when ``tx_valid`` (or
 ``rx_valid``) is high at a clk_media edge. Both directions use credits of
-one flit. A receiver returns one credit by a one-cycle pulse on its credit
-output. After ``rst_media_n`` is released both ends start with zero
-credits, and each receiver then returns one credit for every flit buffer
-it has. The unit's receiver has 8. A receiver returns no credit before the
-fifth clk_media edge after the release, because the other end's credit
-counter is held until its reset synchronizer has passed four edges. ``tx_valid`` may be low
-between the flits of a frame.
+one flit. A receiver returns one credit for each clk_media edge at which
+its credit output is high. After ``rst_media_n`` is released both ends
+start with zero credits, and each receiver then returns one credit for
+every flit buffer it has. The unit's receiver has 8. A receiver returns no
+credit before the fifth clk_media edge after the release, because the other
+end's credit counter is held until its reset synchronizer has passed four
+edges. ``tx_valid`` may be low between the flits of a frame.
 
 Every frame starts with a header flit. Header bits [3:0] give the frame's
 kind, [16:4] the pointer and [32:17] a 16-bit request identifier. The rest
@@ -225,7 +234,9 @@ The back end answers requests in the order it receives them. The unit
 sets identifier bits [4:0] to the merge slot (a READ holds a slot too),
 [7:5] to the core-reset generation and [15:8] to zero. The generation is
 counted on clk_media and steps each time ``rst_core_n`` is asserted, so it
-survives a core reset. A returned frame whose generation is not the
+survives a core reset. A core reset asserted while rst_media_n is
+asserted, or within 12 clk_media cycles of its release, leaves the
+generation at 0 or 1. A returned frame whose generation is not the
 current one is taken off the link and dropped, and its credits are
 returned. The generation wraps after eight core resets, so the back end
 must answer every read request before the eighth core reset that follows
@@ -274,10 +285,15 @@ rst_core_n      The open transaction, the PLB contents and every merge not yet
                 sweep clears the mask and slot fields of all 1024 entries in
                 128 clk_host cycles, keeping the pointers, with host_in_ready
                 low. Host framing and the media links keep running.
+                flip_threshold, the three counters and inject return to their
+                reset values, and the open transaction epoch in status to 0.
 rst_media_n     Both ends of every media link restart their framing and
                 credits. Every merge that has not been acknowledged starts
                 again from its home read once the reset ends, and so does
                 every READ waiting for home data. Nothing else is lost.
+                Whether a merge whose acknowledgement was still in the
+                receive buffer starts again is free, since its line ends the
+                same.
 rst_host_n      Host framing and egress restart. A packet partly received is
                 dropped, and responses not yet sent are lost. Transactions,
                 merges and the table are kept.
@@ -368,6 +384,8 @@ rsp_tag[7:0]             out     read header: the READ's tag
 rsp_line[9:0]            out     read header and retire
 rsp_error                out     read header and retire: a check failed
 rsp_error_count[5:0]     out     read header and retire: failing codewords
+                                 among the 32 that the READ returns or the
+                                 merge writes
 rsp_tag_error            out     read header and retire: a PLB tag mismatched
 rsp_slot[5:0]            out     read header: pinned slot; retire: slot freed
 rsp_pin                  out     read header: rsp_slot is to be unpinned
