@@ -334,15 +334,18 @@ before a line is used.
    * - Reset alone
      - What the ports show
    * - rst_core_n
-     - host_in_ready falls at once and stays low through the table sweep,
-       128 clk_host cycles after the release. Complete requests queued in
+     - host_in_ready falls at once and is low at the first 130 clk_host
+       edges after the release (synchronizer and the 128-cycle sweep). Complete requests queued in
        the ingress, the open transaction, the PLB and every unacknowledged
        merge are lost, and their responses never come. A home line holds
        its old or its new words, never a mix. A response cut while it leaves
        on host_out_data is completed with fill codewords (data zero, check
        byte 0xFF). A write frame that the reset cuts on a media link is
        ended as aborted. The host framing and the media links keep running,
-       and the core-reset generation steps.
+       and the core-reset generation steps. flip_threshold, the three
+       counters and inject return to their reset values, and the open
+       transaction epoch in status to 0, so a flip threshold other than the
+       reset value must be written again after every core reset.
    * - rst_media_n
      - mediaN_tx_valid and mediaN_rx_credit are low during the reset. Both
        ends then start with zero credits, and the unit returns its eight
@@ -358,9 +361,9 @@ before a line is used.
 The media back end must:
 
 - reset its end of every link with rst_media_n, start with zero credits
-  after the reset and return one credit for each flit buffer it has, by a
-  one-cycle pulse on mediaN_tx_credit, none before the fifth clk_media
-  edge after the release,
+  after the reset and return one credit for each flit buffer it has, one
+  for each clk_media edge at which mediaN_tx_credit is high, none before
+  the fifth clk_media edge after the release,
 - send no more flits than the credits it holds,
 - answer requests in the order it receives them, a read with a header that
   echoes the identifier and pointer and then eight data flits, and echo the
@@ -578,13 +581,35 @@ Performance
 With all eight lanes busy on hazard-free 64-byte writes the slowest lane
 merges 0.314 beats per core cycle (0.312 with a strided word pattern),
 against the target of 0.3 (the bench's workload run, as both levels'
-sign-off runs record it). This was measured with the back end answering
-every read request and write frame 16 clk_media cycles (32 ns) after the
-request's last flit. One commit is in flight at a time, so the back end's
-latency is in the loop of this figure.
+sign-off runs record it). This was measured with 32 lines a transaction,
+four in each lane, and with the back end answering every read request and
+write frame 16 clk_media cycles (32 ns) after the request's last flit. One
+commit is in flight at a time, so both the transaction size and the back
+end's latency are in the loop of this figure.
+
+Smaller transactions merge less. With contiguous 64-byte WRITEs and the
+back end at 16 clk_media cycles, the slowest lane gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Lines a transaction
+     - Merged beats per core cycle
+   * - 8
+     - 0.116
+   * - 16
+     - 0.203
+   * - 24
+     - 0.279
+   * - 32
+     - 0.325
+
+The target is therefore met at 32 lines a transaction and missed at 24.
 
 The back end must answer within 17 clk_media cycles (34 ns) of the last
-flit of a request for the target to hold. The workload run gives 0.305 at
+flit of a request for the target to hold at 32 lines a transaction. The
+workload run gives 0.305 at
 17 cycles and 0.297 at 18, and stays below 0.3 from 20 cycles on (0.216 at
 40). The runs are in runs/latency_1.rst.
 
