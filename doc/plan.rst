@@ -240,15 +240,20 @@ eight data codewords, and its line later merges as 16 beats.
 
 The core side of ingress sets the rate at 0.40. A COMMIT header costs one
 more item for each transaction, so eight lines per transaction give
-16 x 8 / (41 x 8) = 0.39. A line of w dirty words costs 1 + w/2 items, which
-keeps lines of up to 10 dirty words above 0.3 (11 words give 0.29).
+16 x 8 / (41 x 8) = 0.39 at the ingress. One commit is in flight at a time,
+which this budget does not count, and a transaction's merges start only
+once the previous commit has been answered. With the back end at 16
+clk_media cycles, eight lines per transaction therefore give about 0.12.
+A line of w dirty words costs 1 + w/2 items at the ingress. In the design
+ten contiguous dirty words give 0.281 (32 lines a transaction, back end at
+16 clk_media cycles), below the target.
 
 On the media link a merge sends a read request flit and a nine-flit write
 frame, and receives nine read flits and a one-flit acknowledgement. At 0.40
 a lane's link is busy half the time in each direction.
 
-A lane at 0.40 retires a line every 40 core cycles. With 16 merge slots it
-keeps that rate while a merge takes less than 16 x 40 = 640 core cycles from
+A lane at 0.40 retires a line every 40 core cycles. With its 8 merge slots it
+keeps that rate while a merge takes less than 8 x 40 = 320 core cycles from
 its command to its acknowledgement, which bounds the back end's read and
 persist latency for full throughput.
 
