@@ -247,11 +247,11 @@ are in formal/README.rst.
        home read that the back end answers only after the eighth is taken
        for a current one.
      - moderate
-     - None in the RTL. The interface specification bounds the back end's
-       answer time to fewer than eight core resets, or asks for a media
-       reset. A count of owed answers kept on clk_media would remove the
-       bound (open).
-     - ``make model`` (cx_generation_wrap)
+     - Each lane counts the answers owed on clk_media. A core reset marks
+       every answer then owed as stale, and only a media reset clears the
+       counts, so the back end's answer time is not bounded.
+     - ``make model`` (cx_generation_wrap), reset_core (a read answer and
+       a write acknowledgement each held across eight core resets)
    * - M3
      - A READ holds a merge slot but its home read has not left when a
        later WRITE, COMMIT and merge of the same line write home first, so

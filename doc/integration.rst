@@ -373,14 +373,9 @@ The media back end must:
 
 Identifier bits [7:5] carry the core-reset generation, which steps at every
 assertion of rst_core_n. After a core reset the back end may still return
-answers to older requests, read data and acknowledgements alike, and the
-unit takes them off the link, drops them and returns their credits. The
-generation has three bits and wraps after eight core resets, so an answer
-must reach the unit before the eighth core reset that follows its request.
-This bound is a count of resets, not a time. Where the chip can issue core
-resets faster than the back end answers, it must reset the media links with
-rst_media_n before the eighth, which clears the generation and restarts
-every merge from its home read.
+answers to older requests, read data and acknowledgements alike, after any
+number of further core resets. The unit takes them off the link, drops them
+and returns their credits (interface specification, Media link).
 
 The host front end resets its end of the host link with rst_host_n, packs
 requests by codeword and takes responses in completion order, matched by

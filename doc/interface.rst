@@ -221,15 +221,18 @@ rx            2 ack      header alone (identifier echoed), sent once
                          the write frame is in persistent media
 ============  =========  ==============================================
 
-The back end answers requests in the order it receives them. The unit
+The back end answers requests in the order it receives them, once for
+each read request and each write frame that is not aborted. The unit
 sets identifier bits [4:0] to the merge slot (a READ holds a slot too),
 [7:5] to the core-reset generation and [15:8] to zero. The generation is
-counted on clk_media and steps each time ``rst_core_n`` is asserted, so it
-survives a core reset. A returned frame whose generation is not the
-current one is taken off the link and dropped, and its credits are
-returned. The generation wraps after eight core resets, so the back end
-must answer every read request before the eighth core reset that follows
-it, or be reset with rst_media_n.
+counted on clk_media and steps each time ``rst_core_n`` is asserted.
+
+Each lane also counts on clk_media the answers that the back end still
+owes, and only ``rst_media_n`` clears that count. Every answer owed when
+``rst_core_n`` is asserted is stale, however many core resets pass before
+it arrives. A stale answer, or one whose generation is not the current
+one, is taken off the link and dropped, and its credits are returned. A
+lane that is owed 255 answers sends nothing until one arrives.
 
 ``tx_last`` high while ``tx_valid`` is low ends the open write frame as
 aborted. The back end must discard an aborted frame whatever its length.

@@ -472,7 +472,7 @@ assertion is therefore completed or not started.
    * - rst_core_n
      - clk_media
      - each lane
-     - generation counter, abort of a cut write frame
+     - generation counter, stale answer count, abort of a cut write frame
    * - rst_media_n
      - clk_media
      - each lane

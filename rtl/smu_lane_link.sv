@@ -1,4 +1,4 @@
-// Media side of the lane: receiver with its flit buffers, credits, framing and the generation count.
+// Media side of the lane: receiver with its flit buffers, credits, framing, owed answers and the generation count.
 module smu_lane_link (
   input  logic         clk_media,
   input  logic         media_run,          // both views of the media reset released
@@ -42,6 +42,11 @@ module smu_lane_link (
   localparam int RX_BUFFERS = 8;
 
   logic         core_seen_n;
+  logic [7:0]   answers_owed;       // answers the back end still owes
+  logic [7:0]   answers_stale;      // of those, owed from before a core reset
+  logic [7:0]   answers_owed_next;
+  logic         answer_sent;
+  logic         answer_arrives;
 
   logic [287:0] rx_buffer [RX_BUFFERS];
   logic [RX_BUFFERS-1:0] rx_header_flag;
@@ -69,7 +74,7 @@ module smu_lane_link (
 
   // GENERATION
   // Counted here so that it survives a core reset. It steps once for every
-  // assertion of rst_core_n, which marks every frame already requested as stale.
+  // assertion of rst_core_n and goes out in every request identifier.
   always_ff @(posedge clk_media) begin
     if (!media_sync_n) begin
       core_seen_n <= 1'b0;
@@ -80,9 +85,30 @@ module smu_lane_link (
     end
   end
 
+  // OWED ANSWERS
+  // The back end answers every read request and every complete write frame
+  // once, in order. While the core reset is seen on clk_media, every answer
+  // then owed is marked stale, and that many headers are dropped next. Only
+  // a media reset clears the counts, so the generation wrapping after eight
+  // core resets cannot bring a stale answer back.
+  assign answer_sent       = send_request || (send_write && write_last);
+  assign answer_arrives    = media_rx_valid && rx_header;
+  assign answers_owed_next = answers_owed + 8'(answer_sent) - 8'(answer_arrives);
+
+  always_ff @(posedge clk_media) begin
+    if (!media_run) begin
+      answers_owed  <= '0;
+      answers_stale <= '0;
+    end else begin
+      answers_owed <= answers_owed_next;
+      if (!core_media_sync_n) answers_stale <= answers_owed_next;
+      else if (answer_arrives && answers_stale != 8'd0) answers_stale <= answers_stale - 8'd1;
+    end
+  end
+
   // RECEIVE FRAMING
   assign rx_header = !rx_in_frame;
-  assign rx_stale  = media_rx_data[MEDIA_ID_LSB+7:MEDIA_ID_LSB+5] != generation;
+  assign rx_stale  = answers_stale != 8'd0 || media_rx_data[MEDIA_ID_LSB+7:MEDIA_ID_LSB+5] != generation;
   assign rx_drop   = !core_run || (rx_header ? rx_stale : rx_drop_frame);
   assign rx_keep   = media_rx_valid && !rx_drop;
 
@@ -138,8 +164,9 @@ module smu_lane_link (
 
   // TRANSMIT ARBITER
   // Read requests go first between frames, and a write frame, once started,
-  // owns the link until its last flit.
-  assign tx_can_send  = core_run && tx_credits != 8'd0;
+  // owns the link until its last flit. Nothing is sent while the owed count
+  // is full, so that it never wraps.
+  assign tx_can_send  = core_run && tx_credits != 8'd0 && answers_owed != 8'hff;
   assign send_request = tx_can_send && !tx_in_write && request_valid;
   assign send_write   = tx_can_send && write_valid && (tx_in_write || !request_valid);
   assign request_pop  = media_run && send_request;

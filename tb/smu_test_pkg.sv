@@ -861,6 +861,82 @@ package smu_test_pkg;
       recover_core(0, probe, "read answer held across seven core resets");
     endtask
 
+    // An answer held across eight core resets, each after the previous sweep,
+    // then a new home read of the same lane with the same identifier. The
+    // old answer, read data or a write acknowledgement, comes first and must
+    // be dropped.
+    localparam int SWEEP_CYCLES = 600;
+
+    task held_answer_wrap(int lane, bit acknowledgement);
+      smu_request second;
+      int requests;
+      int frames;
+      int held;
+      string what;
+      what = acknowledgement ? "write acknowledgement" : "read answer";
+      requests = env.media[lane].read_requests;
+      frames   = env.media[lane].write_frames;
+      if (acknowledgement) begin
+        env.media[lane].hold_acks = 1;
+        write(lane_line(lane, 0), 32'h0000_0f00);
+        commit();
+        wait_start = env.cycle;
+        while ((env.media[lane].write_frames == frames) && !expired(wait_start, 5000, "first write frame"))
+          @(negedge vif.clk_core);
+        requests = env.media[lane].read_requests;
+      end else begin
+        env.media[lane].hold_reads = 1;
+        read(lane_line(lane, 0));
+        wait_start = env.cycle;
+        while ((env.media[lane].read_requests == requests) && !expired(wait_start, 5000, "first home read"))
+          @(negedge vif.clk_core);
+        requests++;
+      end
+      held = env.media[lane].request_slot.size() - 1;
+
+      for (int k = 0; k < 8; k++) begin
+        reset_pulse(1, 0, 0, reset_cycles, 0.2);
+        cycles(SWEEP_CYCLES);
+      end
+
+      if (acknowledgement) begin
+        write(lane_line(lane, 1), 32'h00f0_0000);
+        second = new_request(OP_COMMIT, 0);
+      end else begin
+        second = new_request(OP_READ, lane_line(lane, 1));
+      end
+      send(second);
+      wait_start = env.cycle;
+      while ((env.media[lane].read_requests == requests) && !expired(wait_start, 5000, "second home read"))
+        @(negedge vif.clk_core);
+      env.check(env.media[lane].request_slot[held] == env.media[lane].request_slot[held + 1],
+                $sformatf("lane %0d: held %s for slot %0d, new home read for slot %0d, so the identifiers differ",
+                          lane, what, env.media[lane].request_slot[held], env.media[lane].request_slot[held + 1]));
+
+      env.media[lane].hold_acks  = 0;
+      env.media[lane].hold_reads = 0;
+      wait_done(second, 5000, $sformatf("lane %0d after eight core resets", lane));
+      probe = lane_line(0, 0);
+      recover_core(0, probe, $sformatf("%s held across eight core resets", what));
+    endtask
+
+    task test_reset_core_wrap();
+      per_lane = 2;
+      pool.delete();
+      for (int n = 0; n < LANES; n++) begin
+        pool.push_back(line_at(n, 11));
+        pool.push_back(line_at(n, 65));
+      end
+      load_pointers(pool);
+      settle("pointers loaded");
+      env.idle_percent  = 0;
+      env.gap_percent   = 0;
+      env.stall_percent = 0;
+      for (int n = 0; n < LANES; n++) env.media[n].latency = 10;
+      held_answer_wrap(7, 0);
+      held_answer_wrap(6, 1);
+    endtask
+
     // Core resets around a flip's commit response: once the response has
     // left, the line must read back committed after the sweep. A flip without
     // a reset first gives the time from acknowledgement to response.
@@ -1865,9 +1941,15 @@ package smu_test_pkg;
           finish_run(500);
         end
         "reset_core": begin
-          env.deadline = 45000;
+          env.deadline = 60000;
           test_reset_core();
+          test_reset_core_wrap();
           finish_run(150);
+        end
+        "reset_core_wrap": begin
+          env.deadline = 25000;
+          test_reset_core_wrap();
+          finish_run(10);
         end
         "reset_media": begin
           env.deadline = 40000;

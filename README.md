@@ -204,9 +204,6 @@ Known limits:
   to 17 clk_media cycles (34 ns) from a request's last flit to its answer:
   0.305 at 17, 0.297 at 18 (doc/integration.rst, Performance;
   runs/latency_1.rst).
-- A core reset's 3-bit generation bounds how long the back end may take to
-  answer a READ of an older generation: before the eighth core reset that
-  follows its request (doc/integration.rst, Resets).
 - The SRAMs have typical-only models, so every timing, power and drop
   figure that rests on them is an estimate.
 - The top's share of the clock insertion meets its 420 ps by 1.1 ps, and
