@@ -449,7 +449,7 @@ package smu_test_pkg;
         for (int i = 0; i < depth; i++) begin
           for (int n = 0; n < LANES; n++) begin
             bit [31:0] mask;
-            mask = strided ? 32'h0101_0101 : (32'hff << (8 * env.random.range(0, 3)));
+            mask = strided ? (32'h1111_1111 << env.random.range(0, 3)) : (32'hff << (8 * env.random.range(0, 3)));
             write(line_at(n, depth * group + i), mask);
           end
         end
