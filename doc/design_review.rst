@@ -51,8 +51,8 @@ First review
        the bank is the beat mod 4. Four writes and four reads per line on one
        bank give 0.25 merged beats per cycle per lane.
      - serious
-     - Beat b of slot s is in bank (b + s) mod 4, slots are handed out in
-       rotation, and writes and read-modify-writes are in the PLB budget.
+     - Beat b of slot s is in bank (s + b + b/4) mod 4, slots are handed out
+       in rotation, and writes and read-modify-writes are in the PLB budget.
      - strided
    * - R5
      - A READ response had no room for a tag or error flag. With responses

@@ -272,12 +272,19 @@ word. At the ingress rate of one line per five core cycles:
      - 1.6 per cycle, spread over all four banks, 40%
    * - words 0, 4, ... 28 (8 beats)
      - 16
-     - 3.2 per cycle. Even beats fall in banks s and s + 2, and the pair
-       alternates as slots rotate, so each bank sees 0.8 per cycle.
+     - 3.2 per cycle. The even beats of a line fall twice in each bank,
+       so each bank sees 0.8 per cycle.
    * - same, with bank = b mod 4
      - 16
      - banks 0 and 2 only, 1.6 per cycle each, which caps the lane at
-       0.25. This is why the mapping below adds the slot.
+       0.25. This is why the mapping below adds the slot and b/4.
+
+The crossbar sends the PLB one write per core cycle. When both words of an
+item close beats of their own in a fresh slot, and the two beats lie in
+different banks, that write carries both beats and the two banks are
+written in the same cycle, so the strided pattern above keeps one item per
+core cycle. An item whose two beats share a bank, or whose first word
+completes a beat begun by the item before, takes one cycle per beat.
 
 Memories
 --------
@@ -317,11 +324,12 @@ The data macro holds its 128 data bits. The 34-bit macro holds the 16 check
 bits and an 18-bit tag {epoch, line, beat} that the lane compares on every
 shadow read.
 
-Beat b of slot s is stored in bank (b + s) mod 4 at address 4s + b/4 (integer
-division). The four beats of a slot in one bank take the four addresses
-4s to 4s + 3, so 64 slots fill the 256 rows. Slot 0 keeps beats 0, 4, 8 and
-12 in bank 0, slot 1 keeps them in bank 1, and so on, so a strided word
-pattern moves to the next bank with each new slot.
+Beat b of slot s is stored in bank (s + b + b/4) mod 4 at address 4s + b/4
+(integer division). The four beats of a slot in one bank take the four
+addresses 4s to 4s + 3, so 64 slots fill the 256 rows. Slot 0 keeps beats
+0, 7, 10 and 13 in bank 0, and beats 0, 4, 8 and 12 in banks 0, 1, 2 and 3.
+A strided word pattern therefore uses all four banks within one line, and
+moves to the next bank with each new slot.
 
 Every macro is placed R0 or MY, because a FinFET macro cannot be turned by
 90 degrees. Its pins are on one long edge (M4, the west edge in R0), which

@@ -21,6 +21,9 @@ module smu_plb
   input  logic [9:0]                     write_line,
   input  logic [3:0]                     write_epoch,
   input  logic [1:0]                     write_halves,     // codewords of the beat carried
+  input  logic                           write_pair,       // a second beat of a fresh slot in another bank
+  input  logic [3:0]                     write_pair_beat,
+  input  logic                           write_pair_swap,  // its codeword goes to the other half
   input  logic                           write_fresh,      // the WRITE allocated the slot
   input  logic [BEAT_BITS-1:0]           write_data,
   input  logic                           write_last,       // last beat of a WRITE
@@ -55,6 +58,12 @@ module smu_plb
 
   localparam int BANKS       = 4;
   localparam int QUEUE_DEPTH = SHD_CREDITS;
+
+  // Beat b of slot s is in bank (s + b + b / 4) mod 4. The b / 4 term spreads every fourth
+  // beat of a line over all four banks. The crossbar pairs beats by the same rule.
+  function automatic logic [1:0] bank_of(input logic [SLOT_BITS-1:0] slot, input logic [3:0] beat);
+    return slot[1:0] + beat[1:0] + beat[3:2];
+  endfunction
 
   typedef enum logic [1:0] {
     ENGINE_WRITE,
@@ -108,7 +117,7 @@ module smu_plb
     logic [QUEUE_DEPTH-1:0][1:0]           next_bank;
     logic [1:0]                            push_bank;
 
-    assign push_bank = request_slot_mid[lane][1:0] + request_beat_mid[lane][1:0];
+    assign push_bank = bank_of(request_slot_mid[lane], request_beat_mid[lane]);
 
     always_comb begin
       next_valid = entry_valid;
@@ -164,6 +173,11 @@ module smu_plb
   logic [BEAT_BITS-1:0] engine_data;
   logic                 engine_last;
   logic [1:0]           engine_bank;
+  logic                 engine_pair;
+  logic [3:0]           engine_pair_beat;
+  logic [1:0]           engine_pair_bank;
+  logic [BANKS-1:0]     engine_swap;      // that bank writes the data with its halves exchanged
+  logic [1:0]           write_pair_bank;
   logic [7:0]           engine_address;
   logic                 engine_access;
   logic                 engine_writing;
@@ -179,6 +193,7 @@ module smu_plb
   assign engine_access  = engine_writing | (engine_valid & (engine_phase == ENGINE_READ));
   assign write_ready    = ~engine_valid | (engine_phase == ENGINE_WRITE);
   assign write_accept   = write_valid & write_ready;
+  assign write_pair_bank = bank_of(write_slot, write_pair_beat);
 
   // A WRITE fills every beat that it touches, so only a half beat of a slot that an earlier
   // WRITE owns can hold a partner word. It is read, merged and rewritten. The other half of
@@ -207,16 +222,24 @@ module smu_plb
     merged_data[143:72] = engine_halves[1] ? engine_data[143:72] : bank_beat[engine_bank][143:72];
   end
 
+  // A pair stores its second beat in another bank in the same cycle. Pairs come only for a
+  // fresh slot, so they never need a read-modify-write.
   always_ff @(posedge clk) begin
     if (write_accept) begin
       engine_slot   <= write_slot;
       engine_beat   <= write_beat;
-      engine_bank   <= write_slot[1:0] + write_beat[1:0];
+      engine_bank   <= bank_of(write_slot, write_beat);
       engine_line   <= write_line;
       engine_epoch  <= write_epoch;
       engine_halves <= write_halves;
       engine_data   <= write_data;
       engine_last   <= write_last;
+      engine_pair   <= write_pair;
+      engine_pair_beat <= write_pair_beat;
+      engine_pair_bank <= write_pair_bank;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        engine_swap[bank] <= write_pair & write_pair_swap & (write_pair_bank == 2'(bank));
+      end
     end else if (engine_phase == ENGINE_MERGE) begin
       engine_halves <= 2'b11;
       engine_data   <= merged_data;
@@ -228,7 +251,8 @@ module smu_plb
   assign write_done_last = engine_writing & engine_last;
 
   // READ ARBITER
-  // The write engine owns its bank outright. Lanes share what is left in rotation.
+  // The write engine owns its bank outright, and both banks of a pair. Lanes share what is
+  // left in rotation.
   logic [BANKS-1:0][LANES-1:0] grant;
   logic [BANKS-1:0][2:0]       rotation;
   logic [BANKS-1:0]            bank_enable;
@@ -243,11 +267,15 @@ module smu_plb
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic [LANES-1:0] lane_request;
     logic             engine_claim;
+    logic             pair_claim;
+    logic [BEAT_BITS-1:0] bank_write_data;
+    logic [PLB_TAG_BITS-1:0] bank_write_tag;
     logic [2:0]       grant_lane;
     logic             grant_any;
     logic [7:0]       grant_address;
 
-    assign engine_claim = engine_access & (engine_bank == 2'(bank));
+    assign pair_claim   = engine_writing & engine_pair & (engine_pair_bank == 2'(bank));
+    assign engine_claim = (engine_access & (engine_bank == 2'(bank))) | pair_claim;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_request
       assign lane_request[lane] = head_valid[lane] & (head_bank[lane] == 2'(bank));
@@ -277,7 +305,13 @@ module smu_plb
 
     assign bank_enable[bank]  = engine_claim | grant_any;
     assign bank_write[bank]   = engine_claim & engine_writing;
-    assign bank_address[bank] = engine_claim ? engine_address : grant_address;
+    assign bank_address[bank] = pair_claim ? {engine_slot, engine_pair_beat[3:2]}
+                                : engine_claim ? engine_address : grant_address;
+
+    // The second beat of a pair takes no injected tag error, which spoils only the first
+    // beat that a WRITE stores.
+    assign bank_write_data = engine_swap[bank] ? {engine_data[71:0], engine_data[143:72]} : engine_data;
+    assign bank_write_tag  = pair_claim ? {engine_epoch, engine_line, engine_pair_beat} : engine_tag;
 
     // MACROS
     smu_sram_plb_data u_data (
@@ -285,7 +319,7 @@ module smu_plb
       .enable       (bank_enable[bank]),
       .write_enable (bank_write[bank]),
       .address      (bank_address[bank]),
-      .write_data   ({engine_data[135:72], engine_data[63:0]}),
+      .write_data   ({bank_write_data[135:72], bank_write_data[63:0]}),
       .read_data    (macro_data[bank])
     );
 
@@ -294,7 +328,7 @@ module smu_plb
       .enable       (bank_enable[bank]),
       .write_enable (bank_write[bank]),
       .address      (bank_address[bank]),
-      .write_data   ({engine_tag, engine_data[143:136], engine_data[71:64]}),
+      .write_data   ({bank_write_tag, bank_write_data[143:136], bank_write_data[71:64]}),
       .read_data    (macro_check[bank])
     );
 

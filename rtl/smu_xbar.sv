@@ -50,6 +50,9 @@ module smu_xbar
   output logic [9:0]                       plb_write_line,
   output logic [3:0]                       plb_write_epoch,
   output logic [1:0]                       plb_write_halves,
+  output logic                             plb_write_pair,
+  output logic [3:0]                       plb_write_pair_beat,
+  output logic                             plb_write_pair_swap,
   output logic                             plb_write_fresh,
   output logic [BEAT_BITS-1:0]             plb_write_data,
   output logic                             plb_write_last,
@@ -466,8 +469,11 @@ module smu_xbar
 
   // BEAT ASSEMBLY
   // Words arrive in ascending order, so the words of one beat are adjacent. A beat goes to
-  // the PLB once it holds every word that the WRITE's mask gives it. An item that closes two
-  // beats is taken in two cycles.
+  // the PLB once it holds every word that the WRITE's mask gives it. An item whose two words
+  // each close a beat of their own in a fresh slot goes as a pair, when the two beats lie in
+  // different banks (beat b of a slot lies in bank b + b / 4, plus the slot, mod 4). The first
+  // word then sits in its own half of the data and the second in the other half. Any other
+  // item that closes two beats is taken in two cycles.
   logic                 accumulator_valid;
   logic [3:0]           accumulator_beat;
   logic [1:0]           accumulator_halves;
@@ -483,6 +489,10 @@ module smu_xbar
   logic [BEAT_BITS-1:0] after0_data;
   logic                 emit;
   logic                 emit_twice;
+  logic                 emit_pair;
+  logic                 pair_allowed;
+  logic [3:0]           pair_beat;
+  logic                 pair_swap;
   logic [3:0]           emit_beat;
   logic [1:0]           emit_halves;
   logic [BEAT_BITS-1:0] emit_data;
@@ -497,6 +507,8 @@ module smu_xbar
   assign output_free  = ~plb_write_valid | plb_write_ready;
   assign context_slot  = (state == REQUEST_DECIDE) ? chosen_slot : write_slot;
   assign context_fresh = (state == REQUEST_DECIDE) ? ~hit_any_q : write_fresh;
+  assign pair_allowed  = context_fresh & ~accumulator_valid
+                         & (2'(head_index0[2:1] + head_index0[4:3]) != 2'(head_index1[2:1] + head_index1[4:3]));
 
   always_comb begin
     step_valid  = accumulator_valid;
@@ -505,6 +517,9 @@ module smu_xbar
     step_data   = accumulator_data;
     emit        = 1'b0;
     emit_twice  = 1'b0;
+    emit_pair   = 1'b0;
+    pair_beat   = '0;
+    pair_swap   = 1'b0;
     emit_beat   = '0;
     emit_halves = '0;
     emit_data   = '0;
@@ -542,7 +557,13 @@ module smu_xbar
       if (head_index1[0]) step_data[143:72] = head_word[143:72];
       else step_data[71:0] = head_word[143:72];
       if (step_halves == request_mask[{step_beat, 1'b0} +: 2] || head_last) begin
-        if (emit) begin
+        if (emit && pair_allowed) begin
+          emit_pair  = 1'b1;
+          pair_beat  = step_beat;
+          pair_swap  = head_index0[0] == head_index1[0];
+          emit_data  = head_index0[0] ? {head_word[71:0], head_word[143:72]} : head_word;
+          step_valid = 1'b0;
+        end else if (emit) begin
           emit_twice = 1'b1;
         end else begin
           emit        = 1'b1;
@@ -592,6 +613,9 @@ module smu_xbar
       plb_write_line   <= request_line;
       plb_write_epoch  <= open_epoch;
       plb_write_halves <= emit_halves;
+      plb_write_pair   <= emit_pair;
+      plb_write_pair_beat <= pair_beat;
+      plb_write_pair_swap <= pair_swap;
       plb_write_fresh  <= context_fresh;
       plb_write_data   <= emit_data;
       plb_write_last   <= head_last & ~emit_twice;

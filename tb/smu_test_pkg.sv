@@ -1705,8 +1705,8 @@ package smu_test_pkg;
 
     // BANK CONTENTION
     // Slots are handed out in rotation and beat b of slot s sits in bank
-    // (b + s) mod 4, so the bench counts the slots that its WRITEs take and
-    // aims whole beats at one bank. The count starts with every slot free
+    // (s + b + b / 4) mod 4, so the bench counts the slots that its WRITEs
+    // take and aims whole beats at one bank. The count starts with every slot free
     // but not from a known slot, so the banks it names are relative and
     // the rounds visit all four.
     localparam int GRANT_ALLOWANCE = 8;   // seven other lanes, then the next clk_media edge
@@ -1717,7 +1717,7 @@ package smu_test_pkg;
       bit [31:0] mask;
       mask = '0;
       for (int b = 0; b < BEATS && beats > 0; b++) begin
-        if ((b + slot) % 4 == bank) begin
+        if ((slot + b + b / 4) % 4 == bank) begin
           mask[2 * b +: 2] = 2'b11;
           beats--;
         end
