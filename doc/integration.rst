@@ -576,9 +576,10 @@ Performance
 -----------
 
 With all eight lanes busy on hazard-free 64-byte writes the slowest lane
-merges 0.314 beats per core cycle (0.312 with a strided word pattern),
-against the target of 0.3 (the bench's workload run, as both levels'
-sign-off runs record it). This was measured with the back end answering
+merges 0.314 beats per core cycle, against the target of 0.3 (the bench's
+workload run, as both levels' sign-off runs record it). With 64-byte
+WRITEs of the strided words o, o + 4, ... o + 28 in eight beats it merges
+0.303 (the strided run). This was measured with the back end answering
 every read request and write frame 16 clk_media cycles (32 ns) after the
 request's last flit. One commit is in flight at a time, so the back end's
 latency is in the loop of this figure.
@@ -586,7 +587,8 @@ latency is in the loop of this figure.
 The back end must answer within 17 clk_media cycles (34 ns) of the last
 flit of a request for the target to hold. The workload run gives 0.305 at
 17 cycles and 0.297 at 18, and stays below 0.3 from 20 cycles on (0.216 at
-40). The runs are in runs/latency_1.rst.
+40). The runs are in runs/latency_1.rst. The strided run needs an answer
+within 16 cycles, and gives 0.297 at 17.
 
 Rebuilding
 ----------

@@ -40,6 +40,7 @@ run of commit bc0a684 on a clean clone with an empty build folder
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained throughput, lowest lane | >= 0.3 merged beats/cycle | 0.314 | bench, test=workload |
+| Same, 64-byte WRITEs of words o, o+4, ... o+28 | >= 0.3 merged beats/cycle | 0.303 (RTL after 98ccdc0, with paired PLB writes) | bench, test=strided |
 | Divider phase after every reset | checked by the bench | passes in all 12 runs | bench |
 | Lane setup slack, SS, func | >= 0 | +39.9 ps | lane sign-off |
 | Lane hold slack, FF | >= 0 | +12.4 ps | lane sign-off |
