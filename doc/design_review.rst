@@ -104,7 +104,8 @@ First review
      - moderate
      - The counter runs through every reset and is loaded on the release of
        a block reset. Every ready, valid and credit output is forced low by
-       the synchronizer's asynchronous output.
+       a reset synchronizer, and host_in_ready in a core reset by its first
+       clocked stage.
      - reset_block (divider phase check), reset_cross, and every reset run
        checks that no port accepts a transfer during reset
    * - R11
@@ -204,9 +205,10 @@ Review of the revised plan
      - serious
      - The synchronizer output passes two more clocked stages before it
        resets synchronous registers. The asynchronous output only forces
-       ports low.
+       low the ports of an interface whose far end restarts with the same
+       reset.
      - reset_cross, and reset_core, reset_media and reset_host at the
-       minimum length
+       minimum length, ``make check-reset-views``
    * - S6
      - host_phase and mediaN_phase were timed only against their own
        clocks, so at one corner a clk_core neighbour could see a toggle one

@@ -334,8 +334,10 @@ before a line is used.
    * - Reset alone
      - What the ports show
    * - rst_core_n
-     - host_in_ready falls at once and stays low through the table sweep,
-       128 clk_host cycles after the release. Complete requests queued in
+     - host_in_ready falls at the first clk_host edge after the assertion,
+       and a flit taken at that edge counts as taken before the reset. It
+       stays low through the table sweep, 128 clk_host cycles after the
+       release. Complete requests queued in
        the ingress, the open transaction, the PLB and every unacknowledged
        merge are lost, and their responses never come. A home line holds
        its old or its new words, never a mix. A response cut while it leaves

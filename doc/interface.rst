@@ -254,10 +254,14 @@ Resets
 The three resets are asserted asynchronously and released through a
 synchronizer in each clock domain. Assertion also reaches the synchronous
 registers through two more clocked stages, so a write in progress is
-either completed or not started. Every ready, valid and credit output is
-forced low at once by the asynchronous synchronizer output of the logic
-behind it. Each reset must stay asserted for at least 40 ns (ten clk_host
-cycles).
+either completed or not started. A host reset forces host_in_ready and
+host_out_valid low at once, and a media reset forces mediaN_tx_valid and
+mediaN_rx_credit low at once, because the far end restarts with the same
+reset. A core reset reaches host_in_ready through clocked stages only,
+because the host framing keeps running through it. host_in_ready falls at
+the first clk_host edge after rst_core_n is asserted, and a flit taken at
+that edge counts as taken before the reset. Each reset must stay asserted
+for at least 40 ns (ten clk_host cycles).
 
 ==============  ==============================================================
 Reset           Effect
@@ -292,8 +296,9 @@ last flit arrives. A response that a core reset cuts while it leaves on
 A host reset drops the rest of a response that had started to leave.
 
 While a reset is asserted, and during the sweep, no port behind it accepts
-a transfer: host_in_ready is low during a host or core reset and the
-sweep, host_out_valid is low during a host reset, and mediaN_tx_valid and
+a transfer: host_in_ready is low during a host reset, from the first
+clk_host edge of a core reset and during the sweep, host_out_valid is low
+during a host reset, and mediaN_tx_valid and
 mediaN_rx_credit are low during a media reset. Flits that arrive at a
 media receiver during a core reset are accepted against credits already
 given and dropped.

@@ -451,7 +451,10 @@ The three resets are asserted asynchronously and released through
 ``smu_reset_sync`` in each domain that needs them, at each level. Its first
 two stages use the kit's flop with asynchronous clear and stay out of the
 scan chains. Its asynchronous output is asserted at once and only forces
-ready, valid and credit outputs low. Its synchronous output passes two more
+low the ready, valid and credit outputs of an interface whose far end
+restarts with the same reset. Its first clocked stage holds host_in_ready
+low from the first clk_host edge of a core reset, because the host framing
+runs through a core reset. Its synchronous output passes two more
 clocked stages, and every other register resets synchronously from it,
 because no ASAP7 scan flop has an asynchronous reset. A write under way at
 assertion is therefore completed or not started.

@@ -6,7 +6,7 @@ module smu_host_rows_check (
   input logic       host_rst_sync_n,
   input logic       core_rst_async_n,
   input logic       core_rst_sync_n,
-  input logic       core_rst_host_async_n,
+  input logic       core_rst_host_edge_n,
   input logic       core_rst_host_sync_n,
   input logic [3:0] fill_row,
   input logic [3:0] write_row,
@@ -44,7 +44,7 @@ module smu_host_rows_check (
   always_comb begin
     if (!flushed) begin
       assume (!host_rst_async_n && !host_rst_sync_n && !core_rst_async_n && !core_rst_sync_n
-              && !core_rst_host_async_n && !core_rst_host_sync_n);
+              && !core_rst_host_edge_n && !core_rst_host_sync_n);
     end
   end
 
@@ -73,7 +73,7 @@ module smu_host_rows_check (
   logic later_reset_host = 1'b0;
 
   assign reset_inputs_high = host_rst_async_n && host_rst_sync_n && core_rst_async_n && core_rst_sync_n
-                             && core_rst_host_async_n && core_rst_host_sync_n;
+                             && core_rst_host_edge_n && core_rst_host_sync_n;
 
   always_ff @(posedge clk_core) begin
     if (settled && !reset_inputs_high) later_reset_core <= 1'b1;
@@ -102,7 +102,7 @@ module smu_host_rows_formal
   input logic                 host_rst_sync_n,
   input logic                 core_rst_async_n,
   input logic                 core_rst_sync_n,
-  input logic                 core_rst_host_async_n,
+  input logic                 core_rst_host_edge_n,
   input logic                 core_rst_host_sync_n,
   input logic                 core_accepting,
   input logic                 host_in_valid,
@@ -117,7 +117,7 @@ module smu_host_rows_formal
     .host_rst_sync_n       (host_rst_sync_n),
     .core_rst_async_n      (core_rst_async_n),
     .core_rst_sync_n       (core_rst_sync_n),
-    .core_rst_host_async_n (core_rst_host_async_n),
+    .core_rst_host_edge_n  (core_rst_host_edge_n),
     .core_rst_host_sync_n  (core_rst_host_sync_n),
     .core_accepting        (core_accepting),
     .host_in_valid         (host_in_valid),

@@ -8,9 +8,9 @@ module smu_host_rx
   input  logic                 host_rst_sync_n,
   input  logic                 core_rst_async_n,
   input  logic                 core_rst_sync_n,
-  input  logic                 core_rst_host_async_n, // core reset seen on clk_host
+  input  logic                 core_rst_host_edge_n, // core reset seen on clk_host, first stage
   input  logic                 core_rst_host_sync_n,
-  input  logic                 core_accepting,      // low in core reset and table sweep
+  input  logic                 core_accepting,      // low in the table sweep
   input  logic                 host_in_valid,
   output logic                 host_in_ready,
   input  logic [HOST_BITS-1:0] host_in_data,
@@ -113,7 +113,11 @@ module smu_host_rx
   // The core reset reaches the port through its own clk_host synchronizer,
   // because a release on a clk_core edge could come a core period before the
   // host edge and leave the port's 1.8 ns budget unmet.
-  assign host_in_ready = ready_q & host_rst_async_n & host_rst_sync_n & core_rst_host_async_n & core_rst_host_sync_n;
+  // The core reset enters through clocked stages only, so that the port and
+  // the row enables change together at a clk_host edge. The framing runs
+  // through a core reset, and a fall between edges could leave the front end
+  // and the rows a flit apart.
+  assign host_in_ready = ready_q & host_rst_async_n & host_rst_sync_n & core_rst_host_edge_n & core_rst_host_sync_n;
   assign flit_accept   = host_in_valid & host_in_ready;
 
   // A row holds one whole flit, idle codewords included, so the flit is written

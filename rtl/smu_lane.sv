@@ -112,7 +112,6 @@ module smu_lane #(
   logic [4:0]   request_slot;
   logic [31:0]  request_mask;
   logic [5:0]   request_plb;
-  logic         shd_req_valid_q;
   logic         shadow_valid;
   logic [143:0] shadow_data;
   logic [17:0]  shadow_tag;
@@ -250,7 +249,6 @@ module smu_lane #(
   ) u_ingress (
     .clk                (clk_core),
     .run                (core_run),
-    .ready_enable       (core_async_n),
     .cmd_valid          (cmd_valid),
     .cmd_ready          (cmd_ready),
     .cmd_read           (cmd_read),
@@ -360,7 +358,7 @@ module smu_lane #(
     .request_slot     (request_slot),
     .request_mask     (request_mask),
     .request_plb      (request_plb),
-    .shd_req_valid    (shd_req_valid_q),
+    .shd_req_valid    (shd_req_valid),
     .shd_req_slot     (shd_req_slot),
     .shd_req_beat     (shd_req_beat),
     .shd_rsp_valid    (shd_rsp_valid),
@@ -384,8 +382,6 @@ module smu_lane #(
     .line_head        (line_head),
     .line_pop         (line_pop)
   );
-
-  assign shd_req_valid = shd_req_valid_q && core_async_n;
 
   // MERGE
   smu_lane_merge u_merge (
@@ -505,7 +501,6 @@ module smu_lane #(
   smu_lane_rsp u_rsp (
     .clk                (clk_core),
     .run                (core_run),
-    .valid_enable       (core_async_n),
     .rsp_valid          (rsp_valid),
     .rsp_ready          (rsp_ready),
     .rsp_kind           (rsp_kind),

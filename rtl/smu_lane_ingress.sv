@@ -4,7 +4,6 @@ module smu_lane_ingress #(
 ) (
   input  logic                   clk,
   input  logic                   run,
-  input  logic                   ready_enable,     // core_async_n
 
   // COMMAND PORT
   input  logic                   cmd_valid,
@@ -93,7 +92,7 @@ module smu_lane_ingress #(
     end
   end
 
-  assign cmd_ready = ready_q && ready_enable;
+  assign cmd_ready = ready_q;
 
   // INGRESS REGISTER
   // The fields load in every cycle and in_valid tells when they hold a

@@ -2,7 +2,6 @@
 module smu_lane_rsp (
   input  logic         clk,
   input  logic         run,
-  input  logic         valid_enable,     // core_async_n
 
   // RESPONSE PORT
   output logic         rsp_valid,
@@ -181,7 +180,7 @@ module smu_lane_rsp (
     end
   end
 
-  assign rsp_valid = valid_q && valid_enable;
+  assign rsp_valid = valid_q;
 
   // ASSERTIONS
   no_interleave : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)

@@ -5,7 +5,6 @@ module smu_mask_table
   input  logic                   clk,                // clk_root, read port
   input  logic [LANES-1:0]       clk_host_bank,      // gated clk_host at each bank
   input  logic                   host_enable,        // phase counter copy
-  input  logic                   rst_async_n,        // core reset, asynchronous view
   input  logic                   rst_n,              // core reset, synchronous view
 
   input  logic [LANES-1:0]       write_enable,
@@ -48,7 +47,7 @@ module smu_mask_table
     end
   end
 
-  assign core_accepting = rst_async_n & ~sweep_running;
+  assign core_accepting = ~sweep_running;
 
   // BANKS
   for (genvar bank = 0; bank < LANES; bank++) begin : g_bank

@@ -4,6 +4,7 @@ module smu_reset_sync (
   input  logic rst_n,           // raw, asynchronous
   input  logic test_mode,       // holds both outputs inactive in shift
   output logic rst_async_n,     // asserted at once, released on a clock edge
+  output logic rst_edge_n,      // asserted on the first clock edge, released one edge after rst_async_n
   output logic rst_sync_n       // asserted and released on clock edges
 );
 
@@ -40,6 +41,10 @@ module smu_reset_sync (
     clocked2 <= clocked1;
   end
 
+  // The first stage can go metastable when rst_n falls just at a clock edge.
+  // Loads of rst_edge_n are timed to the next edge, which leaves ample time
+  // for it to settle.
+  assign rst_edge_n = clocked1 | test_mode;
   assign rst_sync_n = clocked2 | test_mode;
 
 endmodule

@@ -152,6 +152,7 @@ module smu_top
   logic host_rst_async_n;
   logic host_rst_sync_n;
   logic core_rst_host_async_n;
+  logic core_rst_host_edge_n;
   logic core_rst_host_sync_n;
   logic host_phase_q;
   logic host_phase_enable;              // high in the core cycle that ends on a clk_host edge
@@ -169,6 +170,7 @@ module smu_top
     .rst_n       (rst_core_n),
     .test_mode   (scan_mode),
     .rst_async_n (core_rst_host_async_n),
+    .rst_edge_n  (core_rst_host_edge_n),
     .rst_sync_n  (core_rst_host_sync_n)
   );
 
@@ -211,7 +213,7 @@ module smu_top
     .host_rst_sync_n   (host_rst_sync_n),
     .core_rst_async_n  (core_rst_async_n),
     .core_rst_sync_n   (core_rst_sync_n),
-    .core_rst_host_async_n (core_rst_host_async_n),
+    .core_rst_host_edge_n  (core_rst_host_edge_n),
     .core_rst_host_sync_n  (core_rst_host_sync_n),
     .core_accepting    (core_accepting),
     .host_in_valid     (host_in_valid),
@@ -345,7 +347,6 @@ module smu_top
     .clk            (clk_root),
     .clk_host_bank  (clk_host_bank),
     .host_enable    (host_enable),
-    .rst_async_n    (core_rst_async_n),
     .rst_n          (core_rst_sync_n),
     .write_enable   (table_write_enable),
     .write_address  (table_write_address),

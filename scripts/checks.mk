@@ -1,6 +1,6 @@
 # PROJECT CHECKS
-# What sign-off does not check: scan shift, four-state reset, SLVT share,
-# channels, clock skew and insertion, flat timing and the summed IR drop.
+# What sign-off does not check: scan shift, four-state reset, reset views, SLVT
+# share, channels, clock skew and insertion, flat timing and the summed IR drop.
 # Each check prints one verdict line and writes under build/checks.
 CHECKS_DIR = build/checks
 CHECK_THREADS = 4
@@ -11,10 +11,10 @@ TOP_MACROS = fakeregfile_128x64 fakeram_256x128 fakeram7_256x34
 TOP_MACRO_MODELS = $(foreach macro,$(TOP_MACROS),--models tb/models/$(macro).sv)
 
 .PHONY: checks checks-faults
-checks: check-scan-lane check-scan-top check-four-state-lane check-four-state-top \
+checks: check-scan-lane check-scan-top check-four-state-lane check-four-state-top check-reset-views \
 	check-slvt-lane check-slvt-top check-utilization-lane check-clocks check-clock-share check-flat-timing check-ir \
 	check-scan-noise
-checks-faults: check-scan-fault check-four-state-fault check-slvt-fault check-channels-fault check-ir-fault \
+checks-faults: check-scan-fault check-four-state-fault check-reset-views-fault check-slvt-fault check-channels-fault check-ir-fault \
 	check-scan-noise-fault
 
 # SCAN SHIFT
@@ -72,6 +72,34 @@ check-four-state-fault:
 	grep -q '^OUTPUT media_phase unknown' $(CHECKS_DIR)/four_state_fault/sim.log
 	grep '^OUTPUT media_phase' $(CHECKS_DIR)/four_state_fault/sim.log
 	@echo "check-four-state-fault: media_phase was unknown after reset, as it must be"
+
+# RESET VIEWS
+# Read from the RTL of the whole block, lanes included. No register or macro
+# input that a reset does not clear may take data from that reset's
+# asynchronous synchronizer output, and no output may be driven through logic
+# by one. The exceptions are resets whose far end restarts with them: the host
+# ports and host framing with rst_host_n, and each media link's ports with
+# rst_media_n.
+RESET_VIEWS = $(PYTHON) scripts/check_reset_views.py --design designs/smu_top.json \
+	--models tb/models/kit_cells.sv $(TOP_MACRO_MODELS) \
+	--own-reset host_=rst_host_n --own-reset media=rst_media_n --front-end-reset rst_host_n
+
+.PHONY: check-reset-views check-reset-views-fault
+check-reset-views:
+	$(RESET_VIEWS) --out $(CHECKS_DIR)/reset_views
+
+# The patch gives host ingress the core reset's asynchronous output in place
+# of its first clocked stage, which must fail both at host_in_ready and at
+# the row enables.
+check-reset-views-fault:
+	@mkdir -p $(CHECKS_DIR)/reset_views_fault
+	if $(RESET_VIEWS) --patch tests/cases/reset_views_async_ready.patch --out $(CHECKS_DIR)/reset_views_fault \
+	  > $(CHECKS_DIR)/reset_views_fault/check.log; then \
+	  echo "check-reset-views-fault: the check passed host ingress cut by the asynchronous core reset"; exit 1; fi
+	grep -q '^FAIL output host_in_ready is driven through logic by u_core_reset_host.rst_async_n' $(CHECKS_DIR)/reset_views_fault/check.log
+	grep -q '^FAIL register u_host_rx.row_data.* takes EN from u_core_reset_host.rst_async_n' $(CHECKS_DIR)/reset_views_fault/check.log
+	grep '^FAIL\|^reset_views' $(CHECKS_DIR)/reset_views_fault/check.log
+	@echo "check-reset-views-fault: the check failed the asynchronous core reset at host ingress, as it must"
 
 # SLVT SHARE, UTILIZATION AND CHANNELS
 # The SLVT share is read on the final layout, and for the whole block it

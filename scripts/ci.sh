@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Runs every CI step, keeps going after a failure, and ends with a count.
-# The two levels' function checks run beside the flow steps, since each
-# is a single-threaded simulation most of the time.
+# The two levels' function checks and the reset views run beside the flow
+# steps, since each is single-threaded most of the time.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,6 +44,8 @@ run_step lane_function signoff run signoff/smu_lane.toml --only lock,design,benc
 lane_function=$!
 run_step top_function signoff run signoff/smu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function &
 top_function=$!
+{ run_step reset_views make check-reset-views; run_step reset_views_fault make check-reset-views-fault; } &
+reset_views=$!
 
 run_step lane_flow make ci-flow
 run_step lane_equivalence make ci-equivalence
@@ -51,9 +53,9 @@ run_step lane_early make ci-early-lane
 run_step top_early make ci-early-top
 run_step floorplan_check make ci-floorplan-check
 run_step floorplan_fault make ci-floorplan-fault
-wait "$lane_function" "$top_function"
+wait "$lane_function" "$top_function" "$reset_views"
 
-for name in lock lane_function top_function lane_flow lane_equivalence lane_early top_early floorplan_check floorplan_fault; do
+for name in lock lane_function top_function reset_views reset_views_fault lane_flow lane_equivalence lane_early top_early floorplan_check floorplan_fault; do
   report_step "$name"
 done
 

@@ -27,7 +27,7 @@ reason = "scan flops are swapped in after the floorplan and chained after the fi
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_media_n"]
-reason = "asynchronous resets, released through a synchronizer in each clock domain"
+reason = "asynchronous resets, each taken only by the asynchronous clears of a synchronizer in each clock domain and released through it. The asynchronous output of the core reset reaches no register and no port, and that of the media reset forces only the media link's ports low, because the back end restarts with rst_media_n (make check-reset-views)"
 
 # POWER
 # Activity comes from lane 0 in the top's workload. The window covers the

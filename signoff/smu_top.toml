@@ -64,7 +64,7 @@ reason = "scan inputs, which no flop takes while scan_en is held low in the func
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_media_n", "rst_host_n"]
-reason = "asynchronous resets, released through a synchronizer in each clock domain"
+reason = "asynchronous resets, each taken only by the asynchronous clears of a synchronizer in each clock domain and released through it. The asynchronous output of the core reset reaches no register and no port. That of the host reset forces the host ports low and gates host ingress with host_in_ready, and that of the media reset forces its link's ports low, because the far end restarts with the same reset (make check-reset-views)"
 
 # PORT BUDGETS
 # Scan ports are held by case analysis in the functional mode, but the flow

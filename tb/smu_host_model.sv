@@ -45,6 +45,9 @@ module smu_host_model (
   logic         last_rst_host_n  = 1;
   logic         last_rst_media_n = 1;
   int           sweep_cycles_left = 0;     // core cycles the table sweep holds host_in_ready low
+  logic         core_reset_due    = 0;     // rst_core_n fell, and no clk_host edge has passed since
+  logic         edge_was_host     = 0;     // the core edge before the last falling edge was a clk_host edge
+  logic         ready_known       = 0;     // s_in_ready holds the last sample with rst_host_n high
 
   initial begin
     host_in_valid  = 0;
@@ -54,6 +57,12 @@ module smu_host_model (
 
   // PORT CHECKS AT EACH SAMPLE
   always @(posedge strobe) begin
+    if (env != null && env.armed) begin
+      if (ready_known && rst_host_n && !edge_was_host)
+        env.check(host_in_ready === s_in_ready, "host_in_ready changed between clk_host edges");
+      if (core_reset_due && rst_host_n && host_in_ready === 1'b1) env.ready_kept++;
+    end
+    ready_known  = rst_host_n;
     s_in_valid   = host_in_valid;
     s_in_ready   = host_in_ready;
     s_out_valid  = host_out_valid;
@@ -61,7 +70,7 @@ module smu_host_model (
     s_out_data   = host_out_data;
     s_rst_host_n = rst_host_n;
     if (env != null && env.armed) begin
-      if (!rst_host_n || !rst_core_n)
+      if (!rst_host_n || (!rst_core_n && !core_reset_due))
         env.check(host_in_ready === 1'b0, "host_in_ready is not low during a host or core reset");
       else if (sweep_cycles_left > 0)
         env.check(host_in_ready === 1'b0,
@@ -183,6 +192,7 @@ module smu_host_model (
     if (env != null && env.armed) begin
 
       // Transfers at the core edge just past
+      edge_was_host = host_edge;
       if (host_edge) begin
         if (s_in_valid && s_in_ready) begin
           env.flits_in++;
@@ -201,8 +211,17 @@ module smu_host_model (
         held_data  = s_out_data;
       end
 
-      // Reset events, after the transfers that came before them
-      if (!rst_core_n && last_rst_core_n) env.core_reset(!rst_media_n && !rst_host_n);
+      // Reset events, after the transfers that came before them. A core reset
+      // alone reaches host_in_ready at the first clk_host edge after it, so
+      // the flit taken at that edge comes before it.
+      if (core_reset_due && (host_edge || !rst_host_n)) begin
+        env.core_reset(0);
+        core_reset_due = 0;
+      end
+      if (!rst_core_n && last_rst_core_n) begin
+        if (rst_host_n) core_reset_due = 1;
+        else env.core_reset(!rst_media_n);
+      end
       if (!rst_media_n && last_rst_media_n) env.media_reset();
       if (!rst_host_n && last_rst_host_n) begin
         env.host_reset();

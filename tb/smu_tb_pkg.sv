@@ -156,6 +156,7 @@ package smu_tb_pkg;
     int             requests_taken;
     int             flits_in;         // request flits taken by the unit
     int             flits_out;        // response flits taken by the bench
+    int             ready_kept;       // samples of host_in_ready high between rst_core_n and the next clk_host edge
 
     // Results
     int unsigned    cycle;
@@ -191,6 +192,7 @@ package smu_tb_pkg;
       requests_taken  = 0;
       flits_in        = 0;
       flits_out       = 0;
+      ready_kept      = 0;
       cycle           = 0;
       checks          = 0;
       errors          = 0;

@@ -1492,6 +1492,36 @@ package smu_test_pkg;
       end
     endtask
 
+    // rst_core_n falls a core cycle after the clk_host edge that took the
+    // first flit of a WRITE, at a new offset each round. host_in_ready must
+    // stay high until the next clk_host edge, which takes the second flit, and
+    // the WRITE is delivered once its last flit arrives after the reset.
+    task test_reset_core_ready();
+      if (pool.size() == 0) begin
+        per_lane = 4;
+        start_pool(per_lane);
+      end
+      env.idle_percent = 0;
+      env.gap_percent  = 0;
+      for (int round = 0; round < 4; round++) begin
+        smu_request spanning;
+        int flits;
+        int kept;
+        spanning = make_write(pick(pool), 32'h000f_ffff);
+        flits = env.flits_in;
+        kept  = env.ready_kept;
+        send(spanning);
+        wait_start = env.cycle;
+        at_strobe(1);
+        while ((env.flits_in == flits) && !expired(wait_start, 20000, "request flit taken")) at_strobe(1);
+        reset_pulse(1, 0, 0, reset_cycles, 0.1 + 0.1 * round);
+        env.check(env.ready_kept > kept, $sformatf("round %0d: host_in_ready not seen high between rst_core_n and the next clk_host edge", round));
+        probe = definite_line();
+        recover_core(0, probe, $sformatf("core reset %0d between clk_host edges", round));
+        wait_done(spanning, 2000, $sformatf("round %0d, WRITE taken across the core reset", round));
+      end
+    endtask
+
     bit burst_done = 1;
 
     task test_reset_media();
@@ -1867,7 +1897,13 @@ package smu_test_pkg;
         "reset_core": begin
           env.deadline = 45000;
           test_reset_core();
+          test_reset_core_ready();
           finish_run(150);
+        end
+        "reset_core_ready": begin
+          env.deadline = 20000;
+          test_reset_core_ready();
+          finish_run(8);
         end
         "reset_media": begin
           env.deadline = 40000;

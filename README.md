@@ -231,7 +231,8 @@ runs the sign-off command's lock, design, bench, coverage and mutant checks
 on both levels, the lane's flow through global placement with its own
 checks for unconstrained endpoints, unmatched constraints, illegal macros
 and unconnected supplies, an equivalence proof of that netlist against the
-RTL, the early sign-off runs of both levels and the floorplan check.
+RTL, the early sign-off runs of both levels, the floorplan check and the
+reset views check with its fault run.
 
 | Command | What it does |
 |---|---|
@@ -242,7 +243,8 @@ RTL, the early sign-off runs of both levels and the floorplan check.
 | `make pin-tables` | the pin tables in doc/ from the routed DEFs |
 | `make signoff` | both levels from a clean checkout to GDS, each level's sign-off run with --record and the project's checks |
 | `make signoff-release` | the same with each level's sign-off run under --release, which compares the figures with runs/signoff.csv |
-| `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, channels, clocks, clock share, flat timing, IR sum, scan noise |
+| `make checks` | the project's own checks: scan shift, four-state reset, reset views, SLVT share, channels, clocks, clock share, flat timing, IR sum, scan noise |
+| `make check-reset-views`, `make check-reset-views-fault` | no register that a reset leaves running and no output takes that reset's asynchronous synchronizer output, except at the host ports and media links, whose far ends restart with their own reset; and the same with host ingress given the core reset's asynchronous output, which must fail |
 | `make lane-equivalence-final`, `make top-equivalence-final` | each level's final netlist against the RTL with the test inputs held low (at the top, from the reset, with the RTL's x taken as any value) |
 | `make top-equivalence-final-fault` | the top's final equivalence on a copy with one output buffer turned into an inverter, which must fail |
 | `make top-equivalence-layout`, `make top-equivalence-layout-fault` | the top's final netlist against its synthesized netlist, register by register, and the same with one output buffer turned into an inverter, which must fail |
