@@ -334,8 +334,10 @@ before a line is used.
    * - Reset alone
      - What the ports show
    * - rst_core_n
-     - host_in_ready falls at once and is low at the first 130 clk_host
-       edges after the release (synchronizer and the 128-cycle sweep). Complete requests queued in
+     - host_in_ready falls at the first clk_host edge after the assertion,
+       and a flit taken at that edge counts as taken before the reset. It is
+       low at the first 130 clk_host edges after the release (synchronizer
+       and the 128-cycle sweep). Complete requests queued in
        the ingress, the open transaction, the PLB and every unacknowledged
        merge are lost, and their responses never come. A home line holds
        its old or its new words, never a mix. A response cut while it leaves
