@@ -267,8 +267,9 @@ all three       Block reset. Everything below, the phase counter is loaded so
                 sweep runs.
 rst_core_n      The open transaction, the PLB contents and every merge not yet
                 acknowledged are lost. Their responses are never sent. Lines
-                already acknowledged keep their new data, and a line whose
-                whole write frame had left before the reset can still land.
+                whose retire has reached the table keep their new data, and a
+                line whose whole write frame had left before the reset can
+                still land.
                 A home line holds its old or its new words, never a mix. Write frames that the
                 reset cuts are aborted on the media link. After release the
                 sweep clears the mask and slot fields of all 1024 entries in
@@ -290,6 +291,24 @@ last flit arrives. A response that a core reset cuts while it leaves on
 ``host_out_data`` is completed with fill codewords (data zero, check byte
 0xFF), which fail their check, so the host stays in step with the framing.
 A host reset drops the rest of a response that had started to leave.
+
+A retire reaches the table shortly after its acknowledgement, and a core
+reset in between leaves the line as it was before its COMMIT. The lane
+offers the retire on its response port (rsp_kind 2) 5 clk_core cycles after
+the acknowledgement's header flit arrives, when no earlier answer on its
+link is still being handled. The crossbar then writes the pointer swap and
+the clearing to the table within 12 clk_core cycles of the offer, whatever
+host egress does, because retires go to the centre on a path of their own.
+Two things can make the window longer:
+
+- A lane handles the answers on its link in order and sends READ responses
+  and retires through one port. A retire can therefore wait behind a READ
+  response of the same lane, and an acknowledgement that follows the read
+  data of a READ waits until that READ's response has left the lane. Both
+  wait for as long as host egress holds the READ response.
+- The retires of lanes 0 to 3, and those of lanes 4 to 7, share one path to
+  the centre, which takes one retire per clk_core cycle, the two sides in
+  turn. A burst of retires on one side waits its turn there.
 
 While a reset is asserted, and during the sweep, no port behind it accepts
 a transfer: host_in_ready is low during a host or core reset and the

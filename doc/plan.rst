@@ -207,6 +207,11 @@ each side. A stage passes its own lane's response ahead of the one arriving
 from the outer side. Ready is registered in every stage, so no
 combinational path spans more than one lane pitch.
 
+Retire events take a 14-bit chain of their own beside it, so that a
+retire's table write is queued as soon as the stage takes it from the lane
+and never waits for host egress. A stage and its outer neighbour take turns
+on that chain, and the centre takes one retire per core cycle.
+
 Throughput
 ----------
 

@@ -127,14 +127,12 @@ module smu_xbar
   localparam logic [2:0] ITEM_POINTER_READ  = 3'd5;
 
   localparam logic [1:0] CHAIN_READ_HEADER = 2'd1;
-  localparam logic [1:0] CHAIN_RETIRE      = 2'd2;
 
-  // event fields in bits [143:72] of a read header or retire chain item
+  // event fields in bits [143:72] of a read header
   localparam int EVENT_SLOT_LSB  = 72;
   localparam int EVENT_PIN_BIT   = 78;
   localparam int EVENT_COUNT_LSB = 79;
   localparam int EVENT_TAG_BIT   = 85;
-  localparam int EVENT_ERROR_BIT = 100;
 
   localparam int INPUT_BITS      = 1 + 1 + 2 + 10 + BEAT_BITS;
   localparam int RESPONSE_BITS   = 4 + 8 + 10 + 1 + 1 + 1 + 64;
@@ -714,10 +712,11 @@ module smu_xbar
 
   // RETIRE TABLE WRITES
   // A stage queues a retire's table write (mask and slot cleared, pointers
-  // swapped for a flip) when it forwards the retire, and its two-entry queue
-  // drains one entry per clk_host edge. The commit response therefore waits
-  // three host periods after the last retire is counted, so that a core
-  // reset right after the response cannot lose a pointer swap.
+  // swapped for a flip) when it takes the retire from its lane, before the
+  // event reaches the centre, and its two-entry queue drains one entry per
+  // clk_host edge. The commit response therefore waits three host periods
+  // after the last retire is counted, so that a core reset right after the
+  // response cannot lose a pointer swap.
   always_ff @(posedge clk) begin
     if (!rst_n) swap_settle <= '0;
     else if (retired) swap_settle <= 4'd12;
@@ -862,6 +861,10 @@ module smu_xbar
   logic [LANES-1:0]                inner_ready;
   logic                            left_take;
   logic                            right_take;
+  logic [LANES-1:0]                retire_valid;
+  logic [LANES-1:0]                retire_ready;
+  logic [LANES-1:0][SLOT_BITS+7:0] retire_chain_event;
+  logic [LANES-1:0]                retire_inner_ready;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_stage
     localparam int SIDE  = lane / 4;
@@ -873,6 +876,8 @@ module smu_xbar
     logic                 upstream_last;
     logic [1:0]           upstream_halves;
     logic [BEAT_BITS-1:0] upstream_word;
+    logic                 upstream_retire_valid;
+    logic [SLOT_BITS+7:0] upstream_retire_event;
 
     if (EDGE) begin : g_edge
       assign upstream_valid  = 1'b0;
@@ -880,6 +885,8 @@ module smu_xbar
       assign upstream_last   = 1'b0;
       assign upstream_halves = '0;
       assign upstream_word   = '0;
+      assign upstream_retire_valid = 1'b0;
+      assign upstream_retire_event = '0;
     end else begin : g_inner
       assign upstream_valid     = chain_valid[OUTER];
       assign upstream_kind      = chain_kind[OUTER];
@@ -887,6 +894,9 @@ module smu_xbar
       assign upstream_halves    = chain_halves[OUTER];
       assign upstream_word      = chain_word[OUTER];
       assign chain_ready[OUTER] = inner_ready[lane];
+      assign upstream_retire_valid = retire_valid[OUTER];
+      assign upstream_retire_event = retire_chain_event[OUTER];
+      assign retire_ready[OUTER]   = retire_inner_ready[lane];
     end
 
     smu_xbar_stage #(
@@ -949,13 +959,21 @@ module smu_xbar
       .chain_out_kind      (chain_kind[lane]),
       .chain_out_last      (chain_last[lane]),
       .chain_out_halves    (chain_halves[lane]),
-      .chain_out_word      (chain_word[lane])
+      .chain_out_word      (chain_word[lane]),
+      .retire_in_valid     (upstream_retire_valid),
+      .retire_in_ready     (retire_inner_ready[lane]),
+      .retire_in_event     (upstream_retire_event),
+      .retire_out_valid    (retire_valid[lane]),
+      .retire_out_ready    (retire_ready[lane]),
+      .retire_out_event    (retire_chain_event[lane])
     );
   end
 
   logic [1:0] edge_ready_unused;
+  logic [1:0] edge_retire_unused;
 
   assign edge_ready_unused = {inner_ready[LANES-1], inner_ready[0]};
+  assign edge_retire_unused = {retire_inner_ready[LANES-1], retire_inner_ready[0]};
   assign chain_ready[3]    = left_take;
   assign chain_ready[4]    = right_take;
 
@@ -1000,8 +1018,8 @@ module smu_xbar
           response_value} = response_item;
 
   // CENTRE MERGE
-  // A packet from one source runs to its last item. Retires leave the chains here without
-  // using host egress, one event per cycle.
+  // A packet from one source runs to its last item. Retire events arrive on chains of their
+  // own and never use host egress. One is taken per cycle, the two sides in turn.
   typedef enum logic [1:0] {
     SOURCE_NONE,
     SOURCE_CENTRE,
@@ -1014,21 +1032,20 @@ module smu_xbar
   logic                 prefer_right;
   logic                 left_packet;
   logic                 right_packet;
-  logic                 left_retire;
-  logic                 right_retire;
   logic                 egress_ready;
   logic                 egress_push;
   logic [HTX_BITS-1:0]  egress_item;
   logic                 egress_last;
   logic                 header_event;
   logic                 retire_from_left;
+  logic                 retire_prefer_right;
   logic [BEAT_BITS-1:0] event_word;
-  logic [BEAT_BITS-1:0] retire_word;
+  logic                 retire_tag_error;
+  logic [5:0]           retire_count;
+  logic [SLOT_BITS-1:0] retire_slot;
 
-  assign left_retire  = chain_valid[3] & (chain_kind[3] == CHAIN_RETIRE);
-  assign right_retire = chain_valid[4] & (chain_kind[4] == CHAIN_RETIRE);
-  assign left_packet  = chain_valid[3] & ~left_retire;
-  assign right_packet = chain_valid[4] & ~right_retire;
+  assign left_packet  = chain_valid[3];
+  assign right_packet = chain_valid[4];
 
   always_comb begin
     source = SOURCE_NONE;
@@ -1070,13 +1087,20 @@ module smu_xbar
                            | ((source == SOURCE_RIGHT) & (chain_kind[4] == CHAIN_READ_HEADER)));
   assign event_word   = (source == SOURCE_RIGHT) ? chain_word[4] : chain_word[3];
 
-  assign retire_event     = ~header_event & (left_retire | right_retire);
-  assign retire_from_left = left_retire;
-  assign retire_word      = retire_from_left ? chain_word[3] : chain_word[4];
-  assign retire_error     = retire_word[EVENT_ERROR_BIT];
+  assign retire_event     = ~header_event & (retire_valid[3] | retire_valid[4]);
+  assign retire_from_left = retire_valid[3] & (~retire_valid[4] | ~retire_prefer_right);
+  assign {retire_error, retire_tag_error, retire_count, retire_slot} = retire_from_left ? retire_chain_event[3]
+                                                                                        : retire_chain_event[4];
 
-  assign left_take  = (egress_push & (source == SOURCE_LEFT)) | (retire_event & retire_from_left);
-  assign right_take = (egress_push & (source == SOURCE_RIGHT)) | (retire_event & ~retire_from_left);
+  assign retire_ready[3] = retire_event & retire_from_left;
+  assign retire_ready[4] = retire_event & ~retire_from_left;
+  assign left_take       = egress_push & (source == SOURCE_LEFT);
+  assign right_take      = egress_push & (source == SOURCE_RIGHT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) retire_prefer_right <= 1'b0;
+    else if (retire_event) retire_prefer_right <= retire_from_left;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1109,9 +1133,9 @@ module smu_xbar
 
   always_ff @(posedge clk) begin
     dir_unpin_slot   <= event_word[EVENT_SLOT_LSB +: SLOT_BITS];
-    dir_release_slot <= retire_word[EVENT_SLOT_LSB +: SLOT_BITS];
-    cfg_error_count  <= header_event ? event_word[EVENT_COUNT_LSB +: 6] : retire_word[EVENT_COUNT_LSB +: 6];
-    cfg_error_tag    <= header_event ? event_word[EVENT_TAG_BIT] : retire_word[EVENT_TAG_BIT];
+    dir_release_slot <= retire_slot;
+    cfg_error_count  <= header_event ? event_word[EVENT_COUNT_LSB +: 6] : retire_count;
+    cfg_error_tag    <= header_event ? event_word[EVENT_TAG_BIT] : retire_tag_error;
     retired_error    <= retire_error;
   end
 

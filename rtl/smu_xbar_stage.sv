@@ -1,4 +1,4 @@
-// Crossbar stage above one lane: table lookups with pending-write forwarding, lane commands and one link of the response chain.
+// Crossbar stage above one lane: table lookups with pending-write forwarding, lane commands and one link of the response and retire chains.
 module smu_xbar_stage
   import smu_pkg::*;
 #(
@@ -71,7 +71,15 @@ module smu_xbar_stage
   output logic [1:0]           chain_out_kind,
   output logic                 chain_out_last,
   output logic [1:0]           chain_out_halves,
-  output logic [BEAT_BITS-1:0] chain_out_word
+  output logic [BEAT_BITS-1:0] chain_out_word,
+
+  // retire events, from the outer neighbour and towards the centre: {error, tag error, count, slot}
+  input  logic                 retire_in_valid,
+  output logic                 retire_in_ready,
+  input  logic [SLOT_BITS+7:0] retire_in_event,
+  output logic                 retire_out_valid,
+  input  logic                 retire_out_ready,
+  output logic [SLOT_BITS+7:0] retire_out_event
 );
 
   // ITEM AND CHAIN CODES
@@ -83,7 +91,6 @@ module smu_xbar_stage
 
   localparam logic [1:0] CHAIN_RESPONSE    = 2'd0;
   localparam logic [1:0] CHAIN_READ_HEADER = 2'd1;
-  localparam logic [1:0] CHAIN_RETIRE      = 2'd2;
 
   localparam logic [1:0] RSP_READ_HEADER = 2'd0;
   localparam logic [1:0] RSP_RETIRE      = 2'd2;
@@ -157,6 +164,7 @@ module smu_xbar_stage
   logic                                       pending_space;
   logic                                       pending_written;
   logic                                       retire_push;
+  logic                                       retire_seen;         // a retire waits for the retire path
   logic                                       table_push;
   logic                                       push;
   logic [1:0]                                 push_kind;
@@ -164,7 +172,7 @@ module smu_xbar_stage
   logic [PAYLOAD_BITS-1:0]                    push_payload;
 
   assign pending_space = ~pending_valid[PENDING_DEPTH-1];
-  assign table_push    = head_table & pending_space & ~retire_push;
+  assign table_push    = head_table & pending_space & ~retire_push & ~retire_seen;
   assign push          = retire_push | table_push;
 
   always_comb begin
@@ -344,7 +352,7 @@ module smu_xbar_stage
   // response holds the chain from its header to its last beat.
   logic [1:0]            lock;
   logic                  chain_ready;
-  logic                  local_ok;
+  logic                  chain_ok;
   logic                  local_fire;
   logic                  upstream_fire;
   logic [CHAIN_BITS-1:0] local_item;
@@ -368,10 +376,6 @@ module smu_xbar_stage
         local_item = {CHAIN_READ_HEADER, 1'b0, 2'b01, event_fields, local_header};
         local_last = 1'b0;
       end
-      RSP_RETIRE: begin
-        local_item = {CHAIN_RETIRE, 1'b1, 2'b00, event_fields, 72'd0};
-        local_last = 1'b1;
-      end
       default: begin
         local_item = {CHAIN_RESPONSE, rsp_last, 2'b11, rsp_data};
         local_last = rsp_last;
@@ -381,15 +385,12 @@ module smu_xbar_stage
 
   assign result_item = {CHAIN_RESPONSE, 1'b1, 2'b11, result_value, result_header};
 
-  assign local_ok       = chain_ready & pending_space
-                          & ((lock == LOCK_LOCAL) | ((lock == LOCK_NONE) & ~result_valid));
-  assign rsp_ready      = local_ok;
-  assign local_fire     = rsp_valid & local_ok;
+  assign chain_ok       = chain_ready & ((lock == LOCK_LOCAL) | ((lock == LOCK_NONE) & ~result_valid));
+  assign local_fire     = rsp_valid & rsp_ready & (rsp_kind != RSP_RETIRE);
   assign chain_in_ready = chain_ready
                           & ((lock == LOCK_UPSTREAM) | ((lock == LOCK_NONE) & ~result_valid & ~rsp_valid));
   assign upstream_fire  = chain_in_valid & chain_in_ready;
   assign result_take    = chain_ready & (lock == LOCK_NONE) & result_valid;
-  assign retire_push    = local_fire & (rsp_kind == RSP_RETIRE);
 
   always_comb begin
     if (result_take) chain_item = result_item;
@@ -414,6 +415,51 @@ module smu_xbar_stage
     .out_valid  (chain_out_valid),
     .out_ready  (chain_out_ready),
     .out_data   ({chain_out_kind, chain_out_last, chain_out_halves, chain_out_word})
+  );
+
+  // RETIRE EVENTS
+  // Retires go to the centre on a chain of their own, so that their table writes never wait
+  // for host egress. The lane's input budget needs rsp_ready straight from registers, so the
+  // kind of the offered item is not known in time. An item is therefore taken when both
+  // paths have room, and a retire that waited a cycle is taken once the retire path alone
+  // has room. A waiting retire holds back the centre's table writes and takes turns with
+  // upstream events, which bounds its wait.
+  logic                 retire_space;
+  logic                 retire_ok;
+  logic                 retire_fire;
+  logic                 upstream_turn;
+  logic                 upstream_retire;
+  logic [SLOT_BITS+7:0] local_event;
+
+  assign retire_ok       = pending_space & retire_space & ~upstream_turn;
+  assign rsp_ready       = retire_ok & (chain_ok | retire_seen);
+  assign retire_fire     = rsp_valid & rsp_ready & (rsp_kind == RSP_RETIRE);
+  assign retire_push     = retire_fire;
+  assign retire_in_ready = retire_space & ~retire_fire;
+  assign upstream_retire = retire_in_valid & retire_in_ready;
+  assign local_event     = {rsp_error | rsp_tag_error, rsp_tag_error, rsp_error_count, rsp_slot};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_seen   <= 1'b0;
+      upstream_turn <= 1'b0;
+    end else begin
+      retire_seen   <= rsp_valid & (rsp_kind == RSP_RETIRE) & ~rsp_ready;
+      upstream_turn <= retire_in_valid & ~upstream_retire & (retire_fire | upstream_turn);
+    end
+  end
+
+  smu_xbar_skid #(
+    .WIDTH (SLOT_BITS + 8)
+  ) u_retire (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (retire_fire | upstream_retire),
+    .in_ready   (retire_space),
+    .in_data    (retire_fire ? local_event : retire_in_event),
+    .out_valid  (retire_out_valid),
+    .out_ready  (retire_out_ready),
+    .out_data   (retire_out_event)
   );
 
 endmodule

@@ -1492,6 +1492,71 @@ package smu_test_pkg;
       end
     endtask
 
+    // ACKNOWLEDGED FLIPS AT A CORE RESET
+    // With host egress held, READs of the seven other lanes fill the egress
+    // and both response chains. Two lines of one lane then flip and are
+    // acknowledged, and a core reset follows. After the sweep both lines must
+    // read back flipped, with the old shadow pointer as their home pointer.
+    // The core reset may return flip_threshold to 24, so every round sets it.
+    task flip_behind_egress(int lane, int wait_cycles);
+      smu_request flip_commit;
+      int lines[2];
+      int answers;
+      string when;
+      when = $sformatf("lane %0d, core reset %0d cycles after the acknowledgements", lane, wait_cycles);
+      $display("cycle %0d: flips behind a held egress, %s", env.cycle, when);
+      lines[0] = lane_line(lane, 0);
+      lines[1] = lane_line(lane, 1);
+      set_threshold(1);
+      env.hold_egress = 1;
+      foreach (lines[i]) write(lines[i], 32'h0000_1000);
+      for (int k = 0; k < 5; k++)
+        for (int n = 0; n < LANES; n++) if (n != lane) read(lane_line(n, k));
+      ingress_idle();
+      cycles(1500);
+
+      answers = env.media[lane].answers_sent;
+      flip_commit = new_request(OP_COMMIT, 0);
+      send(flip_commit);
+      wait_start = env.cycle;
+      while ((env.media[lane].answers_sent < answers + 4) && !expired(wait_start, 5000, {when, ", acknowledgements"}))
+        @(negedge vif.clk_core);
+      cycles(wait_cycles);
+      env.check(!env.done(flip_commit.serial), {when, ": COMMIT answered through the held egress"});
+      reset_pulse(1, 0, 0, reset_cycles, 0.3);
+      env.hold_egress = 0;
+
+      foreach (lines[i]) begin
+        smu_candidate flipped;
+        bit [63:0] home;
+        line_t data;
+        bit same;
+        if (!env.model.line_uncertain(lines[i])) begin
+          env.fail($sformatf("%s: line %0d was not pending at the reset", when, lines[i]));
+          continue;
+        end
+        flipped = env.model.uncertain[lines[i]].candidates[$];
+        observe(REG_HOME, lines[i], home);
+        observe_line(lines[i], data);
+        same = 1;
+        for (int w = 0; w < WORDS; w++) if (data[w] != flipped.data[w]) same = 0;
+        env.check(home[12:0] == flipped.home,
+                  $sformatf("%s: line %0d home_pointer %0d, expected %0d after its flip", when, lines[i], home[12:0],
+                            flipped.home));
+        env.check(same, $sformatf("%s: line %0d read back without its acknowledged words", when, lines[i]));
+      end
+      probe = lane_line(lane, 2);
+      recover_core(0, probe, when);
+    endtask
+
+    task test_reset_core_retire();
+      per_lane = 5;
+      start_pool(per_lane);
+      for (int lane = 0; lane < LANES; lane++) flip_behind_egress(lane, 400);
+      flip_behind_egress(3, 4000);
+      set_threshold(24);
+    endtask
+
     bit burst_done = 1;
 
     task test_reset_media();
@@ -1867,7 +1932,14 @@ package smu_test_pkg;
         "reset_core": begin
           env.deadline = 45000;
           test_reset_core();
+          env.deadline += 40000;
+          test_reset_core_retire();
           finish_run(150);
+        end
+        "reset_core_retire": begin
+          env.deadline = 40000;
+          test_reset_core_retire();
+          finish_run(100);
         end
         "reset_media": begin
           env.deadline = 40000;
