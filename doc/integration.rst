@@ -337,10 +337,13 @@ before a line is used.
      - host_in_ready falls at once and stays low through the table sweep,
        128 clk_host cycles after the release. Complete requests queued in
        the ingress, the open transaction, the PLB and every unacknowledged
-       merge are lost, and their responses never come. A home line holds
-       its old or its new words, never a mix. A response cut while it leaves
-       on host_out_data is completed with fill codewords (data zero, check
-       byte 0xFF). A write frame that the reset cuts on a media link is
+       merge are lost. A home line holds
+       its old or its new words, never a mix. No request of any kind taken
+       before the reset is answered after it, except one whose response
+       header host_out_data offered by the second clk_core edge after
+       assertion. Such a response is sent in full, completed with fill
+       codewords (data zero, check byte 0xFF) if the reset cut it. A write
+       frame that the reset cuts on a media link is
        ended as aborted. The host framing and the media links keep running,
        and the core-reset generation steps.
    * - rst_media_n
@@ -352,8 +355,11 @@ before a line is used.
        starts again from its home read. The generation returns to 0.
    * - rst_host_n
      - host_in_ready and host_out_valid are low during the reset. A packet
-       partly received is dropped and responses not yet sent are lost.
-       Transactions, merges and the table are kept.
+       partly received is dropped. Requests taken before the reset still
+       take effect but are never answered, so the front end may reuse every
+       tag at once. READs and pointer reads then wait until the READ answers
+       owed at the reset have arrived. Transactions, merges and the table
+       are kept.
 
 The media back end must:
 

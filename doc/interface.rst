@@ -266,7 +266,7 @@ all three       Block reset. Everything below, the phase counter is loaded so
                 that clk_media and clk_host next rise together, and the table
                 sweep runs.
 rst_core_n      The open transaction, the PLB contents and every merge not yet
-                acknowledged are lost. Their responses are never sent. Lines
+                acknowledged are lost. Lines
                 already acknowledged keep their new data, and a line whose
                 whole write frame had left before the reset can still land.
                 A home line holds its old or its new words, never a mix. Write frames that the
@@ -274,22 +274,34 @@ rst_core_n      The open transaction, the PLB contents and every merge not yet
                 sweep clears the mask and slot fields of all 1024 entries in
                 128 clk_host cycles, keeping the pointers, with host_in_ready
                 low. Host framing and the media links keep running.
+                No request taken before the reset and not yet answered gets
+                a response, whether WRITE, COMMIT, READ, CFG_WRITE or
+                CFG_READ, unless its response header was already offered on
+                ``host_out_data`` when the reset took hold (see below).
 rst_media_n     Both ends of every media link restart their framing and
                 credits. Every merge that has not been acknowledged starts
                 again from its home read once the reset ends, and so does
                 every READ waiting for home data. Nothing else is lost.
 rst_host_n      Host framing and egress restart. A packet partly received is
-                dropped, and responses not yet sent are lost. Transactions,
-                merges and the table are kept.
+                dropped. Every request taken before the reset still takes
+                effect, but none of them is answered. Transactions, merges
+                and the table are kept.
 ==============  ==============================================================
 
 The host interface keeps its framing through a core reset. Complete
 request packets still queued in the ingress are dropped by a core reset, and
 a packet whose first flits were taken before the reset is delivered once its
-last flit arrives. A response that a core reset cuts while it leaves on
-``host_out_data`` is completed with fill codewords (data zero, check byte
-0xFF), which fail their check, so the host stays in step with the framing.
-A host reset drops the rest of a response that had started to leave.
+last flit arrives. Host egress sees a core reset two clk_core edges after
+assertion. A response whose header is offered on ``host_out_data`` by then
+has started to leave and is sent in full. If the reset cut it, its missing
+codewords are fill codewords (data zero, check byte 0xFF), which fail their
+check, so the host stays in step with the framing. Every other response
+waiting in host egress is dropped. A host reset drops the rest of a response
+that had started to leave.
+
+After a host reset, READs and pointer reads (CFG_READ of home_pointer or
+shadow_pointer) are held until the unit has received every READ answer that
+was owed at the reset, because lanes may answer READs out of order.
 
 While a reset is asserted, and during the sweep, no port behind it accepts
 a transfer: host_in_ready is low during a host or core reset and the

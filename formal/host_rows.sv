@@ -134,7 +134,8 @@ module smu_host_rows_formal
     .hrx_word_valid        (),
     .hrx_word_index        (),
     .hrx_word              (),
-    .hrx_last              ()
+    .hrx_last              (),
+    .hrx_silent            ()
   );
 
 endmodule

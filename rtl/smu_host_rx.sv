@@ -25,7 +25,8 @@ module smu_host_rx
   output logic [1:0]           hrx_word_valid,
   output logic [9:0]           hrx_word_index,
   output logic [BEAT_BITS-1:0] hrx_word,
-  output logic                 hrx_last
+  output logic                 hrx_last,
+  output logic                 hrx_silent          // taken before a host reset, so never answered
 );
 
   localparam int SLOTS      = HOST_BITS / CW_BITS;
@@ -349,6 +350,32 @@ module smu_host_rx
     end
   end
 
+  // SILENT PACKETS
+  // Complete packets queued at a host reset are still delivered, marked so
+  // that they get no response. They end at the commit point of the reset.
+  logic       silent_pending;
+  logic [6:0] silent_end;
+  logic       silent_now;
+  logic       item_silent;
+
+  assign silent_now = ~host_rst_sync_n | (silent_pending & (in_packet | (read_position != silent_end)));
+
+  always_ff @(posedge clk_core) begin
+    if (follow) begin
+      silent_pending <= 1'b0;
+    end else if (!host_rst_sync_n) begin
+      silent_pending <= 1'b1;
+      silent_end     <= commit_position;
+    end else begin
+      silent_pending <= silent_now;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (load) item_silent <= silent_now;
+    else if (!host_rst_sync_n) item_silent <= 1'b1;
+  end
+
   // RESTART
   always_ff @(posedge clk_core) begin
     if (!core_rst_sync_n) restart_pending <= 1'b1;
@@ -429,6 +456,7 @@ module smu_host_rx
   assign hrx_line       = item_word[HDR_LINE_LSB +: 10];
   assign hrx_mask       = item_word[HDR_MASK_LSB +: WORDS];
   assign hrx_address    = item_word[HDR_ADDR_LSB +: 8];
+  assign hrx_silent     = item_silent;
 
   // CHECKS
   // The asynchronous reset terms also cover an unknown or random start state,

@@ -30,12 +30,14 @@ module smu_host_tx
 
   logic [CW_BITS-1:0] queue [ENTRIES];
   logic [ENTRIES-1:0] queue_valid;
+  logic [ENTRIES-1:0] queue_header;     // codeword starts a response
   logic [4:0]         write_position;   // {lap, row, column}
   logic [1:0]         read_row;         // {lap, row}
   logic [4:0]         used;
   logic               row_full;
   logic               row_ready;
   logic               skid_valid;       // host side, read here to predict the take
+  logic [SLOTS-1:0]   skid_header;      // host side, read here for the core reset cut
   logic               take;
 
   logic               open;             // the core stream is inside a packet
@@ -53,7 +55,33 @@ module smu_host_tx
   // The host edge takes it exactly when the skid register is empty, which the
   // core side knows a cycle ahead, so new codewords never land in a leaving row.
   assign row_ready = queue_valid[{read_row[0], 3'b000}] & (row_full | ~queue_open);
-  assign take      = host_phase_enable & host_rst_sync_n & ~skid_valid & row_ready;
+  assign take      = host_phase_enable & host_rst_sync_n & core_rst_sync_n & ~skid_valid & row_ready;
+
+  // CORE RESET CUT
+  // A core reset keeps only what the offered flit has started. Every response
+  // whose header waits in the skid register or the queue is dropped from the
+  // first such header on, and rows stay put until the reset ends, so the cut
+  // and the fill of a started response see the same stream.
+  logic               cut;
+  logic [4:0]         cut_position;
+  logic [ENTRIES-1:0] cut_clear;
+
+  always_comb begin
+    logic found;
+    logic [3:0] slot;
+    found        = skid_valid & (skid_header != '0);
+    cut_position = {read_row, 3'b000};
+    cut_clear    = '0;
+    for (int offset = 0; offset < ENTRIES; offset++) begin
+      slot = {read_row[0] ^ offset[3], offset[2:0]};
+      if (!found && queue_valid[slot] && queue_header[slot]) begin
+        found        = 1'b1;
+        cut_position = {read_row, 3'b000} + 5'(offset);
+      end
+      cut_clear[slot] = found;
+    end
+    cut = ~core_rst_sync_n & found;
+  end
 
   // INPUT CONTROL
   logic       dropping;
@@ -100,7 +128,7 @@ module smu_host_tx
   // response that it cuts is completed with failing codewords to keep the
   // host's framing.
   assign open_next    = core_rst_sync_n & (accept ? ~htx_last : open);
-  assign filling_next = ~dropping & (filling | (~core_rst_sync_n & open)) & (remaining_next != '0);
+  assign filling_next = ~dropping & ~cut & (filling | (~core_rst_sync_n & open)) & (remaining_next != '0);
 
   // The core stream position is kept through a host reset, so that the rest
   // of a packet cut by it is dropped afterwards.
@@ -111,6 +139,10 @@ module smu_host_tx
 
   always_ff @(posedge clk_core) begin
     if (!host_rst_sync_n) begin
+      filling    <= 1'b0;
+      remaining  <= '0;
+      queue_open <= 1'b0;
+    end else if (cut) begin
       filling    <= 1'b0;
       remaining  <= '0;
       queue_open <= 1'b0;
@@ -142,6 +174,8 @@ module smu_host_tx
     if (!host_rst_sync_n) begin
       write_position <= '0;
       read_row       <= '0;
+    end else if (cut) begin
+      write_position <= cut_position;
     end else begin
       write_position <= base + 5'(write_count);
       if (take) read_row <= read_row + 2'd1;
@@ -151,6 +185,7 @@ module smu_host_tx
   always_ff @(posedge clk_core) begin
     for (int slot = 0; slot < ENTRIES; slot++) begin
       if (!host_rst_sync_n) queue_valid[slot] <= 1'b0;
+      else if (cut && cut_clear[slot]) queue_valid[slot] <= 1'b0;
       else if (write_count != 2'd0 && slot_first == 4'(slot)) queue_valid[slot] <= 1'b1;
       else if (write_count == 2'd2 && slot_second == 4'(slot)) queue_valid[slot] <= 1'b1;
       else if (take && slot / SLOTS == int'(read_row[0])) queue_valid[slot] <= 1'b0;
@@ -164,26 +199,50 @@ module smu_host_tx
     end
   end
 
+  always_ff @(posedge clk_core) begin
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      if (write_count != 2'd0 && slot_first == 4'(slot)) queue_header[slot] <= store_item & ~open;
+      else if (write_count == 2'd2 && slot_second == 4'(slot)) queue_header[slot] <= 1'b0;
+    end
+  end
+
   // ===================================================================
   // HOST SIDE (clk_host)
   // ===================================================================
 
   logic [HOST_BITS-1:0] row_data;
+  logic [SLOTS-1:0]     row_header;
   logic                 take_host;
   logic                 out_valid;
   logic                 out_free;
   logic [HOST_BITS-1:0] out_data;
   logic [HOST_BITS-1:0] skid_data;
+  logic                 skid_keep;
+  logic [HOST_BITS-1:0] skid_kept;
 
   // ROW AT THE HOST EDGE
   // Slots that were never written in this row go out as idle codewords.
   always_comb begin
     for (int column = 0; column < SLOTS; column++) begin
       row_data[column*CW_BITS +: CW_BITS] = queue_valid[read_row[0]*SLOTS + column] ? queue[read_row[0]*SLOTS + column] : '0;
+      row_header[column] = queue_valid[read_row[0]*SLOTS + column] & queue_header[read_row[0]*SLOTS + column];
     end
   end
 
-  assign take_host = host_rst_sync_n & ~skid_valid & row_ready;
+  // SKID CUT
+  // In a core reset the skid flit keeps the codewords before its first
+  // header and idles the rest. A flit that starts with a header is dropped.
+  always_comb begin
+    logic header_seen;
+    header_seen = 1'b0;
+    for (int column = 0; column < SLOTS; column++) begin
+      header_seen = header_seen | skid_header[column];
+      skid_kept[column*CW_BITS +: CW_BITS] = (!core_rst_sync_n && header_seen) ? '0 : skid_data[column*CW_BITS +: CW_BITS];
+    end
+  end
+
+  assign skid_keep = skid_valid & (core_rst_sync_n | ~skid_header[0]);
+  assign take_host = host_rst_sync_n & core_rst_sync_n & ~skid_valid & row_ready;
   assign out_free  = ~out_valid | host_out_ready;
 
   // OUTPUT AND SKID REGISTERS
@@ -192,20 +251,28 @@ module smu_host_tx
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_free) begin
-      out_valid  <= skid_valid | take_host;
+      out_valid  <= skid_keep | take_host;
       skid_valid <= 1'b0;
     end else if (take_host) begin
       skid_valid <= 1'b1;
+    end else begin
+      skid_valid <= skid_keep;
     end
   end
 
   always_ff @(posedge clk_host) begin
-    if (out_free && skid_valid) out_data <= skid_data;
+    if (out_free && skid_keep) out_data <= skid_kept;
     else if (out_free && take_host) out_data <= row_data;
   end
 
   always_ff @(posedge clk_host) begin
-    if (!out_free && take_host) skid_data <= row_data;
+    if (!out_free && take_host) begin
+      skid_data   <= row_data;
+      skid_header <= row_header;
+    end else if (!core_rst_sync_n) begin
+      skid_data   <= skid_kept;
+      skid_header <= '0;
+    end
   end
 
   // The synchronous reset term also covers the first host cycle after a block

@@ -198,6 +198,7 @@ module smu_top
   logic [9:0]           hrx_word_index;
   logic [BEAT_BITS-1:0] hrx_word;
   logic                 hrx_last;
+  logic                 hrx_silent;
   logic                 htx_valid;
   logic                 htx_ready;
   logic [1:0]           htx_word_valid;
@@ -228,7 +229,8 @@ module smu_top
     .hrx_word_valid    (hrx_word_valid),
     .hrx_word_index    (hrx_word_index),
     .hrx_word          (hrx_word),
-    .hrx_last          (hrx_last)
+    .hrx_last          (hrx_last),
+    .hrx_silent        (hrx_silent)
   );
 
   smu_host_tx u_host_tx (
@@ -444,6 +446,7 @@ module smu_top
     .rst_n               (core_rst_sync_n),
     .host_enable         (host_enable),
     .sweep_running       (sweep_running),
+    .host_rst_n          (host_rst_sync_n),
     .hrx_valid           (hrx_valid),
     .hrx_ready           (hrx_ready),
     .hrx_header          (hrx_header),
@@ -456,6 +459,7 @@ module smu_top
     .hrx_word_index      (hrx_word_index),
     .hrx_word            (hrx_word),
     .hrx_last            (hrx_last),
+    .hrx_silent          (hrx_silent),
     .htx_valid           (htx_valid),
     .htx_ready           (htx_ready),
     .htx_word_valid      (htx_word_valid),

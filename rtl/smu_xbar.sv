@@ -6,6 +6,7 @@ module smu_xbar
   input  logic                             rst_n,
   input  logic                             host_enable,
   input  logic                             sweep_running,
+  input  logic                             host_rst_n,         // clocked view of the host reset
 
   // host request items
   input  logic                             hrx_valid,
@@ -20,6 +21,7 @@ module smu_xbar
   input  logic [9:0]                       hrx_word_index,
   input  logic [BEAT_BITS-1:0]             hrx_word,
   input  logic                             hrx_last,
+  input  logic                             hrx_silent,
 
   // host response items
   output logic                             htx_valid,
@@ -164,6 +166,15 @@ module smu_xbar
   logic [INPUT_BITS-1:0] input_item;
   logic                  input_push;
   logic                  input_pop;
+  logic                  host_reset;
+  logic                  item_silent;
+  logic                  input_head_silent;
+  logic                  input_tail_silent;
+
+  // A request taken before a host reset is carried out without a response.
+  // Every request the crossbar holds during the reset is marked.
+  assign host_reset  = ~host_rst_n;
+  assign item_silent = hrx_silent | host_reset;
 
   assign input_item = hrx_header
                       ? {1'b1, hrx_last, 2'b00, 10'd0, 82'd0, hrx_address, hrx_mask, hrx_line, hrx_tag, hrx_op}
@@ -191,6 +202,17 @@ module smu_xbar
     end else if (input_push && !input_head_full) begin
       input_head <= input_item;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_pop && input_tail_full) input_head_silent <= input_tail_silent | host_reset;
+    else if ((input_pop && input_push) || (input_push && !input_head_full)) input_head_silent <= item_silent;
+    else input_head_silent <= input_head_silent | host_reset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_push && !input_pop && input_head_full) input_tail_silent <= item_silent;
+    else input_tail_silent <= input_tail_silent | host_reset;
   end
 
   // The owner compare looks at the tail line even while the tail is empty, so
@@ -227,6 +249,7 @@ module smu_xbar
   logic [7:0]           request_address;
   logic [SLOT_BITS-1:0] write_slot;
   logic                 write_fresh;
+  logic                 request_silent;
 
   // OWNER COMPARE AND HIT
   // The compare is registered, and the hit that it gives is registered again with the live
@@ -320,6 +343,7 @@ module smu_xbar
   logic                 consume;
   logic                 consume_pop;
   logic                 consume_last;
+  logic                 reads_hold;          // READ answers from before a host reset still owed
 
   assign info_valid           = hit_fresh_q & hit_match_q;
   assign merging              = hit_any_q & ~hit_open_q;
@@ -360,9 +384,10 @@ module smu_xbar
           decide_done  = commit_start;
         end
         OP_READ: begin
-          decide_dispatch = completion_empty & info_valid & request_credit & ~(hit_any_q & hit_pin_full_q);
+          decide_dispatch = ~request_silent & ~reads_hold & completion_empty & info_valid & request_credit
+                            & ~(hit_any_q & hit_pin_full_q);
           decide_kind     = ITEM_READ;
-          decide_done     = decide_dispatch;
+          decide_done     = decide_dispatch | request_silent;
         end
         OP_CFG_WRITE: begin
           if (completion_empty && head_data && decide_response_free) begin
@@ -382,9 +407,9 @@ module smu_xbar
         OP_CFG_READ: begin
           if (completion_empty) begin
             if (pointer_address) begin
-              decide_dispatch = request_credit;
+              decide_dispatch = ~request_silent & ~reads_hold & request_credit;
               decide_kind     = ITEM_POINTER_READ;
-              decide_done     = decide_dispatch;
+              decide_done     = decide_dispatch | request_silent;
             end else begin
               decide_value     = cfg_read_data;
               decide_has_value = 1'b1;
@@ -452,6 +477,8 @@ module smu_xbar
       request_mask    <= input_head[53:22];
       request_address <= input_head[61:54];
     end
+    if (state == REQUEST_IDLE && input_head_full && head_header) request_silent <= input_head_silent | host_reset;
+    else request_silent <= request_silent | host_reset;
     if (state == REQUEST_DECIDE && write_go) begin
       write_slot  <= chosen_slot;
       write_fresh <= ~hit_any_q;
@@ -629,6 +656,23 @@ module smu_xbar
   assign completion_dispatch_ok = credit_any[record_line[2:0]];
   assign completion_fire        = record_ready & completion_dispatch_ok & response_ready & ~sequencer_response;
 
+  // Records are taken in request order, so the silent ones lead the queue
+  // and a count of them is enough.
+  logic [1:0] records_held;
+  logic [1:0] records_silent;
+  logic [1:0] silent_base;
+  logic       record_silent;
+
+  assign records_held  = completion_full ? 2'd2 : (completion_empty ? 2'd0 : 2'd1);
+  assign record_silent = records_silent != '0;
+  assign silent_base   = host_reset ? records_held : records_silent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) records_silent <= '0;
+    else records_silent <= silent_base - 2'(completion_fire && silent_base != '0)
+                           + 2'(consume_pop && consume_last && (request_silent || host_reset));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) records_done <= '0;
     else if (plb_write_done_last && !completion_fire) records_done <= records_done + 2'd1;
@@ -660,6 +704,7 @@ module smu_xbar
   logic                   retired;             // retire_event, one cycle later
   logic                   retired_error;
   logic [3:0]             swap_settle;         // core cycles until the last retire's table write is done
+  logic                   commit_silent;
 
   assign commit_active      = commit_state != COMMIT_IDLE;
   assign dir_owner_slot     = pick_slot_q;
@@ -722,6 +767,11 @@ module smu_xbar
     if (!rst_n) swap_settle <= '0;
     else if (retired) swap_settle <= 4'd12;
     else if (swap_settle != '0) swap_settle <= swap_settle - 4'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_start) commit_silent <= request_silent | host_reset;
+    else commit_silent <= commit_silent | host_reset;
   end
 
   always_ff @(posedge clk) begin
@@ -973,7 +1023,8 @@ module smu_xbar
   logic                     response_has_value;
   logic [63:0]              response_value;
 
-  assign response_push = sequencer_response | completion_fire | decide_response;
+  assign response_push = (sequencer_response & ~commit_silent) | (completion_fire & ~record_silent)
+                         | (decide_response & ~request_silent);
 
   always_comb begin
     if (sequencer_response) response_in = {OP_COMMIT, commit_tag, commit_line, commit_error, 1'b0, 1'b0, 64'd0};
@@ -1024,6 +1075,10 @@ module smu_xbar
   logic                 retire_from_left;
   logic [BEAT_BITS-1:0] event_word;
   logic [BEAT_BITS-1:0] retire_word;
+  logic                 chain_source;
+  logic                 chain_pop;
+  logic                 discard;
+  logic                 lock_discard;
 
   assign left_retire  = chain_valid[3] & (chain_kind[3] == CHAIN_RETIRE);
   assign right_retire = chain_valid[4] & (chain_kind[4] == CHAIN_RETIRE);
@@ -1063,9 +1118,12 @@ module smu_xbar
     endcase
   end
 
-  assign egress_push  = (source != SOURCE_NONE) & egress_ready;
+  assign chain_source = (source == SOURCE_LEFT) | (source == SOURCE_RIGHT);
+  assign discard      = chain_source & ((lock_source == SOURCE_NONE) ? reads_hold : lock_discard);
+  assign egress_push  = (source != SOURCE_NONE) & egress_ready & ~discard;
+  assign chain_pop    = chain_source & (egress_ready | discard);
   assign response_pop = egress_push & (source == SOURCE_CENTRE);
-  assign header_event = egress_push
+  assign header_event = chain_pop
                         & (((source == SOURCE_LEFT) & (chain_kind[3] == CHAIN_READ_HEADER))
                            | ((source == SOURCE_RIGHT) & (chain_kind[4] == CHAIN_READ_HEADER)));
   assign event_word   = (source == SOURCE_RIGHT) ? chain_word[4] : chain_word[3];
@@ -1075,19 +1133,52 @@ module smu_xbar
   assign retire_word      = retire_from_left ? chain_word[3] : chain_word[4];
   assign retire_error     = retire_word[EVENT_ERROR_BIT];
 
-  assign left_take  = (egress_push & (source == SOURCE_LEFT)) | (retire_event & retire_from_left);
-  assign right_take = (egress_push & (source == SOURCE_RIGHT)) | (retire_event & ~retire_from_left);
+  assign left_take  = (chain_pop & (source == SOURCE_LEFT)) | (retire_event & retire_from_left);
+  assign right_take = (chain_pop & (source == SOURCE_RIGHT)) | (retire_event & ~retire_from_left);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lock_source  <= SOURCE_NONE;
       prefer_right <= 1'b0;
-    end else if (egress_push) begin
-      if (source == SOURCE_LEFT || source == SOURCE_RIGHT) begin
-        lock_source <= egress_last ? SOURCE_NONE : source;
-        if (lock_source == SOURCE_NONE) prefer_right <= source == SOURCE_LEFT;
-      end
+    end else if (chain_pop) begin
+      lock_source <= egress_last ? SOURCE_NONE : source;
+      if (lock_source == SOURCE_NONE) prefer_right <= source == SOURCE_LEFT;
     end
+  end
+
+  // OWED CHAIN RESPONSES
+  // Lanes may answer READs out of order, so after a host reset every chain
+  // response is dropped until those owed at the reset have all come, and no
+  // READ or pointer read is sent meanwhile. A later reset only lengthens the
+  // wait, so no count of resets can wrap.
+  // The count lags its events by a cycle to keep the dispatch decision off
+  // its adder. A host reset lasts far longer, and while the flag is up no
+  // new response can enter a chain, so the lag loses nothing.
+  logic [8:0] reads_owed;
+  logic [8:0] reads_owed_next;
+  logic       reads_sent;
+  logic       reads_started;
+  logic       reads_flag;
+
+  assign reads_owed_next = reads_owed + 9'(reads_sent) - 9'(reads_started);
+  assign reads_hold      = reads_flag | host_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_sent    <= 1'b0;
+      reads_started <= 1'b0;
+      reads_owed    <= '0;
+      reads_flag    <= 1'b0;
+    end else begin
+      reads_sent    <= decide_dispatch & ((decide_kind == ITEM_READ) | (decide_kind == ITEM_POINTER_READ));
+      reads_started <= chain_pop & (lock_source == SOURCE_NONE);
+      reads_owed    <= reads_owed_next;
+      reads_flag    <= reads_hold & (reads_owed_next != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chain_pop && lock_source == SOURCE_NONE) lock_discard <= reads_hold;
   end
 
   // EVENTS

@@ -45,6 +45,8 @@ module smu_host_model (
   logic         last_rst_host_n  = 1;
   logic         last_rst_media_n = 1;
   int           sweep_cycles_left = 0;     // core cycles the table sweep holds host_in_ready low
+  int           core_window = 0;           // samples until a core reset has taken hold in host egress
+  bit           out_taken = 0;             // the sampled flit moved at the core edge just past
 
   initial begin
     host_in_valid  = 0;
@@ -178,11 +180,28 @@ module smu_host_model (
     end
   endfunction
 
+  // A core reset keeps every response whose header is offered on
+  // host_out_data up to the second core edge after assertion.
+  function automatic void mark_offered();
+    int left;
+    left = remaining;
+    for (int k = 0; k < 8; k++) begin
+      logic [71:0] word;
+      word = s_out_data[72*k +: 72];
+      if (left > 0) left--;
+      else if (word[3:0] != OP_IDLE) begin
+        env.started(word[11:4]);
+        left = word[3:0] == OP_READ ? WORDS : (word[3:0] == OP_CFG_READ ? 1 : 0);
+      end
+    end
+  endfunction
+
   // HOST CYCLE
   always @(negedge clk_core) begin
     if (env != null && env.armed) begin
 
       // Transfers at the core edge just past
+      out_taken = 0;
       if (host_edge) begin
         if (s_in_valid && s_in_ready) begin
           env.flits_in++;
@@ -191,6 +210,7 @@ module smu_host_model (
         if (s_out_valid === 1'b1 && s_out_ready) begin
           if ($isunknown(s_out_data)) env.fail("host_out_data has unknown bits in a valid flit");
           env.flits_out++;
+          out_taken = 1;
           if (env.hold_egress && env.egress_budget > 0) env.egress_budget--;
           for (int k = 0; k < 8; k++) take_codeword(s_out_data[72*k +: 72]);
         end
@@ -202,7 +222,11 @@ module smu_host_model (
       end
 
       // Reset events, after the transfers that came before them
-      if (!rst_core_n && last_rst_core_n) env.core_reset(!rst_media_n && !rst_host_n);
+      if (!rst_core_n && last_rst_core_n) begin
+        env.core_reset(!rst_media_n && !rst_host_n);
+        if (current != null) env.started(current.tag);
+        core_window = 4;
+      end
       if (!rst_media_n && last_rst_media_n) env.media_reset();
       if (!rst_host_n && last_rst_host_n) begin
         env.host_reset();
@@ -210,6 +234,10 @@ module smu_host_model (
         current    = null;
         remaining  = 0;
         held_valid = 0;
+      end
+      if (core_window > 0) begin
+        if (rst_host_n && s_out_valid === 1'b1 && !out_taken) mark_offered();
+        core_window--;
       end
       // The sweep takes 128 clk_host cycles after the release; one is left as
       // margin for where the count starts.

@@ -129,6 +129,7 @@ package smu_tb_pkg;
     smu_commit_line lines[$];
     bit             optional;       // a reset may have lost the response
     bit             dropped;        // a host reset cut the packet
+    bit             silenced;       // a reset took its response
     int unsigned    accept_cycle;
   endclass
 
@@ -281,8 +282,8 @@ package smu_tb_pkg;
         return;
       end
       entry = outstanding[got.tag];
-      if (entry.dropped) begin
-        fail($sformatf("response to a packet that a host reset cut: %s", got.describe()));
+      if (entry.dropped || entry.silenced) begin
+        fail($sformatf("response to a request that a reset left unanswered: %s", got.describe()));
         outstanding.delete(got.tag);
         return;
       end
@@ -373,9 +374,19 @@ package smu_tb_pkg;
     endfunction
 
     // RESET EVENTS
+    // No request taken before a host reset is answered after it.
     function void host_reset();
-      foreach (outstanding[tag]) outstanding[tag].optional = 1;
+      foreach (outstanding[tag]) begin
+        outstanding[tag].optional = 1;
+        outstanding[tag].silenced = 1;
+      end
       model.host_reset();
+    endfunction
+
+    // A response whose header host egress offered before a core reset took
+    // hold is still sent; the host model names these tags.
+    function void started(int tag);
+      if (outstanding.exists(tag) && !outstanding[tag].dropped) outstanding[tag].silenced = 0;
     endfunction
 
     function void media_reset();
@@ -390,6 +401,7 @@ package smu_tb_pkg;
       foreach (outstanding[tag]) begin
         if (!outstanding[tag].dropped) waiting.push_back(outstanding[tag]);
         outstanding[tag].optional = 1;
+        outstanding[tag].silenced = 1;
       end
       waiting.sort() with (item.request.serial);
       foreach (waiting[i]) begin

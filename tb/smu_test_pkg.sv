@@ -1105,7 +1105,7 @@ package smu_test_pkg;
     endtask
 
     // Pointer reads of a lane's lines keep coming while a READ of that lane
-    // sends its data, and none may land inside the READ response.
+    // sends its data, and none may land queued the READ response.
     task directed_pointer_reads();
       for (int n = 0; n < LANES; n++) begin
         read(lane_line(n, 11));
@@ -1703,6 +1703,128 @@ package smu_test_pkg;
       end
     endtask
 
+    // OWED RESPONSES AT RESETS
+    // READs whose answers the back end still owes meet one host reset.
+    // Then READs still owed, a COMMIT held by its acknowledgements and
+    // requests queued behind a second COMMIT meet five host resets in a row. The bench fails on any response to a
+    // request taken before a host reset, and the next COMMIT must end.
+    task test_reset_host_owed();
+      smu_request last_commit;
+      per_lane = 2;
+      start_pool(per_lane);
+      env.idle_percent  = 0;
+      env.gap_percent   = 0;
+      env.stall_percent = 0;
+      for (int n = 0; n < LANES; n++) env.media[n].latency = 200;
+
+      for (int k = 0; k < 6; k++) read(pool[(5 * k) % pool.size()]);
+      ingress_idle();
+      cycles(20);
+      reset_pulse(0, 0, 1, reset_cycles, 0.3);
+      read(pool[1]);
+      settle_after_reset("host reset with READ answers owed");
+
+      for (int n = 0; n < LANES; n++) begin
+        env.media[n].latency   = 300;
+        env.media[n].hold_acks = 1;
+      end
+      for (int k = 0; k < 6; k++) read(pool[(3 * k + 1) % pool.size()]);
+      write(pool[2], 32'h0000_00f0);
+      write(pool[9], 32'h0300_0000);
+      commit();
+      cycles(200);
+      write(pool[3], 32'h0000_0001);
+      commit();
+      read(pool[6]);
+      cfg_read(REG_HOME, pool[4]);
+      cfg_write(REG_THRESHOLD, 0, 64'd3);
+      write(pool[5], 32'h0000_0c00);
+      cycles(150);
+      for (int pulse = 0; pulse < 5; pulse++) begin
+        reset_pulse(0, 0, 1, reset_cycles, 0.2 + 0.05 * pulse);
+        cycles(10 + 7 * pulse);
+      end
+      cycles(400);
+      for (int n = 0; n < LANES; n++) env.media[n].hold_acks = 0;
+      for (int k = 0; k < 4; k++) read(pool[(7 * k + 2) % pool.size()]);
+      last_commit = new_request(OP_COMMIT, 0);
+      send(last_commit);
+      wait_done(last_commit, 20000, "COMMIT after host resets that dropped two COMMIT responses");
+      for (int n = 0; n < LANES; n++) env.media[n].latency = 12;
+      settle_after_reset("five host resets with answers owed");
+    endtask
+
+    // WRITE responses wait in host egress behind a stalled host when a core
+    // reset loses the WRITEs. Only a response that egress has already
+    // offered on host_out_data may still come.
+    task test_reset_core_queued();
+      smu_request writes[$];
+      int answered;
+      per_lane = 2;
+      start_pool(per_lane);
+      env.idle_percent  = 0;
+      env.gap_percent   = 0;
+      env.stall_percent = 0;
+      env.hold_egress   = 1;
+      env.egress_budget = 0;
+      for (int k = 0; k < 6; k++) begin
+        writes.push_back(make_write(pool[k], 32'h0000_0003 << (2 * k)));
+        send(writes[k]);
+      end
+      ingress_idle();
+      cycles(200);
+      reset_pulse(1, 0, 0, reset_cycles, 0.3);
+      cycles(20);
+      env.hold_egress = 0;
+      probe = definite_line();
+      recover_core(0, probe, "core reset with WRITE responses queued");
+      answered = 0;
+      foreach (writes[k]) if (env.done(writes[k].serial)) answered++;
+      $display("WRITE responses sent after the core reset: %0d of 6", answered);
+      env.check(answered <= 1, $sformatf("%0d of 6 WRITEs that the core reset lost were answered", answered));
+
+      // The first response not yet offered is put at each column of both
+      // egress rows. A host reset first brings egress to row 0, and every
+      // second round one WRITE answered at once moves it to row 1. Two
+      // WRITE responses then fill a flit each, j more wait in a row ahead
+      // of a READ and two wait behind it. Four flits are let through, so the
+      // skid holds READ data and the next header waits at column j + 1 (or
+      // at column 0 of the next row).
+      for (int round = 0; round < 16; round++) begin
+        int queued;
+        queued = round / 2;
+        reset_pulse(0, 0, 1, reset_cycles, 0.3);
+        cycles(20);
+        if (round % 2 == 1) begin
+          smu_request shift;
+          shift = make_write(pool[1], 32'h8000_0000);
+          send(shift);
+          wait_done(shift, 2000, "WRITE that moves egress to row 1");
+        end
+        env.hold_egress   = 1;
+        env.egress_budget = 0;
+        for (int k = 0; k < 2; k++) begin
+          write(pool[k], 32'h0000_0001 << k);
+          cycles(40);
+        end
+        for (int k = 0; k < queued; k++) write(pool[k + 4], 32'h0000_0100 << k);
+        cycles(100);
+        read(pool[round % pool.size()]);
+        cycles(300);
+        write(pool[2], 32'h0001_0000);
+        write(pool[3], 32'h0002_0000);
+        ingress_idle();
+        cycles(100);
+        env.egress_budget = 4;
+        cycles(80);
+        reset_pulse(1, 0, 0, reset_cycles, 0.3);
+        cycles(20);
+        env.hold_egress = 0;
+        probe = definite_line();
+        recover_core(0, probe, $sformatf("core reset with a header at column %0d behind a READ, round %0d", (queued + 1) % 8, round));
+      end
+    endtask
+
     // BANK CONTENTION
     // Slots are handed out in rotation and beat b of slot s sits in bank
     // (b + s) mod 4, so the bench counts the slots that its WRITEs take and
@@ -1865,8 +1987,9 @@ package smu_test_pkg;
           finish_run(500);
         end
         "reset_core": begin
-          env.deadline = 45000;
+          env.deadline = 75000;
           test_reset_core();
+          test_reset_core_queued();
           finish_run(150);
         end
         "reset_media": begin
@@ -1877,12 +2000,23 @@ package smu_test_pkg;
         "reset_host": begin
           env.deadline = 30000;
           test_reset_host();
+          test_reset_host_owed();
           finish_run(150);
         end
         "reset_block": begin
           env.deadline = 40000;
           test_reset_block();
           finish_run(100);
+        end
+        "reset_host_owed": begin
+          env.deadline = 30000;
+          test_reset_host_owed();
+          finish_run(40);
+        end
+        "reset_core_queued": begin
+          env.deadline = 40000;
+          test_reset_core_queued();
+          finish_run(20);
         end
         "reset_cross": begin
           env.deadline = 70000;
