@@ -48,6 +48,9 @@ module smu_host_model (
   logic         core_reset_due    = 0;     // rst_core_n fell, and no clk_host edge has passed since
   logic         edge_was_host     = 0;     // the core edge before the last falling edge was a clk_host edge
   logic         ready_known       = 0;     // s_in_ready holds the last sample with rst_host_n high
+  int           core_window = 0;           // samples until a core reset has taken hold in host egress
+  bit           out_taken = 0;             // the sampled flit moved at the core edge just past
+  int           offered_tags[$];           // responses offered when the last core reset took hold
 
   initial begin
     host_in_valid  = 0;
@@ -187,12 +190,34 @@ module smu_host_model (
     end
   endfunction
 
+  function automatic void note_offered(int tag);
+    env.started(tag);
+    offered_tags.push_back(tag);
+  endfunction
+
+  // A core reset keeps every response whose header is offered on
+  // host_out_data up to the second core edge after assertion.
+  function automatic void mark_offered();
+    int left;
+    left = remaining;
+    for (int k = 0; k < 8; k++) begin
+      logic [71:0] word;
+      word = s_out_data[72*k +: 72];
+      if (left > 0) left--;
+      else if (word[3:0] != OP_IDLE) begin
+        note_offered(word[11:4]);
+        left = word[3:0] == OP_READ ? WORDS : (word[3:0] == OP_CFG_READ ? 1 : 0);
+      end
+    end
+  endfunction
+
   // HOST CYCLE
   always @(negedge clk_core) begin
     if (env != null && env.armed) begin
 
       // Transfers at the core edge just past
       edge_was_host = host_edge;
+      out_taken = 0;
       if (host_edge) begin
         if (s_in_valid && s_in_ready) begin
           env.flits_in++;
@@ -201,6 +226,7 @@ module smu_host_model (
         if (s_out_valid === 1'b1 && s_out_ready) begin
           if ($isunknown(s_out_data)) env.fail("host_out_data has unknown bits in a valid flit");
           env.flits_out++;
+          out_taken = 1;
           if (env.hold_egress && env.egress_budget > 0) env.egress_budget--;
           for (int k = 0; k < 8; k++) take_codeword(s_out_data[72*k +: 72]);
         end
@@ -213,14 +239,19 @@ module smu_host_model (
 
       // Reset events, after the transfers that came before them. A core reset
       // alone reaches host_in_ready at the first clk_host edge after it, so
-      // the flit taken at that edge comes before it.
+      // the flit taken at that edge comes before it. The responses offered by
+      // then are named again once the reset is applied.
       if (core_reset_due && (host_edge || !rst_host_n)) begin
         env.core_reset(0);
+        foreach (offered_tags[i]) env.started(offered_tags[i]);
         core_reset_due = 0;
       end
       if (!rst_core_n && last_rst_core_n) begin
+        offered_tags.delete();
         if (rst_host_n) core_reset_due = 1;
         else env.core_reset(!rst_media_n);
+        if (current != null) note_offered(current.tag);
+        core_window = 4;
       end
       if (!rst_media_n && last_rst_media_n) env.media_reset();
       if (!rst_host_n && last_rst_host_n) begin
@@ -229,6 +260,10 @@ module smu_host_model (
         current    = null;
         remaining  = 0;
         held_valid = 0;
+      end
+      if (core_window > 0) begin
+        if (rst_host_n && s_out_valid === 1'b1 && !out_taken) mark_offered();
+        core_window--;
       end
       // The sweep takes 128 clk_host cycles after the release; one is left as
       // margin for where the count starts.
