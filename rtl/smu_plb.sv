@@ -177,6 +177,7 @@ module smu_plb
   logic [3:0]           engine_pair_beat;
   logic [1:0]           engine_pair_bank;
   logic [BANKS-1:0]     engine_swap;      // that bank writes the data with its halves exchanged
+  logic [BEAT_BITS-1:0] engine_swapped;   // the data with its halves exchanged
   logic [1:0]           write_pair_bank;
   logic [7:0]           engine_address;
   logic                 engine_access;
@@ -246,6 +247,12 @@ module smu_plb
     end
   end
 
+  // The exchanged copy has a register of its own, so that every macro data pin is fed
+  // from its own bit position and no wire runs to the far half of a bank's pins.
+  always_ff @(posedge clk) begin
+    if (write_accept) engine_swapped <= {write_data[71:0], write_data[143:72]};
+  end
+
   assign engine_tag      = {engine_epoch, engine_line, engine_beat} ^ PLB_TAG_BITS'(inject_armed);
   assign inject_used     = engine_writing & inject_armed;
   assign write_done_last = engine_writing & engine_last;
@@ -310,7 +317,7 @@ module smu_plb
 
     // The second beat of a pair takes no injected tag error, which spoils only the first
     // beat that a WRITE stores.
-    assign bank_write_data = engine_swap[bank] ? {engine_data[71:0], engine_data[143:72]} : engine_data;
+    assign bank_write_data = engine_swap[bank] ? engine_swapped : engine_data;
     assign bank_write_tag  = pair_claim ? {engine_epoch, engine_line, engine_pair_beat} : engine_tag;
 
     // MACROS
