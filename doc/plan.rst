@@ -650,8 +650,8 @@ outline above. The gated lane fills 47.0% of that core at the floorplan
 Top cells by unit
 ~~~~~~~~~~~~~~~~~
 
-The flat synthesis of the top has 65,079 standard cells besides its 16
-SRAMs and eight lanes, and 15,025 of them are registers. Registers keep
+The flat synthesis of the top has 69,556 standard cells besides its 16
+SRAMs and eight lanes, and 15,495 of them are registers. Registers keep
 their hierarchical names in that netlist and combinational cells do not,
 so we synthesize every unit alone with the top's libraries, dont-use list
 and clocks (``make unit-cells``, reports in build/units). Each crossbar
@@ -669,39 +669,39 @@ with every unit as a black box, so no cell is counted twice.
      - Cells
    * - Host ingress
      - ``u_host_rx``
-     - 3,251
-     - 9,478
-     - 12,729
+     - 3,260
+     - 9,496
+     - 12,756
    * - Host egress
      - ``u_host_tx``
-     - 2,339
-     - 6,619
-     - 8,958
+     - 2,363
+     - 6,831
+     - 9,194
    * - Crossbar stage, each
      - ``u_xbar.g_stage[N].u_stage``
-     - 589
-     - 2,060 to 2,078
-     - 2,649 to 2,667
+     - 621
+     - 2,171 to 2,184
+     - 2,792 to 2,805
    * - Crossbar stages, all eight
      -
-     - 4,712
-     - 16,555
-     - 21,267
+     - 4,968
+     - 17,417
+     - 22,385
    * - Crossbar without its stages
      - ``u_xbar``
-     - 1,641
-     - 5,658
-     - 7,299
+     - 1,667
+     - 5,900
+     - 7,567
    * - Mask table
      - ``u_mask_table``
      - 10
-     - 1,123
-     - 1,133
+     - 1,122
+     - 1,132
    * - PLB
      - ``u_plb``
-     - 2,877
-     - 13,602
-     - 16,479
+     - 3,032
+     - 14,440
+     - 17,472
    * - Configuration
      - ``u_cfg``
      - 103
@@ -717,40 +717,41 @@ with every unit as a black box, so no cell is counted twice.
        host phase)
      - ``smu_top``
      - 58
-     - 70
-     - 128
+     - 71
+     - 129
    * - Sum of the units
      -
-     - 15,025
-     - 53,614
-     - 68,639
+     - 15,495
+     - 55,786
+     - 71,281
    * - Flat synthesis
      -
-     - 15,025
-     - 50,054
-     - 65,079
+     - 15,495
+     - 54,061
+     - 69,556
 
 Per-unit synthesis is not the flat netlist. The registers agree unit by
 unit with the register names of the flat netlist, but the units'
-combinational cells add up to 3,560 more than the flat count, so their sum
-is 5.5% above it. A unit alone inverts every register output that leaves
-it (about 1,900 more inverters than flat), buffers its ports (about 470)
-and ties its constant outputs (57). The remaining 1,100 or so are most
-likely logic that the flat run removes across unit boundaries, such as the
-chain inputs that are tied off at the two edge stages. A unit's ports carry
-no input or output delay, so its port paths are built for area.
+combinational cells add up to 1,725 more than the flat count, so their sum
+is 2.5% above it. A unit alone inverts the register outputs that leave it,
+buffers its ports and ties its constant outputs, and the flat run removes
+logic across unit boundaries, such as the chain inputs that are tied off at
+the two edge stages. A unit's ports carry no input or output delay, so its
+port paths are built for area.
 
-The top is about 4.6 times its first estimate of 14,000 cells because its
-datapaths are wide and repeated for each lane. The eight crossbar stages
-take 21,267 cells, a third of the top, and half of each stage's 589
-registers are the two-entry skid buffer of the 149-bit response chain. The
-PLB takes 16,479 cells: its 64-slot directory (1,109 registers, with a
-10-bit owner compare in every slot and a pin count), eight read queues of
-eight entries, the 648 read data registers at the banks and the eight
-162-bit bank selects. The 576-bit host flits take 21,687 cells in ingress
-and egress together, with a five-flit row buffer (2,880 registers) and its
-codeword select in ingress, and a two-row codeword queue with 576-bit skid
-and output registers (2,304 registers) in egress.
+The top is about five times its first estimate of 14,000 cells because
+its datapaths are wide and repeated for each lane. The eight crossbar
+stages take 22,385 cells, a third of the top, and most of each stage's 621
+registers are the two-entry skid buffer of the 149-bit response chain and
+the retire chain beside it. The PLB takes 17,472 cells: its 64-slot
+directory (1,109 registers, with a 10-bit owner compare in every slot and a
+pin count), eight read queues of eight entries, the 648 read data registers
+at the banks, the eight 162-bit bank selects and the write engine, which
+keeps a second copy of its data with the halves exchanged for paired
+writes. The 576-bit host flits take 21,950 cells in ingress and egress
+together, with a five-flit row buffer (2,880 registers) and its codeword
+select in ingress, and a two-row codeword queue with 576-bit skid and
+output registers (2,304 registers) in egress.
 
 Placement
 ~~~~~~~~~
