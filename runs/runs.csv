@@ -81,3 +81,9 @@ top-gated-route-4,smu_top,derived outline; PLB ungated (99 gates),,,,2 edges (pl
 top-gated-route-5,smu_top,derived outline; top ungated,,,,0 (placement),511,,stuck at 511 violations; see top_route_9.rst
 top-gated-route-6,smu_top,release 1.1 outline; PLB read registers ungated (239 gates),,,,,1414,,detailed route does not close; see top_route_9.rst
 top-gated-route-7,smu_top,release 1.1 outline; top ungated; gated lanes,-11.9 (flow ECO),,,,126,,partial sign-off: setup -7.0 ps; hold -18.7 ps FF; 41 slew pins; power 192.364 mW; see top_signoff_5.rst
+top-repair-route-1,smu_top,route (stopped in hold),,,,"17,650 tracks over 115% (route stage)",770,,every repair but the silent requests; exchange after the engine register; see top_route_10.rst
+top-repair-place-2,smu_top,place,,,,"10,641 tracks over 115%, 0 edges short",,,RTL of commit 82f6bc6 (before the repairs); see top_route_10.rst
+top-repair-place-3,smu_top,place,,,,"15,669 tracks over 115%, 3 edges short",,,every repair but the paired PLB write; see top_route_10.rst
+top-repair-place-4,smu_top,place,,,,"29,914 tracks over 115%, 108 edges short",,,every repair but the silent requests; see top_route_10.rst
+top-repair-place-5,smu_top,place,,,,"34,958 tracks over 115%, 340 edges short",,,every repair (commit 9d3d8a3); see top_route_10.rst
+top-repair-route-6,smu_top,route,,,,"29,722 tracks over 115% (route stage)",,,commit 9d3d8a3 with the exchanged copy unregistered again; stopped at global route; see top_route_10.rst

@@ -1,0 +1,53 @@
+Top route on the mended RTL: the paired PLB write crowds the PLB column
+=======================================================================
+
+The RTL repairs after release 1.2's gating (silent requests at host and
+core resets, the retire chain, the count of owed media answers, clocked
+core-reset views and the paired PLB write for strided 64-byte WRITEs)
+leave the lane as it was in size and timing, but the top no longer routes
+on release 1.1's outline. Each build below ran the committed flow from
+synthesis on the gated lane of the same commit. The congestion figures are
+those of ``make LEVEL=smu_top congestion`` on the placed database: the
+router's count of tracks above 115% of what detailed routing can fill, and
+the gcell edges short of tracks, all of them in the PLB column.
+
+=========================================  ===========  ===========  =======================================
+Top RTL                                    Tracks over  Edges short  Detailed route
+                                           115%
+=========================================  ===========  ===========  =======================================
+Before the repairs (commit 82f6bc6)        10,641       0            closes to 54 to 65 violations in the
+                                                                     route stage's rounds
+Every repair but the paired PLB write      15,669       3            not routed
+Every repair but the silent requests       29,914       108          not routed
+Every repair, exchange after the engine    (route stage: 17,650     770 after 12 calls, rising to 2,900
+register, silent requests not yet merged   at its first global      and back each time
+                                           route)
+Every repair (commit 9d3d8a3)              34,958       340          see the sign-off run's record
+=========================================  ===========  ===========  =======================================
+
+The paired write is most of it. A strided item's two codewords go to two
+banks in one cycle, and each bank's data pins choose between the engine's
+data and the same data with its halves exchanged. The cells in the PLB
+column (x 492 to 606 um, above the lanes) rise from 6,297 (781 um2) to
+9,089 (1,190 um2) on the placed database, and the write path's registers
+(the crossbar's accumulator and PLB write data, the engine's data and its
+exchanged copy) now stand in the column, where before they stood beside
+it. The congestion markers of the last placement
+(runs/images/top_congestion_3.png) stand in the channel at x = 532 um
+between the west stack's check SRAMs and its data SRAMs, along the data
+SRAMs' pin edge. Registering the exchanged copy (commit 9d3d8a3), so that no wire runs
+to the far half of a bank's pins, did not help: with it taken out again the
+route stage's first global route read 29,722 tracks against 28,274.
+
+The silent requests of host and core resets add most of the rest, through
+the crossbar's decision and response paths, which also sit at the centre.
+
+What is left to try, none of it in this run:
+
+- Store a beat's halves in a fixed order per bank parity and map the two
+  beats of a strided item to banks of different parity, so that a pair
+  needs no choice at the bank pins, only one exchange at the engine.
+- Lay the words of a line out so that words w and w + 4 share a beat,
+  which makes a strided item one beat and needs no pair at all. The
+  crossbar would then form its items by beat, and contiguous words would
+  need the same pairing.
