@@ -2104,6 +2104,52 @@ package smu_test_pkg;
       repeat (2) lane_queue_full();
     endtask
 
+    // PIN COUNTS
+    // Three READs of a line pin its slot together, and host egress is held
+    // until all three have sent their home reads, so no unpin comes before
+    // the third pin. With the PLB full every slot gets this once. When the
+    // READs are done, a WRITE of each line must go ahead and the COMMIT must
+    // leave no slot in use.
+    localparam int PIN_READS = 3;
+
+    task test_pin_counts();
+      smu_request rewrite[$];
+      int requests[LANES];
+      bit sent;
+      per_lane = PLB_SLOTS / LANES;
+      start_pool(per_lane);
+      for (int k = 0; k < per_lane; k++)
+        for (int n = 0; n < LANES; n++) write(lane_line(n, k), 32'h1 << ((k + 4 * n) % WORDS));
+      quiet(5000, "PLB full before the pin counts");
+      cfg_read(REG_STATUS, 0);
+
+      for (int k = 0; k < per_lane; k++) begin
+        env.hold_egress = 1;
+        for (int n = 0; n < LANES; n++) begin
+          requests[n] = env.media[n].read_requests;
+          repeat (PIN_READS) read(lane_line(n, k));
+        end
+        wait_start = env.cycle;
+        do begin
+          @(negedge vif.clk_core);
+          sent = 1;
+          for (int n = 0; n < LANES; n++) if (env.media[n].read_requests < requests[n] + PIN_READS) sent = 0;
+        end while (!sent && !expired(wait_start, 2000, "home reads of three READs on one slot"));
+        env.hold_egress = 0;
+        drain(5000, "three READs on one slot");
+      end
+
+      for (int k = 0; k < per_lane; k++) begin
+        for (int n = 0; n < LANES; n++) begin
+          rewrite.push_back(make_write(lane_line(n, k), 32'h1 << ((k + 4 * n) % WORDS)));
+          send(rewrite[$]);
+        end
+      end
+      foreach (rewrite[i]) wait_done(rewrite[i], 3000, "WRITE to a line whose three READs have completed");
+      commit();
+      settle("three READs on every PLB slot");
+    endtask
+
     // RUN
     task finish_run(int least);
       settle("end of run");
@@ -2155,7 +2201,14 @@ package smu_test_pkg;
           test_slot_reuse();
           calm_defaults();
           test_bank_contention();
+          calm_defaults();
+          test_pin_counts();
           finish_run(500);
+        end
+        "pin_counts": begin
+          env.deadline = 15000;
+          test_pin_counts();
+          finish_run(200);
         end
         "reset_core": begin
           env.deadline = 145000;
