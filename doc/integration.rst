@@ -9,10 +9,13 @@ supplies are fed from bumps over its M9 straps. The lane, ``smu_lane``, is
 hardened once and placed eight times, lanes 0 to 3 in R0 and lanes 4 to 7
 mirrored (MY).
 
-Both levels are signed off. The figures below are those of release run 4,
-the release run of release 1.1 (README), unless a row names another run,
-and those that rest on the SRAMs' typical-only models are marked as
-estimates.
+Release 1.1 is signed off at both levels, and the layout figures below
+are those of its release run 4 (README), unless a row names another run.
+Those that rest on the SRAMs' typical-only models are marked as estimates.
+The rules of the ports, resets and throughput are those of the current
+RTL, which mends six faults of release 1.1's. On the current RTL the lane
+is signed off and the top does not route yet (README, Current state), so
+only release 1.1's views are fit to integrate.
 
 Hand-off views
 --------------

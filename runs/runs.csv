@@ -87,3 +87,5 @@ top-repair-place-3,smu_top,place,,,,"15,669 tracks over 115%, 3 edges short",,,e
 top-repair-place-4,smu_top,place,,,,"29,914 tracks over 115%, 108 edges short",,,every repair but the silent requests; see top_route_10.rst
 top-repair-place-5,smu_top,place,,,,"34,958 tracks over 115%, 340 edges short",,,every repair (commit 9d3d8a3); see top_route_10.rst
 top-repair-route-6,smu_top,route,,,,"29,722 tracks over 115% (route stage)",,,commit 9d3d8a3 with the exchanged copy unregistered again; stopped at global route; see top_route_10.rst
+lane-repair-signoff-1,smu_lane,sign-off,43.4,0.0,11.2,,0,5240.6,make signoff of commit 9d3d8a3; SIGNOFF PASS; see repair_signoff_1.rst
+top-repair-signoff-1,smu_top,sign-off,-309.1,-30960,-11.0,,33262,15580,make signoff of commit 9d3d8a3; SIGNOFF FAIL (routing drc lvs slack electrical); see repair_signoff_1.rst

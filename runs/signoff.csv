@@ -1,31 +1,31 @@
 name,figure,value
 smu_lane,bench_lane_beats_per_cycle,0.314
-smu_lane,bench_strided_lane_beats_per_cycle,0.312
-smu_lane,cell_area_um2,5215.88
+smu_lane,bench_strided_lane_beats_per_cycle,0.303
+smu_lane,cell_area_um2,5240.62
 smu_lane,core_area_um2,10285.7
 smu_lane,die_area_um2,10738
 smu_lane,excepted_endpoints,32
 smu_lane,exceptions,8
-smu_lane,hold_slack_ns,0.011691
+smu_lane,hold_slack_ns,0.011205
 smu_lane,max_delays_ns,4
 smu_lane,period_ns,1
-smu_lane,power_mw,6.65414
-smu_lane,setup_slack_ns,0.033269
-smu_lane,synth_cells,20079
-smu_lane,timed_endpoints,41635
-smu_lane,wire_length_um,158250
+smu_lane,power_mw,6.72076
+smu_lane,setup_slack_ns,0.043404
+smu_lane,synth_cells,20208
+smu_lane,timed_endpoints,41695
+smu_lane,wire_length_um,157276
 smu_top,bench_lane_beats_per_cycle,0.314
-smu_top,bench_strided_lane_beats_per_cycle,0.312
-smu_top,cell_area_um2,15044.6
+smu_top,bench_strided_lane_beats_per_cycle,0.303
+smu_top,cell_area_um2,15580
 smu_top,core_area_um2,198289
 smu_top,die_area_um2,200661
 smu_top,excepted_endpoints,144
 smu_top,exceptions,12
-smu_top,hold_slack_ns,0.001694
+smu_top,hold_slack_ns,-0.010952
 smu_top,max_delays_ns,4
 smu_top,period_ns,1
-smu_top,power_mw,265.859
-smu_top,setup_slack_ns,0.019535
-smu_top,synth_cells,65079
-smu_top,timed_endpoints,78554
-smu_top,wire_length_um,1.68462e+06
+smu_top,power_mw,193.543
+smu_top,setup_slack_ns,-0.309133
+smu_top,synth_cells,69556
+smu_top,timed_endpoints,80430
+smu_top,wire_length_um,1.74379e+06

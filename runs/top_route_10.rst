@@ -19,11 +19,13 @@ Before the repairs (commit 82f6bc6)        10,641       0            closes to 5
                                                                      route stage's rounds
 Every repair but the paired PLB write      15,669       3            not routed
 Every repair but the silent requests       29,914       108          not routed
-Every repair, exchange after the engine    (route stage: 17,650     770 after 12 calls, rising to 2,900
-register, silent requests not yet merged   at its first global      and back each time
-                                           route)
+Every repair, exchange after the engine    17,650 (1)   not counted  770 after 12 calls, rising to 2,900
+register, silent requests not yet merged                             and back each time
 Every repair (commit 9d3d8a3)              34,958       340          see the sign-off run's record
 =========================================  ===========  ===========  =======================================
+
+(1) At the route stage's first global route, after the clock tree; not
+measured on the placed database.
 
 The paired write is most of it. A strided item's two codewords go to two
 banks in one cycle, and each bank's data pins choose between the engine's
@@ -44,9 +46,14 @@ the crossbar's decision and response paths, which also sit at the centre.
 
 What is left to try, none of it in this run:
 
-- Store a beat's halves in a fixed order per bank parity and map the two
-  beats of a strided item to banks of different parity, so that a pair
-  needs no choice at the bank pins, only one exchange at the engine.
+- Let each odd bank store a beat with its halves exchanged, and map the
+  two beats of a strided item to banks of different parity (bank
+  (s + b + b / 2) mod 4 does, and still spreads a line over all four).
+  The engine then turns its data once for the first bank, and every bank
+  takes the bus on its pins in the same order, so no data wire crosses a
+  bank's pin edge. The exchange is undone by wiring on the read side, in
+  the lanes' bank selects outside the column and in the engine's
+  read-modify-write select.
 - Lay the words of a line out so that words w and w + 4 share a beat,
   which makes a strided item one beat and needs no pair at all. The
   crossbar would then form its items by beat, and contiguous words would

@@ -16,31 +16,36 @@ the pins as ticks on the north and south edges (flow/top/floorplan_picture.py,
 `make LEVEL=smu_top floorplan-picture`). The routed top alone is
 runs/images/top_release_4.png.
 
-**The design is signed off.** Release 1.1 is commit bc0a684. In release
-run 4, `make signoff-release` on a clean clone of that commit with an empty
-build folder (runs/release_4.rst), `signoff run --release` gave SIGNOFF
-PASS for the lane (28 checks) and for the top (30 checks), and every
-project check passed: setup +19.5 ps at SS, hold +1.7 ps at FF, no pin
-over a slew or load limit, a buffer at every port, a clean route, DRC and
-LVS, 1.67% / 1.29% of IR drop, the top's share of the clock insertion
+**Release 1.1 is the signed-off release.** It is commit bc0a684. In
+release run 4, `make signoff-release` on a clean clone of that commit with
+an empty build folder (runs/release_4.rst), `signoff run --release` gave
+SIGNOFF PASS for the lane (28 checks) and for the top (30 checks), and
+every project check passed: setup +19.5 ps at SS, hold +1.7 ps at FF, no
+pin over a slew or load limit, a buffer at every port, a clean route, DRC
+and LVS, 1.67% / 1.29% of IR drop, the top's share of the clock insertion
 (418.9 ps against 420 ps) and the top's final equivalence against the RTL
 (the RTL's x taken as any value, beside a proof that host ingress never
 reads past its five rows).
 
-The commits after release 1.1 carry release 1.2, which gates the lane's
-clocks and is not released: its lane is signed off, its top is not closed
-(Release 1.2 below). The figures in the tables below are release 1.1's.
+**The current commit is not signed off.** The commits after release 1.1
+gate the lane's clocks (release 1.2) and mend six faults of the frozen RTL
+(Current state below). The lane is signed off on them, but the top does
+not route: the paired PLB write that brings strided 64-byte WRITEs to the
+throughput target crowds the PLB column (runs/top_route_10.rst). The
+figures in the table below are release 1.1's, and the throughput rows the
+bench's on the current RTL.
 
 ## Targets and measured results
 
 Lane and top figures come from release run 4, the `make signoff-release`
 run of commit bc0a684 on a clean clone with an empty build folder
-(runs/release_4.rst), and the throughput from the bench. The RTL of both is the frozen RTL of commit 98ccdc0.
+(runs/release_4.rst), and the throughput from the bench on the current
+RTL. The RTL of release 1.1 is the frozen RTL of commit 98ccdc0.
 
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained throughput, lowest lane | >= 0.3 merged beats/cycle | 0.314 | bench, test=workload |
-| Same, 64-byte WRITEs of words o, o+4, ... o+28 | >= 0.3 merged beats/cycle | 0.303 (RTL after 98ccdc0, with paired PLB writes) | bench, test=strided |
+| Same, 64-byte WRITEs of words o, o+4, ... o+28 | >= 0.3 merged beats/cycle | 0.303 (0.219 on release 1.1's RTL) | bench, test=strided |
 | Divider phase after every reset | checked by the bench | passes in all 12 runs | bench |
 | Lane setup slack, SS, func | >= 0 | +39.9 ps | lane sign-off |
 | Lane hold slack, FF | >= 0 | +12.4 ps | lane sign-off |
@@ -69,7 +74,7 @@ run of commit bc0a684 on a clean clone with an empty build folder
 | SLVT share of cells | <= 25% | lane 0.20%, whole block 2.67% | project check (SLVT) |
 | Final netlist equal to the RTL, test inputs low | proved | lane proved; top proved from the reset with the RTL's x taken as any value, and its row bound proved; top final netlist equal to its synthesized netlist, register by register | project checks (final and layout equivalence, row bound) |
 
-## Status
+## Status at release 1.1
 
 Closed:
 
@@ -130,14 +135,29 @@ Open (each stands in the runs' records):
 - The top's share of the clock insertion holds by 1.1 ps and the top's
   hold by 1.7 ps at FF. Both margins are thin.
 
-## Release 1.2 (in progress, not released)
+## Current state (not signed off)
 
-Release 1.2 gates the registers' clocks for power and changes no function
-(doc/plan.rst, Release 1.2). It is not released: the lane is done and
-signed off, the top is not closed on the gated lane, and no release run
-was made. Release 1.1 stays the signed-off release.
+The commits after release 1.1 carry two changes. Release 1.2 gates the
+lane's clocks for power and changes no function (doc/plan.rst, Release
+1.2). After it, verification of the frozen RTL found six faults, which are
+mended and each has a bench case that fails on the frozen RTL:
 
-Done:
+| Fault | Mend | Bench case (run) |
+|---|---|---|
+| Responses to requests taken before rst_host_n were sent after it | requests held at a host reset are marked and carried out without a response; READs and pointer reads wait until every READ answer owed at the reset has come | reset_host_owed (reset_host) |
+| WRITE responses queued at a core reset were sent, although the reset lost the WRITEs | a core reset drops every response not yet offered on host_out_data | reset_core_queued (reset_core) |
+| An acknowledged flip lost its new data at a core reset while host egress held its retire | retires reach the table on a chain of their own beside the response chain | reset_core_retire (reset_core) |
+| A read answer owed from before eight core resets was taken for a new read | each lane counts the answers owed on clk_media and drops those owed at a core reset, however many follow | reset_core_wrap (reset_core) |
+| rst_core_n cut host_in_ready between clk_host edges | host ingress and the lanes' cmd_ready, rsp_valid and shd_req_valid take the core reset only through clocked stages | reset_core_ready (reset_core); `make check-reset-views` |
+| Strided 64-byte WRITEs merged at 0.22 beats per core cycle | an item whose two codewords close beats in two banks is written to both in one cycle | strided |
+
+The interface specification, the integration notes and the plan state the
+mended rules. The sign-off command allows twelve bench runs, so each new
+case runs inside the run named and also alone by its own name.
+
+### Clock gating (release 1.2)
+
+Release 1.2 is not released. What stands:
 
 - The lane's synthesis puts the kit's clock gate (ICGx4) on load enables
   of 8 to 16 registers: 530 gates for 8,163 of its 9,880 registers, and
@@ -148,26 +168,73 @@ Done:
   ungated one. Every gate opens on scan_en in shift, the 4 chains shift end
   to end, and the final netlist is proved equal to the RTL with each gate
   read as an enable.
-- The lane's sign-off run with --record on the candidate: SIGNOFF PASS
-  smu_lane (27 checks). Power 6.654 mW against 15.911 mW in release 1.1
-  (target 11.1 mW), clk_core mean insertion 150.4 ps at SS (bound 159 ps),
-  skew 17.4 ps, clock-pin slew 30.5 ps, setup +33.3 ps, hold +11.7 ps
+- The gated lane's first sign-off: power 6.654 mW against 15.911 mW in
+  release 1.1 (target 11.1 mW), clk_core mean insertion 150.4 ps at SS
+  (bound 159 ps), skew 17.4 ps, clock-pin slew 30.5 ps
   (runs/power_1.rst).
-- The top built on the gated lane reads 192.364 mW against its 225 mW
-  target (partial sign-off, runs/top_signoff_5.rst).
 - The design review's findings R16 and R17 are in doc/design_review.rst.
 
-Open:
+### Latest sign-off run
 
-- The top is not closed on the gated lane: hold misses by 18.7 ps at FF at
-  the lanes' command inputs (138 endpoints; the gated lane's inputs now
-  reach clock gate enables and ask more hold), setup by 7.0 ps, the slew
-  limit at 41 pins, and the route ends with 126 violations
-  (runs/top_signoff_5.rst).
+`make signoff` on a clean clone of commit 9d3d8a3 with an empty build
+folder (runs/repair_signoff_1.rst; the later commits add records, a bench
+case and documents):
+
+```
+SIGNOFF PASS smu_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+SIGNOFF FAIL smu_top (not signed off): 24 passed; failed: routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+```
+
+- Lane: setup +43.4 ps at SS, hold +11.2 ps at FF, power 6.721 mW,
+  20,208 cells, a clean route and DRC, 0.299% of IR drop.
+- Top: the route leaves 10,518 violations after the route stage and
+  28,602 after the routed ECO, all in the PLB column, and sign-off reads
+  33,262 router markers, 168 shorts in the LVS trace, spacing markers of
+  nine DRC rules, setup -309.1 ps at SS (637 endpoints, the crossbar's
+  response path around the column), hold -4.0 ps in func and -11.0 ps in
+  shift at FF (3 and 7 endpoints) and 155 pins over the slew limit at SS.
+  The bench, coverage, mutants, gate-level bench, crossings, equivalence,
+  power and IR checks pass. The routed top of this run is
+  runs/images/top_floorplan_repair_1.png.
+- The top's power is 193.54 mW against its 225 mW goal, and its clocks,
+  constraints and goals checks pass.
+- The top's misses stand in signoff/pending, and runs/signoff.csv carries
+  both levels' figures of this run. The project's checks of this run had
+  not ended when these figures were written.
+
+### Open
+
+- The top does not route on the mended RTL. The paired PLB write gives
+  each bank's data pins a choice between the engine's data and its
+  exchanged copy, which pulls the whole write path into the PLB column:
+  placed, 34,958 tracks stand over 115% of what detailed routing can fill
+  and 340 gcell edges are short, against 10,641 and none before the
+  repairs (runs/top_route_10.rst, which also gives the next attempts).
+  Every top row of signoff/pending follows from it.
+- A retire can still wait behind a READ response of its own lane for as
+  long as host egress holds that response, because a lane handles its
+  link's answers in order and sends READ responses and retires through one
+  port. A core reset in that time leaves the line as before its COMMIT.
+  The interface specification (Resets) states the window and this case.
+- A WRITE whose response header was already offered on host_out_data when
+  a core reset took hold is still answered, although the reset lost its
+  words, because an offered flit must stay until it is taken.
+- After a host reset, READs and pointer reads wait until every READ answer
+  owed at the reset has come, so a back end that never answers holds them.
+- The core reset's clocked view for host ingress (rst_edge_n) is the first
+  stage of its synchronizer, which can go metastable when rst_core_n falls
+  at a clk_host edge; it has the rest of the cycle to settle, and nothing
+  times or checks that.
+- Before the RTL repairs the top was not closed on the gated lane either:
+  hold missed by 18.7 ps at FF at the lanes' command inputs (138
+  endpoints; the gated lane's inputs reach clock gate enables and ask more
+  hold), setup by 7.0 ps, the slew limit at 41 pins, and the route ended
+  with 126 violations (runs/top_signoff_5.rst).
 - The top's own registers are not gated: with them gated the top's
   detailed route did not close in the PLB column in four runs
-  (runs/top_route_9.rst). Its own part of the power is 139.1 mW against
-  the 136.2 mW that review finding R17 asks for.
+  (runs/top_route_9.rst). Its own part of the power is 139.8 mW in the
+  latest run (193.54 mW less eight lanes of 6.721 mW) against the 136.2 mW
+  that review finding R17 asks for.
 - The lane keeps release 1.1's outline: on the outline derived from the
   gated netlist (118.962 x 73.710 um) the top did not route even ungated.
   The lane fills it to 47.0% at the floorplan against the plan's 58%
