@@ -92,7 +92,32 @@ misses: the worst functional hold endpoint is now inside host ingress. The
 setup and slew misses lie on the nets that go round the column, so they
 are not judged apart from the route.
 
-Not recorded: the project's checks and the final and layout equivalence
-of both levels started at 03:56 UTC and had not ended when this record
-was written.
+Project checks
+--------------
+
+The script's last line was ``failed: signoff_smu_top verdict_smu_top
+checks equivalence_fault_top equivalence_layout_fault_top`` (04:03 UTC).
+
+::
+
+  clock_report: FAIL SS smu_top flat, clk_core skew 122 insertion 653, clk_media skew 53 insertion 583, ...
+  clock_report: FAIL FF smu_top flat, clk_core skew 104 insertion 413, clk_media skew 41 insertion 381, ...
+  clock_share: FAIL SS 6_final.odb, SS.spef, clk_core mean 424 min 404 max 444, clk_media mean 425 min 405 max 445 (ps, top's share 420)
+  flat_timing: FAIL func SS smu_top flat, setup -321.6 ps, hold 29.2 ps
+  flat_timing: FAIL func FF smu_top flat, setup 167.8 ps, hold -5.0 ps
+  flat_timing: FAIL shift FF smu_top flat, setup 2382.6 ps, hold -52.4 ps
+  ir_sum: PASS, worst rail: lane 0.299% + top 1.681% = 1.980%, limit 3%
+  final equivalence fault run: FAIL, exit 1 where a difference (exit 1) was due
+    (equivalence fault: host_in_ready is driven by HB1xp67_ASAP7_75t_R, not a buffer)
+
+The scan shift of every chain (4 in the lane, 40 at the top), the
+four-state reset of both levels, the reset views, the SLVT share, the
+channels, the IR sum and the scan-noise bench pass, as do the fault runs of
+the project's checks, both floorplan checks, the final equivalence of the
+lane and of the top, the top's layout equivalence and the host rows proof
+with its fault run. The clock, clock share and flat timing misses lie on
+the same unclosed route. The two equivalence fault runs could not plant
+their inverter, because a hold buffer drives host_in_ready in this layout
+and the fault script takes only a buffer; they fail, as a check that
+cannot run must.
 

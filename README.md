@@ -198,9 +198,15 @@ SIGNOFF FAIL smu_top (not signed off): 24 passed; failed: routing, drc, lvs, sla
   runs/images/top_floorplan_repair_1.png.
 - The top's power is 193.54 mW against its 225 mW goal, and its clocks,
   constraints and goals checks pass.
-- The top's misses stand in signoff/pending, and runs/signoff.csv carries
-  both levels' figures of this run. The project's checks of this run had
-  not ended when these figures were written.
+- Project checks: scan shift, four-state reset, reset views, SLVT share,
+  channels, IR sum (1.980%), scan noise, the floorplan checks and the
+  final equivalence of both levels pass. The top's flat clock report
+  (clk_core skew 122 ps, insertion 653 ps at SS), clock share (424 ps mean
+  against 420 ps) and flat timing (setup -321.6 ps) fail on the unclosed
+  route, and the top's two equivalence fault runs could not plant their
+  inverter, since a hold buffer drives host_in_ready in this layout.
+- Every miss stands in signoff/pending, and runs/signoff.csv carries both
+  levels' figures of this run.
 
 ### Open
 
