@@ -23,7 +23,6 @@ module smu_plb
   input  logic [1:0]                     write_halves,     // codewords of the beat carried
   input  logic                           write_pair,       // a second beat of a fresh slot in another bank
   input  logic [3:0]                     write_pair_beat,
-  input  logic                           write_pair_swap,  // its codeword goes to the other half
   input  logic                           write_fresh,      // the WRITE allocated the slot
   input  logic [BEAT_BITS-1:0]           write_data,
   input  logic                           write_last,       // last beat of a WRITE
@@ -63,6 +62,13 @@ module smu_plb
   // beat of a line over all four banks. The crossbar pairs beats by the same rule.
   function automatic logic [1:0] bank_of(input logic [SLOT_BITS-1:0] slot, input logic [3:0] beat);
     return slot[1:0] + beat[1:0] + beat[3:2];
+  endfunction
+
+  // Banks 2 and 3 store a beat with its two codewords exchanged. The two beats of a pair lie
+  // two banks apart, so one of them stores exchanged and one codeword bus serves both: every
+  // bank's data pins take the engine's data as it is.
+  function automatic logic [BEAT_BITS-1:0] exchange(input logic [BEAT_BITS-1:0] beat);
+    return {beat[71:0], beat[143:72]};
   endfunction
 
   typedef enum logic [1:0] {
@@ -176,8 +182,7 @@ module smu_plb
   logic                 engine_pair;
   logic [3:0]           engine_pair_beat;
   logic [1:0]           engine_pair_bank;
-  logic [BANKS-1:0]     engine_swap;      // that bank writes the data with its halves exchanged
-  logic [BEAT_BITS-1:0] engine_swapped;   // the data with its halves exchanged
+  logic [1:0]           write_bank;
   logic [1:0]           write_pair_bank;
   logic [7:0]           engine_address;
   logic                 engine_access;
@@ -186,7 +191,8 @@ module smu_plb
   logic                 read_modify_write;
   logic [PLB_TAG_BITS-1:0] engine_tag;
   logic [BEAT_BITS-1:0] merged_data;
-  logic [BANKS-1:0][BEAT_BITS-1:0] bank_beat;
+  logic [BANKS-1:0][BEAT_BITS-1:0] bank_beat;      // in the beat's own order
+  logic [BANKS-1:0][BEAT_BITS-1:0] bank_stored;    // in the bank's order
   logic [BANKS-1:0][PLB_TAG_BITS-1:0] bank_tag;
 
   assign engine_address = {engine_slot, engine_beat[3:2]};
@@ -194,6 +200,7 @@ module smu_plb
   assign engine_access  = engine_writing | (engine_valid & (engine_phase == ENGINE_READ));
   assign write_ready    = ~engine_valid | (engine_phase == ENGINE_WRITE);
   assign write_accept   = write_valid & write_ready;
+  assign write_bank      = bank_of(write_slot, write_beat);
   assign write_pair_bank = bank_of(write_slot, write_pair_beat);
 
   // A WRITE fills every beat that it touches, so only a half beat of a slot that an earlier
@@ -218,39 +225,33 @@ module smu_plb
     end
   end
 
+  // The engine holds its data and halves in the order of the bank that it writes, so the
+  // merge of a read-modify-write takes the bank's stored beat as it is.
   always_comb begin
-    merged_data[71:0]   = engine_halves[0] ? engine_data[71:0] : bank_beat[engine_bank][71:0];
-    merged_data[143:72] = engine_halves[1] ? engine_data[143:72] : bank_beat[engine_bank][143:72];
+    merged_data[71:0]   = engine_halves[0] ? engine_data[71:0] : bank_stored[engine_bank][71:0];
+    merged_data[143:72] = engine_halves[1] ? engine_data[143:72] : bank_stored[engine_bank][143:72];
   end
 
-  // A pair stores its second beat in another bank in the same cycle. Pairs come only for a
-  // fresh slot, so they never need a read-modify-write.
+  // A pair stores its second beat two banks on, in the same cycle. The crossbar sends the
+  // pair's second codeword in the other half of the data, which is that bank's order. Pairs
+  // come only for a fresh slot, so they never need a read-modify-write.
   always_ff @(posedge clk) begin
     if (write_accept) begin
       engine_slot   <= write_slot;
       engine_beat   <= write_beat;
-      engine_bank   <= bank_of(write_slot, write_beat);
+      engine_bank   <= write_bank;
       engine_line   <= write_line;
       engine_epoch  <= write_epoch;
-      engine_halves <= write_halves;
-      engine_data   <= write_data;
+      engine_halves <= write_bank[1] ? {write_halves[0], write_halves[1]} : write_halves;
+      engine_data   <= write_bank[1] ? exchange(write_data) : write_data;
       engine_last   <= write_last;
       engine_pair   <= write_pair;
       engine_pair_beat <= write_pair_beat;
       engine_pair_bank <= write_pair_bank;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        engine_swap[bank] <= write_pair & write_pair_swap & (write_pair_bank == 2'(bank));
-      end
     end else if (engine_phase == ENGINE_MERGE) begin
       engine_halves <= 2'b11;
       engine_data   <= merged_data;
     end
-  end
-
-  // The exchanged copy has a register of its own, so that every macro data pin is fed
-  // from its own bit position and no wire runs to the far half of a bank's pins.
-  always_ff @(posedge clk) begin
-    if (write_accept) engine_swapped <= {write_data[71:0], write_data[143:72]};
   end
 
   assign engine_tag      = {engine_epoch, engine_line, engine_beat} ^ PLB_TAG_BITS'(inject_armed);
@@ -275,7 +276,6 @@ module smu_plb
     logic [LANES-1:0] lane_request;
     logic             engine_claim;
     logic             pair_claim;
-    logic [BEAT_BITS-1:0] bank_write_data;
     logic [PLB_TAG_BITS-1:0] bank_write_tag;
     logic [2:0]       grant_lane;
     logic             grant_any;
@@ -317,7 +317,6 @@ module smu_plb
 
     // The second beat of a pair takes no injected tag error, which spoils only the first
     // beat that a WRITE stores.
-    assign bank_write_data = engine_swap[bank] ? engine_swapped : engine_data;
     assign bank_write_tag  = pair_claim ? {engine_epoch, engine_line, engine_pair_beat} : engine_tag;
 
     // MACROS
@@ -326,7 +325,7 @@ module smu_plb
       .enable       (bank_enable[bank]),
       .write_enable (bank_write[bank]),
       .address      (bank_address[bank]),
-      .write_data   ({bank_write_data[135:72], bank_write_data[63:0]}),
+      .write_data   ({engine_data[135:72], engine_data[63:0]}),
       .read_data    (macro_data[bank])
     );
 
@@ -335,7 +334,7 @@ module smu_plb
       .enable       (bank_enable[bank]),
       .write_enable (bank_write[bank]),
       .address      (bank_address[bank]),
-      .write_data   ({bank_write_tag, bank_write_data[143:136], bank_write_data[71:64]}),
+      .write_data   ({bank_write_tag, engine_data[143:136], engine_data[71:64]}),
       .read_data    (macro_check[bank])
     );
 
@@ -352,8 +351,9 @@ module smu_plb
       end
     end
 
-    assign bank_beat[bank] = {bank_check_q[bank][15:8], bank_data_q[bank][127:64],
-                              bank_check_q[bank][7:0], bank_data_q[bank][63:0]};
+    assign bank_stored[bank] = {bank_check_q[bank][15:8], bank_data_q[bank][127:64],
+                                bank_check_q[bank][7:0], bank_data_q[bank][63:0]};
+    assign bank_beat[bank]   = bank[1] ? exchange(bank_stored[bank]) : bank_stored[bank];
     assign bank_tag[bank]  = bank_check_q[bank][33:16];
   end
 

@@ -371,7 +371,6 @@ module smu_top
   logic [1:0]                    plb_write_halves;
   logic                          plb_write_pair;
   logic [3:0]                    plb_write_pair_beat;
-  logic                          plb_write_pair_swap;
   logic                          plb_write_fresh;
   logic [BEAT_BITS-1:0]          plb_write_data;
   logic                          plb_write_last;
@@ -416,7 +415,6 @@ module smu_top
     .write_halves    (plb_write_halves),
     .write_pair      (plb_write_pair),
     .write_pair_beat (plb_write_pair_beat),
-    .write_pair_swap (plb_write_pair_swap),
     .write_fresh     (plb_write_fresh),
     .write_data      (plb_write_data),
     .write_last      (plb_write_last),
@@ -493,7 +491,6 @@ module smu_top
     .plb_write_halves    (plb_write_halves),
     .plb_write_pair      (plb_write_pair),
     .plb_write_pair_beat (plb_write_pair_beat),
-    .plb_write_pair_swap (plb_write_pair_swap),
     .plb_write_fresh     (plb_write_fresh),
     .plb_write_data      (plb_write_data),
     .plb_write_last      (plb_write_last),

@@ -54,7 +54,6 @@ module smu_xbar
   output logic [1:0]                       plb_write_halves,
   output logic                             plb_write_pair,
   output logic [3:0]                       plb_write_pair_beat,
-  output logic                             plb_write_pair_swap,
   output logic                             plb_write_fresh,
   output logic [BEAT_BITS-1:0]             plb_write_data,
   output logic                             plb_write_last,
@@ -495,10 +494,12 @@ module smu_xbar
   // BEAT ASSEMBLY
   // Words arrive in ascending order, so the words of one beat are adjacent. A beat goes to
   // the PLB once it holds every word that the WRITE's mask gives it. An item whose two words
-  // each close a beat of their own in a fresh slot goes as a pair, when the two beats lie in
-  // different banks (beat b of a slot lies in bank b + b / 4, plus the slot, mod 4). The first
-  // word then sits in its own half of the data and the second in the other half. Any other
-  // item that closes two beats is taken in two cycles.
+  // each close a beat of their own in a fresh slot goes as a pair, when the two words take the
+  // same half of their beats and the beats lie two banks apart (beat b of a slot lies in bank
+  // b + b / 4, plus the slot, mod 4), as those of a strided 64-byte WRITE do. The first word
+  // then sits in its own half of the data and the second in the other half, which is where
+  // the PLB stores it, since of two banks two apart one stores its beats with the halves
+  // exchanged. Any other item that closes two beats is taken in two cycles.
   logic                 accumulator_valid;
   logic [3:0]           accumulator_beat;
   logic [1:0]           accumulator_halves;
@@ -517,7 +518,6 @@ module smu_xbar
   logic                 emit_pair;
   logic                 pair_allowed;
   logic [3:0]           pair_beat;
-  logic                 pair_swap;
   logic [3:0]           emit_beat;
   logic [1:0]           emit_halves;
   logic [BEAT_BITS-1:0] emit_data;
@@ -533,7 +533,8 @@ module smu_xbar
   assign context_slot  = (state == REQUEST_DECIDE) ? chosen_slot : write_slot;
   assign context_fresh = (state == REQUEST_DECIDE) ? ~hit_any_q : write_fresh;
   assign pair_allowed  = context_fresh & ~accumulator_valid
-                         & (2'(head_index0[2:1] + head_index0[4:3]) != 2'(head_index1[2:1] + head_index1[4:3]));
+                         & (head_index0[0] == head_index1[0])
+                         & (2'(head_index1[2:1] + head_index1[4:3] - head_index0[2:1] - head_index0[4:3]) == 2'd2);
 
   always_comb begin
     step_valid  = accumulator_valid;
@@ -544,7 +545,6 @@ module smu_xbar
     emit_twice  = 1'b0;
     emit_pair   = 1'b0;
     pair_beat   = '0;
-    pair_swap   = 1'b0;
     emit_beat   = '0;
     emit_halves = '0;
     emit_data   = '0;
@@ -585,7 +585,6 @@ module smu_xbar
         if (emit && pair_allowed) begin
           emit_pair  = 1'b1;
           pair_beat  = step_beat;
-          pair_swap  = head_index0[0] == head_index1[0];
           emit_data  = head_index0[0] ? {head_word[71:0], head_word[143:72]} : head_word;
           step_valid = 1'b0;
         end else if (emit) begin
@@ -640,7 +639,6 @@ module smu_xbar
       plb_write_halves <= emit_halves;
       plb_write_pair   <= emit_pair;
       plb_write_pair_beat <= pair_beat;
-      plb_write_pair_swap <= pair_swap;
       plb_write_fresh  <= context_fresh;
       plb_write_data   <= emit_data;
       plb_write_last   <= head_last & ~emit_twice;
