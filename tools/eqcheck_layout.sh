@@ -7,8 +7,8 @@ set -euo pipefail
 # equivalence. A pass says that no layout step (scan swap and stitching,
 # repair, clock tree, hold buffers, ECO) changed the function that synthesis
 # built; it says nothing of the synthesized netlist against the RTL.
-# EQUIVALENCE_FAULT_PORT, if given, turns the buffer that drives that output
-# port of the final netlist into an inverter, for the fault run.
+# EQUIVALENCE_FAULT_PORT, if given, puts an inverter between that output
+# port of the final netlist and its driver, for the fault run.
 work=$(realpath -m "$1")
 rm -rf "$work"
 mkdir -p "$work/in"

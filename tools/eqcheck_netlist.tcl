@@ -20,16 +20,19 @@ foreach bterm [[flow_block] getBTerms] {
 puts "equivalence netlist: $removed scan outputs removed"
 
 # FAULT
-# For a fault run, the buffer that drives the named output port becomes the
-# inverter of the same drive, which any equivalence check has to find.
+# For a fault run, an inverter is put between the named output port and the
+# cell that drives it, whichever cell that is (a buffer, a hold delay cell or
+# a register), and any equivalence check has to find it.
 if {[info exists ::env(EQUIVALENCE_FAULT_PORT)] && $::env(EQUIVALENCE_FAULT_PORT) ne ""} {
   set port $::env(EQUIVALENCE_FAULT_PORT)
-  set bterm [[flow_block] findBTerm $port]
+  set block [flow_block]
+  set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     error "equivalence fault: no port $port"
   }
+  set port_net [$bterm getNet]
   set driver ""
-  foreach iterm [[$bterm getNet] getITerms] {
+  foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
@@ -37,15 +40,19 @@ if {[info exists ::env(EQUIVALENCE_FAULT_PORT)] && $::env(EQUIVALENCE_FAULT_PORT
   if {$driver eq ""} {
     error "equivalence fault: nothing drives $port"
   }
-  set master [[$driver getMaster] getName]
-  if {![regsub {^BUF} $master INV inverter]} {
-    error "equivalence fault: $port is driven by $master, not a buffer"
+  set inverter_master [[ord::get_db] findMaster INVx2_ASAP7_75t_R]
+  if {$inverter_master eq "NULL"} {
+    error "equivalence fault: no cell INVx2_ASAP7_75t_R"
   }
-  set new [[ord::get_db] findMaster $inverter]
-  if {$new eq "NULL"} {
-    error "equivalence fault: no cell $inverter"
+  set inverter [odb::dbInst_create $block $inverter_master equivalence_fault_inverter]
+  set inverted [odb::dbNet_create $block equivalence_fault_net]
+  $bterm disconnect
+  $bterm connect $inverted
+  [$inverter findITerm A] connect $port_net
+  [$inverter findITerm Y] connect $inverted
+  if {[[$bterm getNet] getName] ne "equivalence_fault_net"} {
+    error "equivalence fault: $port is not on the inverter's output"
   }
-  $driver swapMaster $new
-  puts "equivalence fault: [$driver getName] $master -> $inverter at $port"
+  puts "equivalence fault: inverter after [$driver getName] ([[$driver getMaster] getName]) at $port"
 }
 write_verilog -remove_cells {TAPCELL*} $::env(EQUIVALENCE_NETLIST)

@@ -51,7 +51,7 @@ equivalence-final-fault: $(BUILD)/6_final.odb
 # EQUIVALENCE OF THE LAYOUT
 # The final netlist against the synthesized one, register by register, with
 # the same clocks and held test inputs (tools/eqcheck_layout.sh). The fault
-# run turns the buffer at one output port into an inverter, and passes only
+# run puts an inverter before one output port, and passes only
 # if eqcheck itself then finds a difference (exit 1); a failure to build the
 # netlists fails it.
 EQUIVALENCE_FAULT_PORT_smu_top = host_in_ready
