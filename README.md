@@ -317,8 +317,8 @@ reset views check with its fault run.
 | `make checks` | the project's own checks: scan shift, four-state reset, reset views, SLVT share, channels, clocks, clock share, flat timing, IR sum, scan noise |
 | `make check-reset-views`, `make check-reset-views-fault` | no register that a reset leaves running and no output takes that reset's asynchronous synchronizer output, except at the host ports and media links, whose far ends restart with their own reset; and the same with host ingress given the core reset's asynchronous output, which must fail |
 | `make lane-equivalence-final`, `make top-equivalence-final` | each level's final netlist against the RTL with the test inputs held low (at the top, from the reset, with the RTL's x taken as any value) |
-| `make top-equivalence-final-fault` | the top's final equivalence on a copy with one output buffer turned into an inverter, which must fail |
-| `make top-equivalence-layout`, `make top-equivalence-layout-fault` | the top's final netlist against its synthesized netlist, register by register, and the same with one output buffer turned into an inverter, which must fail |
+| `make top-equivalence-final-fault` | the top's final equivalence on a copy with an inverter put before one output port, which must fail |
+| `make top-equivalence-layout`, `make top-equivalence-layout-fault` | the top's final netlist against its synthesized netlist, register by register, and the same with an inverter put before one output port, which must fail |
 | `make unit-cells` | the top's cells by unit |
 | `make LEVEL=NAME clock-gating`, `make LEVEL=NAME clock-gating-fault` | registers gated and ungated by unit from the synthesized netlist, and the same on a record with a short line, which must fail |
 | `make model` | the protocol models (outside CI) |
