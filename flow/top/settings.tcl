@@ -11,10 +11,12 @@ set row_margin 1.08             ;# um between the north and south die edges and 
 set macro_halo 1.08             ;# um kept free of cells around every macro
 set host_band 8.1               ;# um, least distance from the PLB column to the north edge
 # Each PLB channel takes the pins of three SRAMs and the buffers of the nets
-# that cross the column. At 8.64 um the router failed on M6 where those nets
-# turn into the channel; 12.96 um keeps 10 um between the column and the
-# mask-table banks beside it.
-set bank_channel 12.96           ;# um between PLB macros whose pins face each other
+# that cross the column. The router fails on M6 over the data SRAMs' pin
+# edges where those nets turn into the channel: at 8.64 um on the frozen RTL,
+# and at 12.96 um on the mended RTL (845 violations after the route stage's
+# first detailed route, against 105 at 17.28 um). 17.28 um keeps about 5 um
+# between the column and the mask-table banks beside it.
+set bank_channel 17.28           ;# um between PLB macros whose pins face each other
 # The two check SRAMs of a stack stand one above the other. Abutting, the
 # wires to the top pin of the lower one broke M4 spacing to the upper one
 # (route run 26), so the upper one stands 0.48 um (ten M4 pitches) higher.
