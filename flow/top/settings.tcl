@@ -112,12 +112,7 @@ set unbuffered_fanout 1000
 # lanes 0 and 1. The arms and the pair nets are routed first, on M6 and M7.
 # Routing the whole trunk first (route run 41) also moved the nets round the
 # PLB column, whose slew the ECO could then no longer repair within setup.
-# The root net of the top's register tree crosses the column from its root
-# buffer to the two halves of the tree. Routed among the signal nets on the
-# mended RTL, its west arm took 241 ps of wire and reached 720 ps of slew,
-# which late launches put on the top's paths (setup -261 ps after the first
-# detailed route); it is routed first as well.
-set route_first_nets {clk_trunk_*_3 clk_pair_* clknet_0_clk_registers}
+set route_first_nets {clk_trunk_*_3 clk_pair_*}
 set route_first_layers M6-M7
 set route_first_slack 0.1
 
