@@ -138,7 +138,7 @@ no pins.
 
 The rules behind this order are:
 
-- host ingress pins lie west of the PLB column (x = 492.064 to 606.104 um)
+- host ingress pins lie west of the PLB column (x = 487.744 to 610.424 um)
   and egress pins east of it, so that the host logic sits beside the
   column and not in the thin band above it,
 - clk_core is on the centre line (x = 548.883 um), over the root of the

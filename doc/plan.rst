@@ -341,6 +341,16 @@ addresses 4s to 4s + 3, so 64 slots fill the 256 rows. Slot 0 keeps beats
 A strided word pattern therefore uses all four banks within one line, and
 moves to the next bank with each new slot.
 
+Banks 2 and 3 store a beat with its two codewords exchanged: the codeword
+of the beat's upper half in the macros' lower half, and the other way
+round. A strided 64-byte WRITE gives words of the same half in beats b and
+b + 2, which lie two banks apart, so one of the two stores exchanged and
+one 144-bit bus carries both codewords in the order that each bank stores
+them; the PLB writes such a pair in one cycle. Every bank's data pins take
+the write engine's data as it is. The engine turns the data once, when it
+takes a beat for an exchanged bank, and the read side turns it back by
+wiring.
+
 Every macro is placed R0 or MY, because a FinFET macro cannot be turned by
 90 degrees. Its pins are on one long edge (M4, the west edge in R0), which
 faces the logic that reads it. The macros have only typical timing views, so every figure below
@@ -613,9 +623,11 @@ flow/top/floorplan.tcl derives the top from the lane's abstract:
   on the west and east edges. Its height is the width over six, rounded down
   to whole rows inside the 1.08 um row margins: 182.790 um (6.006:1).
 * The lanes stand on a 4.05 um media band above the south edge, so the
-  strip above them is 94.23 um high. The PLB column spans x = 492.1 to
-  606.1 um, with 12.96 um channels between the SRAMs whose pins face each
-  other, and the host band above it is 9.13 um.
+  strip above them is 94.23 um high. The PLB column spans x = 487.7 to
+  610.4 um, with 17.28 um channels between the SRAMs whose pins face each
+  other, and the host band above it is 9.13 um. With 12.96 um channels, as
+  on the frozen RTL, the mended RTL's route failed on M6 over the data
+  SRAMs' pin edges (top route record 11).
 * Every SRAM stands east of its grid position by less than one M5 pitch
   (0.048 um), so that the nearest M5 track lies 0.004 um outside its pin
   edge. With a track through the pins, the router put its vias on the pins
@@ -650,8 +662,8 @@ outline above. The gated lane fills 47.0% of that core at the floorplan
 Top cells by unit
 ~~~~~~~~~~~~~~~~~
 
-The flat synthesis of the top has 69,556 standard cells besides its 16
-SRAMs and eight lanes, and 15,495 of them are registers. Registers keep
+The flat synthesis of the top has 67,711 standard cells besides its 16
+SRAMs and eight lanes, and 15,346 of them are registers. Registers keep
 their hierarchical names in that netlist and combinational cells do not,
 so we synthesize every unit alone with the top's libraries, dont-use list
 and clocks (``make unit-cells``, reports in build/units). Each crossbar
@@ -689,9 +701,9 @@ with every unit as a black box, so no cell is counted twice.
      - 22,385
    * - Crossbar without its stages
      - ``u_xbar``
-     - 1,667
-     - 5,900
-     - 7,567
+     - 1,666
+     - 5,938
+     - 7,604
    * - Mask table
      - ``u_mask_table``
      - 10
@@ -699,9 +711,9 @@ with every unit as a black box, so no cell is counted twice.
      - 1,132
    * - PLB
      - ``u_plb``
-     - 3,032
-     - 14,440
-     - 17,472
+     - 2,884
+     - 13,761
+     - 16,645
    * - Configuration
      - ``u_cfg``
      - 103
@@ -721,19 +733,19 @@ with every unit as a black box, so no cell is counted twice.
      - 129
    * - Sum of the units
      -
-     - 15,495
-     - 55,786
-     - 71,281
+     - 15,346
+     - 55,145
+     - 70,491
    * - Flat synthesis
      -
-     - 15,495
-     - 54,061
-     - 69,556
+     - 15,346
+     - 52,365
+     - 67,711
 
 Per-unit synthesis is not the flat netlist. The registers agree unit by
 unit with the register names of the flat netlist, but the units'
-combinational cells add up to 1,725 more than the flat count, so their sum
-is 2.5% above it. A unit alone inverts the register outputs that leave it,
+combinational cells add up to 2,780 more than the flat count, so their sum
+is 4.1% above it. A unit alone inverts the register outputs that leave it,
 buffers its ports and ties its constant outputs, and the flat run removes
 logic across unit boundaries, such as the chain inputs that are tied off at
 the two edge stages. A unit's ports carry no input or output delay, so its
@@ -743,12 +755,10 @@ The top is about five times its first estimate of 14,000 cells because
 its datapaths are wide and repeated for each lane. The eight crossbar
 stages take 22,385 cells, a third of the top, and most of each stage's 621
 registers are the two-entry skid buffer of the 149-bit response chain and
-the retire chain beside it. The PLB takes 17,472 cells: its 64-slot
+the retire chain beside it. The PLB takes 16,645 cells: its 64-slot
 directory (1,109 registers, with a 10-bit owner compare in every slot and a
 pin count), eight read queues of eight entries, the 648 read data registers
-at the banks, the eight 162-bit bank selects and the write engine, which
-keeps a second copy of its data with the halves exchanged for paired
-writes. The 576-bit host flits take 21,950 cells in ingress and egress
+at the banks, the eight 162-bit bank selects and the write engine. The 576-bit host flits take 21,950 cells in ingress and egress
 together, with a five-flit row buffer (2,880 registers) and its codeword
 select in ingress, and a two-row codeword queue with 576-bit skid and
 output registers (2,304 registers) in egress.
@@ -1202,7 +1212,10 @@ column instead, whose slew the ECO could then not repair within setup
 (route run 41). The latest pin now meets the share by 1.1 ps, at lane 2,
 and lanes 0 to 3 arrive within 5 ps of each other. The arm to lanes 0 and 1
 still steps round bank 1's pin field (79 um of M7), which is where a next
-build of the top would gain.
+build of the top would gain. The root net of the top's register tree, which
+crosses the column from the root buffer to the tree's two halves, is routed
+first as well: among the signal nets, its west arm went round the column on
+the mended RTL and reached 720 ps of slew (top route record 11).
 
 The top's own registers are balanced to the same 590 ps, within 50 ps, so
 that flat skew stays under the 100 ps limit. Inside a lane the clk_media

@@ -89,3 +89,7 @@ top-repair-place-5,smu_top,place,,,,"34,958 tracks over 115%, 340 edges short",,
 top-repair-route-6,smu_top,route,,,,"29,722 tracks over 115% (route stage)",,,commit 9d3d8a3 with the exchanged copy unregistered again; stopped at global route; see top_route_10.rst
 lane-repair-signoff-1,smu_lane,sign-off,43.4,0.0,11.2,,0,5240.6,make signoff of commit 9d3d8a3; SIGNOFF PASS; see repair_signoff_1.rst
 top-repair-signoff-1,smu_top,sign-off,-309.1,-30960,-11.0,,33262,15580,make signoff of commit 9d3d8a3; SIGNOFF FAIL (routing drc lvs slack electrical); see repair_signoff_1.rst
+top-repair-place-7,smu_top,place,,,,"13,752 tracks over 115%, 0 edges short",,,one codeword bus (commit 2edc831); see top_route_11.rst
+top-repair-route-8,smu_top,route (stopped in routed repair),-115.5,-18893,9.4,"18,213 tracks over 115% (route stage)",1073,,commit 2edc831 with 12.96 um bank channels; see top_route_11.rst
+top-repair-route-9,smu_top,route,-142.9,-60648,10.1,"19,559 tracks over 115% (route stage)",21,,commit b624ba5 with 17.28 um bank channels; register tree root arm 539.6 um; see top_route_11.rst
+top-repair-route-10,smu_top,route (stopped in routed repair),-422.3,-413766,-273.6,,444,,commit 9f81afb with the register tree root routed first (first extraction after detailed route); see top_route_11.rst

@@ -149,7 +149,7 @@ mended and each has a bench case that fails on the frozen RTL:
 | An acknowledged flip lost its new data at a core reset while host egress held its retire | retires reach the table on a chain of their own beside the response chain | reset_core_retire (reset_core) |
 | A read answer owed from before eight core resets was taken for a new read | each lane counts the answers owed on clk_media and drops those owed at a core reset, however many follow | reset_core_wrap (reset_core) |
 | rst_core_n cut host_in_ready between clk_host edges | host ingress and the lanes' cmd_ready, rsp_valid and shd_req_valid take the core reset only through clocked stages | reset_core_ready (reset_core); `make check-reset-views` |
-| Strided 64-byte WRITEs merged at 0.22 beats per core cycle | an item whose two codewords close beats in two banks is written to both in one cycle | strided |
+| Strided 64-byte WRITEs merged at 0.22 beats per core cycle | an item whose two words take the same half of beats two banks apart is written to both banks in one cycle; banks 2 and 3 store their beats with the codewords exchanged, so one codeword bus serves both | strided |
 
 The interface specification, the integration notes and the plan state the
 mended rules. The sign-off command allows twelve bench runs, so each new
