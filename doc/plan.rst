@@ -1214,8 +1214,9 @@ and lanes 0 to 3 arrive within 5 ps of each other. The arm to lanes 0 and 1
 still steps round bank 1's pin field (79 um of M7), which is where a next
 build of the top would gain. The root net of the top's register tree, which
 crosses the column from the root buffer to the tree's two halves, is routed
-first as well: among the signal nets, its west arm went round the column on
-the mended RTL and reached 720 ps of slew (top route record 11).
+among the signal nets. On the mended RTL its west arm went round the column
+and reached 720 ps of slew, and routing it first on M6 and M7 made the
+routed timing worse, not better (top route record 11).
 
 The top's own registers are balanced to the same 590 ps, within 50 ps, so
 that flat skew stays under the 100 ps limit. Inside a lane the clk_media
