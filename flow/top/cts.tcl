@@ -105,6 +105,23 @@ proc delay_branch {head count} {
   $input connect $net
 }
 
+# REGISTER TREE ROOT
+# The tree builder puts the register tree's root buffer in a bank channel near
+# the bottom of the PLB column, where M6 over the SRAMs is fullest, and its
+# arms to the two halves of the tree cross the column there. The buffer is
+# moved up its channel to register_root_y, where the arms cross on free M6,
+# before the branches are balanced.
+set register_root [$block findInst clkbuf_0_clk_registers]
+if {$register_root eq "NULL"} {
+  error "cts: no root buffer clkbuf_0_clk_registers in the register tree"
+}
+lassign [$register_root getLocation] root_x root_y
+$register_root setLocation $root_x [expr {round($register_root_y * [$block getDbUnitsPerMicron])}]
+detailed_placement
+lassign [$register_root getLocation] moved_x moved_y
+puts [format "cts: register tree root moved from (%.3f, %.3f) to (%.3f, %.3f) um" \
+  [flow_um $root_x] [flow_um $root_y] [flow_um $moved_x] [flow_um $moved_y]]
+
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set lane_pins_core [lmap index [lsort -integer [dict keys $lane_pins]] { get_pins u_lane$index/clk_core }]

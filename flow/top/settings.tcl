@@ -113,6 +113,15 @@ set unbuffered_fanout 1000
 # Routing the whole trunk first (route run 41) also moved the nets round the
 # PLB column, whose slew the ECO could then no longer repair within setup.
 set route_first_nets {clk_trunk_*_3 clk_pair_*}
+
+# REGISTER TREE ROOT
+# The root buffer of the top's register tree stands this high (um) in its bank
+# channel. Left by the tree builder near y = 101 um, where the detailed route's
+# violations gather, its west arm came out 539.6 um long for a span of 218 um
+# and reached 720 ps of slew; routed first on M6 and M7 it came out worse. At
+# y = 155 um the route stage's first extraction read setup -103 ps against
+# -261 ps (top route record 11).
+set register_root_y 155.0
 set route_first_layers M6-M7
 set route_first_slack 0.1
 
