@@ -93,3 +93,4 @@ top-repair-place-7,smu_top,place,,,,"13,752 tracks over 115%, 0 edges short",,,o
 top-repair-route-8,smu_top,route (stopped in routed repair),-115.5,-18893,9.4,"18,213 tracks over 115% (route stage)",1073,,commit 2edc831 with 12.96 um bank channels; see top_route_11.rst
 top-repair-route-9,smu_top,route,-142.9,-60648,10.1,"19,559 tracks over 115% (route stage)",21,,commit b624ba5 with 17.28 um bank channels; register tree root arm 539.6 um; see top_route_11.rst
 top-repair-route-10,smu_top,route (stopped in routed repair),-422.3,-413766,-273.6,,444,,commit 9f81afb with the register tree root routed first (first extraction after detailed route); see top_route_11.rst
+top-repair-route-11,smu_top,route,-10.9,-11,10.1,,0,,route stage of commit b624ba5's tree with the register tree root moved to y = 155 um; see top_route_11.rst

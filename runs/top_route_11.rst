@@ -85,3 +85,31 @@ trunk's arms are (commit 9f81afb), made it worse: setup -422.3 ps and hold
 -273.6 ps on extracted wires after the first detailed route, with 3,133
 endpoints late and the hold misses again at the centre's registers. The
 commit after it goes back to the routing order of commit b624ba5.
+
+Register tree root moved up (commit f105400)
+--------------------------------------------
+
+The route stage was run once more on the tree of commit b624ba5 with only
+the root buffer moved, from (568.3, 101.5) um to (568.3, 155.0) um in the
+east bank channel and legalized, since the detailed route's violations and
+the crowded M6 gather at y = 90 to 130 um. The same route stage script and
+thread count then gave:
+
+=================================  ==================  ==================
+Figure                             Root at y = 101.5   Root at y = 155.0
+                                   um (b624ba5)        um
+=================================  ==================  ==================
+First extraction, setup            -261.3 ps           -103.5 ps
+First extraction, total setup      -81.1 ns            -3.6 ns
+First extraction, hold             -197.2 ps           -6.9 ps
+Detailed route calls               869, 105, 58, ...;  775, 53, 44, 21,
+                                   21 at the end       ...; 0 at the end
+After the routed repair, setup     -142.9 ps (6        -10.9 ps (1
+                                   rounds kept)        endpoint)
+After the routed repair, hold      +10.1 ps            +10.1 ps
+Pins over a slew or load limit     48                  2
+=================================  ==================  ==================
+
+Commit f105400 moves the buffer in the top's tree script, ahead of the
+branch balancing, so the delay buffers at the branch heads and the tree
+stage's repairs see it where it stands.
