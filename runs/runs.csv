@@ -94,3 +94,4 @@ top-repair-route-8,smu_top,route (stopped in routed repair),-115.5,-18893,9.4,"1
 top-repair-route-9,smu_top,route,-142.9,-60648,10.1,"19,559 tracks over 115% (route stage)",21,,commit b624ba5 with 17.28 um bank channels; register tree root arm 539.6 um; see top_route_11.rst
 top-repair-route-10,smu_top,route (stopped in routed repair),-422.3,-413766,-273.6,,444,,commit 9f81afb with the register tree root routed first (first extraction after detailed route); see top_route_11.rst
 top-repair-route-11,smu_top,route,-10.9,-11,10.1,,0,,route stage of commit b624ba5's tree with the register tree root moved to y = 155 um; see top_route_11.rst
+top-repair-signoff-2,smu_top,sign-off,-117.0,-2710,0.0,,963,15805.7,top of commit f105400 on the lane of make signoff of commit 21082c1; SIGNOFF OPEN (routing drc lvs slack electrical); see repair_signoff_2.rst

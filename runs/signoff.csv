@@ -16,16 +16,16 @@ smu_lane,timed_endpoints,41695
 smu_lane,wire_length_um,157276
 smu_top,bench_lane_beats_per_cycle,0.314
 smu_top,bench_strided_lane_beats_per_cycle,0.303
-smu_top,cell_area_um2,15580
+smu_top,cell_area_um2,15805.7
 smu_top,core_area_um2,198289
 smu_top,die_area_um2,200661
 smu_top,excepted_endpoints,144
 smu_top,exceptions,12
-smu_top,hold_slack_ns,-0.010952
+smu_top,hold_slack_ns,2.9e-05
 smu_top,max_delays_ns,4
 smu_top,period_ns,1
-smu_top,power_mw,193.543
-smu_top,setup_slack_ns,-0.309133
-smu_top,synth_cells,69556
-smu_top,timed_endpoints,80430
-smu_top,wire_length_um,1.74379e+06
+smu_top,power_mw,193.777
+smu_top,setup_slack_ns,-0.117041
+smu_top,synth_cells,67711
+smu_top,timed_endpoints,79834
+smu_top,wire_length_um,1.77947e+06

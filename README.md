@@ -29,11 +29,13 @@ reads past its five rows).
 
 **The current commit is not signed off.** The commits after release 1.1
 gate the lane's clocks (release 1.2) and mend six faults of the frozen RTL
-(Current state below). The lane is signed off on them, but the top does
-not route: the paired PLB write that brings strided 64-byte WRITEs to the
-throughput target crowds the PLB column (runs/top_route_10.rst). The
-figures in the table below are release 1.1's, and the throughput rows the
-bench's on the current RTL.
+(Current state below). The lane is signed off on them. The top's route
+stage now closes on the mended RTL (one codeword bus for the paired PLB
+write, wider bank channels and the register tree's root moved up its
+channel; runs/top_route_11.rst), but its routed ECO reopens the route and
+the top is not signed off (Latest sign-off run below). The figures in the
+table below are release 1.1's, and the throughput rows the bench's on the
+current RTL.
 
 ## Targets and measured results
 
@@ -176,47 +178,52 @@ Release 1.2 is not released. What stands:
 
 ### Latest sign-off run
 
-`make signoff` on a clean clone of commit 9d3d8a3 with an empty build
-folder (runs/repair_signoff_1.rst; the later commits add records, a bench
-case and documents):
+The top of commit f105400, rebuilt from synthesis in a clean clone with
+the lane of `make signoff` on a clean clone of commit 21082c1, whose lane
+inputs are the same (runs/repair_signoff_2.rst; the later commits add
+records and documents):
 
 ```
 SIGNOFF PASS smu_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-SIGNOFF FAIL smu_top (not signed off): 24 passed; failed: routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+SIGNOFF OPEN smu_top (not signed off): 24 passed; open: routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 ```
 
 - Lane: setup +43.4 ps at SS, hold +11.2 ps at FF, power 6.721 mW,
   20,208 cells, a clean route and DRC, 0.299% of IR drop.
-- Top: the route leaves 10,518 violations after the route stage and
-  28,602 after the routed ECO, all in the PLB column, and sign-off reads
-  33,262 router markers, 168 shorts in the LVS trace, spacing markers of
-  nine DRC rules, setup -309.1 ps at SS (637 endpoints, the crossbar's
-  response path around the column), hold -4.0 ps in func and -11.0 ps in
-  shift at FF (3 and 7 endpoints) and 155 pins over the slew limit at SS.
-  The bench, coverage, mutants, gate-level bench, crossings, equivalence,
-  power and IR checks pass. The routed top of this run is
-  runs/images/top_floorplan_repair_1.png.
-- The top's power is 193.54 mW against its 225 mW goal, and its clocks,
-  constraints and goals checks pass.
-- Project checks: scan shift, four-state reset, reset views, SLVT share,
-  channels, IR sum (1.980%), scan noise, the floorplan checks and the
-  final equivalence of both levels pass. The top's flat clock report
-  (clk_core skew 122 ps, insertion 653 ps at SS), clock share (424 ps mean
-  against 420 ps) and flat timing (setup -321.6 ps) fail on the unclosed
-  route, and the top's two equivalence fault runs could not plant their
-  inverter, since a hold buffer drives host_in_ready in this layout.
-- Every miss stands in signoff/pending, and runs/signoff.csv carries both
-  levels' figures of this run.
+- Top: the route stage ends with no violation, but the routed ECO's
+  reroute of 13 resized clock leaf drivers reopens the bank channels and
+  moves the register tree's root net round the column again. Sign-off
+  reads 963 router markers (33,262 in the previous run), 71 LVS shorts
+  (168), spacing markers of six DRC rules, setup -117.0 ps at SS (113
+  endpoints; -309.1 ps), 77 pins over the slew limit at SS (155), and hold
+  now meets. The bench, coverage, mutants, gate-level bench, crossings,
+  equivalence, power, IR, clocks and constraints checks pass; power is
+  193.78 mW against the 225 mW goal. The routed top is
+  runs/images/top_floorplan_repair_2.png.
+- Project checks (`failed: verdict_smu_top checks`): scan shift, four-state
+  reset, reset views, SLVT share, channels, IR sum (2.032%), scan noise,
+  the fault runs, both floorplan checks, the final equivalence of both
+  levels, the top's layout equivalence, the host rows proof and, with the
+  inverter now put after whatever drives the port, both of the top's
+  equivalence fault runs pass. The top's flat clock report (clk_core skew
+  186 ps, insertion 712 ps at SS), clock share (429 ps mean at SS against
+  420 ps) and flat timing at func SS (setup -122.6 ps; hold passes in
+  every mode) fail on the same clock root.
+- Every miss stands in signoff/pending ("open" in the verdict), and
+  runs/signoff.csv carries both levels' figures of this run.
 
 ### Open
 
-- The top does not route on the mended RTL. The paired PLB write gives
-  each bank's data pins a choice between the engine's data and its
-  exchanged copy, which pulls the whole write path into the PLB column:
-  placed, 34,958 tracks stand over 115% of what detailed routing can fill
-  and 340 gcell edges are short, against 10,641 and none before the
-  repairs (runs/top_route_10.rst, which also gives the next attempts).
-  Every top row of signoff/pending follows from it.
+- The top is not closed on the mended RTL. With one codeword bus for the
+  paired PLB write, 17.28 um bank channels and the register tree's root
+  buffer moved up its channel, the route stage ends clean with setup
+  -31.2 ps (runs/top_route_11.rst), but the routed ECO's reroute of the
+  resized clock leaf drivers leaves 819 violations in the bank channels
+  and sends the register tree's root net round the column again (396.7 ps
+  of slew where the tree's west half starts). Every top row of
+  signoff/pending follows from it; runs/repair_signoff_2.rst gives the
+  next steps (hold that net through the ECO, or feed the register tree
+  from the lane trunk's two arms).
 - A retire can still wait behind a READ response of its own lane for as
   long as host egress holds that response, because a lane handles its
   link's answers in order and sends READ responses and retires through one
