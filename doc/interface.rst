@@ -441,6 +441,12 @@ media_*                  io      the lane's link, named as at the top
                                  without the lane number
 =======================  ======  ============================================
 
+cmd_ready, rsp_valid and shd_req_valid come straight from registers and
+take the core reset one clk_core edge ahead of the rest of the lane. Number
+the clk_core edges after rst_core_n is asserted E1, E2 and so on. The three
+outputs are cleared at E2, so they are low at E3 and every later edge until
+the lane's core reset is released.
+
 A lane may have at most eight PLB reads without a response, and the top
 accepts every request within that count. A READ's response from a lane is
 its header and then its 16 beats in order, with no other response between

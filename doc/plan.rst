@@ -482,10 +482,14 @@ scan chains. Its asynchronous output is asserted at once and only forces
 low the ready, valid and credit outputs of an interface whose far end
 restarts with the same reset. Its first clocked stage holds host_in_ready
 low from the first clk_host edge of a core reset, because the host framing
-runs through a core reset. Its synchronous output passes two more
-clocked stages, and every other register resets synchronously from it,
-because no ASAP7 scan flop has an asynchronous reset. A write under way at
-assertion is therefore completed or not started.
+runs through a core reset. In each lane the same stage clears the registers
+that drive cmd_ready, rsp_valid and shd_req_valid, one edge before the rest
+of the lane resets, so that these outputs stay register outputs and are low
+by the edge at which the lane's registers take the reset. Its synchronous
+output passes two more clocked stages, and every other register resets
+synchronously from it, because no ASAP7 scan flop has an asynchronous
+reset. A write under way at assertion is therefore completed or not
+started.
 
 .. list-table::
    :header-rows: 1

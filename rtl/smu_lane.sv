@@ -70,6 +70,7 @@ module smu_lane #(
   // RESETS
   logic         core_async_n;
   logic         core_sync_n;
+  logic         core_edge_n;
   logic         media_async_n;
   logic         media_sync_n;
   logic         core_media_async_n;
@@ -77,6 +78,7 @@ module smu_lane #(
   logic         media_core_async_n;
   logic         media_core_sync_n;
   logic         core_run;
+  logic         core_stop;
   logic         media_run;
   logic         phase_q;
 
@@ -201,6 +203,7 @@ module smu_lane #(
     .rst_n       (rst_core_n),
     .test_mode   (scan_mode),
     .rst_async_n (core_async_n),
+    .rst_edge_n  (core_edge_n),
     .rst_sync_n  (core_sync_n)
   );
 
@@ -231,6 +234,11 @@ module smu_lane #(
   assign core_run  = core_sync_n && core_media_sync_n;
   assign media_run = media_sync_n && media_core_sync_n;
 
+  // The registers behind cmd_ready, rsp_valid and shd_req_valid clear one
+  // edge ahead of core_run, so that these outputs are low from the third
+  // clk_core edge after rst_core_n falls, when the rest of the lane resets.
+  assign core_stop = !core_edge_n;
+
   // MEDIA PHASE
   always_ff @(posedge clk_media) begin
     if (!media_sync_n) phase_q <= 1'b0;
@@ -249,6 +257,7 @@ module smu_lane #(
   ) u_ingress (
     .clk                (clk_core),
     .run                (core_run),
+    .stop               (core_stop),
     .cmd_valid          (cmd_valid),
     .cmd_ready          (cmd_ready),
     .cmd_read           (cmd_read),
@@ -348,6 +357,7 @@ module smu_lane #(
   ) u_staging (
     .clk              (clk_core),
     .run              (core_run),
+    .stop             (core_stop),
     .media_run        (media_run),
     .issue_taken      (issue_taken),
     .issue_slot       (issue_slot),
@@ -501,6 +511,7 @@ module smu_lane #(
   smu_lane_rsp u_rsp (
     .clk                (clk_core),
     .run                (core_run),
+    .stop               (core_stop),
     .rsp_valid          (rsp_valid),
     .rsp_ready          (rsp_ready),
     .rsp_kind           (rsp_kind),
@@ -542,5 +553,9 @@ module smu_lane #(
     .header_error_count (header_error_count),
     .header_tag_error   (header_tag_error)
   );
+
+  // ASSERTIONS
+  stopped_outputs : assert property (@(posedge clk_core) disable iff ($time < smu_pkg::POWER_UP_NS || scan_mode !== 1'b0)
+    core_stop |=> !cmd_ready && !rsp_valid && !shd_req_valid);
 
 endmodule

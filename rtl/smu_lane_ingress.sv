@@ -4,6 +4,7 @@ module smu_lane_ingress #(
 ) (
   input  logic                   clk,
   input  logic                   run,
+  input  logic                   stop,             // core reset at its first clocked stage
 
   // COMMAND PORT
   input  logic                   cmd_valid,
@@ -80,7 +81,7 @@ module smu_lane_ingress #(
   end
 
   always_ff @(posedge clk) begin
-    if (!run) begin
+    if (!run || stop) begin
       ready_q   <= 1'b0;
       free_slot <= '0;
     end else if (accept) begin

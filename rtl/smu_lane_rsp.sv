@@ -2,6 +2,7 @@
 module smu_lane_rsp (
   input  logic         clk,
   input  logic         run,
+  input  logic         stop,                // core reset at its first clocked stage
 
   // RESPONSE PORT
   output logic         rsp_valid,
@@ -76,9 +77,9 @@ module smu_lane_rsp (
   assign choose_read = ready_valid && (!retire_valid || !prefer_retire);
   assign header_slot = ready_slot;
 
-  assign send_data   = run && load && sending;
-  assign send_header = run && load && !sending && choose_read;
-  assign send_retire = run && load && !sending && !choose_read && retire_valid;
+  assign send_data   = run && !stop && load && sending;
+  assign send_header = run && !stop && load && !sending && choose_read;
+  assign send_retire = run && !stop && load && !sending && !choose_read && retire_valid;
 
   assign ready_taken   = send_header;
   assign retire_taken  = send_retire;
@@ -96,6 +97,8 @@ module smu_lane_rsp (
       sending       <= 1'b0;
       prefer_retire <= 1'b0;
       beat          <= '0;
+    end else if (stop) begin
+      valid_q <= 1'b0;
     end else if (load) begin
       valid_q <= send_data || send_header || send_retire;
       if (send_header) begin

@@ -4,6 +4,7 @@ module smu_lane_staging #(
 ) (
   input  logic         clk,
   input  logic         run,
+  input  logic         stop,             // core reset at its first clocked stage
   input  logic         media_run,
 
   // HOME READ ORDER
@@ -123,7 +124,7 @@ module smu_lane_staging #(
   // two steps to keep the table's read mux in a cycle of its own.
   assign request_allowed = reserved != 4'(SHADOW_DEPTH);
   assign lowest_beat     = dirty_beats & (~dirty_beats + 16'd1);
-  assign request_issue   = run && media_run && generator_state == GENERATOR_SEND && dirty_beats != '0 && request_allowed;
+  assign request_issue   = run && !stop && media_run && generator_state == GENERATOR_SEND && dirty_beats != '0 && request_allowed;
 
   always_comb begin
     lowest_index = '0;

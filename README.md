@@ -28,7 +28,7 @@ and LVS, 1.67% / 1.29% of IR drop, the top's share of the clock insertion
 reads past its five rows).
 
 **The current commit is not signed off.** The commits after release 1.1
-gate the lane's clocks (release 1.2) and mend six faults of the frozen RTL
+gate the lane's clocks (release 1.2) and mend faults of the frozen RTL
 (Current state below). The lane is signed off on them. The top's route
 stage now closes on the mended RTL (one codeword bus for the paired PLB
 write, wider bank channels and the register tree's root moved up its
@@ -141,8 +141,9 @@ Open (each stands in the runs' records):
 
 The commits after release 1.1 carry two changes. Release 1.2 gates the
 lane's clocks for power and changes no function (doc/plan.rst, Release
-1.2). After it, verification of the frozen RTL found six faults, which are
-mended and each has a bench case that fails on the frozen RTL:
+1.2). After it, verification of the frozen RTL found six faults, and a check of
+the mended RTL found more. Each is mended and has a bench case that fails
+on the RTL it was found in:
 
 | Fault | Mend | Bench case (run) |
 |---|---|---|
@@ -151,6 +152,7 @@ mended and each has a bench case that fails on the frozen RTL:
 | An acknowledged flip lost its new data at a core reset while host egress held its retire | retires reach the table on a chain of their own beside the response chain | reset_core_retire (reset_core) |
 | A read answer owed from before eight core resets was taken for a new read | each lane counts the answers owed on clk_media and drops those owed at a core reset, however many follow | reset_core_wrap (reset_core) |
 | rst_core_n cut host_in_ready between clk_host edges | host ingress and the lanes' cmd_ready, rsp_valid and shd_req_valid take the core reset only through clocked stages | reset_core_ready (reset_core); `make check-reset-views` |
+| A lane's cmd_ready, rsp_valid and shd_req_valid could still be high at the edge at which its registers take the core reset | their registers clear one clk_core edge earlier, from the first clocked stage of the lane's core reset synchronizer | assertion stopped_outputs in smu_lane (reset_core, reset_cross, reset_block, directed) |
 | Strided 64-byte WRITEs merged at 0.22 beats per core cycle | an item whose two words take the same half of beats two banks apart is written to both banks in one cycle; banks 2 and 3 store their beats with the codewords exchanged, so one codeword bus serves both | strided |
 
 The interface specification, the integration notes and the plan state the
