@@ -33,9 +33,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set media [at_mean_arrival clk_media]
 
-# Commands, responses and static configuration
-set top_inputs [get_ports {cmd_valid cmd_read cmd_line* cmd_mask* cmd_slot* cmd_epoch* cmd_home* cmd_shadow* cmd_tag* cmd_pin rsp_ready cfg_*}]
-set top_outputs [get_ports {cmd_ready rsp_valid rsp_kind* rsp_tag* rsp_line* rsp_error* rsp_tag_error rsp_slot* rsp_pin rsp_epoch* rsp_flip rsp_home* rsp_shadow* rsp_data* rsp_last}]
+# Commands, responses, retires and static configuration
+set top_inputs [get_ports {cmd_valid cmd_read cmd_line* cmd_mask* cmd_slot* cmd_epoch* cmd_home* cmd_shadow* cmd_tag* cmd_pin rsp_ready retire_ready cfg_*}]
+set top_outputs [get_ports {cmd_ready rsp_valid rsp_kind rsp_tag* rsp_line* rsp_error* rsp_tag_error rsp_slot* rsp_pin rsp_data* rsp_last retire_valid retire_line* retire_slot* retire_flip retire_home* retire_shadow* retire_error_count* retire_tag_error}]
 set_input_delay {*}$core -max 250 $top_inputs
 set_input_delay {*}$core -min 0 $top_inputs
 set_output_delay {*}$core -max 250 $top_outputs

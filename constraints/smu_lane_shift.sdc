@@ -24,7 +24,7 @@ set_load 5 [all_outputs]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival clk_scan]
-set inputs [get_ports {cmd_valid cmd_read cmd_line* cmd_mask* cmd_slot* cmd_epoch* cmd_home* cmd_shadow* cmd_tag* cmd_pin rsp_ready cfg_* shd_rsp_* scan_mode scan_en scan_in* media_tx_credit media_rx_valid media_rx_last media_rx_data*}]
+set inputs [get_ports {cmd_valid cmd_read cmd_line* cmd_mask* cmd_slot* cmd_epoch* cmd_home* cmd_shadow* cmd_tag* cmd_pin rsp_ready retire_ready cfg_* shd_rsp_* scan_mode scan_en scan_in* media_tx_credit media_rx_valid media_rx_last media_rx_data*}]
 
 set_input_delay {*}$scan -max 3000 $inputs
 set_input_delay {*}$scan -min 0 $inputs

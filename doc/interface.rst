@@ -161,8 +161,10 @@ All merge slots of a lane busy             The lane's commands wait in the cross
                                            Commands for other lanes are not held.
 Media transmit credits exhausted           The lane stops sending. No frame is cut.
 Host egress stalled                        Responses queue, then the lanes' read data
-                                           stop, then merges stop at their retire step.
-                                           No response is dropped.
+                                           stop. Retires go on. A lane with a second
+                                           READ's data behind a held READ response
+                                           stops taking answers from its link. No
+                                           response is dropped.
 Two responses ready in one cycle           The one nearer the centre of the response chain
                                            goes first. The order between lanes is free.
 =========================================  ==================================================
@@ -284,9 +286,9 @@ all three       Block reset. Everything below, the phase counter is loaded so
                 that clk_media and clk_host next rise together, and the table
                 sweep runs.
 rst_core_n      The open transaction, the PLB contents and every merge not yet
-                acknowledged are lost. Lines whose retire has reached the
-                table keep their new data, and a line whose whole write frame
-                had left before the reset can still land.
+                acknowledged are lost. Lines already acknowledged keep their
+                new data (see the window below), and a line whose whole write
+                frame had left before the reset can still land.
                 A home line holds its old or its new words, never a mix. Write frames that the
                 reset cuts are aborted on the media link. After release the
                 sweep clears the mask and slot fields of all 1024 entries in
@@ -328,21 +330,22 @@ was owed at the reset, because lanes may answer READs out of order.
 
 A retire reaches the table shortly after its acknowledgement, and a core
 reset in between leaves the line as it was before its COMMIT. The lane
-offers the retire on its response port (rsp_kind 2) 5 clk_core cycles after
-the acknowledgement's header flit arrives, when no earlier answer on its
-link is still being handled. The crossbar then writes the pointer swap and
-the clearing to the table within 12 clk_core cycles of the offer, whatever
-host egress does, because retires go to the centre on a path of their own.
-Two things can make the window longer:
+offers the retire on its retire port 5 clk_core cycles after the
+acknowledgement's header flit arrives, when no earlier answer on its link is
+still being handled. The crossbar then writes the pointer swap and the
+clearing to the table within 12 clk_core cycles of the offer. A core reset
+asserted 17 clk_core cycles or more after the header flit arrives therefore
+keeps the line. Host egress has no part in this window, because READ
+responses leave the lane on its response port and retires on a port and a
+path to the centre of their own. Two things can make the window longer:
 
-- A lane handles the answers on its link in order and sends READ responses
-  and retires through one port. A retire can therefore wait behind a READ
-  response of the same lane, and an acknowledgement that follows the read
-  data of a READ waits until that READ's response has left the lane. Both
-  wait for as long as host egress holds the READ response.
 - The retires of lanes 0 to 3, and those of lanes 4 to 7, share one path to
   the centre, which takes one retire per clk_core cycle, the two sides in
   turn. A burst of retires on one side waits its turn there.
+- A lane's line buffer holds one READ line. While host egress holds a READ
+  response, the read data of a second READ of the same lane cannot be
+  merged, and the answers behind it on the link wait, an acknowledgement
+  among them, for as long as host egress holds the first response.
 
 While a reset is asserted, and during the sweep, no port behind it accepts
 a transfer: host_in_ready is low during a host reset, from the first
@@ -391,9 +394,9 @@ high, clk_scan clocks every register and the dividers are bypassed.
 Lane ports
 ----------
 
-The lane's top-facing ports are all on clk_core. ``cmd`` and ``rsp`` are
-valid/ready interfaces, and a transfer happens when both are high at a
-clock edge.
+The lane's top-facing ports are all on clk_core. ``cmd``, ``rsp`` and
+``retire`` are valid/ready interfaces, and a transfer happens when both are
+high at a clock edge.
 
 =======================  ======  ============================================
 Port                     Dir     Function
@@ -416,23 +419,28 @@ shd_req_beat[3:0]        out
 shd_rsp_valid            in      the read data, in request order
 shd_rsp_data[143:0]      in      the stored beat (two codewords)
 shd_rsp_tag[17:0]        in      stored tag {epoch, line, beat}
-rsp_valid, rsp_ready     out/in  response handshake
-rsp_kind[1:0]            out     0 read header, 1 read data beat, 2 retire
+rsp_valid, rsp_ready     out/in  READ response handshake
+rsp_kind                 out     0 read header, 1 read data beat
 rsp_tag[7:0]             out     read header: the READ's tag
-rsp_line[9:0]            out     read header and retire
-rsp_error                out     read header and retire: a check failed
-rsp_error_count[5:0]     out     read header and retire: failing codewords
-                                 among the 32 that the READ returns or the
-                                 merge writes
-rsp_tag_error            out     read header and retire: a PLB tag mismatched
-rsp_slot[5:0]            out     read header: pinned slot; retire: slot freed
+rsp_line[9:0]            out     read header
+rsp_error                out     read header: a check failed
+rsp_error_count[5:0]     out     read header: failing codewords among the 32
+                                 that the READ returns
+rsp_tag_error            out     read header: a PLB tag mismatched
+rsp_slot[5:0]            out     read header: pinned slot
 rsp_pin                  out     read header: rsp_slot is to be unpinned
-rsp_epoch[3:0]           out     retire: the line's transaction epoch
-rsp_flip                 out     retire: the line was flipped
-rsp_home[12:0]           out     retire: home pointer after the retire
-rsp_shadow[12:0]         out     retire: shadow pointer after the retire
 rsp_data[143:0]          out     read data beat
 rsp_last                 out     last read data beat
+retire_valid             out     retire offered
+retire_ready             in      retire taken
+retire_line[9:0]         out     retired line
+retire_slot[5:0]         out     PLB slot freed
+retire_flip              out     the line was flipped
+retire_home[12:0]        out     home pointer after the retire
+retire_shadow[12:0]      out     shadow pointer after the retire
+retire_error_count[5:0]  out     failing codewords among the 32 that the
+                                 merge writes
+retire_tag_error         out     a PLB tag mismatched
 cfg_flip_threshold[5:0]  in      static
 scan_mode, scan_en       in
 scan_in[3:0]             in
@@ -441,11 +449,11 @@ media_*                  io      the lane's link, named as at the top
                                  without the lane number
 =======================  ======  ============================================
 
-cmd_ready, rsp_valid and shd_req_valid come straight from registers and
-take the core reset one clk_core edge ahead of the rest of the lane. Number
-the clk_core edges after rst_core_n is asserted E1, E2 and so on. The three
-outputs are cleared at E2, so they are low at E3 and every later edge until
-the lane's core reset is released.
+cmd_ready, rsp_valid, retire_valid and shd_req_valid come straight from
+registers and take the core reset one clk_core edge ahead of the rest of the
+lane. Number the clk_core edges after rst_core_n is asserted E1, E2 and so
+on. These outputs are cleared at E2, so they are low at E3 and every later
+edge until the lane's core reset is released.
 
 A lane may have at most eight PLB reads without a response, and the top
 accepts every request within that count. A READ's response from a lane is

@@ -74,7 +74,7 @@ Levels and units
      - Credit link framing and credit counters
    * - lane
      - ``smu_lane_rsp``
-     - Read data and retire events to the top
+     - Read data and retire events to the top, on two ports
 
 SRAMs, clock gates, the clock mux and the synchronizers sit behind the
 wrappers ``smu_sram_*``, ``smu_clock_gate``, ``smu_divided_clock``,
@@ -207,9 +207,10 @@ each side. A stage passes its own lane's response ahead of the one arriving
 from the outer side. Ready is registered in every stage, so no
 combinational path spans more than one lane pitch.
 
-Retire events take a 14-bit chain of their own beside it, so that a
-retire's table write is queued as soon as the stage takes it from the lane
-and never waits for host egress. A stage and its outer neighbour take turns
+The lane offers retire events on a port of its own, and they take a
+14-bit chain of their own beside the response chain, so that a retire's
+table write is queued as soon as the stage takes it from the lane and never
+waits for host egress. A stage and its outer neighbour take turns
 on that chain, and the centre takes one retire per core cycle.
 
 Throughput
@@ -1304,12 +1305,12 @@ by the flow's measurements.
      - 530 um and setup at the arbiter: 238 ps with 5%
      - 0.65 ns out
      - 0.32 ns
-   * - ``cmd_*``, rsp_ready, ``cfg_*``
+   * - ``cmd_*``, rsp_ready, retire_ready, ``cfg_*``
      - clk_core
      - stage register and 100 um: 135 ps with 5%
      - 0.25 ns in
      - 0.72 ns
-   * - cmd_ready, ``rsp_*``
+   * - cmd_ready, ``rsp_*``, ``retire_*``
      - clk_core
      - stage register and 100 um: 135 ps with 5%
      - 0.25 ns out

@@ -31,7 +31,7 @@ module smu_lane #(
   // RESPONSES
   output logic         rsp_valid,
   input  logic         rsp_ready,
-  output logic [1:0]   rsp_kind,
+  output logic         rsp_kind,
   output logic [7:0]   rsp_tag,
   output logic [9:0]   rsp_line,
   output logic         rsp_error,
@@ -39,12 +39,19 @@ module smu_lane #(
   output logic         rsp_tag_error,
   output logic [5:0]   rsp_slot,
   output logic         rsp_pin,
-  output logic [3:0]   rsp_epoch,
-  output logic         rsp_flip,
-  output logic [12:0]  rsp_home,
-  output logic [12:0]  rsp_shadow,
   output logic [143:0] rsp_data,
   output logic         rsp_last,
+
+  // RETIRES
+  output logic         retire_valid,
+  input  logic         retire_ready,
+  output logic [9:0]   retire_line,
+  output logic [5:0]   retire_slot,
+  output logic         retire_flip,
+  output logic [12:0]  retire_home,
+  output logic [12:0]  retire_shadow,
+  output logic [5:0]   retire_error_count,
+  output logic         retire_tag_error,
 
   // CONFIGURATION
   input  logic [5:0]   cfg_flip_threshold,
@@ -157,16 +164,15 @@ module smu_lane #(
   logic [4:0]   release_slot;
 
   // RETIRE EVENTS AND READ HEADERS
-  logic         retire_valid;
-  logic         retire_taken;
-  logic [9:0]   retire_line;
-  logic [5:0]   retire_plb;
-  logic [3:0]   retire_epoch;
-  logic         retire_flip;
-  logic [12:0]  retire_home;
-  logic [12:0]  retire_shadow;
-  logic [5:0]   retire_error_count;
-  logic         retire_tag_error;
+  logic         event_valid;
+  logic         event_taken;
+  logic [9:0]   event_line;
+  logic [5:0]   event_plb;
+  logic         event_flip;
+  logic [12:0]  event_home;
+  logic [12:0]  event_shadow;
+  logic [5:0]   event_error_count;
+  logic         event_tag_error;
   logic [4:0]   header_slot;
   logic [9:0]   header_line;
   logic [7:0]   header_tag;
@@ -234,9 +240,10 @@ module smu_lane #(
   assign core_run  = core_sync_n && core_media_sync_n;
   assign media_run = media_sync_n && media_core_sync_n;
 
-  // The registers behind cmd_ready, rsp_valid and shd_req_valid clear one
-  // edge ahead of core_run, so that these outputs are low from the third
-  // clk_core edge after rst_core_n falls, when the rest of the lane resets.
+  // The registers behind cmd_ready, rsp_valid, retire_valid and
+  // shd_req_valid clear one edge ahead of core_run, so that these outputs
+  // are low from the third clk_core edge after rst_core_n falls, when the
+  // rest of the lane resets.
   assign core_stop = !core_edge_n;
 
   // MEDIA PHASE
@@ -322,14 +329,13 @@ module smu_lane #(
     .frame_epoch        (frame_epoch),
     .frame_line         (frame_line),
     .frame_target       (frame_target),
-    .retire_line        (retire_line),
-    .retire_plb         (retire_plb),
-    .retire_epoch       (retire_epoch),
-    .retire_flip        (retire_flip),
-    .retire_home        (retire_home),
-    .retire_shadow      (retire_shadow),
-    .retire_error_count (retire_error_count),
-    .retire_tag_error   (retire_tag_error),
+    .retire_line        (event_line),
+    .retire_plb         (event_plb),
+    .retire_flip        (event_flip),
+    .retire_home        (event_home),
+    .retire_shadow      (event_shadow),
+    .retire_error_count (event_error_count),
+    .retire_tag_error   (event_tag_error),
     .header_slot        (header_slot),
     .header_line        (header_line),
     .header_tag         (header_tag),
@@ -343,8 +349,8 @@ module smu_lane #(
     .done_tag_error     (done_tag_error),
     .ack_valid          (ack_valid),
     .ack_slot           (ack_slot),
-    .retire_valid       (retire_valid),
-    .retire_taken       (retire_taken),
+    .retire_valid       (event_valid),
+    .retire_taken       (event_taken),
     .release_valid      (release_valid),
     .release_slot       (release_slot)
   );
@@ -522,12 +528,17 @@ module smu_lane #(
     .rsp_tag_error      (rsp_tag_error),
     .rsp_slot           (rsp_slot),
     .rsp_pin            (rsp_pin),
-    .rsp_epoch          (rsp_epoch),
-    .rsp_flip           (rsp_flip),
-    .rsp_home           (rsp_home),
-    .rsp_shadow         (rsp_shadow),
     .rsp_data           (rsp_data),
     .rsp_last           (rsp_last),
+    .retire_valid       (retire_valid),
+    .retire_ready       (retire_ready),
+    .retire_line        (retire_line),
+    .retire_slot        (retire_slot),
+    .retire_flip        (retire_flip),
+    .retire_home        (retire_home),
+    .retire_shadow      (retire_shadow),
+    .retire_error_count (retire_error_count),
+    .retire_tag_error   (retire_tag_error),
     .ready_valid        (ready_valid),
     .ready_slot         (ready_slot),
     .ready_taken        (ready_taken),
@@ -535,16 +546,15 @@ module smu_lane #(
     .line_pop           (line_pop),
     .release_valid      (release_valid),
     .release_slot       (release_slot),
-    .retire_valid       (retire_valid),
-    .retire_taken       (retire_taken),
-    .retire_line        (retire_line),
-    .retire_plb         (retire_plb),
-    .retire_epoch       (retire_epoch),
-    .retire_flip        (retire_flip),
-    .retire_home        (retire_home),
-    .retire_shadow      (retire_shadow),
-    .retire_error_count (retire_error_count),
-    .retire_tag_error   (retire_tag_error),
+    .event_valid        (event_valid),
+    .event_taken        (event_taken),
+    .event_line         (event_line),
+    .event_plb          (event_plb),
+    .event_flip         (event_flip),
+    .event_home         (event_home),
+    .event_shadow       (event_shadow),
+    .event_error_count  (event_error_count),
+    .event_tag_error    (event_tag_error),
     .header_slot        (header_slot),
     .header_line        (header_line),
     .header_tag         (header_tag),
@@ -556,6 +566,6 @@ module smu_lane #(
 
   // ASSERTIONS
   stopped_outputs : assert property (@(posedge clk_core) disable iff ($time < smu_pkg::POWER_UP_NS || scan_mode !== 1'b0)
-    core_stop |=> !cmd_ready && !rsp_valid && !shd_req_valid);
+    core_stop |=> !cmd_ready && !rsp_valid && !retire_valid && !shd_req_valid);
 
 endmodule

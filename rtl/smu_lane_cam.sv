@@ -54,7 +54,6 @@ module smu_lane_cam #(
   // RETIRE PORT
   output logic [9:0]             retire_line,
   output logic [5:0]             retire_plb,
-  output logic [3:0]             retire_epoch,
   output logic                   retire_flip,
   output logic [12:0]            retire_home,       // pointers after the retire
   output logic [12:0]            retire_shadow,
@@ -314,7 +313,7 @@ module smu_lane_cam #(
 
   // RETIRE SELECT
   // Registered. The choice for the next cycle is made both with and without
-  // the slot offered now, and rsp_ready only picks one of the two.
+  // the slot offered now, and retire_ready only picks one of the two.
   always_comb begin
     for (int slot = 0; slot < MERGE_SLOTS; slot++) begin
       retire_vector[slot] = slot_state[slot] == SLOT_RETIRE;
@@ -360,7 +359,6 @@ module smu_lane_cam #(
     header_tag_error   = '0;
     retire_line        = '0;
     retire_plb         = '0;
-    retire_epoch       = '0;
     retire_flip        = '0;
     retire_home        = '0;
     retire_shadow      = '0;
@@ -389,7 +387,6 @@ module smu_lane_cam #(
       if (retire_first[slot]) begin
         retire_line        = retire_line | slot_line[slot];
         retire_plb         = retire_plb | slot_plb[slot];
-        retire_epoch       = retire_epoch | slot_epoch[slot];
         retire_flip        = retire_flip | slot_flip[slot];
         retire_home        = retire_home | (slot_flip[slot] ? slot_shadow[slot] : slot_home[slot]);
         retire_shadow      = retire_shadow | (slot_flip[slot] ? slot_home[slot] : slot_shadow[slot]);

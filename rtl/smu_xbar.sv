@@ -107,7 +107,7 @@ module smu_xbar
   // lane responses
   input  logic [LANES-1:0]                 rsp_valid,
   output logic [LANES-1:0]                 rsp_ready,
-  input  logic [LANES-1:0][1:0]            rsp_kind,
+  input  logic [LANES-1:0]                 rsp_kind,
   input  logic [LANES-1:0][7:0]            rsp_tag,
   input  logic [LANES-1:0][9:0]            rsp_line,
   input  logic [LANES-1:0]                 rsp_error,
@@ -115,12 +115,19 @@ module smu_xbar
   input  logic [LANES-1:0]                 rsp_tag_error,
   input  logic [LANES-1:0][SLOT_BITS-1:0]  rsp_slot,
   input  logic [LANES-1:0]                 rsp_pin,
-  input  logic [LANES-1:0][3:0]            rsp_epoch,
-  input  logic [LANES-1:0]                 rsp_flip,
-  input  logic [LANES-1:0][PTR_BITS-1:0]   rsp_home,
-  input  logic [LANES-1:0][PTR_BITS-1:0]   rsp_shadow,
   input  logic [LANES-1:0][BEAT_BITS-1:0]  rsp_data,
-  input  logic [LANES-1:0]                 rsp_last
+  input  logic [LANES-1:0]                 rsp_last,
+
+  // lane retires
+  input  logic [LANES-1:0]                 retire_valid,
+  output logic [LANES-1:0]                 retire_ready,
+  input  logic [LANES-1:0][9:0]            retire_line,
+  input  logic [LANES-1:0][SLOT_BITS-1:0]  retire_slot,
+  input  logic [LANES-1:0]                 retire_flip,
+  input  logic [LANES-1:0][PTR_BITS-1:0]   retire_home,
+  input  logic [LANES-1:0][PTR_BITS-1:0]   retire_shadow,
+  input  logic [LANES-1:0][5:0]            retire_error_count,
+  input  logic [LANES-1:0]                 retire_tag_error
 );
 
   // ITEM AND CHAIN CODES
@@ -933,8 +940,8 @@ module smu_xbar
   logic [LANES-1:0]                inner_ready;
   logic                            left_take;
   logic                            right_take;
-  logic [LANES-1:0]                retire_valid;
-  logic [LANES-1:0]                retire_ready;
+  logic [LANES-1:0]                retire_chain_valid;
+  logic [LANES-1:0]                retire_chain_ready;
   logic [LANES-1:0][SLOT_BITS+7:0] retire_chain_event;
   logic [LANES-1:0]                retire_inner_ready;
 
@@ -966,9 +973,9 @@ module smu_xbar
       assign upstream_halves    = chain_halves[OUTER];
       assign upstream_word      = chain_word[OUTER];
       assign chain_ready[OUTER] = inner_ready[lane];
-      assign upstream_retire_valid = retire_valid[OUTER];
-      assign upstream_retire_event = retire_chain_event[OUTER];
-      assign retire_ready[OUTER]   = retire_inner_ready[lane];
+      assign upstream_retire_valid     = retire_chain_valid[OUTER];
+      assign upstream_retire_event     = retire_chain_event[OUTER];
+      assign retire_chain_ready[OUTER]    = retire_inner_ready[lane];
     end
 
     smu_xbar_stage #(
@@ -1014,12 +1021,17 @@ module smu_xbar
       .rsp_tag_error       (rsp_tag_error[lane]),
       .rsp_slot            (rsp_slot[lane]),
       .rsp_pin             (rsp_pin[lane]),
-      .rsp_epoch           (rsp_epoch[lane]),
-      .rsp_flip            (rsp_flip[lane]),
-      .rsp_home            (rsp_home[lane]),
-      .rsp_shadow          (rsp_shadow[lane]),
       .rsp_data            (rsp_data[lane]),
       .rsp_last            (rsp_last[lane]),
+      .retire_valid        (retire_valid[lane]),
+      .retire_ready        (retire_ready[lane]),
+      .retire_line         (retire_line[lane]),
+      .retire_slot         (retire_slot[lane]),
+      .retire_flip         (retire_flip[lane]),
+      .retire_home         (retire_home[lane]),
+      .retire_shadow       (retire_shadow[lane]),
+      .retire_error_count  (retire_error_count[lane]),
+      .retire_tag_error    (retire_tag_error[lane]),
       .chain_in_valid      (upstream_valid),
       .chain_in_ready      (inner_ready[lane]),
       .chain_in_kind       (upstream_kind),
@@ -1035,8 +1047,8 @@ module smu_xbar
       .retire_in_valid     (upstream_retire_valid),
       .retire_in_ready     (retire_inner_ready[lane]),
       .retire_in_event     (upstream_retire_event),
-      .retire_out_valid    (retire_valid[lane]),
-      .retire_out_ready    (retire_ready[lane]),
+      .retire_out_valid    (retire_chain_valid[lane]),
+      .retire_out_ready    (retire_chain_ready[lane]),
       .retire_out_event    (retire_chain_event[lane])
     );
   end
@@ -1113,9 +1125,9 @@ module smu_xbar
   logic                 retire_from_left;
   logic                 retire_prefer_right;
   logic [BEAT_BITS-1:0] event_word;
-  logic                 retire_tag_error;
-  logic [5:0]           retire_count;
-  logic [SLOT_BITS-1:0] retire_slot;
+  logic                 taken_tag_error;
+  logic [5:0]           taken_count;
+  logic [SLOT_BITS-1:0] taken_slot;
   logic                 chain_source;
   logic                 chain_pop;
   logic                 discard;
@@ -1167,13 +1179,13 @@ module smu_xbar
                            | ((source == SOURCE_RIGHT) & (chain_kind[4] == CHAIN_READ_HEADER)));
   assign event_word   = (source == SOURCE_RIGHT) ? chain_word[4] : chain_word[3];
 
-  assign retire_event     = ~header_event & (retire_valid[3] | retire_valid[4]);
-  assign retire_from_left = retire_valid[3] & (~retire_valid[4] | ~retire_prefer_right);
-  assign {retire_error, retire_tag_error, retire_count, retire_slot} = retire_from_left ? retire_chain_event[3]
-                                                                                        : retire_chain_event[4];
+  assign retire_event     = ~header_event & (retire_chain_valid[3] | retire_chain_valid[4]);
+  assign retire_from_left = retire_chain_valid[3] & (~retire_chain_valid[4] | ~retire_prefer_right);
+  assign {retire_error, taken_tag_error, taken_count, taken_slot} = retire_from_left ? retire_chain_event[3]
+                                                                                     : retire_chain_event[4];
 
-  assign retire_ready[3] = retire_event & retire_from_left;
-  assign retire_ready[4] = retire_event & ~retire_from_left;
+  assign retire_chain_ready[3] = retire_event & retire_from_left;
+  assign retire_chain_ready[4] = retire_event & ~retire_from_left;
   assign left_take       = chain_pop & (source == SOURCE_LEFT);
   assign right_take      = chain_pop & (source == SOURCE_RIGHT);
 
@@ -1246,9 +1258,9 @@ module smu_xbar
 
   always_ff @(posedge clk) begin
     dir_unpin_slot   <= event_word[EVENT_SLOT_LSB +: SLOT_BITS];
-    dir_release_slot <= retire_slot;
-    cfg_error_count  <= header_event ? event_word[EVENT_COUNT_LSB +: 6] : retire_count;
-    cfg_error_tag    <= header_event ? event_word[EVENT_TAG_BIT] : retire_tag_error;
+    dir_release_slot <= taken_slot;
+    cfg_error_count  <= header_event ? event_word[EVENT_COUNT_LSB +: 6] : taken_count;
+    cfg_error_tag    <= header_event ? event_word[EVENT_TAG_BIT] : taken_tag_error;
     retired_error    <= retire_error;
   end
 

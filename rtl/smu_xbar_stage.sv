@@ -44,7 +44,7 @@ module smu_xbar_stage
   // lane responses
   input  logic                 rsp_valid,
   output logic                 rsp_ready,
-  input  logic [1:0]           rsp_kind,
+  input  logic                 rsp_kind,
   input  logic [7:0]           rsp_tag,
   input  logic [9:0]           rsp_line,
   input  logic                 rsp_error,
@@ -52,12 +52,19 @@ module smu_xbar_stage
   input  logic                 rsp_tag_error,
   input  logic [SLOT_BITS-1:0] rsp_slot,
   input  logic                 rsp_pin,
-  input  logic [3:0]           rsp_epoch,
-  input  logic                 rsp_flip,
-  input  logic [PTR_BITS-1:0]  rsp_home,
-  input  logic [PTR_BITS-1:0]  rsp_shadow,
   input  logic [BEAT_BITS-1:0] rsp_data,
   input  logic                 rsp_last,
+
+  // lane retires
+  input  logic                 retire_valid,
+  output logic                 retire_ready,
+  input  logic [9:0]           retire_line,
+  input  logic [SLOT_BITS-1:0] retire_slot,
+  input  logic                 retire_flip,
+  input  logic [PTR_BITS-1:0]  retire_home,
+  input  logic [PTR_BITS-1:0]  retire_shadow,
+  input  logic [5:0]           retire_error_count,
+  input  logic                 retire_tag_error,
 
   // response chain, from the outer neighbour and towards the centre
   input  logic                 chain_in_valid,
@@ -92,8 +99,7 @@ module smu_xbar_stage
   localparam logic [1:0] CHAIN_RESPONSE    = 2'd0;
   localparam logic [1:0] CHAIN_READ_HEADER = 2'd1;
 
-  localparam logic [1:0] RSP_READ_HEADER = 2'd0;
-  localparam logic [1:0] RSP_RETIRE      = 2'd2;
+  localparam logic RSP_READ_HEADER = 1'b0;
 
   localparam logic [1:0] PENDING_MASK    = 2'd0;
   localparam logic [1:0] PENDING_POINTER = 2'd1;
@@ -178,8 +184,8 @@ module smu_xbar_stage
   always_comb begin
     if (retire_push) begin
       push_kind    = PENDING_RETIRE;
-      push_index   = rsp_line[9:3];
-      push_payload = PAYLOAD_BITS'({rsp_flip, rsp_shadow, rsp_home});
+      push_index   = retire_line[9:3];
+      push_payload = PAYLOAD_BITS'({retire_flip, retire_shadow, retire_home});
     end else if (head_kind == ITEM_TABLE_WRITE) begin
       push_kind    = PENDING_MASK;
       push_index   = head_index;
@@ -365,7 +371,7 @@ module smu_xbar_stage
   logic                  local_last;
 
   assign local_header  = {8'd0, 40'd0, 1'b0, rsp_error | rsp_tag_error, rsp_line, rsp_tag, OP_READ};
-  assign event_fields  = {43'd0, rsp_error | rsp_tag_error, rsp_line, rsp_epoch, rsp_tag_error,
+  assign event_fields  = {43'd0, rsp_error | rsp_tag_error, rsp_line, 4'd0, rsp_tag_error,
                           rsp_error_count, rsp_pin, rsp_slot};
   assign result_header = {8'd0, 40'd0, 1'b0, 1'b0, entry_index, LANE, entry_tag, OP_CFG_READ};
   assign result_value  = {8'd0, 51'd0, entry_select ? entry_shadow : entry_home};
@@ -386,7 +392,7 @@ module smu_xbar_stage
   assign result_item = {CHAIN_RESPONSE, 1'b1, 2'b11, result_value, result_header};
 
   assign chain_ok       = chain_ready & ((lock == LOCK_LOCAL) | ((lock == LOCK_NONE) & ~result_valid));
-  assign local_fire     = rsp_valid & rsp_ready & (rsp_kind != RSP_RETIRE);
+  assign local_fire     = rsp_valid & rsp_ready;
   assign chain_in_ready = chain_ready
                           & ((lock == LOCK_UPSTREAM) | ((lock == LOCK_NONE) & ~result_valid & ~rsp_valid));
   assign upstream_fire  = chain_in_valid & chain_in_ready;
@@ -418,33 +424,32 @@ module smu_xbar_stage
   );
 
   // RETIRE EVENTS
-  // Retires go to the centre on a chain of their own, so that their table writes never wait
-  // for host egress. The lane's input budget needs rsp_ready straight from registers, so the
-  // kind of the offered item is not known in time. An item is therefore taken when both
-  // paths have room, and a retire that waited a cycle is taken once the retire path alone
-  // has room. A waiting retire holds back the centre's table writes and takes turns with
-  // upstream events, which bounds its wait.
+  // The lane's retire port feeds the pending table writes and a chain of its
+  // own towards the centre, so that a retire never waits for host egress.
+  // The lane's input budget needs retire_ready and rsp_ready straight from
+  // registers. A retire that waited a cycle holds back the centre's table
+  // writes and takes turns with upstream events, which bounds its wait.
   logic                 retire_space;
-  logic                 retire_ok;
   logic                 retire_fire;
   logic                 upstream_turn;
   logic                 upstream_retire;
   logic [SLOT_BITS+7:0] local_event;
 
-  assign retire_ok       = pending_space & retire_space & ~upstream_turn;
-  assign rsp_ready       = retire_ok & (chain_ok | retire_seen);
-  assign retire_fire     = rsp_valid & rsp_ready & (rsp_kind == RSP_RETIRE);
+  assign rsp_ready       = chain_ok;
+  assign retire_ready    = pending_space & retire_space & ~upstream_turn;
+  assign retire_fire     = retire_valid & retire_ready;
   assign retire_push     = retire_fire;
   assign retire_in_ready = retire_space & ~retire_fire;
   assign upstream_retire = retire_in_valid & retire_in_ready;
-  assign local_event     = {rsp_error | rsp_tag_error, rsp_tag_error, rsp_error_count, rsp_slot};
+  assign local_event     = {(retire_error_count != 6'd0) | retire_tag_error, retire_tag_error, retire_error_count,
+                            retire_slot};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retire_seen   <= 1'b0;
       upstream_turn <= 1'b0;
     end else begin
-      retire_seen   <= rsp_valid & (rsp_kind == RSP_RETIRE) & ~rsp_ready;
+      retire_seen   <= retire_valid & ~retire_ready;
       upstream_turn <= retire_in_valid & ~upstream_retire & (retire_fire | upstream_turn);
     end
   end

@@ -5,7 +5,7 @@ source $level_dir/settings.tcl
 # TARGETS
 # From the requirements and the plan's floorplan, not from the flow's settings.
 set targets [dict create \
-  smu_lane {utilization 0.58 max_layer M6 chains 4 north {cmd_* shd_* rsp_* cfg_* scan_* clk_core clk_media rst_core_n rst_media_n} south {media_*} window 0.5} \
+  smu_lane {utilization 0.58 max_layer M6 chains 4 north {cmd_* shd_* rsp_* retire_* cfg_* scan_* clk_core clk_media rst_core_n rst_media_n} south {media_*} window 0.5} \
   smu_top {utilization "" max_layer M7 supply_layer M9 chains 8 first_chain 32 north {host_* clk_core clk_scan rst_* scan_*} south {media*}
     centre {host_* clk_core} centre_share 0.34 lane_orients {R0 R0 R0 R0 MY MY MY MY} max_channel 12.0}]
 if {![dict exists $targets $::env(LEVEL)]} {

@@ -10,8 +10,8 @@ SIGNOFF_HELPER = "/opt/signoff/sdc.tcl"
 INGRESS = ("host_in_valid", "host_in_ready", "host_in_data")
 EGRESS = ("host_out_valid", "host_out_ready", "host_out_data", "host_phase")
 PLB_MACROS = ("fakeram_256x128", "fakeram7_256x34")
-LANE_GROUPS = (("shd_*", "shd_"), ("rsp_*", "rsp_"), ("clk_core, clk_media", "clk_"), ("cmd_*", "cmd_"),
-               ("cfg_*", "cfg_"), ("rst_core_n, rst_media_n", "rst_"), ("scan_*", "scan_"))
+LANE_GROUPS = (("shd_*", "shd_"), ("rsp_*", "rsp_"), ("retire_*", "retire_"), ("clk_core, clk_media", "clk_"),
+               ("cmd_*", "cmd_"), ("cfg_*", "cfg_"), ("rst_core_n, rst_media_n", "rst_"), ("scan_*", "scan_"))
 
 
 # DEF

@@ -9,6 +9,8 @@ package smu_test_pkg;
     // READ latency check: host flit to lane input, then the lane's own budget
     localparam int INGRESS_ALLOWANCE = 13;
     localparam int LANE_READ_BUDGET  = 8;
+    // Acknowledgement header at the lane to the retire's table write
+    localparam int RETIRE_WINDOW     = 17;
 
     virtual smu_tb_if vif;
     real   period_ns;
@@ -1663,6 +1665,86 @@ package smu_test_pkg;
       set_threshold(24);
     endtask
 
+    // ACKNOWLEDGED FLIP BEHIND A HELD READ OF ITS OWN LANE
+    // As above, but a READ of a second line of the same lane is taken after
+    // the flip's home read, so the back end answers the flip's home data,
+    // the READ's home data and then the flip's acknowledgement. Host egress
+    // holds the READ's response, and the core reset follows the
+    // acknowledgement by wait_cycles. The flipped line must read back with
+    // its new data from the old shadow pointer.
+    task flip_behind_read(int lane, int wait_cycles);
+      smu_request flip_commit;
+      smu_request held_read;
+      smu_candidate flipped;
+      bit [63:0] home;
+      line_t data;
+      bit same;
+      int line;
+      int answers;
+      int requests;
+      int latency;
+      string when;
+      when = $sformatf("lane %0d, READ of the lane held by egress, core reset %0d cycles after the acknowledgement",
+                       lane, wait_cycles);
+      $display("cycle %0d: flip behind a held READ, %s", env.cycle, when);
+      line = lane_line(lane, 0);
+      set_threshold(1);
+      write(line, 32'h0000_1000);
+      quiet(20000, {when, ", WRITE"});
+      latency = env.media[lane].latency;
+      env.media[lane].latency = 60;
+      env.hold_egress = 1;
+      for (int k = 0; k < 5; k++)
+        for (int n = 0; n < LANES; n++) if (n != lane) read(lane_line(n, k));
+      ingress_idle();
+      cycles(1500);
+
+      answers  = env.media[lane].answers_sent;
+      requests = env.media[lane].read_requests;
+      flip_commit = new_request(OP_COMMIT, 0);
+      send(flip_commit);
+      wait_start = env.cycle;
+      while ((env.media[lane].read_requests == requests) && !expired(wait_start, 5000, {when, ", home read of the flip"}))
+        @(negedge vif.clk_core);
+      held_read = new_request(OP_READ, lane_line(lane, 1));
+      send(held_read);
+      while ((env.media[lane].answers_sent < answers + 3) && !expired(wait_start, 5000, {when, ", acknowledgement"}))
+        @(negedge vif.clk_core);
+      cycles(wait_cycles);
+      env.check(env.media[lane].read_requests == requests + 2, {when, ": the READ's home read did not follow the flip's"});
+      env.check(!env.done(held_read.serial), {when, ": READ answered through the held egress"});
+      env.check(!env.done(flip_commit.serial), {when, ": COMMIT answered through the held egress"});
+      reset_pulse(1, 0, 0, reset_cycles, 0.3);
+      env.hold_egress = 0;
+      env.media[lane].latency = latency;
+
+      if (!env.model.line_uncertain(line)) begin
+        env.fail($sformatf("%s: line %0d was not pending at the reset", when, line));
+      end else begin
+        flipped = env.model.uncertain[line].candidates[$];
+        observe(REG_HOME, line, home);
+        observe_line(line, data);
+        same = 1;
+        for (int w = 0; w < WORDS; w++) if (data[w] != flipped.data[w]) same = 0;
+        env.check(home[12:0] == flipped.home,
+                  $sformatf("%s: line %0d home_pointer %0d, expected %0d after its flip", when, line, home[12:0],
+                            flipped.home));
+        env.check(same, $sformatf("%s: line %0d read back without its acknowledged words", when, line));
+      end
+      probe = lane_line(lane, 2);
+      recover_core(0, probe, when);
+    endtask
+
+    task test_reset_core_retire_read();
+      if (pool.size() == 0 || per_lane < 3) begin
+        per_lane = 5;
+        start_pool(per_lane);
+      end
+      for (int lane = 0; lane < LANES; lane++) flip_behind_read(lane, 400);
+      flip_behind_read(5, RETIRE_WINDOW);
+      set_threshold(24);
+    endtask
+
     bit burst_done = 1;
 
     task test_reset_media();
@@ -2217,6 +2299,7 @@ package smu_test_pkg;
           test_reset_core_wrap();
           test_reset_core_ready();
           test_reset_core_retire();
+          test_reset_core_retire_read();
           finish_run(150);
         end
         "reset_core_wrap": begin
@@ -2232,6 +2315,11 @@ package smu_test_pkg;
         "reset_core_retire": begin
           env.deadline = 40000;
           test_reset_core_retire();
+          finish_run(100);
+        end
+        "reset_core_retire_read": begin
+          env.deadline = 40000;
+          test_reset_core_retire_read();
           finish_run(100);
         end
         "reset_media": begin

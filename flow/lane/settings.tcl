@@ -25,7 +25,7 @@ set core_margin 1.08            ;# um between die and core on every side
 # to 7 are mirrored, which puts their window at the east end.
 set pin_window_share 0.5
 set pin_layer M5
-set top_facing_pins {cmd_* shd_* rsp_* cfg_* scan_* clk_core clk_media rst_core_n rst_media_n}
+set top_facing_pins {cmd_* shd_* rsp_* retire_* cfg_* scan_* clk_core clk_media rst_core_n rst_media_n}
 set south_pins {media_*}
 
 # ROUTING

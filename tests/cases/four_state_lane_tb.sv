@@ -35,7 +35,7 @@ module four_state_lane_tb;
   logic [17:0]  shd_rsp_tag = '0;
   logic         rsp_valid;
   logic         rsp_ready = 1'b1;
-  logic [1:0]   rsp_kind;
+  logic         rsp_kind;
   logic [7:0]   rsp_tag;
   logic [9:0]   rsp_line;
   logic         rsp_error;
@@ -43,12 +43,17 @@ module four_state_lane_tb;
   logic         rsp_tag_error;
   logic [5:0]   rsp_slot;
   logic         rsp_pin;
-  logic [3:0]   rsp_epoch;
-  logic         rsp_flip;
-  logic [12:0]  rsp_home;
-  logic [12:0]  rsp_shadow;
   logic [143:0] rsp_data;
   logic         rsp_last;
+  logic         retire_valid;
+  logic         retire_ready = 1'b1;
+  logic [9:0]   retire_line;
+  logic [5:0]   retire_slot;
+  logic         retire_flip;
+  logic [12:0]  retire_home;
+  logic [12:0]  retire_shadow;
+  logic [5:0]   retire_error_count;
+  logic         retire_tag_error;
   logic [5:0]   cfg_flip_threshold = 6'd24;
   logic         scan_mode = 1'b0;
   logic         scan_en = 1'b0;
@@ -81,11 +86,11 @@ module four_state_lane_tb;
   end
 
   // CONTROL OUTPUTS
-  localparam int CONTROLS = 12;
-  wire [CONTROLS-1:0] control = {cmd_ready, shd_req_valid, rsp_valid, rsp_last, media_tx_valid,
+  localparam int CONTROLS = 13;
+  wire [CONTROLS-1:0] control = {cmd_ready, shd_req_valid, rsp_valid, rsp_last, retire_valid, media_tx_valid,
                                  media_tx_last, media_rx_credit, media_phase, scan_out};
-  string names [CONTROLS] = '{"cmd_ready", "shd_req_valid", "rsp_valid", "rsp_last", "media_tx_valid",
-                              "media_tx_last", "media_rx_credit", "media_phase", "scan_out[3]",
+  string names [CONTROLS] = '{"cmd_ready", "shd_req_valid", "rsp_valid", "rsp_last", "retire_valid",
+                              "media_tx_valid", "media_tx_last", "media_rx_credit", "media_phase", "scan_out[3]",
                               "scan_out[2]", "scan_out[1]", "scan_out[0]"};
 
   task automatic set_resets(logic value);

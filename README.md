@@ -29,8 +29,9 @@ reads past its five rows).
 
 **The current commit is not signed off.** The commits after release 1.1
 gate the lane's clocks (release 1.2) and mend faults of the frozen RTL
-(Current state below). The lane is signed off on them. The top's route
-stage now closes on the mended RTL (one codeword bus for the paired PLB
+(Current state below). The lane was signed off before the last two
+mends, which change its ports and registers. The top's route stage now
+closes on the mended RTL (one codeword bus for the paired PLB
 write, wider bank channels and the register tree's root moved up its
 channel; runs/top_route_11.rst), but its routed ECO reopens the route and
 the top is not signed off (Latest sign-off run below). The figures in the
@@ -152,6 +153,7 @@ on the RTL it was found in:
 | An acknowledged flip lost its new data at a core reset while host egress held its retire | retires reach the table on a chain of their own beside the response chain | reset_core_retire (reset_core) |
 | A read answer owed from before eight core resets was taken for a new read | each lane counts the answers owed on clk_media and drops those owed at a core reset, however many follow | reset_core_wrap (reset_core) |
 | rst_core_n cut host_in_ready between clk_host edges | host ingress and the lanes' cmd_ready, rsp_valid and shd_req_valid take the core reset only through clocked stages | reset_core_ready (reset_core); `make check-reset-views` |
+| An acknowledged flip lost its new data at a core reset while host egress held a READ response of its own lane | the lane offers retires on a retire port of its own, which the crossbar stage takes straight into its retire path; the response port carries READ headers and beats only | reset_core_retire_read (reset_core) |
 | A lane's cmd_ready, rsp_valid and shd_req_valid could still be high at the edge at which its registers take the core reset | their registers clear one clk_core edge earlier, from the first clocked stage of the lane's core reset synchronizer | assertion stopped_outputs in smu_lane (reset_core, reset_cross, reset_block, directed) |
 | Strided 64-byte WRITEs merged at 0.22 beats per core cycle | an item whose two words take the same half of beats two banks apart is written to both banks in one cycle; banks 2 and 3 store their beats with the codewords exchanged, so one codeword bus serves both | strided |
 
@@ -226,11 +228,14 @@ SIGNOFF OPEN smu_top (not signed off): 24 passed; open: routing, drc, lvs, slack
   signoff/pending follows from it; runs/repair_signoff_2.rst gives the
   next steps (hold that net through the ECO, or feed the register tree
   from the lane trunk's two arms).
-- A retire can still wait behind a READ response of its own lane for as
-  long as host egress holds that response, because a lane handles its
-  link's answers in order and sends READ responses and retires through one
-  port. A core reset in that time leaves the line as before its COMMIT.
-  The interface specification (Resets) states the window and this case.
+- A lane's line buffer holds one READ line. While host egress holds a READ
+  response, the read data of a second READ of the same lane cannot be
+  merged, and an acknowledgement behind it on the link waits as long. A
+  core reset in that time leaves the line as before its COMMIT. Sending a
+  READ's home read only once the line before it has left keeps the link
+  moving, but serializes a lane's READs and breaks the directed cases that
+  fill every merge slot with READs, so it is not done. The interface
+  specification (Resets) states the window and this case.
 - A WRITE whose response header was already offered on host_out_data when
   a core reset took hold is still answered, although the reset lost its
   words, because an offered flit must stay until it is taken.
