@@ -161,10 +161,12 @@ All merge slots of a lane busy             The lane's commands wait in the cross
                                            Commands for other lanes are not held.
 Media transmit credits exhausted           The lane stops sending. No frame is cut.
 Host egress stalled                        Responses queue, then the lanes' read data
-                                           stop. Retires go on. A lane with a second
-                                           READ's data behind a held READ response
-                                           stops taking answers from its link. No
-                                           response is dropped.
+                                           stop. Retires go on. No response is dropped.
+Two READs of one lane                      The second READ's home read leaves the lane
+                                           once the first READ's line has left the
+                                           lane. A lane's READs take turns in the order
+                                           the lane takes them, and merges do not wait
+                                           for them.
 Two responses ready in one cycle           The one nearer the centre of the response chain
                                            goes first. The order between lanes is free.
 =========================================  ==================================================
@@ -337,15 +339,12 @@ clearing to the table within 12 clk_core cycles of the offer. A core reset
 asserted 17 clk_core cycles or more after the header flit arrives therefore
 keeps the line. Host egress has no part in this window, because READ
 responses leave the lane on its response port and retires on a port and a
-path to the centre of their own. Two things can make the window longer:
-
-- The retires of lanes 0 to 3, and those of lanes 4 to 7, share one path to
-  the centre, which takes one retire per clk_core cycle, the two sides in
-  turn. A burst of retires on one side waits its turn there.
-- A lane's line buffer holds one READ line. While host egress holds a READ
-  response, the read data of a second READ of the same lane cannot be
-  merged, and the answers behind it on the link wait, an acknowledgement
-  among them, for as long as host egress holds the first response.
+path to the centre of their own, and a READ's data always finds room in
+the lane (see "Two READs of one lane" above), so no answer on the link
+waits for a READ response. The window can be longer only when a burst of
+retires meets on one path to the centre. The retires of lanes 0 to 3, and
+those of lanes 4 to 7, share one path, which takes one retire per clk_core
+cycle, the two sides in turn.
 
 While a reset is asserted, and during the sweep, no port behind it accepts
 a transfer: host_in_ready is low during a host reset, from the first

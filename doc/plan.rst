@@ -198,6 +198,18 @@ The worst phase gives seven cycles, one inside the requirement. The
 gearbox's media-side register is the output register, and the top's south
 band holds only buffers, so no further stage is allowed on this path.
 
+The lane's line buffer holds one READ line (16 beats), and we do not make
+it larger. A READ's home read therefore leaves only when no other READ
+line of the lane is on its way or in the buffer, so its data always finds
+room and the answers behind it on the link never wait for host egress.
+The slot table keeps the lane's READs in a queue in the order they are
+taken, and the READ at its head is the only one whose home read may leave.
+It leaves the queue when its last beat is sent on the response port. A
+media reset keeps the head, which sends its home read again. Merges pass a
+waiting READ. Uncontended above means that no other READ of the lane is
+ahead, which adds no register to the path, because the head is registered
+on the edge that writes the slot.
+
 Responses
 ~~~~~~~~~
 

@@ -134,6 +134,17 @@ module smu_lane_cam #(
   logic [MERGE_SLOTS-1:0] issue_vector;
   logic [MERGE_SLOTS-1:0] issue_first;
   logic        issue_taken;
+
+  // READ TURNS
+  logic [INDEX_BITS-1:0] read_queue [1 << INDEX_BITS];
+  logic [INDEX_BITS:0]   read_write_pointer;
+  logic [INDEX_BITS:0]   read_head_pointer;
+  logic [INDEX_BITS:0]   read_head_next;
+  logic                  read_push;
+  logic                  read_pop;
+  logic [INDEX_BITS-1:0] read_turn_slot;
+  logic [MERGE_SLOTS-1:0] read_slot;
+  logic [MERGE_SLOTS-1:0] read_turn;           // the one READ slot whose home read may leave
   logic [MERGE_SLOTS-1:0] retire_vector;
   logic [MERGE_SLOTS-1:0] retire_left;
   logic [MERGE_SLOTS-1:0] retire_first;
@@ -298,7 +309,49 @@ module smu_lane_cam #(
     end
   end
 
-  assign issue_vector = slot_issue;
+  // READ TURNS
+  // The line buffer holds one READ line, so READs take turns in the order
+  // they were taken, and the next READ's home read leaves only once the
+  // line before it has left the buffer. Its data then always finds room,
+  // and no answer behind it on the link waits for host egress. A media
+  // reset keeps the turn, since the READ sends its home read again. Merges
+  // pass a waiting READ.
+  assign read_push      = c_valid && c_read;
+  assign read_pop       = release_valid;
+  assign read_head_next = read_head_pointer + (INDEX_BITS+1)'(read_pop);
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < (1 << INDEX_BITS); index++) begin
+      if (read_push && read_write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(index)) read_queue[index] <= c_slot[INDEX_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!run) begin
+      read_write_pointer <= '0;
+      read_head_pointer  <= '0;
+    end else begin
+      read_write_pointer <= read_write_pointer + (INDEX_BITS+1)'(read_push);
+      read_head_pointer  <= read_head_next;
+    end
+  end
+
+  // The turn is registered one-hot, so the issue select sees no queue read.
+  assign read_turn_slot = read_head_next == read_write_pointer ? c_slot[INDEX_BITS-1:0]
+                                                               : read_queue[read_head_next[INDEX_BITS-1:0]];
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < MERGE_SLOTS; slot++) begin
+      if (!run) read_turn[slot] <= 1'b0;
+      else read_turn[slot] <= (read_head_next != read_write_pointer || read_push) && read_turn_slot == INDEX_BITS'(slot);
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < MERGE_SLOTS; slot++) read_slot[slot] = slot_read[slot];
+  end
+
+  assign issue_vector = slot_issue & (~read_slot | read_turn);
 
   assign issue_first = first_set(issue_vector);
   assign issue_slot  = encode(issue_first);
@@ -397,6 +450,15 @@ module smu_lane_cam #(
   end
 
   // ASSERTIONS
+  function automatic int reads_out();
+    int count;
+    count = 0;
+    for (int slot = 0; slot < MERGE_SLOTS; slot++) begin
+      if (slot_read[slot] && (slot_state[slot] == SLOT_HOME || slot_state[slot] == SLOT_RESPOND)) count++;
+    end
+    return count;
+  endfunction
+
   target_not_free : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
     alloc_valid |-> !slot_target[alloc_index]);
   hit_one_slot : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
@@ -411,6 +473,10 @@ module smu_lane_cam #(
     alloc_valid |-> slot_state[alloc_index] == SLOT_FREE);
   ack_waiting_slot : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
     ack_valid |-> slot_state[ack_index] == SLOT_ACK);
+  one_read_line : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
+    reads_out() <= 1);
+  release_in_turn : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
+    release_valid |-> read_turn[release_slot[INDEX_BITS-1:0]]);
   done_merging_slot : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
     done_valid |-> slot_state[done_index] == SLOT_HOME);
 

@@ -281,5 +281,7 @@ module smu_lane_merge (
     beat_valid && !beat_header |-> frame_active);
   header_between_frames : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || active !== 1'b1)
     beat_valid && header_read |-> !frame_active);
+  read_beat_room : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || active !== 1'b1)
+    frame_active && context_read && beat_valid && !beat_header |-> line_space);
 
 endmodule

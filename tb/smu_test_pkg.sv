@@ -980,12 +980,13 @@ package smu_test_pkg;
     endtask
 
     // MERGE SLOTS
-    // With its home read answers held, a lane puts one READ of each merge
-    // slot on its link and no more, and the commands behind wait in the
-    // crossbar stage.
+    // With its home read answers held, a lane fills every merge slot with
+    // READs and puts only the first READ's home read on its link, and the
+    // commands behind wait in the crossbar stage. Once the answers flow, the
+    // READs send their home reads in turn, one from each merge slot.
     localparam int MERGE_SLOTS = 8;
 
-    function void check_slots(int lane, int first, string when);
+    function void check_slots(int lane, int first, int expected, bit [31:0] slots, string when);
       bit [31:0] seen;
       int count;
       seen = '0;
@@ -996,17 +997,17 @@ package smu_test_pkg;
           seen[env.media[lane].request_slot[i]] = 1;
         end
       end
-      env.check(count == MERGE_SLOTS,
-                $sformatf("%s: lane %0d sent %0d home reads with the answers held, %0d expected", when, lane, count, MERGE_SLOTS));
-      env.check(seen == (32'(1) << MERGE_SLOTS) - 32'(1),
-                $sformatf("%s: lane %0d home reads used merge slots %0h, expected %0h", when, lane, seen,
-                          (32'(1) << MERGE_SLOTS) - 32'(1)));
+      env.check(count == expected,
+                $sformatf("%s: lane %0d sent %0d home reads, %0d expected", when, lane, count, expected));
+      env.check(seen == slots, $sformatf("%s: lane %0d home reads used merge slots %0h, expected %0h", when, lane, seen, slots));
     endfunction
 
     // READs of table indices first to first + 7 fill every slot of every
     // lane. With spoil, the fifth READ of each lane is of index 10, whose
     // PLB beat has a spoiled tag, so that it takes slot 4. Then a READ that
     // pins a PLB slot (index 8) waits with a plain READ (index 9) behind it.
+    // The ten READs of a lane then take their turns, and slots 0 and 1 are
+    // used again by the last two.
     task fill_slots(int first, bit spoil, string when);
       int reads[LANES];
       int start[LANES];
@@ -1020,24 +1021,26 @@ package smu_test_pkg;
         for (int n = 0; n < LANES; n++) read(lane_line(n, spoil && k == 4 ? 10 : first + k));
       wait_start = env.cycle;
       full = 0;
-      while (!full && !expired(wait_start, 3000, {when, ": home reads of every merge slot"})) begin
+      while (!full && !expired(wait_start, 3000, {when, ": home read of the first READ"})) begin
         @(negedge vif.clk_core);
         full = 1;
-        for (int n = 0; n < LANES; n++) if (env.media[n].read_requests - reads[n] < MERGE_SLOTS) full = 0;
+        for (int n = 0; n < LANES; n++) if (env.media[n].read_requests == reads[n]) full = 0;
       end
       for (int n = 0; n < LANES; n++) begin
         read(lane_line(n, 8));
         read(lane_line(n, 9));
       end
       cycles(200);
-      for (int n = 0; n < LANES; n++) check_slots(n, start[n], when);
+      for (int n = 0; n < LANES; n++) check_slots(n, start[n], 1, 32'h1, {when, ", answers held"});
       for (int n = 0; n < LANES; n++) env.media[n].hold_reads = 0;
       quiet(5000, when);
+      for (int n = 0; n < LANES; n++)
+        check_slots(n, start[n], MERGE_SLOTS + 2, (32'(1) << MERGE_SLOTS) - 32'(1), {when, ", READs in turn"});
     endtask
 
     // A merge takes slot 0 and a READ slot 1, and the READ's home data is
     // held until the merge's write frame is out and READs fill slots 2 to 7,
-    // with one more READ waiting. The READ's response then runs while the
+    // waiting for their turn behind slot 1, with one more READ waiting. The READ's response then runs while the
     // merge's acknowledgement arrives, so slot 1 and slot 0 are freed on
     // consecutive edges and the waiting READ takes slot 1 alone.
     function bit all_lanes_above(int counts[LANES], int least[LANES]);
@@ -1096,14 +1099,10 @@ package smu_test_pkg;
       for (int n = 0; n < LANES; n++) env.check(env.media[n].hold_reads, $sformatf("lane %0d: merge write frame before its home data left", n));
 
       foreach (reads[n]) foreach (others[k]) read(lane_line(n, others[k]));
-      wait_start = env.cycle;
-      do begin
-        @(negedge vif.clk_core);
-        foreach (counts[n]) begin
-          counts[n] = env.media[n].read_requests;
-          least[n]  = reads[n] + MERGE_SLOTS;
-        end
-      end while (!all_lanes_above(counts, least) && !expired(wait_start, 3000, "home reads of slots 2 to 7"));
+      cycles(200);
+      for (int n = 0; n < LANES; n++)
+        env.check(env.media[n].read_requests == reads[n] + 2,
+                  $sformatf("lane %0d: %0d home reads with a READ line out, 2 expected", n, env.media[n].read_requests - reads[n]));
       for (int n = 0; n < LANES; n++) read(lane_line(n, 2));
       cycles(4 * latency + 40);
 
@@ -1735,6 +1734,99 @@ package smu_test_pkg;
       recover_core(0, probe, when);
     endtask
 
+    // A READ of the lane has its line complete in the line buffer, held by
+    // host egress, and a second READ of the lane is taken after the flip's
+    // home read. The flip's acknowledgement must still reach the table.
+    task flip_behind_line(int lane, int wait_cycles);
+      smu_request flip_commit;
+      smu_request first_read;
+      smu_request second_read;
+      smu_candidate flipped;
+      bit [63:0] home;
+      line_t data;
+      bit same;
+      int line;
+      int answers;
+      int requests;
+      int frames;
+      int ack_count;
+      int latency;
+      string when;
+      when = $sformatf("lane %0d, READ line of the lane held by egress, core reset %0d cycles after the acknowledgement",
+                       lane, wait_cycles);
+      $display("cycle %0d: flip behind a held READ line, %s", env.cycle, when);
+      line = lane_line(lane, 0);
+      set_threshold(1);
+      write(line, 32'h0000_2000);
+      quiet(20000, {when, ", WRITE"});
+      latency = env.media[lane].latency;
+      env.media[lane].latency = 60;
+      env.hold_egress = 1;
+      for (int k = 0; k < 5; k++)
+        for (int n = 0; n < LANES; n++) if (n != lane) read(lane_line(n, k));
+      ingress_idle();
+      cycles(1500);
+
+      // First READ, its line complete in the buffer
+      answers = env.media[lane].answers_sent;
+      first_read = new_request(OP_READ, lane_line(lane, 1));
+      send(first_read);
+      wait_start = env.cycle;
+      while ((env.media[lane].answers_sent == answers) && !expired(wait_start, 5000, {when, ", home data of the first READ"}))
+        @(negedge vif.clk_core);
+      cycles(100);
+
+      // COMMIT, then the second READ behind the flip's home read
+      requests = env.media[lane].read_requests;
+      frames   = env.media[lane].write_frames;
+      flip_commit = new_request(OP_COMMIT, 0);
+      send(flip_commit);
+      wait_start = env.cycle;
+      while ((env.media[lane].read_requests == requests) && !expired(wait_start, 5000, {when, ", home read of the flip"}))
+        @(negedge vif.clk_core);
+      second_read = new_request(OP_READ, lane_line(lane, 3));
+      send(second_read);
+      while ((env.media[lane].write_frames == frames) && !expired(wait_start, 5000, {when, ", write frame of the flip"}))
+        @(negedge vif.clk_core);
+      ack_count = env.media[lane].answers_sent + env.media[lane].pending_answers;
+      while ((env.media[lane].answers_sent < ack_count) && !expired(wait_start, 5000, {when, ", acknowledgement"}))
+        @(negedge vif.clk_core);
+      $display("cycle %0d: %s, %0d home reads of the lane after the COMMIT", env.cycle, when,
+               env.media[lane].read_requests - requests);
+      cycles(wait_cycles);
+      env.check(!env.done(first_read.serial), {when, ": first READ answered through the held egress"});
+      env.check(!env.done(second_read.serial), {when, ": second READ answered through the held egress"});
+      env.check(!env.done(flip_commit.serial), {when, ": COMMIT answered through the held egress"});
+      reset_pulse(1, 0, 0, reset_cycles, 0.3);
+      env.hold_egress = 0;
+      env.media[lane].latency = latency;
+
+      if (!env.model.line_uncertain(line)) begin
+        env.fail($sformatf("%s: line %0d was not pending at the reset", when, line));
+      end else begin
+        flipped = env.model.uncertain[line].candidates[$];
+        observe(REG_HOME, line, home);
+        observe_line(line, data);
+        same = 1;
+        for (int w = 0; w < WORDS; w++) if (data[w] != flipped.data[w]) same = 0;
+        env.check(home[12:0] == flipped.home,
+                  $sformatf("%s: line %0d home_pointer %0d, expected %0d after its flip", when, line, home[12:0],
+                            flipped.home));
+        env.check(same, $sformatf("%s: line %0d read back without its acknowledged words", when, line));
+      end
+      probe = lane_line(lane, 2);
+      recover_core(0, probe, when);
+    endtask
+
+    task test_reset_core_retire_line();
+      if (pool.size() == 0 || per_lane < 4) begin
+        per_lane = 5;
+        start_pool(per_lane);
+      end
+      for (int lane = 0; lane < LANES; lane++) flip_behind_line(lane, 400);
+      set_threshold(24);
+    endtask
+
     task test_reset_core_retire_read();
       if (pool.size() == 0 || per_lane < 3) begin
         per_lane = 5;
@@ -2188,8 +2280,8 @@ package smu_test_pkg;
 
     // PIN COUNTS
     // Three READs of a line pin its slot together, and host egress is held
-    // until all three have sent their home reads, so no unpin comes before
-    // the third pin. With the PLB full every slot gets this once. When the
+    // until the first has sent its home read and the other two have reached
+    // the lane, so no unpin comes before the third pin. With the PLB full every slot gets this once. When the
     // READs are done, a WRITE of each line must go ahead and the COMMIT must
     // leave no slot in use.
     localparam int PIN_READS = 3;
@@ -2215,8 +2307,9 @@ package smu_test_pkg;
         do begin
           @(negedge vif.clk_core);
           sent = 1;
-          for (int n = 0; n < LANES; n++) if (env.media[n].read_requests < requests[n] + PIN_READS) sent = 0;
-        end while (!sent && !expired(wait_start, 2000, "home reads of three READs on one slot"));
+          for (int n = 0; n < LANES; n++) if (env.media[n].read_requests == requests[n]) sent = 0;
+        end while (!sent && !expired(wait_start, 2000, "home read of the first of three READs on one slot"));
+        cycles(100);
         env.hold_egress = 0;
         drain(5000, "three READs on one slot");
       end
@@ -2293,13 +2386,14 @@ package smu_test_pkg;
           finish_run(200);
         end
         "reset_core": begin
-          env.deadline = 145000;
+          env.deadline = 180000;
           test_reset_core();
           test_reset_core_queued();
           test_reset_core_wrap();
           test_reset_core_ready();
           test_reset_core_retire();
           test_reset_core_retire_read();
+          test_reset_core_retire_line();
           finish_run(150);
         end
         "reset_core_wrap": begin
@@ -2320,6 +2414,11 @@ package smu_test_pkg;
         "reset_core_retire_read": begin
           env.deadline = 40000;
           test_reset_core_retire_read();
+          finish_run(100);
+        end
+        "reset_core_retire_line": begin
+          env.deadline = 40000;
+          test_reset_core_retire_line();
           finish_run(100);
         end
         "reset_media": begin
