@@ -140,6 +140,8 @@ module smu_lane_cam #(
   logic [INDEX_BITS:0]   read_write_pointer;
   logic [INDEX_BITS:0]   read_head_pointer;
   logic [INDEX_BITS:0]   read_head_next;
+  logic [INDEX_BITS:0]   read_write_next;
+  logic                  read_waiting;        // a READ behind the head, so merges must wait
   logic                  read_push;
   logic                  read_pop;
   logic [INDEX_BITS-1:0] read_turn_slot;
@@ -314,11 +316,14 @@ module smu_lane_cam #(
   // they were taken, and the next READ's home read leaves only once the
   // line before it has left the buffer. Its data then always finds room,
   // and no answer behind it on the link waits for host egress. A media
-  // reset keeps the turn, since the READ sends its home read again. Merges
-  // pass a waiting READ.
-  assign read_push      = c_valid && c_read;
-  assign read_pop       = release_valid;
-  assign read_head_next = read_head_pointer + (INDEX_BITS+1)'(read_pop);
+  // reset keeps the turn, since the READ sends its home read again.
+  // While a READ waits for its turn no merge sends its home read, because
+  // a later merge's write frame must not reach the home line before the
+  // READ has read it.
+  assign read_push       = c_valid && c_read;
+  assign read_pop        = release_valid;
+  assign read_head_next  = read_head_pointer + (INDEX_BITS+1)'(read_pop);
+  assign read_write_next = read_write_pointer + (INDEX_BITS+1)'(read_push);
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < (1 << INDEX_BITS); index++) begin
@@ -330,9 +335,11 @@ module smu_lane_cam #(
     if (!run) begin
       read_write_pointer <= '0;
       read_head_pointer  <= '0;
+      read_waiting       <= 1'b0;
     end else begin
-      read_write_pointer <= read_write_pointer + (INDEX_BITS+1)'(read_push);
+      read_write_pointer <= read_write_next;
       read_head_pointer  <= read_head_next;
+      read_waiting       <= read_write_next - read_head_next > (INDEX_BITS+1)'(1);
     end
   end
 
@@ -351,7 +358,7 @@ module smu_lane_cam #(
     for (int slot = 0; slot < MERGE_SLOTS; slot++) read_slot[slot] = slot_read[slot];
   end
 
-  assign issue_vector = slot_issue & (~read_slot | read_turn);
+  assign issue_vector = slot_issue & ((read_slot & read_turn) | (~read_slot & {MERGE_SLOTS{!read_waiting}}));
 
   assign issue_first = first_set(issue_vector);
   assign issue_slot  = encode(issue_first);

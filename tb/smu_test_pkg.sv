@@ -1818,6 +1818,39 @@ package smu_test_pkg;
       recover_core(0, probe, when);
     endtask
 
+    // A READ of a line waits for its turn behind a READ line of its lane
+    // that host egress holds, and a WRITE and COMMIT of the same line follow
+    // it. The READ must still return the line as it was before the WRITE,
+    // so the merge's write frame must not reach the home line first.
+    task read_before_merge(int lane);
+      smu_request waiting_read;
+      int answers;
+      string when;
+      when = $sformatf("lane %0d, READ waiting for its turn ahead of a merge of its line", lane);
+      $display("cycle %0d: %s", env.cycle, when);
+      env.hold_egress = 1;
+      for (int k = 0; k < 5; k++)
+        for (int n = 0; n < LANES; n++) if (n != lane) read(lane_line(n, k));
+      ingress_idle();
+      cycles(1500);
+      answers = env.media[lane].answers_sent;
+      read(lane_line(lane, 1));
+      wait_start = env.cycle;
+      while ((env.media[lane].answers_sent == answers) && !expired(wait_start, 5000, {when, ", home data of the first READ"}))
+        @(negedge vif.clk_core);
+      cycles(100);
+      waiting_read = new_request(OP_READ, lane_line(lane, 3));
+      send(waiting_read);
+      cycles(50);
+      write(lane_line(lane, 3), 32'h0000_4000);
+      commit();
+      cycles(1500);
+      env.check(!env.done(waiting_read.serial), {when, ": READ answered through the held egress"});
+      env.hold_egress = 0;
+      wait_done(waiting_read, 5000, when);
+      settle(when);
+    endtask
+
     task test_reset_core_retire_line();
       if (pool.size() == 0 || per_lane < 4) begin
         per_lane = 5;
@@ -1825,6 +1858,7 @@ package smu_test_pkg;
       end
       for (int lane = 0; lane < LANES; lane++) flip_behind_line(lane, 400);
       set_threshold(24);
+      read_before_merge(3);
     endtask
 
     task test_reset_core_retire_read();

@@ -154,7 +154,7 @@ on the RTL it was found in:
 | A read answer owed from before eight core resets was taken for a new read | each lane counts the answers owed on clk_media and drops those owed at a core reset, however many follow | reset_core_wrap (reset_core) |
 | rst_core_n cut host_in_ready between clk_host edges | host ingress and the lanes' cmd_ready, rsp_valid and shd_req_valid take the core reset only through clocked stages | reset_core_ready (reset_core); `make check-reset-views` |
 | An acknowledged flip lost its new data at a core reset while host egress held a READ response of its own lane | the lane offers retires on a retire port of its own, which the crossbar stage takes straight into its retire path; the response port carries READ headers and beats only | reset_core_retire_read (reset_core) |
-| An acknowledged flip lost its new data at a core reset while the lane's line buffer held a READ line for host egress and a second READ's data of the lane stood before the acknowledgement on the link | a lane's READs take turns, and a READ's home read leaves only once the READ line before it has left the lane | reset_core_retire_line (reset_core); assertion read_beat_room in smu_lane_merge |
+| An acknowledged flip lost its new data at a core reset while the lane's line buffer held a READ line for host egress and a second READ's data of the lane stood before the acknowledgement on the link | a lane's READs take turns, and a READ's home read leaves only once the READ line before it has left the lane; merges send no home read while a READ waits for its turn | reset_core_retire_line (reset_core); assertion read_beat_room in smu_lane_merge |
 | A lane's cmd_ready, rsp_valid and shd_req_valid could still be high at the edge at which its registers take the core reset | their registers clear one clk_core edge earlier, from the first clocked stage of the lane's core reset synchronizer | assertion stopped_outputs in smu_lane (reset_core, reset_cross, reset_block, directed) |
 | Strided 64-byte WRITEs merged at 0.22 beats per core cycle | an item whose two words take the same half of beats two banks apart is written to both banks in one cycle; banks 2 and 3 store their beats with the codewords exchanged, so one codeword bus serves both | strided |
 
