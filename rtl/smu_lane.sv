@@ -115,6 +115,7 @@ module smu_lane #(
   logic         shadow_valid;
   logic [143:0] shadow_data;
   logic [17:0]  shadow_tag;
+  logic [1:0]   shadow_halves;
   logic         shadow_pop;
 
   // RECEIVED BEATS AND FRAMES
@@ -367,6 +368,7 @@ module smu_lane #(
     .shadow_valid     (shadow_valid),
     .shadow_data      (shadow_data),
     .shadow_tag       (shadow_tag),
+    .shadow_halves    (shadow_halves),
     .shadow_pop       (shadow_pop),
     .line_space       (line_space),
     .line_index       (line_index),
@@ -405,6 +407,7 @@ module smu_lane #(
     .shadow_valid     (shadow_valid),
     .shadow_data      (shadow_data),
     .shadow_tag       (shadow_tag),
+    .shadow_halves    (shadow_halves),
     .shadow_pop       (shadow_pop),
     .line_space       (line_space),
     .line_index       (line_index),

@@ -28,6 +28,7 @@ module smu_lane_merge (
   input  logic         shadow_valid,
   input  logic [143:0] shadow_data,
   input  logic [17:0]  shadow_tag,
+  output logic [1:0]   shadow_halves,
   output logic         shadow_pop,
 
   // READ LINE BUFFER
@@ -147,6 +148,7 @@ module smu_lane_merge (
 
   assign order_pop     = fire_beat && frame_beat == 4'd15;
   assign shadow_pop    = fire_beat && need_shadow;
+  assign shadow_halves = dirty;
   assign line_reserve  = fire_beat && context_read;
   assign write_reserve = (fire_header && !context_read) || (fire_beat && !context_read && !frame_beat[0]);
 

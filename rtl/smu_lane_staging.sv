@@ -29,6 +29,7 @@ module smu_lane_staging #(
   output logic         shadow_valid,
   output logic [143:0] shadow_data,
   output logic [17:0]  shadow_tag,
+  input  logic [1:0]   shadow_halves,    // dirty codewords of the beat being merged
   input  logic         shadow_pop,
 
   // LINE BUFFER WRITE SIDE
@@ -53,7 +54,8 @@ module smu_lane_staging #(
 
   localparam int ORDER_BITS    = $clog2(MERGE_SLOTS);
   localparam int ORDER_DEPTH   = 1 << ORDER_BITS;
-  localparam int SHADOW_DEPTH  = SHD_CREDITS;
+  localparam int WORD_DEPTH    = 2 * SHD_CREDITS;
+  localparam int ROWS          = SHD_CREDITS;
   localparam int LINE_DEPTH    = BEATS;
 
   logic [4:0]            order_entry [ORDER_DEPTH];
@@ -63,23 +65,41 @@ module smu_lane_staging #(
 
   logic                  flushing;
   logic [1:0]            generator_state;
+  logic [31:0]           dirty_halves;
   logic [15:0]           dirty_beats;
   logic [15:0]           lowest_beat;
   logic [3:0]            lowest_index;
+  logic [1:0]            lowest_halves;
   logic [5:0]            request_plb_q;
   logic                  request_allowed;
   logic                  request_issue;
-  logic [3:0]            reserved;         // PLB beats requested and not yet merged
+  logic [4:0]            reserved;         // codewords requested and not yet merged
+
+  logic [1:0]            owed_halves [SHD_CREDITS];
+  logic [3:0]            owed_write_pointer;
+  logic [3:0]            owed_read_pointer;
+  logic [3:0]            owed;             // PLB beats requested and not yet arrived
 
   logic                  shd_in_valid;
   logic [143:0]          shd_in_data;
   logic [17:0]           shd_in_tag;
-  logic [143:0]          shadow_entry_data [SHADOW_DEPTH];
-  logic [17:0]           shadow_entry_tag [SHADOW_DEPTH];
-  logic [3:0]            shadow_write_pointer;
-  logic [3:0]            shadow_read_pointer;
+  logic [1:0]            arrival_halves;
+  logic [71:0]           even_word [ROWS];
+  logic [71:0]           odd_word [ROWS];
+  logic [17:0]           even_tag [ROWS];
+  logic [17:0]           odd_tag [ROWS];
+  logic [4:0]            word_write_pointer;
+  logic [4:0]            word_read_pointer;
+  logic [2:0]            even_write_row;
+  logic [2:0]            even_read_row;
+  logic                  even_write;
+  logic                  odd_write;
+  logic [71:0]           even_write_data;
+  logic [71:0]           odd_write_data;
+  logic [71:0]           even_head;
+  logic [71:0]           odd_head;
   logic                  shadow_present;
-  logic                  shadow_release;
+  logic [4:0]            words_released;
 
   logic [143:0]          line_entry [LINE_DEPTH];
   logic [4:0]            line_reserve_pointer;
@@ -118,17 +138,27 @@ module smu_lane_staging #(
   assign order_passed = order_request_pointer != order_merge_pointer;
 
   // PLB REQUEST GENERATOR
-  // Requests run ahead of the home data, up to the eight shadow beats that
-  // the staging queue can hold. The slot number and its mask are read in
-  // two steps to keep the table's read mux in a cycle of its own.
-  assign request_allowed = reserved != 4'(SHADOW_DEPTH);
+  // Requests run ahead of the home data, as far as the staging queue has
+  // room for their dirty codewords and the PLB for eight outstanding reads.
+  // The slot number and its mask are read in two steps to keep the table's
+  // read mux in a cycle of its own.
+  for (genvar beat = 0; beat < BEATS; beat++) begin : g_dirty_beat
+    assign dirty_beats[beat] = |dirty_halves[2*beat +: 2];
+  end
+
+  assign request_allowed = owed != 4'(SHD_CREDITS)
+                           && (lowest_halves == 2'b11 ? reserved <= 5'(WORD_DEPTH - 2) : reserved != 5'(WORD_DEPTH));
   assign lowest_beat     = dirty_beats & (~dirty_beats + 16'd1);
   assign request_issue   = run && media_run && generator_state == GENERATOR_SEND && dirty_beats != '0 && request_allowed;
 
   always_comb begin
-    lowest_index = '0;
+    lowest_index  = '0;
+    lowest_halves = '0;
     for (int beat = 0; beat < BEATS; beat++) begin
-      if (lowest_beat[beat]) lowest_index = lowest_index | 4'(beat);
+      if (lowest_beat[beat]) begin
+        lowest_index  = lowest_index | 4'(beat);
+        lowest_halves = lowest_halves | dirty_halves[2*beat +: 2];
+      end
     end
   end
 
@@ -163,12 +193,12 @@ module smu_lane_staging #(
 
   always_ff @(posedge clk) begin
     if (generator_state == GENERATOR_LOAD) begin
-      for (int beat = 0; beat < BEATS; beat++) begin
-        dirty_beats[beat] <= |request_mask[2*beat +: 2];
-      end
+      dirty_halves  <= request_mask;
       request_plb_q <= request_plb;
     end else if (request_issue) begin
-      dirty_beats <= dirty_beats & ~lowest_beat;
+      for (int beat = 0; beat < BEATS; beat++) begin
+        if (lowest_beat[beat]) dirty_halves[2*beat +: 2] <= 2'b00;
+      end
     end
   end
 
@@ -197,37 +227,75 @@ module smu_lane_staging #(
     end
   end
 
+  // HALVES OF THE BEATS OWED
+  // The PLB answers in request order, so this queue gives the dirty
+  // codewords of each beat as it arrives.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < SHD_CREDITS; index++) begin
+      if (request_issue && owed_write_pointer[2:0] == 3'(index)) owed_halves[index] <= lowest_halves;
+    end
+  end
+
+  assign owed           = owed_write_pointer - owed_read_pointer;
+  assign arrival_halves = owed_halves[owed_read_pointer[2:0]];
+
   // SHADOW STAGING QUEUE
+  // Only the dirty codewords of a beat are staged, so a line of eight dirty
+  // words takes eight entries whether they fill four beats or eight, and its
+  // reads can run a whole line ahead of the merge. Entry n is row n / 2 of
+  // the even or the odd bank. A beat takes one entry or two neighbours, so
+  // its codewords are at the head of the two banks.
   // After a media reset the beats already requested still arrive. They are
   // dropped as they come until none is owed, and only then may the
   // generator start again.
-  assign shadow_present = shadow_write_pointer != shadow_read_pointer;
-  assign shadow_valid   = shadow_present && !flushing;
-  assign shadow_release = shadow_pop || (flushing && shadow_present);
-  assign shadow_data    = shadow_entry_data[shadow_read_pointer[2:0]];
-  assign shadow_tag     = shadow_entry_tag[shadow_read_pointer[2:0]];
+  assign even_write_row  = 3'((word_write_pointer[3:0] + 4'd1) >> 1);
+  assign even_write      = shd_in_valid && (!word_write_pointer[0] || arrival_halves == 2'b11);
+  assign odd_write       = shd_in_valid && (word_write_pointer[0] || arrival_halves == 2'b11);
+  assign even_write_data = (!word_write_pointer[0] && arrival_halves[0]) ? shd_in_data[71:0] : shd_in_data[143:72];
+  assign odd_write_data  = (word_write_pointer[0] && arrival_halves[0]) ? shd_in_data[71:0] : shd_in_data[143:72];
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < SHADOW_DEPTH; index++) begin
-      if (shd_in_valid && shadow_write_pointer[2:0] == 3'(index)) begin
-        shadow_entry_data[index] <= shd_in_data;
-        shadow_entry_tag[index]  <= shd_in_tag;
+    for (int row = 0; row < ROWS; row++) begin
+      if (even_write && even_write_row == 3'(row)) begin
+        even_word[row] <= even_write_data;
+        even_tag[row]  <= shd_in_tag;
+      end
+      if (odd_write && word_write_pointer[3:1] == 3'(row)) begin
+        odd_word[row] <= odd_write_data;
+        odd_tag[row]  <= shd_in_tag;
       end
     end
   end
 
+  assign even_read_row  = 3'((word_read_pointer[3:0] + 4'd1) >> 1);
+  assign even_head      = even_word[even_read_row];
+  assign odd_head       = odd_word[word_read_pointer[3:1]];
+  assign shadow_present = word_write_pointer != word_read_pointer;
+  assign shadow_valid   = shadow_present && !flushing;
+  assign shadow_data    = {(word_read_pointer[0] == shadow_halves[0]) ? even_head : odd_head,
+                           word_read_pointer[0] ? odd_head : even_head};
+  assign shadow_tag     = word_read_pointer[0] ? odd_tag[word_read_pointer[3:1]] : even_tag[even_read_row];
+  assign words_released = flushing ? word_write_pointer - word_read_pointer
+                        : shadow_pop ? 5'(shadow_halves[0]) + 5'(shadow_halves[1]) : 5'd0;
+
   always_ff @(posedge clk) begin
     if (!run) begin
-      shadow_write_pointer <= '0;
-      shadow_read_pointer  <= '0;
-      reserved             <= '0;
-      flushing             <= 1'b0;
+      word_write_pointer <= '0;
+      word_read_pointer  <= '0;
+      owed_write_pointer <= '0;
+      owed_read_pointer  <= '0;
+      reserved           <= '0;
+      flushing           <= 1'b0;
     end else begin
-      if (shd_in_valid) shadow_write_pointer <= shadow_write_pointer + 4'd1;
-      if (shadow_release) shadow_read_pointer <= shadow_read_pointer + 4'd1;
-      reserved <= reserved + 4'(request_issue) - 4'(shadow_release);
+      if (shd_in_valid) begin
+        word_write_pointer <= word_write_pointer + 5'(arrival_halves[0]) + 5'(arrival_halves[1]);
+        owed_read_pointer  <= owed_read_pointer + 4'd1;
+      end
+      if (request_issue) owed_write_pointer <= owed_write_pointer + 4'd1;
+      word_read_pointer <= word_read_pointer + words_released;
+      reserved <= reserved + (request_issue ? 5'(lowest_halves[0]) + 5'(lowest_halves[1]) : 5'd0) - words_released;
       if (!media_run) flushing <= 1'b1;
-      else if (reserved == 4'd0) flushing <= 1'b0;
+      else if (reserved == 5'd0) flushing <= 1'b0;
     end
   end
 
@@ -278,9 +346,11 @@ module smu_lane_staging #(
 
   // ASSERTIONS
   shadow_bound : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
-    reserved <= 4'(SHADOW_DEPTH));
+    reserved <= 5'(WORD_DEPTH) && owed <= 4'(SHD_CREDITS));
   shadow_no_overflow : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
-    shd_in_valid |-> (shadow_write_pointer - shadow_read_pointer) != 4'(SHADOW_DEPTH));
+    shd_in_valid |-> 5'(word_write_pointer - word_read_pointer) + 5'(arrival_halves[0]) + 5'(arrival_halves[1]) <= 5'(WORD_DEPTH));
+  arrival_owed : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
+    shd_in_valid |-> owed != 4'd0 && arrival_halves != 2'b00);
   one_line_ready : assert property (@(posedge clk) disable iff ($time < smu_pkg::POWER_UP_NS || run !== 1'b1)
     line_done |-> !ready_valid);
 
