@@ -416,7 +416,9 @@ package smu_test_pkg;
     // Transactions of 32 lines, four in each lane, each line written by one
     // WRITE, with the COMMIT sent right behind the last WRITE so that merges
     // overlap the next transaction. Four groups of lines rotate, so a line
-    // comes back only after three other transactions.
+    // comes back only after three other transactions. The strided run's back
+    // end answers after 17 clk_media cycles, the latency up to which the
+    // target must hold.
     task test_stream(bit strided);
       int transactions;
       int depth;
@@ -435,7 +437,7 @@ package smu_test_pkg;
       pool = lines;
       settle("pointers loaded");
       for (int n = 0; n < LANES; n++) begin
-        if (!$value$plusargs("latency=%d", env.media[n].latency)) env.media[n].latency = 16;
+        if (!$value$plusargs("latency=%d", env.media[n].latency)) env.media[n].latency = strided ? 17 : 16;
         env.media[n].credit_delay = 1;
       end
       env.idle_percent = 0;
