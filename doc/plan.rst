@@ -121,7 +121,8 @@ transaction to its lane as a command with its table entry. The lane then:
    core-reset generation in its identifier,
 #. issues one PLB read for each beat with a dirty word (at most eight
    outstanding),
-#. stages the nine returned flits and the shadow beats by slot,
+#. stages the nine returned flits by slot, and the dirty codewords of the
+   shadow beats in a queue of 16,
 #. merges one beat per core cycle, checking home and shadow codewords and
    the PLB tag,
 #. sends a write frame (header and eight flits) to the home pointer, or to
@@ -295,6 +296,16 @@ different banks, that write carries both beats and the two banks are
 written in the same cycle, so the strided pattern above keeps one item per
 core cycle. An item whose two beats share a bank, or whose first word
 completes a beat begun by the item before, takes one cycle per beat.
+
+The shadow reads of a commit come while the crossbar writes the next
+transaction, and with all eight lanes merging the banks are then nearly
+always busy, so a read can wait some 25 core cycles for its bank. A lane
+therefore sends a line's reads as soon as its staging queue has room for
+their dirty codewords. The queue holds 16 codewords rather than eight
+beats, so the reads of any line of eight dirty words run a whole line
+ahead of its merge, whether the words fill four beats or eight. With eight
+whole beats staged a strided line was only its own length ahead, and its
+merges stalled on late reads.
 
 Memories
 --------

@@ -47,7 +47,7 @@ RTL. The RTL of release 1.1 is the frozen RTL of commit 98ccdc0.
 | Target (requirements) | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained throughput, lowest lane | >= 0.3 merged beats/cycle | 0.314 | bench, test=workload |
-| Same, 64-byte WRITEs of words o, o+4, ... o+28 | >= 0.3 merged beats/cycle | 0.303 (0.219 on release 1.1's RTL) | bench, test=strided |
+| Same, 64-byte WRITEs of words o, o+4, ... o+28, back end at 17 clk_media cycles | >= 0.3 merged beats/cycle | 0.305 (0.314 at 16 cycles; release 1.1's RTL 0.219 at 16) | bench, test=strided |
 | Divider phase after every reset | checked by the bench | passes in all 12 runs | bench |
 | Lane setup slack, SS, func | >= 0 | +39.9 ps | lane sign-off |
 | Lane hold slack, FF | >= 0 | +12.4 ps | lane sign-off |
@@ -151,7 +151,7 @@ mended and each has a bench case that fails on the frozen RTL:
 | An acknowledged flip lost its new data at a core reset while host egress held its retire | retires reach the table on a chain of their own beside the response chain | reset_core_retire (reset_core) |
 | A read answer owed from before eight core resets was taken for a new read | each lane counts the answers owed on clk_media and drops those owed at a core reset, however many follow | reset_core_wrap (reset_core) |
 | rst_core_n cut host_in_ready between clk_host edges | host ingress and the lanes' cmd_ready, rsp_valid and shd_req_valid take the core reset only through clocked stages | reset_core_ready (reset_core); `make check-reset-views` |
-| Strided 64-byte WRITEs merged at 0.22 beats per core cycle | an item whose two words take the same half of beats two banks apart is written to both banks in one cycle; banks 2 and 3 store their beats with the codewords exchanged, so one codeword bus serves both | strided |
+| Strided 64-byte WRITEs merged at 0.22 beats per core cycle, and at 0.297 with the back end at 17 clk_media cycles once the crossbar took them at full rate | an item whose two words take the same half of beats two banks apart is written to both banks in one cycle; banks 2 and 3 store their beats with the codewords exchanged, so one codeword bus serves both; the lane stages only the dirty codewords of its shadow beats, so a strided line's PLB reads run a whole line ahead of its merge | strided (back end at 17 cycles) |
 
 The interface specification, the integration notes and the plan state the
 mended rules. The sign-off command allows twelve bench runs, so each new
@@ -282,9 +282,9 @@ Known limits:
 
 - Throughput depends on the back end's answer latency, because one commit
   is in flight at a time. The target of 0.3 merged beats per cycle holds up
-  to 17 clk_media cycles (34 ns) from a request's last flit to its answer:
-  0.305 at 17, 0.297 at 18 (doc/integration.rst, Performance;
-  runs/latency_1.rst).
+  to 17 clk_media cycles (34 ns) from a request's last flit to its answer,
+  for contiguous and strided 64-byte WRITEs alike: both give 0.305 at 17
+  and 0.297 at 18 (doc/integration.rst, Performance; runs/latency_1.rst).
 - The SRAMs have typical-only models, so every timing, power and drop
   figure that rests on them is an estimate.
 - The top's share of the clock insertion meets its 420 ps by 1.1 ps, and
