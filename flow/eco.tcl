@@ -4,24 +4,7 @@ source flow/common.tcl
 flow_load 5_1_hold {SS FF TT}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# LEVEL ECO
-# A level's own edits of the routed design come first, so that the routing
-# ECO below clears what they leave.
-flow_level_source eco
-
-# ROUTING ECO
-# The route stage can end with a few violations that its repair rounds left
-# (route run 17 of the top: 45, all in the PLB column). Every net named in a
-# violation loses its wires and is routed again, with the rest of the routing
-# in place. A clean route passes through unchanged.
-set before $build/reports/eco_before.rpt
-set after $build/reports/eco_drc.rpt
-file delete -force $before $after
-detailed_route -check_only -output_drc $before
-if {![file exists $before]} {
-  error "eco: the router wrote no violation report"
-}
-
+# VIOLATIONS
 proc violation_nets {path} {
   set stream [open $path]
   set text [read $stream]
@@ -43,8 +26,49 @@ proc violation_nets {path} {
   return [list $count $names]
 }
 
+# The router goes on from its own wires when it is called again. A route
+# that has violations gets further calls, at most the number given, while
+# the count falls. Returns the count left.
+proc route_on {report calls} {
+  detailed_route -check_only -output_drc $report
+  set count [lindex [violation_nets $report] 0]
+  for {set call 1} {$call <= $calls && $count > 0} {incr call} {
+    detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $::max_layer
+    detailed_route -check_only -output_drc $report
+    set last $count
+    set count [lindex [violation_nets $report] 0]
+    puts "eco: further detailed route call $call, $last -> $count violations"
+    if {$count >= $last} break
+  }
+  return $count
+}
+
+# LEVEL ECO
+# A level's own edits of the routed design come first, so that the routing
+# ECO below clears what they leave.
+flow_level_source eco
+
+# ROUTING ECO
+# The route stage can end with a few violations that its repair rounds left
+# (route run 17 of the top: 45, all in the PLB column). A clean route passes
+# through unchanged.
+set before $build/reports/eco_before.rpt
+set after $build/reports/eco_drc.rpt
+file delete -force $before $after
+detailed_route -check_only -output_drc $before
+if {![file exists $before]} {
+  error "eco: the router wrote no violation report"
+}
+
 lassign [violation_nets $before] count names
 puts "eco: $count violations on [llength $names] signal nets before the ECO"
+# Further calls come first. Only what they leave loses its wires, and clock
+# nets keep theirs, since a tree net routed again round the PLB column came
+# out far longer (top route record 11).
+if {$count > 0} {
+  set count [route_on $before 3]
+  lassign [violation_nets $before] count names
+}
 if {$count > 0} {
   set block [flow_block]
   global_route -start_incremental
@@ -57,6 +81,7 @@ if {$count > 0} {
     if {$net eq "NULL"} {
       error "eco: no net $name in the database"
     }
+    if {[$net getSigType] eq "CLOCK"} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed

@@ -174,6 +174,7 @@ if {[llength $touched]} {
 global_route -end_incremental
 if {[llength $touched]} {
   detailed_route -output_drc $build/reports/eco_clock_drc.rpt -bottom_routing_layer M2 -top_routing_layer $max_layer
+  route_on $build/reports/eco_clock_drc.rpt 3
 }
 
 flow_hook eco_extract
