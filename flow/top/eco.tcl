@@ -73,6 +73,7 @@ global_route -start_incremental
 # pins meet the aim or it is the largest. The wires stay as extracted, so the
 # timer judges each size at once.
 set touched {}
+set leaf_masters [dict create]
 for {set pass 1} {$pass <= [llength $clock_leaf_sizes]} {incr pass} {
   set over [eco_register_clock_slews TT $clock_pin_slew_aim]
   set drivers {}
@@ -92,6 +93,9 @@ for {set pass 1} {$pass <= [llength $clock_leaf_sizes]} {incr pass} {
     if {$index < 0 || $index == [llength $sizes] - 1} {
       puts "eco: $driver ($master) is not sized up"
       continue
+    }
+    if {![dict exists $leaf_masters $driver]} {
+      dict set leaf_masters $driver $master
     }
     set bigger [lindex $sizes [expr {$index + 1}]]
     replace_cell $driver $bigger
@@ -142,35 +146,109 @@ if {!$buffered} {
   puts "eco: clk_scan has a port buffer"
 }
 
-# The cells that the legalizer moves lose their wires with those of the
-# cells changed, and are routed again.
-if {[llength $touched]} {
+# PLACE THE WIDER LEAVES
+# A wider leaf stays where it is if the sites it now covers are free, or
+# slides along its row to the nearest free stretch within 10 um. No
+# other cell moves, so only the leaves' own nets are routed again: in
+# release run 10 the legalizer moved 13 neighbours as well, and the 55 nets
+# routed again left 63 violations in the bank channels, 26 of them still
+# there after three further router calls. A leaf that finds no room goes
+# back to its old size.
+set leaf_reach 10000
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set leaves {}
+foreach name $touched {
+  if {$name ne "clk_scan_port_buffer"} {
+    lappend leaves [$block findInst $name]
+  }
+}
+set homes {}
+foreach leaf $leaves {
+  set home [$leaf getBBox]
+  lappend homes [list [$leaf getName] [$home yMin] [$home yMax] \
+    [expr {[$home xMin] - $leaf_reach}] [expr {[$home xMax] + $leaf_reach}]]
+}
+set busy [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  foreach home $homes {
+    lassign $home leaf_name low high left right
+    if {[$box yMax] <= $low || [$box yMin] >= $high} continue
+    if {[$box xMax] <= $left || [$box xMin] >= $right} continue
+    if {$name ne $leaf_name} {
+      dict lappend busy $leaf_name [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set core [$block getCoreArea]
+foreach leaf $leaves {
+  set name [$leaf getName]
+  lassign [$leaf getLocation] x0 y0
+  set width [[$leaf getMaster] getWidth]
+  set intervals [expr {[dict exists $busy $name] ? [dict get $busy $name] : {}}]
+  set placed 0
+  for {set step 0} {$step * $site_width <= $leaf_reach && !$placed} {incr step} {
+    foreach x [list [expr {$x0 - $step * $site_width}] [expr {$x0 + $step * $site_width}]] {
+      if {$x < [$core xMin] || $x + $width > [$core xMax]} continue
+      set free 1
+      foreach interval $intervals {
+        if {$x < [lindex $interval 1] && $x + $width > [lindex $interval 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $leaf setLocation $x $y0
+        set placed 1
+        foreach home $homes {
+          if {[lindex $home 1] == $y0} {
+            dict lappend busy [lindex $home 0] [list $x [expr {$x + $width}]]
+          }
+        }
+        puts "eco: $name at [flow_um $x] [flow_um $y0] um, [expr {($x - $x0) / $site_width}] sites from its place"
+        break
+      }
+    }
+  }
+  if {!$placed} {
+    set master [$leaf getMaster]
+    set old [dict get $leaf_masters $name]
+    replace_cell $name $old
+    set touched [lsearch -all -inline -not -exact $touched $name]
+    puts "eco: $name finds no room for [$master getName] and stays $old"
+  }
+}
+
+# A new port buffer is legalized with its neighbours, which then lose their
+# wires too.
+set moved $touched
+if {"clk_scan_port_buffer" in $touched} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
   }
   detailed_placement
-  check_placement -verbose
-  set moved $touched
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation] && $name ni $moved} {
       lappend moved $name
     }
   }
-  set destroyed 0
-  foreach name $moved {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
+}
+check_placement -verbose
+set destroyed 0
+foreach name $moved {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
   }
-  puts "eco: [llength $touched] cells changed, [expr {[llength $moved] - [llength $touched]}] moved, $destroyed nets to route again"
 }
+puts "eco: [llength $touched] cells changed, [expr {[llength $moved] - [llength $touched]}] moved, $destroyed nets to route again"
 global_route -end_incremental
 if {[llength $touched]} {
   detailed_route -output_drc $build/reports/eco_clock_drc.rpt -bottom_routing_layer M2 -top_routing_layer $max_layer
