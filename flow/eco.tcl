@@ -50,8 +50,11 @@ flow_level_source eco
 
 # ROUTING ECO
 # The route stage can end with a few violations that its repair rounds left
-# (route run 17 of the top: 45, all in the PLB column). A clean route passes
-# through unchanged.
+# (route run 17 of the top: 45, all in the PLB column). The router gets
+# further calls on its own wires while the count falls. No net loses its
+# wires here: in the top's bank channels, 38 nets taken off and routed again
+# turned 24 violations into 1,457 (top route record 12). A clean route
+# passes through unchanged.
 set before $build/reports/eco_before.rpt
 set after $build/reports/eco_drc.rpt
 file delete -force $before $after
@@ -59,39 +62,12 @@ detailed_route -check_only -output_drc $before
 if {![file exists $before]} {
   error "eco: the router wrote no violation report"
 }
-
 lassign [violation_nets $before] count names
 puts "eco: $count violations on [llength $names] signal nets before the ECO"
-# Further calls come first. Only what they leave loses its wires, and clock
-# nets keep theirs, since a tree net routed again round the PLB column came
-# out far longer (top route record 11).
+file copy $before $after
 if {$count > 0} {
-  set count [route_on $before 3]
-  lassign [violation_nets $before] count names
-}
-if {$count > 0} {
-  set block [flow_block]
-  global_route -start_incremental
-  set destroyed 0
-  foreach name $names {
-    set net [$block findNet [string map {\\ {}} $name]]
-    if {$net eq "NULL"} {
-      set net [$block findNet $name]
-    }
-    if {$net eq "NULL"} {
-      error "eco: no net $name in the database"
-    }
-    if {[$net getSigType] eq "CLOCK"} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $after -bottom_routing_layer M2 -top_routing_layer $max_layer
-  detailed_route -check_only -output_drc $after
-  lassign [violation_nets $after] count_after names_after
-  puts "eco: $destroyed nets rerouted, $count_after violations after the ECO"
+  set count [route_on $after 3]
+  puts "eco: $count violations after the ECO"
 }
 
 flow_save 5_2_eco
