@@ -1268,7 +1268,15 @@ repair (``flow/top/eco.tcl``), before the routing ECO clears what is left:
   leaf driver with a register clock pin over 57 ps at TT, on exact
   extraction, takes the next clock buffer up. On route run 37 that was nine
   BUFx6f leaves of 1 to 21 registers, each now a BUFx8; no other cell of the
-  tree changes.
+  tree changes. A wider leaf keeps its place where the sites it newly
+  covers are free, or slides along its row to the nearest free stretch
+  within 10 um, so no neighbour moves and only the leaf's own two nets are
+  routed again. A leaf that finds no room keeps its size. In the bank
+  channels, where M6 is full, nets taken off and routed again by the
+  dozen did not close (top route record 12), so neither this edit nor the
+  routing ECO after it takes the wires off any other net. Where violations
+  remain, the router is called again on its own wires while their count
+  falls.
 - clk_scan gets a port buffer beside its pin, as clk_core has, since every
   port that switches drives a buffer. Both clocks pass the same root mux, so
   the buffer moves every shift-mode register and the virtual clocks that
