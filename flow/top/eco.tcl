@@ -181,16 +181,29 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set core [$block getCoreArea]
 foreach leaf $leaves {
   set name [$leaf getName]
   lassign [$leaf getLocation] x0 y0
   set width [[$leaf getMaster] getWidth]
   set intervals [expr {[dict exists $busy $name] ? [dict get $busy $name] : {}}]
+  # Rows stop at the macros' halos, so a place must lie inside one row.
+  set segments {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y0} {
+      lappend segments [list [$box xMin] [$box xMax]]
+    }
+  }
   set placed 0
   for {set step 0} {$step * $site_width <= $leaf_reach && !$placed} {incr step} {
     foreach x [list [expr {$x0 - $step * $site_width}] [expr {$x0 + $step * $site_width}]] {
-      if {$x < [$core xMin] || $x + $width > [$core xMax]} continue
+      set inside 0
+      foreach segment $segments {
+        if {$x >= [lindex $segment 0] && $x + $width <= [lindex $segment 1]} {
+          set inside 1
+        }
+      }
+      if {!$inside} continue
       set free 1
       foreach interval $intervals {
         if {$x < [lindex $interval 1] && $x + $width > [lindex $interval 0]} {
