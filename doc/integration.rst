@@ -13,10 +13,11 @@ Release 1.1 is signed off at both levels, and the layout figures below
 are those of its release run 4 (README), unless a row names another run.
 Those that rest on the SRAMs' typical-only models are marked as estimates.
 The rules of the ports, resets and throughput are those of the current
-RTL, which mends six faults of release 1.1's. On the current RTL the lane
-is signed off, and the top is not: its routed ECO leaves router markers,
-shorts and a setup miss in the PLB column (README, Current state), so only
-release 1.1's views are fit to integrate.
+RTL, which mends the faults of release 1.1's listed in the README. On the
+current RTL the lane is signed off, and the top is not: router markers
+and shorts stay in the PLB column's west bank channel, with hold, slew and
+clock-pin slew misses of a few picoseconds to tens (README, Current
+state), so only release 1.1's views are fit to integrate.
 
 Hand-off views
 --------------

@@ -95,3 +95,8 @@ top-repair-route-9,smu_top,route,-142.9,-60648,10.1,"19,559 tracks over 115% (ro
 top-repair-route-10,smu_top,route (stopped in routed repair),-422.3,-413766,-273.6,,444,,commit 9f81afb with the register tree root routed first (first extraction after detailed route); see top_route_11.rst
 top-repair-route-11,smu_top,route,-10.9,-11,10.1,,0,,route stage of commit b624ba5's tree with the register tree root moved to y = 155 um; see top_route_11.rst
 top-repair-signoff-2,smu_top,sign-off,-117.0,-2710,0.0,,963,15805.7,top of commit f105400 on the lane of make signoff of commit 21082c1; SIGNOFF OPEN (routing drc lvs slack electrical); see repair_signoff_2.rst
+top-repair-route-12,smu_top,route,-119.9,-6640,7.9,,0,,route stage of release run 10's tree with the typical corner loaded and 13 clock leaves sized before detailed routing (not kept); see top_route_12.rst
+top-repair-eco-13,smu_top,routed ECO,-134.1,-4637,4.3,,1457,,ECO alone on release run 10's hold database with further router calls and the routing ECO taking wires off (commit 6267333); see top_route_12.rst
+top-repair-eco-14,smu_top,routed ECO,-95.3,-2265,10.9,,0,,ECO alone on release run 10's hold database with the clock leaves widened in their rows (commit fd4fda6); see top_route_12.rst
+lane-repair-signoff-3,smu_lane,sign-off,40.9,0.0,8.4,,0,5467.1,make signoff of commit 6267333; SIGNOFF PASS; see repair_signoff_3.rst
+top-repair-signoff-3,smu_top,sign-off,15.8,0.0,-3.9,,57,15521,top of commit 1a27045 on the lane of the same run; SIGNOFF FAIL (clocks) and open (routing drc lvs slack electrical); see repair_signoff_3.rst

@@ -1,31 +1,31 @@
 name,figure,value
 smu_lane,bench_lane_beats_per_cycle,0.314
-smu_lane,bench_strided_lane_beats_per_cycle,0.303
-smu_lane,cell_area_um2,5240.62
+smu_lane,bench_strided_lane_beats_per_cycle,0.305
+smu_lane,cell_area_um2,5467.14
 smu_lane,core_area_um2,10285.7
 smu_lane,die_area_um2,10738
 smu_lane,excepted_endpoints,32
 smu_lane,exceptions,8
-smu_lane,hold_slack_ns,0.011205
+smu_lane,hold_slack_ns,0.008417
 smu_lane,max_delays_ns,4
 smu_lane,period_ns,1
-smu_lane,power_mw,6.72076
-smu_lane,setup_slack_ns,0.043404
-smu_lane,synth_cells,20208
-smu_lane,timed_endpoints,41695
-smu_lane,wire_length_um,157276
+smu_lane,power_mw,6.98236
+smu_lane,setup_slack_ns,0.040861
+smu_lane,synth_cells,21181
+smu_lane,timed_endpoints,42743
+smu_lane,wire_length_um,163456
 smu_top,bench_lane_beats_per_cycle,0.314
-smu_top,bench_strided_lane_beats_per_cycle,0.303
-smu_top,cell_area_um2,15805.7
+smu_top,bench_strided_lane_beats_per_cycle,0.305
+smu_top,cell_area_um2,15520.7
 smu_top,core_area_um2,198289
 smu_top,die_area_um2,200661
 smu_top,excepted_endpoints,144
 smu_top,exceptions,12
-smu_top,hold_slack_ns,2.9e-05
+smu_top,hold_slack_ns,-0.003915
 smu_top,max_delays_ns,4
 smu_top,period_ns,1
-smu_top,power_mw,193.777
-smu_top,setup_slack_ns,-0.117041
-smu_top,synth_cells,67711
-smu_top,timed_endpoints,79834
-smu_top,wire_length_um,1.77947e+06
+smu_top,power_mw,195.832
+smu_top,setup_slack_ns,0.015781
+smu_top,synth_cells,67764
+smu_top,timed_endpoints,79850
+smu_top,wire_length_um,1.7922e+06

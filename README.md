@@ -29,14 +29,12 @@ reads past its five rows).
 
 **The current commit is not signed off.** The commits after release 1.1
 gate the lane's clocks (release 1.2) and mend faults of the frozen RTL
-(Current state below). The lane was signed off before the last two
-mends, which change its ports and registers. The top's route stage now
-closes on the mended RTL (one codeword bus for the paired PLB
-write, wider bank channels and the register tree's root moved up its
-channel; runs/top_route_11.rst), but its routed ECO reopens the route and
-the top is not signed off (Latest sign-off run below). The figures in the
-table below are release 1.1's, and the throughput rows the bench's on the
-current RTL.
+(Current state below). The lane with every mend is signed off. The top's
+route stage closes on the mended RTL and setup is met, but the later
+reroutes leave a few dozen router violations in the PLB column's west
+bank channel, and the top is not signed off (Latest sign-off run below).
+The figures in the table below are release 1.1's, and the throughput rows
+the bench's on the current RTL.
 
 ## Targets and measured results
 
@@ -183,52 +181,51 @@ Release 1.2 is not released. What stands:
 
 ### Latest sign-off run
 
-The top of commit f105400, rebuilt from synthesis in a clean clone with
-the lane of `make signoff` on a clean clone of commit 21082c1, whose lane
-inputs are the same (runs/repair_signoff_2.rst; the later commits add
-records and documents):
+`make signoff` on a clean clone of commit 6267333, with its top finished
+at commit 1a27045 after the first pass stopped in the routed ECO
+(runs/repair_signoff_3.rst; the lane's outputs are the same at both
+commits):
 
 ```
 SIGNOFF PASS smu_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-SIGNOFF OPEN smu_top (not signed off): 24 passed; open: routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+SIGNOFF FAIL smu_top (not signed off): 23 passed; failed: clocks; open: routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 ```
 
-- Lane: setup +43.4 ps at SS, hold +11.2 ps at FF, power 6.721 mW,
-  20,208 cells, a clean route and DRC, 0.299% of IR drop.
-- Top: the route stage ends with no violation, but the routed ECO's
-  reroute of 13 resized clock leaf drivers reopens the bank channels and
-  moves the register tree's root net round the column again. Sign-off
-  reads 963 router markers (33,262 in the previous run), 71 LVS shorts
-  (168), spacing markers of six DRC rules, setup -117.0 ps at SS (113
-  endpoints; -309.1 ps), 77 pins over the slew limit at SS (155), and hold
-  now meets. The bench, coverage, mutants, gate-level bench, crossings,
-  equivalence, power, IR, clocks and constraints checks pass; power is
-  193.78 mW against the 225 mW goal. The routed top is
-  runs/images/top_floorplan_repair_2.png.
-- Project checks (`failed: verdict_smu_top checks`): scan shift, four-state
-  reset, reset views, SLVT share, channels, IR sum (2.032%), scan noise,
-  the fault runs, both floorplan checks, the final equivalence of both
-  levels, the top's layout equivalence, the host rows proof and, with the
-  inverter now put after whatever drives the port, both of the top's
-  equivalence fault runs pass. The top's flat clock report (clk_core skew
-  186 ps, insertion 712 ps at SS), clock share (429 ps mean at SS against
-  420 ps) and flat timing at func SS (setup -122.6 ps; hold passes in
-  every mode) fail on the same clock root.
+- Lane: setup +40.9 ps at SS, hold +8.4 ps at FF, power 6.982 mW,
+  21,181 cells, a clean route and DRC, 0.306% of IR drop, coverage 99.7% of
+  lines and 99.6% of branches, mutant survivors 94 and 96 (reasons 2 and 3
+  of runs/mutants_1.rst under new numbers).
+- Top: the route stage ends with no violation and setup -15.6 ps; the
+  fast-corner hold repair and the routed ECO leave 53 violations in the
+  west bank channel, where M6 has more nets than tracks. Sign-off reads 57
+  router markers (963 in the previous run), 32 LVS shorts (71), 6 M6
+  spacing markers in DRC, setup +15.8 ps at SS (-117.0 ps), hold
+  -3.9 ps at FF on 6 endpoints, 120 pins over the slew limit at SS (77),
+  and two register clock pins at 61.5 ps of slew at TT against 60 ps,
+  which failed the clocks check (it now has its pending row). The bench,
+  coverage, mutants (survivors 17, 19, 98 and 104, the reasons of
+  runs/mutants_1.rst), gate-level bench, crossings, equivalence, power,
+  IR and constraints checks pass; power is 195.83 mW against the 225 mW
+  goal and IR drop 1.73%. The routed top is
+  runs/images/top_floorplan_repair_3.png.
+- Project checks (`failed: signoff_smu_top verdict_smu_top checks`): scan
+  shift, four-state reset, reset views, SLVT share, channels, IR sum
+  (2.039%), scan noise, the fault runs, both floorplan checks, the final
+  equivalence of both levels, the top's equivalence fault run, the host
+  rows proof and the top's layout equivalence pass. The top's flat clock
+  report misses the insertion limit by 0.6 ps at SS (590.6 ps; skew 81 ps
+  now passes), the clock share reads 428 ps against 420 ps at SS, and flat
+  timing misses hold by 2.9 ps in func FF and by 62.4 ps at the host output
+  ports in shift FF.
 - Every miss stands in signoff/pending ("open" in the verdict), and
   runs/signoff.csv carries both levels' figures of this run.
 
 ### Open
 
-- The top is not closed on the mended RTL. With one codeword bus for the
-  paired PLB write, 17.28 um bank channels and the register tree's root
-  buffer moved up its channel, the route stage ends clean with setup
-  -31.2 ps (runs/top_route_11.rst), but the routed ECO's reroute of the
-  resized clock leaf drivers leaves 819 violations in the bank channels
-  and sends the register tree's root net round the column again (396.7 ps
-  of slew where the tree's west half starts). Every top row of
-  signoff/pending follows from it; runs/repair_signoff_2.rst gives the
-  next steps (hold that net through the ECO, or feed the register tree
-  from the lane trunk's two arms).
+- The top is not closed on the mended RTL. Every top row of
+  signoff/pending comes from the west bank channel of the PLB column,
+  where the route stage closes but every later reroute leaves violations
+  (runs/repair_signoff_3.rst, next steps there).
 - A WRITE whose response header was already offered on host_out_data when
   a core reset took hold is still answered, although the reset lost its
   words, because an offered flit must stay until it is taken.
@@ -245,13 +242,13 @@ SIGNOFF OPEN smu_top (not signed off): 24 passed; open: routing, drc, lvs, slack
   with 126 violations (runs/top_signoff_5.rst).
 - The top's own registers are not gated: with them gated the top's
   detailed route did not close in the PLB column in four runs
-  (runs/top_route_9.rst). Its own part of the power is 139.8 mW in the
-  latest run (193.54 mW less eight lanes of 6.721 mW) against the 136.2 mW
+  (runs/top_route_9.rst). Its own part of the power is 140.0 mW in the
+  latest run (195.83 mW less eight lanes of 6.982 mW) against the 136.2 mW
   that review finding R17 asks for.
 - The lane keeps release 1.1's outline: on the outline derived from the
   gated netlist (118.962 x 73.710 um) the top did not route even ungated.
-  The lane fills it to 47.0% at the floorplan against the plan's 58%
-  (47.7% after scan stitching). The target stays 58%: the floorplan check
+  The lane fills it to 49.7% after scan stitching in the latest run
+  (47.7% before the lane's last repairs) against the plan's 58%. The target stays 58%: the floorplan check
   in CI and `make check-utilization-lane` print the figure as a listed
   miss with its reason (`floorplan_listed_misses` in
   flow/lane/settings.tcl, `LANE_UTILIZATION_MISS` in scripts/checks.mk),
