@@ -231,10 +231,13 @@ SIGNOFF FAIL smu_top (not signed off): 23 passed; failed: clocks; open: routing,
   words, because an offered flit must stay until it is taken.
 - After a host reset, READs and pointer reads wait until every READ answer
   owed at the reset has come, so a back end that never answers holds them.
-- The core reset's clocked view for host ingress (rst_edge_n) is the first
-  stage of its synchronizer, which can go metastable when rst_core_n falls
-  at a clk_host edge; it has the rest of the cycle to settle, and nothing
-  times or checks that.
+- The core reset's clocked view for host ingress and for the lanes' port
+  registers (rst_edge_n) is the first stage of its synchronizer, which can
+  go metastable when rst_core_n falls at a clock edge; it has the rest of
+  the cycle to settle, and nothing times or checks that.
+- A lane's READs take turns, one home read out per lane at a time, and a
+  waiting READ holds the lane's merges that have not sent their home
+  reads. READ-heavy throughput was not measured.
 - Before the RTL repairs the top was not closed on the gated lane either:
   hold missed by 18.7 ps at FF at the lanes' command inputs (138
   endpoints; the gated lane's inputs reach clock gate enables and ask more
