@@ -165,10 +165,12 @@ Host egress stalled                        Responses queue, then the lanes' read
 Two READs of one lane                      The second READ's home read leaves the lane
                                            once the first READ's line has left the
                                            lane. A lane's READs take turns in the order
-                                           the lane takes them. While a READ waits for
-                                           its turn, no merge of the lane sends its
-                                           home read, so a later merge never writes a
-                                           line before an earlier READ has read it.
+                                           the lane takes them. A merge of the lane
+                                           sends its home read once every READ of the
+                                           lane taken before it has sent its own, so a
+                                           later merge never writes a line before an
+                                           earlier READ has read it, and READs taken
+                                           after a merge do not delay it.
 Two responses ready in one cycle           The one nearer the centre of the response chain
                                            goes first. The order between lanes is free.
 =========================================  ==================================================

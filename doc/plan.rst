@@ -206,11 +206,15 @@ room and the answers behind it on the link never wait for host egress.
 The slot table keeps the lane's READs in a queue in the order they are
 taken, and the READ at its head is the only one whose home read may leave.
 It leaves the queue when its last beat is sent on the response port. A
-media reset keeps the head, which sends its home read again. While a READ
-waits behind the head, merges send no home reads either, because a merge
-taken after the READ could otherwise write the home line before the READ
-reads it. Merges whose home reads have left go on, so an acknowledged line
-never waits for host egress. Uncontended above means that no other READ
+media reset keeps the head, which sends its home read again. A merge
+taken after a READ whose home read has not left sends its own home read
+only once that READ's home read has left, because it could otherwise write
+the home line before the READ reads it. Each merge slot notes, when its
+command is written, the READ taken last before it if that READ's home read
+is still to send; READs send their home reads in queue order, so the merge
+waits for the READs ahead of it and never for a READ taken after it, and
+READs that keep coming cannot hold it. Merges whose home reads have left
+go on, so an acknowledged line never waits for host egress. Uncontended above means that no other READ
 of the lane is ahead, which adds no register to the path, because the
 head is registered on the edge that writes the slot.
 

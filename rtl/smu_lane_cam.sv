@@ -141,7 +141,9 @@ module smu_lane_cam #(
   logic [INDEX_BITS:0]   read_head_pointer;
   logic [INDEX_BITS:0]   read_head_next;
   logic [INDEX_BITS:0]   read_write_next;
-  logic                  read_waiting;        // a READ behind the head, so merges must wait
+  logic [INDEX_BITS-1:0] read_last_slot;      // slot of the READ taken last
+  logic [INDEX_BITS-1:0] merge_after [MERGE_SLOTS];  // READ slot a merge waits behind
+  logic [MERGE_SLOTS-1:0] merge_behind;        // that READ has its home read to send
   logic                  read_push;
   logic                  read_pop;
   logic [INDEX_BITS-1:0] read_turn_slot;
@@ -317,9 +319,12 @@ module smu_lane_cam #(
   // line before it has left the buffer. Its data then always finds room,
   // and no answer behind it on the link waits for host egress. A media
   // reset keeps the turn, since the READ sends its home read again.
-  // While a READ waits for its turn no merge sends its home read, because
-  // a later merge's write frame must not reach the home line before the
-  // READ has read it.
+  // A merge taken after a READ sends its home read only once that READ's
+  // home read has left, because the merge's write frame must not reach the
+  // home line before the READ has read it. READs send their home reads in
+  // the order they were taken, so the merge notes only the READ taken last
+  // before it, and only if that READ's home read is still to send; the
+  // merge then waits for the READs ahead of it and for no later one.
   assign read_push       = c_valid && c_read;
   assign read_pop        = release_valid;
   assign read_head_next  = read_head_pointer + (INDEX_BITS+1)'(read_pop);
@@ -335,11 +340,31 @@ module smu_lane_cam #(
     if (!run) begin
       read_write_pointer <= '0;
       read_head_pointer  <= '0;
-      read_waiting       <= 1'b0;
     end else begin
       read_write_pointer <= read_write_next;
       read_head_pointer  <= read_head_next;
-      read_waiting       <= read_write_next - read_head_next > (INDEX_BITS+1)'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!run) read_last_slot <= '0;
+    else if (read_push) read_last_slot <= c_slot[INDEX_BITS-1:0];
+  end
+
+  // The note is taken when the merge's command is written, and cleared in
+  // the cycle that the noted READ's home read is taken. A media reset does
+  // not set it again.
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < MERGE_SLOTS; slot++) begin
+      if (!run) begin
+        merge_behind[slot] <= 1'b0;
+      end else if (c_valid && c_slot == 5'(slot)) begin
+        merge_after[slot]  <= read_last_slot;
+        merge_behind[slot] <= !c_read && slot_read[read_last_slot] && slot_issue[read_last_slot]
+                              && !(issue_taken && issue_first[read_last_slot]);
+      end else if (issue_taken && issue_first[merge_after[slot]]) begin
+        merge_behind[slot] <= 1'b0;
+      end
     end
   end
 
@@ -358,7 +383,7 @@ module smu_lane_cam #(
     for (int slot = 0; slot < MERGE_SLOTS; slot++) read_slot[slot] = slot_read[slot];
   end
 
-  assign issue_vector = slot_issue & ((read_slot & read_turn) | (~read_slot & {MERGE_SLOTS{!read_waiting}}));
+  assign issue_vector = slot_issue & ((read_slot & read_turn) | (~read_slot & ~merge_behind));
 
   assign issue_first = first_set(issue_vector);
   assign issue_slot  = encode(issue_first);

@@ -11,6 +11,7 @@ package smu_test_pkg;
     localparam int LANE_READ_BUDGET  = 8;
     // Acknowledgement header at the lane to the retire's table write
     localparam int RETIRE_WINDOW     = 17;
+    localparam int STREAM_LIMIT      = 2000;   // clk_core cycles a COMMIT may wait behind READs
 
     virtual smu_tb_if vif;
     real   period_ns;
@@ -1853,6 +1854,65 @@ package smu_test_pkg;
       settle(when);
     endtask
 
+    // READs of a lane keep coming, four always outstanding, while a COMMIT
+    // of two merges of the same lane waits. The READs' lines meet no merge,
+    // so the COMMIT must be answered while they go on.
+    task read_stream(int lane);
+      smu_request outstanding[$];
+      smu_request request;
+      smu_request stream_commit;
+      int latency;
+      int answered;
+      int unsigned start;
+      string when;
+      when = $sformatf("lane %0d, COMMIT while READs of the lane keep coming", lane);
+      $display("cycle %0d: %s", env.cycle, when);
+      latency = env.media[lane].latency;
+      env.media[lane].latency = 16;
+      write(lane_line(lane, 0), 32'h0000_0f00);
+      write(lane_line(lane, 1), 32'h00f0_0000);
+      quiet(5000, {when, ", WRITEs"});
+      for (int k = 0; k < 4; k++) begin
+        request = new_request(OP_READ, lane_line(lane, 2 + (k == 0 ? 0 : 1)));
+        send(request);
+        outstanding.push_back(request);
+      end
+      cycles(20);
+      stream_commit = new_request(OP_COMMIT, env.random.range(0, 1023));
+      send(stream_commit);
+      answered = 0;
+      start = env.cycle;
+      while (!env.done(stream_commit.serial) && env.cycle - start < STREAM_LIMIT) begin
+        @(negedge vif.clk_core);
+        for (int i = outstanding.size() - 1; i >= 0; i--) begin
+          if (env.done(outstanding[i].serial)) begin
+            outstanding.delete(i);
+            answered++;
+            request = new_request(OP_READ, lane_line(lane, 2 + answered % 2));
+            send(request);
+            outstanding.push_back(request);
+          end
+        end
+      end
+      $display("cycle %0d: %s, COMMIT answered %0d, %0d READs answered in %0d cycles", env.cycle, when,
+               env.done(stream_commit.serial), answered, env.cycle - start);
+      env.check(env.done(stream_commit.serial),
+                $sformatf("%s: COMMIT unanswered %0d cycles after it was sent, while %0d READs were answered", when,
+                          env.cycle - start, answered));
+      env.check(answered >= 4, $sformatf("%s: only %0d READs answered while the COMMIT waited", when, answered));
+      env.media[lane].latency = latency;
+      settle(when);
+    endtask
+
+    task test_read_stream();
+      if (pool.size() == 0 || per_lane < 4) begin
+        per_lane = 5;
+        start_pool(per_lane);
+      end
+      calm_defaults();
+      for (int lane = 0; lane < LANES; lane++) read_stream(lane);
+    endtask
+
     task test_reset_core_retire_line();
       if (pool.size() == 0 || per_lane < 4) begin
         per_lane = 5;
@@ -2406,7 +2466,7 @@ package smu_test_pkg;
           finish_run(60);
         end
         "limits": begin
-          env.deadline = 40000;
+          env.deadline = 60000;
           test_limits();
           calm_defaults();
           test_slot_reuse();
@@ -2414,7 +2474,14 @@ package smu_test_pkg;
           test_bank_contention();
           calm_defaults();
           test_pin_counts();
+          calm_defaults();
+          test_read_stream();
           finish_run(500);
+        end
+        "read_stream": begin
+          env.deadline = 30000;
+          test_read_stream();
+          finish_run(60);
         end
         "pin_counts": begin
           env.deadline = 15000;

@@ -152,7 +152,8 @@ on the RTL it was found in:
 | A read answer owed from before eight core resets was taken for a new read | each lane counts the answers owed on clk_media and drops those owed at a core reset, however many follow | reset_core_wrap (reset_core) |
 | rst_core_n cut host_in_ready between clk_host edges | host ingress and the lanes' cmd_ready, rsp_valid and shd_req_valid take the core reset only through clocked stages | reset_core_ready (reset_core); `make check-reset-views` |
 | An acknowledged flip lost its new data at a core reset while host egress held a READ response of its own lane | the lane offers retires on a retire port of its own, which the crossbar stage takes straight into its retire path; the response port carries READ headers and beats only | reset_core_retire_read (reset_core) |
-| An acknowledged flip lost its new data at a core reset while the lane's line buffer held a READ line for host egress and a second READ's data of the lane stood before the acknowledgement on the link | a lane's READs take turns, and a READ's home read leaves only once the READ line before it has left the lane; merges send no home read while a READ waits for its turn | reset_core_retire_line (reset_core); assertion read_beat_room in smu_lane_merge |
+| An acknowledged flip lost its new data at a core reset while the lane's line buffer held a READ line for host egress and a second READ's data of the lane stood before the acknowledgement on the link | a lane's READs take turns, and a READ's home read leaves only once the READ line before it has left the lane; a merge sends its home read once every READ of the lane taken before it has sent its own | reset_core_retire_line (reset_core); assertion read_beat_room in smu_lane_merge |
+| A COMMIT was never answered while the host kept READs of one of its lanes outstanding, because a READ waiting for its turn held every merge of the lane | a merge waits only for the READs taken before it | read_stream (limits) |
 | A lane's cmd_ready, rsp_valid and shd_req_valid could still be high at the edge at which its registers take the core reset | their registers clear one clk_core edge earlier, from the first clocked stage of the lane's core reset synchronizer | assertion stopped_outputs in smu_lane (reset_core, reset_cross, reset_block, directed) |
 | Strided 64-byte WRITEs merged at 0.22 beats per core cycle, and at 0.297 with the back end at 17 clk_media cycles once the crossbar took them at full rate | an item whose two words take the same half of beats two banks apart is written to both banks in one cycle; banks 2 and 3 store their beats with the codewords exchanged, so one codeword bus serves both; the lane stages only the dirty codewords of its shadow beats, so a strided line's PLB reads run a whole line ahead of its merge | strided (back end at 17 cycles) |
 
@@ -236,8 +237,10 @@ SIGNOFF FAIL smu_top (not signed off): 23 passed; failed: clocks; open: routing,
   go metastable when rst_core_n falls at a clock edge; it has the rest of
   the cycle to settle, and nothing times or checks that.
 - A lane's READs take turns, one home read out per lane at a time, and a
-  waiting READ holds the lane's merges that have not sent their home
-  reads. READ-heavy throughput was not measured.
+  merge waits for the READs of its lane taken before it. READ-heavy
+  throughput was not measured. With four READs of a lane always
+  outstanding, a COMMIT of two merges of the lane is answered about 400
+  clk_core cycles after it is sent (read_stream).
 - Before the RTL repairs the top was not closed on the gated lane either:
   hold missed by 18.7 ps at FF at the lanes' command inputs (138
   endpoints; the gated lane's inputs reach clock gate enables and ask more
