@@ -351,18 +351,17 @@ module smu_lane_cam #(
     else if (read_push) read_last_slot <= c_slot[INDEX_BITS-1:0];
   end
 
-  // The note is taken when the merge's command is written, and cleared in
-  // the cycle that the noted READ's home read is taken. A media reset does
-  // not set it again.
+  // The note is taken from registers only, so it stays off the issue
+  // select's path, and clears one cycle after the noted READ's home read
+  // is taken.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < MERGE_SLOTS; slot++) begin
       if (!run) begin
         merge_behind[slot] <= 1'b0;
       end else if (c_valid && c_slot == 5'(slot)) begin
         merge_after[slot]  <= read_last_slot;
-        merge_behind[slot] <= !c_read && slot_read[read_last_slot] && slot_issue[read_last_slot]
-                              && !(issue_taken && issue_first[read_last_slot]);
-      end else if (issue_taken && issue_first[merge_after[slot]]) begin
+        merge_behind[slot] <= !c_read && slot_read[read_last_slot] && slot_issue[read_last_slot];
+      end else if (!slot_issue[merge_after[slot]]) begin
         merge_behind[slot] <= 1'b0;
       end
     end
