@@ -19,6 +19,10 @@ if {![llength $modes]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+
+# A level may keep nets out of the repair (kept_nets).
+set kept_nets {}
+flow_level_source hold
 foreach mode $modes {
   switch $mode {
     func {
@@ -43,4 +47,7 @@ foreach mode $modes {
   puts [format "hold: %s mode at FF after repair, worst hold slack %.1f ps" $mode [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 
+if {[llength $kept_nets]} {
+  unset_dont_touch $kept_nets
+}
 flow_save 5_1_hold

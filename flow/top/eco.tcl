@@ -277,7 +277,12 @@ foreach entry [lrange $over 0 9] {
 }
 
 # LIMITS
+# The kept channels stay out of this repair too.
+set kept_nets [keep_channel_nets eco]
 flow_hook eco_repair
+if {[llength $kept_nets]} {
+  unset_dont_touch $kept_nets
+}
 
 # FILL
 # As the route stage lays it: each Vt gets fillers of its own flavour.

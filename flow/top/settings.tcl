@@ -80,6 +80,12 @@ set hold_modes {func shift}
 # Hold margin of that repair. At route run 19, the flow's own fast-corner
 # timing read the functional hold 14 ps better than sign-off did.
 set fast_hold_margin 25
+# The west bank channel of the PLB column, with the host band above it, has
+# more nets than M6 tracks. The route stage closes there, but the hold
+# repair's reroutes left 62 violations in it that no later route cleared.
+# With the nets of its cells kept out of that repair the stage left none
+# (top route record 13), and they stay out of the ECO's limit repair too.
+set kept_channel_boxes {{512.0 85.0 539.0 183.0}}
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_span 130.0            ;# um, longest unrepeated arm of the lane trunk
 set core_buffer_choices {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L}

@@ -1,0 +1,2 @@
+source $level_dir/queries.tcl
+set kept_nets [keep_channel_nets hold]
