@@ -100,3 +100,7 @@ top-repair-eco-13,smu_top,routed ECO,-134.1,-4637,4.3,,1457,,ECO alone on releas
 top-repair-eco-14,smu_top,routed ECO,-95.3,-2265,10.9,,0,,ECO alone on release run 10's hold database with the clock leaves widened in their rows (commit fd4fda6); see top_route_12.rst
 lane-repair-signoff-3,smu_lane,sign-off,40.9,0.0,8.4,,0,5467.1,make signoff of commit 6267333; SIGNOFF PASS; see repair_signoff_3.rst
 top-repair-signoff-3,smu_top,sign-off,15.8,0.0,-3.9,,57,15521,top of commit 1a27045 on the lane of the same run; SIGNOFF FAIL (clocks) and open (routing drc lvs slack electrical); see repair_signoff_3.rst
+top-repair-route-15,smu_top,route,,,,32 gcell edges short,6169,,route stage with the west bank channel 21.6 um wide (commit 1a27045 and the lane of repair sign-off run 3); not kept; see top_route_13.rst
+top-repair-hold-16,smu_top,hold,,,15.1 (func FF) / 15.2 (shift FF),,35,,hold stage alone on repair sign-off run 3's route database with a 15 ps margin; see top_route_13.rst
+top-repair-hold-17,smu_top,hold,,,15.1 (func FF) / 15.2 (shift FF),,16,,hold stage alone as above with a 15 ps margin and the west bank channel kept; see top_route_13.rst
+top-repair-hold-18,smu_top,hold,,,10.6 (func FF) / 24.1 (shift FF),,0,,hold stage alone as above with a 25 ps margin and the west bank channel kept (kept in commit 8654fd4); see top_route_13.rst
