@@ -249,10 +249,14 @@ The dividers keep their phase through a core, media or host reset, and a
 prediction learned once stays right. A block reset (all three resets
 asserted together) reloads the divider, and clk_media and clk_host first
 rise together on the ninth clk_core edge after the first reset is
-released. A phase output is low while its own domain is in reset, and the
-neighbour must learn the phase again from its first toggle after a block
-reset. The phase outputs toggle again within 16 (media) and 32 (host)
-clk_core cycles of their domain's release.
+released. The unit sees each reset on clk_core from the second clk_core
+edge after its assertion to the fourth after its release, so a reset
+asserted before the second clk_core edge after another's release counts as
+asserted with it, and a reset that changes at a clk_core edge may count on
+either side of that edge. A phase output is low while its own domain is
+in reset, and the neighbour must learn the phase again from its first
+toggle after a block reset. The phase outputs toggle again within 16
+(media) and 32 (host) clk_core cycles of their domain's release.
 
 Port budgets
 ------------

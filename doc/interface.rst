@@ -286,7 +286,10 @@ for at least 40 ns (ten clk_host cycles).
 ==============  ==============================================================
 Reset           Effect
 ==============  ==============================================================
-all three       Block reset. Everything below, the phase counter is loaded so
+all three       Block reset. A reset asserted before the second clk_core edge
+                after another's release counts as asserted with it, and a
+                reset that changes at a clk_core edge may count on either side
+                of that edge. Everything below, the phase counter is loaded so
                 that clk_media and clk_host next rise together, and the table
                 sweep runs.
 rst_core_n      The open transaction, the PLB contents and every merge not yet
@@ -346,7 +349,19 @@ the lane (see "Two READs of one lane" above), so no answer on the link
 waits for a READ response. The window can be longer only when a burst of
 retires meets on one path to the centre. The retires of lanes 0 to 3, and
 those of lanes 4 to 7, share one path, which takes one retire per clk_core
-cycle, the two sides in turn.
+cycle, the two sides in turn. Each crossbar stage takes its own lane's
+retires and those of the stages outside it in turn, and a lane offers its
+acknowledged lines lowest merge slot first. When every lane has its eight
+merge slots acknowledged back to back, at any offset between the lanes, the
+window is at most 50 clk_core cycles if each lane's acknowledgements arrive
+in the order of its merge slots, as those of merges started together do,
+and at most 62 otherwise, when acknowledgements that arrive later for lower
+slots of the lane go ahead. Such a burst holds all 64 PLB slots, so no
+other merge starts before it has retired. These figures hold while no READ
+response's header reaches the centre and no WRITE or pointer CFG_WRITE is
+written to the table: each READ header holds every retire at the centre
+for one clk_core cycle, and each such table write takes its lane's table
+port for one clk_host cycle.
 
 While a reset is asserted, and during the sweep, no port behind it accepts
 a transfer: host_in_ready is low during a host reset, from the first
