@@ -1920,6 +1920,7 @@ package smu_test_pkg;
       end
       for (int lane = 0; lane < LANES; lane++) flip_behind_line(lane, 400);
       set_threshold(24);
+      read_before_merge(0);
       read_before_merge(3);
     endtask
 
@@ -2520,7 +2521,7 @@ package smu_test_pkg;
           finish_run(100);
         end
         "reset_core_retire_line": begin
-          env.deadline = 40000;
+          env.deadline = 50000;
           test_reset_core_retire_line();
           finish_run(100);
         end
