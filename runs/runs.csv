@@ -104,3 +104,5 @@ top-repair-route-15,smu_top,route,,,,32 gcell edges short,6169,,route stage with
 top-repair-hold-16,smu_top,hold,,,15.1 (func FF) / 15.2 (shift FF),,35,,hold stage alone on repair sign-off run 3's route database with a 15 ps margin; see top_route_13.rst
 top-repair-hold-17,smu_top,hold,,,15.1 (func FF) / 15.2 (shift FF),,16,,hold stage alone as above with a 15 ps margin and the west bank channel kept; see top_route_13.rst
 top-repair-hold-18,smu_top,hold,,,10.6 (func FF) / 24.1 (shift FF),,0,,hold stage alone as above with a 25 ps margin and the west bank channel kept (kept in commit 8654fd4); see top_route_13.rst
+lane-repair-signoff-4,smu_lane,sign-off,39.9,0.0,10.4,,0,5486.5,make signoff of commit 17ebf88; SIGNOFF PASS; see repair_signoff_4.rst
+top-repair-signoff-4,smu_top,sign-off,-17.8,-70.7,,,0,,top of commit 8654fd4 on the lane of the same run; routing drc lvs clean but failed on stale pending rows; slack and electrical open; stopped before its timing audit ended, no verdict; see repair_signoff_4.rst

@@ -1,19 +1,19 @@
 name,figure,value
 smu_lane,bench_lane_beats_per_cycle,0.314
 smu_lane,bench_strided_lane_beats_per_cycle,0.305
-smu_lane,cell_area_um2,5467.14
+smu_lane,cell_area_um2,5486.5
 smu_lane,core_area_um2,10285.7
 smu_lane,die_area_um2,10738
 smu_lane,excepted_endpoints,32
 smu_lane,exceptions,8
-smu_lane,hold_slack_ns,0.008417
+smu_lane,hold_slack_ns,0.010382
 smu_lane,max_delays_ns,4
 smu_lane,period_ns,1
-smu_lane,power_mw,6.98236
-smu_lane,setup_slack_ns,0.040861
-smu_lane,synth_cells,21181
-smu_lane,timed_endpoints,42743
-smu_lane,wire_length_um,163456
+smu_lane,power_mw,6.91661
+smu_lane,setup_slack_ns,0.039914
+smu_lane,synth_cells,21395
+smu_lane,timed_endpoints,42881
+smu_lane,wire_length_um,165968
 smu_top,bench_lane_beats_per_cycle,0.314
 smu_top,bench_strided_lane_beats_per_cycle,0.305
 smu_top,cell_area_um2,15520.7

@@ -29,10 +29,10 @@ reads past its five rows).
 
 **The current commit is not signed off.** The commits after release 1.1
 gate the lane's clocks (release 1.2) and mend faults of the frozen RTL
-(Current state below). The lane with every mend is signed off. The top's
-route stage closes on the mended RTL and setup is met, but the later
-reroutes leave a few dozen router violations in the PLB column's west
-bank channel, and the top is not signed off (Latest sign-off run below).
+(Current state below). The lane with every mend is signed off. In the
+latest run the top's route, DRC and LVS are clean, but setup misses by
+17.8 ps at SS and 118 pins break the slew limit, and the top is not signed
+off (Latest sign-off run below).
 The figures in the table below are release 1.1's, and the throughput rows
 the bench's on the current RTL.
 
@@ -182,51 +182,50 @@ Release 1.2 is not released. What stands:
 
 ### Latest sign-off run
 
-`make signoff` on a clean clone of commit 6267333, with its top finished
-at commit 1a27045 after the first pass stopped in the routed ECO
-(runs/repair_signoff_3.rst; the lane's outputs are the same at both
-commits):
+The lane from `make signoff` on a clean clone of commit 17ebf88, and the
+top from a second clean clone of commit 8654fd4 on that lane, whose DEF,
+GDS, netlist and views kept their checksums (runs/repair_signoff_4.rst):
 
 ```
 SIGNOFF PASS smu_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-SIGNOFF FAIL smu_top (not signed off): 23 passed; failed: clocks; open: routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+SIGNOFF smu_top: no verdict (the run was stopped before its timing audit ended)
 ```
 
-- Lane: setup +40.9 ps at SS, hold +8.4 ps at FF, power 6.982 mW,
-  21,181 cells, a clean route and DRC, 0.306% of IR drop, coverage 99.7% of
-  lines and 99.6% of branches, mutant survivors 94 and 96 (reasons 2 and 3
-  of runs/mutants_1.rst under new numbers).
-- Top: the route stage ends with no violation and setup -15.6 ps; the
-  fast-corner hold repair and the routed ECO leave 53 violations in the
-  west bank channel, where M6 has more nets than tracks. Sign-off reads 57
-  router markers (963 in the previous run), 32 LVS shorts (71), 6 M6
-  spacing markers in DRC, setup +15.8 ps at SS (-117.0 ps), hold
-  -3.9 ps at FF on 6 endpoints, 120 pins over the slew limit at SS (77),
-  and two register clock pins at 61.5 ps of slew at TT against 60 ps,
-  which failed the clocks check (it now has its pending row). The bench,
-  coverage, mutants (survivors 17, 19, 98 and 104, the reasons of
-  runs/mutants_1.rst), gate-level bench, crossings, equivalence, power,
-  IR and constraints checks pass; power is 195.83 mW against the 225 mW
-  goal and IR drop 1.73%. The routed top is
-  runs/images/top_floorplan_repair_3.png.
-- Project checks (`failed: signoff_smu_top verdict_smu_top checks`): scan
-  shift, four-state reset, reset views, SLVT share, channels, IR sum
-  (2.039%), scan noise, the fault runs, both floorplan checks, the final
-  equivalence of both levels, the top's equivalence fault run, the host
-  rows proof and the top's layout equivalence pass. The top's flat clock
-  report misses the insertion limit by 0.6 ps at SS (590.6 ps; skew 81 ps
-  now passes), the clock share reads 428 ps against 420 ps at SS, and flat
-  timing misses hold by 2.9 ps in func FF and by 62.4 ps at the host output
-  ports in shift FF.
-- Every miss stands in signoff/pending ("open" in the verdict), and
-  runs/signoff.csv carries both levels' figures of this run.
+- Lane: setup +39.9 ps at SS, hold +10.4 ps at FF, power 6.917 mW,
+  21,395 cells, a clean route and DRC, 0.329% of IR drop, coverage 99.7%
+  of lines and 99.6% of branches, mutant survivors 94 and 96 (reasons 2
+  and 3 of runs/mutants_1.rst).
+- Top: the route stage ends with 88 violations in the bank channels; with
+  the west bank channel's nets kept out of the later repairs, the hold
+  stage and the routed ECO's further router calls leave none. Sign-off
+  finds no router marker, no DRC marker and no LVS short; those three
+  checks failed only on their pending rows from the run before, and
+  `--only` runs without the rows pass. Setup misses by 17.8 ps at SS on 8
+  endpoints, hold is met at every corner, and 118 pins break the slew
+  limit at SS (57 of them in the kept channel); the clocks, exceptions, constraints and gate-level groups had not reported when the run was stopped. The bench,
+  coverage, mutants (survivors 17, 19, 96, 99 and 105; 96 is killed by a
+  bench case added after the run), gate-level bench, crossings,
+  equivalence, power and IR checks pass, IR drop 1.74%. The routed top is
+  runs/images/top_floorplan_repair_4.png.
+- Project checks: scan shift, four-state reset, reset views, SLVT share,
+  channels, scan noise, the fault runs, both floorplan checks, the
+  final equivalence of both levels, the top's equivalence fault run, the
+  host rows proof and the top's layout equivalence pass. The top's flat
+  clock report misses the insertion limit at SS (598 ps against 590 ps),
+  the clock share reads 442 ps against 420 ps at SS, and flat timing
+  misses setup by 16.1 ps in func SS and hold by 5.2 ps in func FF and by
+  38.8 ps at the host output ports in shift FF. The IR sum needs the
+  top's sign-off report and was not run.
+- Every miss stands in signoff/pending, and runs/signoff.csv carries the
+  lane's figures of this run.
 
 ### Open
 
-- The top is not closed on the mended RTL. Every top row of
-  signoff/pending comes from the west bank channel of the PLB column,
-  where the route stage closes but every later reroute leaves violations
-  (runs/repair_signoff_3.rst, next steps there).
+- The top is not closed on the mended RTL: setup, the slew limit and
+  the project's flat clock and timing checks miss (signoff/pending,
+  runs/repair_signoff_4.rst, next steps there). The PLB column's west
+  bank channel has more nets than M6 tracks, so the repairs after the
+  route leave its nets alone, and half of the slew pins lie there.
 - A WRITE whose response header was already offered on host_out_data when
   a core reset took hold is still answered, although the reset lost its
   words, because an offered flit must stay until it is taken.
@@ -249,11 +248,11 @@ SIGNOFF FAIL smu_top (not signed off): 23 passed; failed: clocks; open: routing,
 - The top's own registers are not gated: with them gated the top's
   detailed route did not close in the PLB column in four runs
   (runs/top_route_9.rst). Its own part of the power is 140.0 mW in the
-  latest run (195.83 mW less eight lanes of 6.982 mW) against the 136.2 mW
+  third sign-off run of the mended RTL (195.83 mW less eight lanes of 6.982 mW) against the 136.2 mW
   that review finding R17 asks for.
 - The lane keeps release 1.1's outline: on the outline derived from the
   gated netlist (118.962 x 73.710 um) the top did not route even ungated.
-  The lane fills it to 49.7% after scan stitching in the latest run
+  The lane fills it to 50.0% after scan stitching in the latest run
   (47.7% before the lane's last repairs) against the plan's 58%. The target stays 58%: the floorplan check
   in CI and `make check-utilization-lane` print the figure as a listed
   miss with its reason (`floorplan_listed_misses` in
