@@ -110,7 +110,8 @@ for {set pass 1} {$pass <= [llength $clock_leaf_sizes]} {incr pass} {
 
 # CLK_SCAN PORT BUFFER
 # The buffer stands beside the pin and drives the root mux, which keeps its
-# other input behind clk_core's own port buffer.
+# other input behind clk_core's own port buffer. It takes the SLVT flavor
+# that the hold stage gave clk_core's (flow/top/hold.tcl).
 set scan_port [$block findBTerm clk_scan]
 set scan_net [$scan_port getNet]
 set buffered 0
@@ -121,7 +122,8 @@ foreach iterm [$scan_net getITerms] {
 }
 if {!$buffered} {
   set loads [$scan_net getITerms]
-  set cell [$db findMaster $clock_root_buffer]
+  set scan_buffer [regsub {_ASAP7_75t_(R|L|SL)$} $clock_root_buffer _ASAP7_75t_SL]
+  set cell [$db findMaster $scan_buffer]
   set inst [odb::dbInst_create $block $cell clk_scan_port_buffer]
   set net [odb::dbNet_create $block clk_scan_port]
   $net setSigType CLOCK
@@ -141,7 +143,7 @@ if {!$buffered} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   lappend touched clk_scan_port_buffer
-  puts "eco: clk_scan port buffer $clock_root_buffer at [flow_um $x] [flow_um $y] um"
+  puts "eco: clk_scan port buffer $scan_buffer at [flow_um $x] [flow_um $y] um"
 } else {
   puts "eco: clk_scan has a port buffer"
 }
