@@ -6,11 +6,14 @@
 # that the top's constraints count from: host_out_data[199] met hold by
 # 58.0 ps at the top's sign-off and missed it by 38.8 ps in flat timing, as
 # did 515 other host outputs, whose registers lie early on the host branch
-# (runs/repair_signoff_4.rst). The faster lane trunk (flow/top/hold.tcl)
-# takes about 13 ps of that gap. For this repair the host outputs' hold
-# budget counts flat_output_hold_offset before the top's mean, so that with
-# the repair's margin they meet the flat budget with a few ps to spare.
-set flat_output_hold_offset 65.0   ;# ps
+# (runs/repair_signoff_4.rst). The faster lane entries (flow/top/hold.tcl)
+# take about 4 ps of that gap at FF. In route record 14 this repair, aiming
+# at 65 ps before the top's mean plus its margin, ended 19 ps under its aim
+# at the host outputs, since its later rounds were undone for the routing
+# they broke. The host outputs' hold budget here counts
+# flat_output_hold_offset before the top's mean, so that they meet the flat
+# budget even where the repair ends that far under its aim.
+set flat_output_hold_offset 90.0   ;# ps
 set outside [at_mean_arrival clk_scan]
 set_output_delay {*}$outside -min [expr {-$flat_output_hold_offset}] \
   [get_ports {host_in_ready host_out_valid host_out_data[*] host_phase}]
