@@ -105,4 +105,6 @@ top-repair-hold-16,smu_top,hold,,,15.1 (func FF) / 15.2 (shift FF),,35,,hold sta
 top-repair-hold-17,smu_top,hold,,,15.1 (func FF) / 15.2 (shift FF),,16,,hold stage alone as above with a 15 ps margin and the west bank channel kept; see top_route_13.rst
 top-repair-hold-18,smu_top,hold,,,10.6 (func FF) / 24.1 (shift FF),,0,,hold stage alone as above with a 25 ps margin and the west bank channel kept (kept in commit 8654fd4); see top_route_13.rst
 lane-repair-signoff-4,smu_lane,sign-off,39.9,0.0,10.4,,0,5486.5,make signoff of commit 17ebf88; SIGNOFF PASS; see repair_signoff_4.rst
-top-repair-signoff-4,smu_top,sign-off,-17.8,-70.7,,,0,,top of commit 8654fd4 on the lane of the same run; routing drc lvs clean but failed on stale pending rows; slack and electrical open; stopped before its timing audit ended, no verdict; see repair_signoff_4.rst
+top-repair-signoff-4,smu_top,sign-off,-17.8,-70.7,,,0,,"top of commit 8654fd4 on the lane of the same run; routing drc lvs clean but failed on stale pending rows; slack and electrical open; stopped before its timing audit ended, no verdict; see repair_signoff_4.rst"
+top-route-14-hold,smu_top,hold,,,10.2 (func FF) / 6.4 (shift FF with host outputs 65 ps early),,,,hold stage of commit 91b33c7 on the route database of the fourth sign-off run with the lane trunk in SLVT; see top_route_14.rst
+top-route-14-eco,smu_top,eco,-27.2,,,,20,,routed ECO of the same build; 91 pins over a slew or load limit at SS; not signed off; see top_route_14.rst
