@@ -90,7 +90,19 @@ extraction)                to bank 7's waddr_in[3], PLB to lanes'
 
 The build was not signed off: its setup was worse than the fourth run's
 and its route not clean. Commit 42e76c4 keeps the lane trunk's repeaters
-and pair buffers in LVT and gives SLVT to the lanes' clock entries instead,
-and aims the host outputs 90 ps early, since the repair ended 19 ps under
-its aim there. The slew step stays: on the fourth run's ECO database alone
-it took the pins over the slew limit at SS from 140 to 82.
+and pair buffers in LVT and gives SLVT to the lanes' clock entries instead.
+The slew step stays: on the fourth run's ECO database alone it took the
+pins over the slew limit at SS from 140 to 82.
+
+Host outputs aimed 90 ps early
+------------------------------
+
+Commit 42e76c4 also aimed the host outputs' shift hold 90 ps before the
+top's mean, since the repair had ended 19 ps under its aim there. Its hold
+stage, on the same route database with the lane entries in SLVT, read func
+hold +10.3 ps at FF before and after (four rounds undone) and shift hold
+-76.0 ps before repair. The shift rounds inserted 1,579, 1,142 and 698 hold
+buffers, still ended 43 to 47 ps under their aim at the host outputs, and
+the first two were undone for the routing they broke (76 and 93 violations
+of design rules), which left the chains' hold misses unrepaired as well.
+The stage was stopped after its third round, and the aim went back to 65 ps.

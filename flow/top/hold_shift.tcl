@@ -7,13 +7,14 @@
 # 58.0 ps at the top's sign-off and missed it by 38.8 ps in flat timing, as
 # did 515 other host outputs, whose registers lie early on the host branch
 # (runs/repair_signoff_4.rst). The faster lane entries (flow/top/hold.tcl)
-# take about 4 ps of that gap at FF. In route record 14 this repair, aiming
-# at 65 ps before the top's mean plus its margin, ended 19 ps under its aim
-# at the host outputs, since its later rounds were undone for the routing
-# they broke. The host outputs' hold budget here counts
-# flat_output_hold_offset before the top's mean, so that they meet the flat
-# budget even where the repair ends that far under its aim.
-set flat_output_hold_offset 90.0   ;# ps
+# take about 4 ps of that gap at FF. For this repair the host outputs' hold
+# budget counts flat_output_hold_offset before the top's mean. With 65 ps
+# the repair kept its first two rounds and ended 19 ps under its aim at the
+# host outputs; with 90 ps its rounds needed up to 1,579 hold buffers and
+# were undone for the routing they broke, which left the shift mode's other
+# hold misses too (top route record 14). The offset narrows the host
+# outputs' flat miss; it does not close it.
+set flat_output_hold_offset 65.0   ;# ps
 set outside [at_mean_arrival clk_scan]
 set_output_delay {*}$outside -min [expr {-$flat_output_hold_offset}] \
   [get_ports {host_in_ready host_out_valid host_out_data[*] host_phase}]
