@@ -1333,12 +1333,11 @@ The top's sign-off sees the lanes only at their pins, while in shift mode
 clk_scan clocks every register and five sixths of them are the lanes', one
 lane tree behind their pins. The flat mean at FF therefore lies about 93 ps
 after the top's, and the host outputs, launched early on the host branch,
-missed hold flat by up to 38.8 ps in the fourth sign-off run. The top's
-hold stage repairs the host outputs' shift hold 65 ps before the top's mean
-(``flow/top/hold_shift.tcl``); the SDC keeps the requirements' figures. The
-repair's rounds are undone where their buffers break the route, and aimed
-90 ps early they all were (top route record 14), so this narrows the flat
-miss without closing it.
+missed hold flat by up to 38.8 ps in the fourth sign-off run. Repairing
+their shift hold against an earlier mean in the hold stage did not hold:
+its rounds were undone for the routing that their buffers broke, and with
+them the chains' own hold repair (top route record 14). The miss stands
+open.
 
 The lane's budgets below are derived from the top's and from the lane's
 place in the strip. The clk_core ports keep about 100 ps or more

@@ -106,3 +106,17 @@ buffers, still ended 43 to 47 ps under their aim at the host outputs, and
 the first two were undone for the routing they broke (76 and 93 violations
 of design rules), which left the chains' hold misses unrepaired as well.
 The stage was stopped after its third round, and the aim went back to 65 ps.
+
+Host outputs aimed 65 ps early, lane entries in SLVT
+----------------------------------------------------
+
+Commit 9339526 ran the hold stage again with the 65 ps aim: func hold +10.3
+ps at FF before and after (four rounds undone), shift hold -51.0 ps before
+repair and after it, since all five shift rounds (1,145, 703, 430, 430 and
+293 hold buffers) were undone for the routing they broke (76 and 95
+violations of design rules after the first two). That left the chains'
+hold misses unrepaired too. In the build with the lane trunk in SLVT the
+same aim had kept two rounds. With neither aim do the rounds keep reliably,
+so the offset was taken out, with its hook in ``flow/hold.tcl``, and the
+hold stage repairs the top's own budgets only, as in the fourth run, where
+its shift rounds 2 to 4 were kept.
