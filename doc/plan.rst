@@ -1253,21 +1253,6 @@ among the signal nets. On the mended RTL its west arm went round the column
 and reached 720 ps of slew, and routing it first on M6 and M7 made the
 routed timing worse, not better (top route record 11).
 
-The trunk's cells are LVT as built. On the routed mended RTL flat timing
-read clk_core at the lanes' latest registers 598 ps after the port and at
-their pins 442 ps after it at SS, over both limits, with the lanes the
-latest branch. The hold stage therefore gives SLVT to the stages that every
-register shares (clk_core's port buffer, the root mux and the trunk's root;
-the routed ECO adds clk_scan's port buffer in SLVT too) and to each lane's
-clock entry, its clk_core buffer and clk_media gate, which keep equal
-delays. A flavor keeps a cell's footprint and pins, so no wire changes. On
-the fourth sign-off run's database this brought the lanes' pins 29.6 ps
-earlier at SS and the top's other registers about 19 ps earlier. The lane
-trunk's repeaters and pair buffers keep LVT: the mask-table gates hang on
-the pair nets, and the PLB's registers answer the lanes' shadow reads in
-one cycle, so with those in SLVT too 39 endpoints missed setup (top route
-record 14).
-
 The top's own registers are balanced to the same 590 ps, within 50 ps, so
 that flat skew stays under the 100 ps limit. Inside a lane the clk_media
 tree has fewer sinks than the clk_core tree, and the lane's clock tree
@@ -1304,13 +1289,6 @@ repair (``flow/top/eco.tcl``), before the routing ECO clears what is left:
   net. The route stage's repair prices only the nets that can decide timing
   exactly and read the nets laid round the PLB column within the limit; a
   full extraction of the same layout put 58 pins over it at SS.
-- Each driver of a net that the limit repair leaves over the slew limit at
-  SS takes the SLVT flavor of its cell, clock cells aside. The repair's
-  rounds are undone where their new wires break the route, and the nets of
-  the west bank channel are kept out of it, so long nets stay over the
-  limit; a flavor changes no wire. On the fourth sign-off run's ECO
-  database this took the pins over the limit at SS from 140 to 82. The rest
-  are nets whose wire, not driver, sets the slew.
 
 On route run 38 (this ECO on the routed database of route run 37) the limit
 repair took three rounds to no pin over a limit at SS, TT and FF, and sign-off
@@ -1327,17 +1305,6 @@ host ports have 1.8 ns of 4 ns, media ports 0.8 ns of 2 ns, and every port
 3.0 ns of 10 ns in shift. Every minimum delay is 0. The phase outputs are
 also timed against clk_core, with 0.5 ns outside, which leaves about 470 ps
 from the phase register to the port.
-
-The mean that a budget counts from is that of every register of its clock.
-The top's sign-off sees the lanes only at their pins, while in shift mode
-clk_scan clocks every register and five sixths of them are the lanes', one
-lane tree behind their pins. The flat mean at FF therefore lies about 93 ps
-after the top's, and the host outputs, launched early on the host branch,
-missed hold flat by up to 38.8 ps in the fourth sign-off run. Repairing
-their shift hold against an earlier mean in the hold stage did not hold:
-its rounds were undone for the routing that their buffers broke, and with
-them the chains' own hold repair (top route record 14). The miss stands
-open.
 
 The lane's budgets below are derived from the top's and from the lane's
 place in the strip. The clk_core ports keep about 100 ps or more

@@ -108,3 +108,5 @@ lane-repair-signoff-4,smu_lane,sign-off,39.9,0.0,10.4,,0,5486.5,make signoff of 
 top-repair-signoff-4,smu_top,sign-off,-17.8,-70.7,,,0,,"top of commit 8654fd4 on the lane of the same run; routing drc lvs clean but failed on stale pending rows; slack and electrical open; stopped before its timing audit ended, no verdict; see repair_signoff_4.rst"
 top-route-14-hold,smu_top,hold,,,10.2 (func FF) / 6.4 (shift FF with host outputs 65 ps early),,,,hold stage of commit 91b33c7 on the route database of the fourth sign-off run with the lane trunk in SLVT; see top_route_14.rst
 top-route-14-eco,smu_top,eco,-27.2,,,,20,,routed ECO of the same build; 91 pins over a slew or load limit at SS; not signed off; see top_route_14.rst
+top-route-14-entries-hold,smu_top,hold,,,10.3 (func FF) / -10.0 (shift FF; every round undone),,,,hold stage of commit c69ce53 (lane clock entries and shared stages in SLVT) on the route database of the fourth sign-off run; see top_route_14.rst
+top-route-14-entries-eco,smu_top,eco,-60.0,,,,39,,routed ECO of the same build; 94 pins over a slew or load limit at SS; not signed off; the flow keeps the fourth run's stages; see top_route_14.rst

@@ -19,8 +19,10 @@ does not see, since it reads each level alone:
 
 A cell's SLVT flavor has the footprint and pins of its LVT flavor, so clock
 cells can change flavor on the routed database without touching a wire.
-The hold stage (``flow/hold.tcl``), the first stage after the route, now
-does this before its fast-corner repair (``flow/top/hold.tcl``).
+The trials below did this in the hold stage (``flow/hold.tcl`` with
+``flow/top/hold.tcl``), the first stage after the route, before its
+fast-corner repair, and ran the later stages again on the fourth run's
+route database. None of them is in the flow (last section).
 
 Flavors on the fourth run's database
 ------------------------------------
@@ -89,10 +91,10 @@ extraction)                to bank 7's waddr_in[3], PLB to lanes'
 =========================  ==================================================
 
 The build was not signed off: its setup was worse than the fourth run's
-and its route not clean. Commit 42e76c4 keeps the lane trunk's repeaters
-and pair buffers in LVT and gives SLVT to the lanes' clock entries instead.
-The slew step stays: on the fourth run's ECO database alone it took the
-pins over the slew limit at SS from 140 to 82.
+and its route not clean. Commit 42e76c4 kept the lane trunk's repeaters
+and pair buffers in LVT and gave SLVT to the lanes' clock entries instead.
+The slew step, on the fourth run's ECO database alone, took the pins over
+the slew limit at SS from 140 to 82.
 
 Host outputs aimed 90 ps early
 ------------------------------
@@ -120,3 +122,46 @@ same aim had kept two rounds. With neither aim do the rounds keep reliably,
 so the offset was taken out, with its hook in ``flow/hold.tcl``, and the
 hold stage repairs the top's own budgets only, as in the fourth run, where
 its shift rounds 2 to 4 were kept.
+
+Lane entries in SLVT, no offset
+-------------------------------
+
+Commit c69ce53: the hold stage with the shared stages and the lanes' clock
+entries in SLVT and the top's own budgets, then the routed ECO with the slew
+step, final and views, on the same route database.
+
+=========================  ==================================================
+Step                       Result
+=========================  ==================================================
+Hold, func at FF           +10.3 ps before and after (four rounds undone)
+Hold, shift at FF          -10.0 ps before and after: all four rounds undone
+                           (70 to 94 violations of design rules and 80 to
+                           101 of connections after their reroutes)
+Routed ECO, clock edits    one leaf widened, clk_scan's port buffer in SLVT;
+                           further router calls 68, 48, 43, 43 violations
+Routed ECO, limit repair   setup -87.0 ps at the start, rounds 2 and 3 kept,
+                           1 and 4 to 6 undone, -59.8 ps after; 147 pins over
+                           the slew limit at SS
+Slew by flavor             77 of 104 drivers to SLVT: 94 pins over a slew or
+                           load limit at SS, 65 at TT, 59 at FF
+Routing ECO                39 violations before and after
+Setup at SS (flow's exact  -60.0 ps, 52 endpoints: request_mask[25] to the
+extraction)                completion storage, PLB to lane 7's shd_rsp_data
+                           -46.8 ps, to lane 0's shd_rsp_tag -44.5 ps
+=========================  ==================================================
+
+The fourth run's hold stage, on the same route database with the clock as
+built, had kept shift rounds 2 to 4 (+11.8 ps after), and its routed ECO
+kept five rounds (-10.5 ps) and ended with a clean route. Whether a repair
+round is kept turns on whether its reroutes through the PLB column's bank
+channels, where M6 has more nets than tracks, break the route; with the
+clocks a few ps apart the same database kept different rounds, and no build
+of this record came near the fourth run's. The flavors do what the first
+table says on a fixed layout, but a build does not keep them apart from the
+rounds' luck.
+
+The flow therefore stays as in the fourth run, so that a rebuild gives its
+layout again: the hold stage's flavors and the routed ECO's slew step are
+not in it. They stand at commit c69ce53 (``flow/top/hold.tcl``,
+``flow/top/eco.tcl``) for a build whose bank channels let the repairs keep
+their rounds. None of this record's builds was signed off.

@@ -110,8 +110,7 @@ for {set pass 1} {$pass <= [llength $clock_leaf_sizes]} {incr pass} {
 
 # CLK_SCAN PORT BUFFER
 # The buffer stands beside the pin and drives the root mux, which keeps its
-# other input behind clk_core's own port buffer. It takes the SLVT flavor
-# that the hold stage gave clk_core's (flow/top/hold.tcl).
+# other input behind clk_core's own port buffer.
 set scan_port [$block findBTerm clk_scan]
 set scan_net [$scan_port getNet]
 set buffered 0
@@ -122,8 +121,7 @@ foreach iterm [$scan_net getITerms] {
 }
 if {!$buffered} {
   set loads [$scan_net getITerms]
-  set scan_buffer [regsub {_ASAP7_75t_(R|L|SL)$} $clock_root_buffer _ASAP7_75t_SL]
-  set cell [$db findMaster $scan_buffer]
+  set cell [$db findMaster $clock_root_buffer]
   set inst [odb::dbInst_create $block $cell clk_scan_port_buffer]
   set net [odb::dbNet_create $block clk_scan_port]
   $net setSigType CLOCK
@@ -143,7 +141,7 @@ if {!$buffered} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   lappend touched clk_scan_port_buffer
-  puts "eco: clk_scan port buffer $scan_buffer at [flow_um $x] [flow_um $y] um"
+  puts "eco: clk_scan port buffer $clock_root_buffer at [flow_um $x] [flow_um $y] um"
 } else {
   puts "eco: clk_scan has a port buffer"
 }
@@ -285,63 +283,6 @@ flow_hook eco_repair
 if {[llength $kept_nets]} {
   unset_dont_touch $kept_nets
 }
-
-# SLEW BY FLAVOR
-# The limit repair leaves pins over the slew limit on nets whose rounds it
-# undid or whose nets it kept, 118 of them at SS in the fourth sign-off run
-# (runs/repair_signoff_4.rst). Each driver of such a net that is not SLVT
-# takes the SLVT flavor of its cell. A flavor keeps the footprint and the
-# pins, so no wire changes, in the kept channel either; on that run's
-# database this left 80 pins over the limit. Clock cells keep theirs.
-proc slew_violators {corner} {
-  set file $::build/reports/eco_flavor_$corner.rpt
-  report_check_types -max_slew -violators -corner $corner > $file
-  set stream [open $file]
-  set text [read $stream]
-  close $stream
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
-      if {$pin ni $pins} {
-        lappend pins $pin
-      }
-    } elseif {[string match "*VIOLATED*" $line]} {
-      error "eco: unread slew report line: $line"
-    }
-  }
-  return $pins
-}
-flow_hook eco_extract
-flow_read_sdc 1
-set over [slew_violators SS]
-set flavored 0
-set drivers {}
-foreach name $over {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} continue
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || $inst in $drivers} continue
-    # Clock cells keep their flavor, so that the tree stays as balanced.
-    set clock 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        set clock 1
-      }
-    }
-    if {$clock} continue
-    lappend drivers $inst
-  }
-}
-foreach inst $drivers {
-  set master [[$inst getMaster] getName]
-  if {![regexp {_ASAP7_75t_(R|L)$} $master]} continue
-  set cell [$db findMaster [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL]]
-  if {$cell eq "NULL"} continue
-  $inst swapMaster $cell
-  incr flavored
-}
-puts "eco: [llength $over] pins over the slew limit at SS, $flavored of their [llength $drivers] drivers take SLVT"
 
 # FILL
 # As the route stage lays it: each Vt gets fillers of its own flavour.
