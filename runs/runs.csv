@@ -110,3 +110,4 @@ top-route-14-hold,smu_top,hold,,,10.2 (func FF) / 6.4 (shift FF with host output
 top-route-14-eco,smu_top,eco,-27.2,,,,20,,routed ECO of the same build; 91 pins over a slew or load limit at SS; not signed off; see top_route_14.rst
 top-route-14-entries-hold,smu_top,hold,,,10.3 (func FF) / -10.0 (shift FF; every round undone),,,,hold stage of commit c69ce53 (lane clock entries and shared stages in SLVT) on the route database of the fourth sign-off run; see top_route_14.rst
 top-route-14-entries-eco,smu_top,eco,-60.0,,,,39,,routed ECO of the same build; 94 pins over a slew or load limit at SS; not signed off; the flow keeps the fourth run's stages; see top_route_14.rst
+top-repair-signoff-5,smu_top,sign-off,-17.8,-70.7,0.6 (FF),,0,15390.8,"the fourth run's top build (commit 8654fd4) signed off again to its verdict with signoff/pending of commit 6344550; SIGNOFF FAIL: clocks on its stale pending row only, slack and electrical open; IR sum 2.065%; see repair_signoff_5.rst"
