@@ -39,7 +39,8 @@ proc pin_y {iterm} {
 
 # ROOT MUX
 # clk_core drives the scan mux alone, which synthesis built from plain logic.
-# It becomes LVT and stands under the clk_core pin.
+# It takes the shared stages' flavor (clock_shared_flavor) and stands under
+# the clk_core pin.
 set port [$block findBTerm clk_core]
 set port_loads [lsort -unique [lmap iterm [[$port getNet] getITerms] { $iterm getInst }]]
 if {[llength $port_loads] != 1} {
@@ -47,7 +48,7 @@ if {[llength $port_loads] != 1} {
 }
 set root_mux [lindex $port_loads 0]
 set mux_master [[$root_mux getMaster] getName]
-$root_mux swapMaster [$db findMaster [regsub {_ASAP7_75t_(R|SL)$} $mux_master _ASAP7_75t_L]]
+$root_mux swapMaster [$db findMaster [regsub {_ASAP7_75t_(R|L|SL)$} $mux_master _ASAP7_75t_$clock_shared_flavor]]
 set root_x [flow_um [expr {([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2}]]
 set root_y [expr {[flow_um [$core yMax]] - 2 * $row_height}]
 place_cell $root_mux [expr {$root_x - 0.5}] $root_y
@@ -64,7 +65,7 @@ foreach iterm [$root_mux getITerms] {
 # all of them move behind the buffer.
 set port_net [$port getNet]
 set port_iterms [$port_net getITerms]
-set port_buffered [clock_buffer clk_core_port $clock_trunk_buffer $root_x [expr {$root_y + $row_height}] $port_net]
+set port_buffered [clock_buffer clk_core_port $clock_shared_buffer $root_x [expr {$root_y + $row_height}] $port_net]
 foreach iterm $port_iterms {
   $iterm disconnect
   $iterm connect $port_buffered
@@ -112,7 +113,7 @@ if {[dict size $lane_pins] != $lane_count || [dict size $media_gates] != $lane_c
   error "cts_trunk: the root's sinks do not match $lane_count lanes and one host gate"
 }
 
-set trunk [clock_buffer clk_trunk $clock_root_buffer $root_x [expr {$root_y - $row_height}] $root_net]
+set trunk [clock_buffer clk_trunk $clock_shared_buffer $root_x [expr {$root_y - $row_height}] $root_net]
 
 # REGISTER TREE
 # The top's own registers hang on one net from the root, which the tree
@@ -226,11 +227,11 @@ foreach half $halves {
       set x $half_x
       set y [expr {$root_y - ($along - $run)}]
     }
-    set net [clock_buffer clk_trunk_${side}_$step $clock_trunk_buffer $x $y $net]
+    set net [clock_buffer clk_trunk_${side}_$step $lane_trunk_buffer $x $y $net]
   }
   foreach pair [list [lrange $half 0 1] [lrange $half 2 3]] {
     set pair_x [expr {([entry_x [lindex $pair 0]] + [entry_x [lindex $pair 1]]) / 2}]
-    set pair_net [clock_buffer clk_pair_[join $pair _] $clock_trunk_buffer $pair_x $node_y $net]
+    set pair_net [clock_buffer clk_pair_[join $pair _] $lane_trunk_buffer $pair_x $node_y $net]
     foreach index $pair {
       dict set leaf_nets $index $pair_net
     }
@@ -247,6 +248,8 @@ set core_buffers [dict create]
 foreach index $lanes {
   set leaf [dict get $leaf_nets $index]
   set gate [dict get $media_gates $index]
+  set gate_master [[$gate getMaster] getName]
+  $gate swapMaster [$db findMaster [regsub {_ASAP7_75t_(R|L|SL)$} $gate_master _ASAP7_75t_$lane_entry_flavor]]
   [$gate findITerm CLK] connect $leaf
   place_cell $gate [expr {[entry_x $index] - 1.0}] $entry_y
   set lane_pin [dict get $lane_pins $index]

@@ -66,9 +66,9 @@ set repair_held_ports {scan_mode}
 set keep_port_buffers 1
 
 # CLOCK TREE
-# LVT cells, for the 330 ps from clk_core to the lane pins. Clock wires are
-# estimated on M5, whose resistance the kit's default for clocks overstates
-# by a factor of 2.7.
+# The trees that the tree builder makes below the trunk use LVT cells. Clock
+# wires are estimated on M5, whose resistance the kit's default for clocks
+# overstates by a factor of 2.7.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40
@@ -88,7 +88,22 @@ set fast_hold_margin 25
 set kept_channel_boxes {{512.0 85.0 539.0 183.0}}
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_span 130.0            ;# um, longest unrepeated arm of the lane trunk
-set core_buffer_choices {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L}
+# With the whole trunk in LVT, clk_core reached the lanes' latest registers
+# 598 ps after its port at SS in flat timing, over the specification's
+# 590 ps, and the lanes' clock pins 442 ps after it on the mean, over the
+# top's 420 ps share (runs/repair_signoff_5.rst). The stages that every
+# register shares (clk_core's port buffer, the root mux and the trunk's root),
+# the lane trunk's repeaters and pair buffers, and each lane's clock entry
+# (its clk_media gate and the clk_core buffer of equal delay) therefore take
+# SLVT, 29 cells in all. On the placed top this brings the lanes' clock pins
+# from 426 to 363 ps at SS. The branch balance below the trunk then gives the
+# register tree and the host branch fewer delay buffers, so every branch keeps
+# its place against the others.
+set clock_shared_flavor SL
+set clock_shared_buffer BUFx16f_ASAP7_75t_SL
+set lane_trunk_buffer BUFx16f_ASAP7_75t_SL
+set lane_entry_flavor SL
+set core_buffer_choices {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL}
 set balance_buffer BUFx2_ASAP7_75t_L
 set balance_step 18.0           ;# ps, a little over one balance buffer's delay
 
