@@ -92,16 +92,19 @@ set trunk_span 130.0            ;# um, longest unrepeated arm of the lane trunk
 # 598 ps after its port at SS in flat timing, over the specification's
 # 590 ps, and the lanes' clock pins 442 ps after it on the mean, over the
 # top's 420 ps share (runs/repair_signoff_5.rst). The stages that every
-# register shares (clk_core's port buffer, the root mux and the trunk's root),
-# the lane trunk's repeaters and pair buffers, and each lane's clock entry
-# (its clk_media gate and the clk_core buffer of equal delay) therefore take
-# SLVT, 29 cells in all. On the placed top this brings the lanes' clock pins
-# from 426 to 363 ps at SS. The branch balance below the trunk then gives the
-# register tree and the host branch fewer delay buffers, so every branch keeps
-# its place against the others.
+# register shares (clk_core's port buffer, the root mux and the trunk's root)
+# and each lane's clock entry (its clk_media gate and the clk_core buffer of
+# equal delay) therefore take SLVT, 19 cells in all. On the placed top this
+# brings the lanes' clock pins from 426 to 398 ps at SS, and the branch
+# balance below the trunk keeps every branch in its place against the
+# others. The lane trunk's repeaters and pair buffers stay LVT: in SLVT they
+# took the lanes' pins to 363 ps at SS, but the lanes' clock then kept less
+# of that lead at FF than the LVT register and host trees, and the route
+# stage's first extraction read -212.7 ps of setup, against -105.8 ps with
+# the LVT trunk and -63.7 ps with these 19 cells.
 set clock_shared_flavor SL
 set clock_shared_buffer BUFx16f_ASAP7_75t_SL
-set lane_trunk_buffer BUFx16f_ASAP7_75t_SL
+set lane_trunk_buffer BUFx16f_ASAP7_75t_L
 set lane_entry_flavor SL
 set core_buffer_choices {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL}
 set balance_buffer BUFx2_ASAP7_75t_L
