@@ -1,11 +1,14 @@
 # ECO OF THE ROUTED TOP
-# Three edits on the routed database, after the fast-corner hold repair and
-# before the routing ECO of flow/eco.tcl:
+# Edits on the routed database, after the fast-corner hold repair and before
+# the routing ECO of flow/eco.tcl:
 # - clk_scan gets a port buffer, as clk_core has, since every port that
 #   switches is to drive a buffer (the shift clock switches in shift mode);
 # - the clock leaves whose register clock pins read over the aim at the
 #   typical corner are driven by a larger clock buffer;
-# - slew and load limits are repaired on exact extraction of every net.
+# - slew and load limits are repaired on exact extraction of every net,
+#   with the west bank channel kept, then once more on the channel's nets
+#   that are still over the slew limit;
+# - the drivers of nets still over the slew limit take the SLVT flavor.
 # The first two change no tree but at the cells named, so the routing stays
 # as judged. See the plan, Clock insertion delay.
 source $level_dir/queries.tcl
@@ -283,6 +286,92 @@ flow_hook eco_repair
 if {[llength $kept_nets]} {
   unset_dont_touch $kept_nets
 }
+
+# Pins over the slew limit at SS, as the timer reports them.
+proc slew_violators {corner} {
+  set file $::build/reports/eco_flavor_$corner.rpt
+  report_check_types -max_slew -violators -corner $corner > $file
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "eco: unread slew report line: $line"
+    }
+  }
+  return $pins
+}
+
+# CHANNEL NETS OVER THE LIMIT
+# On the build of top route record 15 every pin that the limit repair left
+# over the slew limit lay on one of 76 nets of the kept channel. Those nets
+# alone are freed and the limit repair runs once more, with the rest of the
+# channel kept; a round whose reroutes break the route is undone. There this
+# took the pins over a slew or load limit at SS from 116 to 1, with no
+# routing violation left.
+flow_hook eco_extract
+flow_read_sdc 1
+set over_nets {}
+foreach name [slew_violators SS] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {$net ne "" && [get_full_name $net] ni $over_nets} {
+    lappend over_nets [get_full_name $net]
+  }
+}
+set kept_nets [keep_channel_nets eco]
+if {[llength $kept_nets] && [llength $over_nets]} {
+  unset_dont_touch [get_nets $over_nets]
+  puts "eco: [llength $over_nets] nets over the slew limit at SS freed from the kept channel"
+  flow_hook eco_repair
+}
+if {[llength $kept_nets]} {
+  unset_dont_touch $kept_nets
+}
+
+# SLEW BY FLAVOR
+# The limit repair leaves pins over the slew limit on nets whose rounds it
+# undid or whose nets it kept, 118 of them at SS in the fourth sign-off run
+# (runs/repair_signoff_4.rst). Each driver of such a net that is not SLVT
+# takes the SLVT flavor of its cell. A flavor keeps the footprint and the
+# pins, so no wire changes, in the kept channel either; on that run's ECO
+# database this took the pins over the limit at SS from 140 to 82 (top route
+# record 14). Clock cells keep theirs.
+flow_hook eco_extract
+flow_read_sdc 1
+set over [slew_violators SS]
+set flavored 0
+set drivers {}
+foreach name $over {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || $inst in $drivers} continue
+    # Clock cells keep their flavor, so that the tree stays as balanced.
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock} continue
+    lappend drivers $inst
+  }
+}
+foreach inst $drivers {
+  set master [[$inst getMaster] getName]
+  if {![regexp {_ASAP7_75t_(R|L)$} $master]} continue
+  set cell [$db findMaster [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL]]
+  if {$cell eq "NULL"} continue
+  $inst swapMaster $cell
+  incr flavored
+}
+puts "eco: [llength $over] pins over the slew limit at SS, $flavored of their [llength $drivers] drivers take SLVT"
 
 # FILL
 # As the route stage lays it: each Vt gets fillers of its own flavour.

@@ -123,6 +123,10 @@ set route_noise_repair 0
 # has room (80,000 um2 free at route run 33).
 set route_all_gains 1
 set route_area_per_period 10
+# The routed ECO's limit repair aims at 10 ps of setup in hand: in the fifth
+# sign-off run of the mended RTL sign-off's extraction read the worst setup
+# 7.3 ps below the flow's (-17.8 against -10.5 ps, runs/repair_signoff_5.rst).
+set eco_setup_margin 10.0
 
 # CONGESTION
 # Nets with more pins than this (clocks and scan_en) get their trees later and
