@@ -35,6 +35,8 @@ foreach mode $modes {
       set_propagated_clock [all_clocks]
       source $platform/setRC.tcl
       flow_hook parasitics
+      # A level may tighten the shift mode's budgets for this repair.
+      flow_level_source hold_shift
     }
     default {
       error "hold: unknown mode $mode"

@@ -80,6 +80,9 @@ set hold_modes {func shift}
 # Hold margin of that repair. At route run 19, the flow's own fast-corner
 # timing read the functional hold 14 ps better than sign-off did.
 set fast_hold_margin 25
+# Outputs whose shift hold the fast-corner repair counts from the lanes'
+# mean register arrival (flow/top/hold_shift.tcl).
+set host_output_ports {host_in_ready host_out_valid host_out_data[*] host_phase}
 # The west bank channel of the PLB column, with the host band above it, has
 # more nets than M6 tracks. The route stage closes there, but the hold
 # repair's reroutes left 62 violations in it that no later route cleared.
