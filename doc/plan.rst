@@ -1253,6 +1253,18 @@ among the signal nets. On the mended RTL its west arm went round the column
 and reached 720 ps of slew, and routing it first on M6 and M7 made the
 routed timing worse, not better (top route record 11).
 
+Clock cells of the top are LVT, but for 19 cells in SLVT: clk_core's port
+buffer, the root mux and the trunk's root buffer, which every register
+shares, and each lane's clock entry, its clk_media gate and the clk_core
+buffer of equal delay. With all of them LVT the mended RTL's top reached the
+lanes' latest registers 598 ps after the port and the lanes' pins 442 ps
+after it at SS. The 19 cells bring the lanes' pins about 30 ps earlier, and
+the branch balance below the trunk keeps the register tree and the host
+branch level with the lanes. The lane trunk's repeaters and pair buffers stay
+LVT: in SLVT too, the lanes' clock came 63 ps earlier at SS but only 19 ps
+at FF, against the LVT register tree, and the fast corner's hold repair then
+cost the PLB's paths to the lanes their setup (top route record 15).
+
 The top's own registers are balanced to the same 590 ps, within 50 ps, so
 that flat skew stays under the 100 ps limit. Inside a lane the clk_media
 tree has fewer sinks than the clk_core tree, and the lane's clock tree
@@ -1288,7 +1300,15 @@ repair (``flow/top/eco.tcl``), before the routing ECO clears what is left:
 - Slew and load limits are repaired once more on exact extraction of every
   net. The route stage's repair prices only the nets that can decide timing
   exactly and read the nets laid round the PLB column within the limit; a
-  full extraction of the same layout put 58 pins over it at SS.
+  full extraction of the same layout put 58 pins over it at SS. This repair
+  also aims at 10 ps of setup in hand, since sign-off's extraction has read
+  up to 7.3 ps less than the flow's. The nets of the west bank channel are
+  kept out of it, since their reroutes broke the channel's route. The
+  channel's nets that are still over the slew limit afterwards are then
+  freed alone, with the rest of the channel kept, and the repair runs once
+  more; on the build of top route record 15 this took the pins over a limit
+  at SS from 116 to 1 with no routing violation. Drivers of nets still over
+  the limit then take the SLVT flavor of their cell, which changes no wire.
 
 On route run 38 (this ECO on the routed database of route run 37) the limit
 repair took three rounds to no pin over a limit at SS, TT and FF, and sign-off

@@ -111,3 +111,15 @@ top-route-14-eco,smu_top,eco,-27.2,,,,20,,routed ECO of the same build; 91 pins 
 top-route-14-entries-hold,smu_top,hold,,,10.3 (func FF) / -10.0 (shift FF; every round undone),,,,hold stage of commit c69ce53 (lane clock entries and shared stages in SLVT) on the route database of the fourth sign-off run; see top_route_14.rst
 top-route-14-entries-eco,smu_top,eco,-60.0,,,,39,,routed ECO of the same build; 94 pins over a slew or load limit at SS; not signed off; the flow keeps the fourth run's stages; see top_route_14.rst
 top-repair-signoff-5,smu_top,sign-off,-17.8,-70.7,0.6 (FF),,0,15390.8,"the fourth run's top build (commit 8654fd4) signed off again to its verdict with signoff/pending of commit 6344550; SIGNOFF FAIL: clocks on its stale pending row only, slack and electrical open; IR sum 2.065%; see repair_signoff_5.rst"
+top-route-15-rebuild,smu_top,route,-86.7,-906.9,10.1,,,,"clean clone of commit dddc02d from an empty build folder; first extraction -105.8 ps, as in the fourth sign-off run; see top_route_15.rst"
+top-route-15-entries,smu_top,route,6.4,0.0,10.1,,,,"shared clock stages and lane entries in SLVT from the trunk script (19 cells); first extraction -63.7 ps; 102 pins over a limit; kept (commit 1125eb6); see top_route_15.rst"
+top-route-15-trunk,smu_top,route,-76.7,-23644.0,10.1,,,,"the lane trunk's repeaters and pair buffers in SLVT too; first extraction -212.7 ps; not kept; see top_route_15.rst"
+top-route-15-all-clock,smu_top,route (stopped in global route),-547.4,,,"23,764 tracks over 115%",,,"every clock cell of the top in SLVT; global route's setup repair started at -547.4 ps; stopped; see top_route_15.rst"
+top-route-15-grt-slew,smu_top,route (stopped after global route),,,,"28,203 tracks over 115%",,,"repair_design on the global routes with 20% of the slew limit in hand: 29,084 buffers; stopped; see top_route_15.rst"
+top-route-15-shift-25,smu_top,route (stopped in routed repair),-66.6,-1365.1,-1.2,,,,"shift hold repaired before the route at 25 ps margin (6,294 hold buffers); first extraction; stopped; see top_route_15.rst"
+top-route-15-shift-0,smu_top,route (stopped in routed repair),-126.3,-1473.3,-19.7,,,,"shift hold before the route, margin on the host outputs only (3,320 hold buffers); first extraction; stopped; see top_route_15.rst"
+top-route-15-shift-cells,smu_top,route (stopped in routed repair),-175.8,-16340.1,-16.1,,,,"528 delay cells before the host outputs' port buffers before the route; first extraction; stopped; see top_route_15.rst"
+top-route-15-hold,smu_top,hold,,,12.8 (func FF) / 19.4 (shift FF),,,,"the fourth run's hold stage on the route of top-route-15-entries; flat shift FF -7.9 ps after the ECO; see top_route_15.rst"
+top-route-15-eco,smu_top,eco,1.0,0.0,,,0,,"the fourth run's ECO on that hold stage; 116 pins over a slew or load limit at SS; see top_route_15.rst"
+top-route-15-eco-channel,smu_top,eco,0.4,0.0,,,0,,"ECO with the kept channel's nets over the slew limit freed alone; 1 pin over a limit at SS; see top_route_15.rst"
+top-route-15-eco-margin,smu_top,eco,11.0,0.0,,,0,,"as above with 10 ps of setup in hand (commit 32b627c); 1 pin over a limit at SS by 1%; see top_route_15.rst"
