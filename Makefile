@@ -20,14 +20,17 @@ include flow/$(LEVEL_DIR)/config.mk
 -include scripts/checks.mk
 
 LEVEL_BLACK_BOXES ?=
-export LEVEL LEVEL_DIR BUILD THREADS PLATFORM FLOW_SDC LEVEL_TOP LEVEL_RTL LEVEL_MACROS LEVEL_BLOCKS LEVEL_BLACK_BOXES
+# A level whose config sets SIGNOFF_HOLD = 1 puts the delay cells of its
+# list from sign-off's parasitics in a stage of its own before the final one.
+FINAL_FROM = $(if $(SIGNOFF_HOLD),5_3_signoff_hold,5_2_eco)
+export LEVEL LEVEL_DIR BUILD THREADS PLATFORM FLOW_SDC LEVEL_TOP LEVEL_RTL LEVEL_MACROS LEVEL_BLOCKS LEVEL_BLACK_BOXES FINAL_FROM
 
 .DEFAULT_GOAL := all
 .PHONY: all help FORCE
 all: place
 
 help:
-	@echo "make [LEVEL=smu_lane|smu_top] STAGE     synth floorplan pdn scan_swap global_place scan_stitch place cts route hold eco final views"
+	@echo "make [LEVEL=smu_lane|smu_top] STAGE     synth floorplan pdn scan_swap global_place scan_stitch place cts route hold eco signoff_hold final views"
 	@echo "make [LEVEL=...] report-place report-cts report-route reports and picture of a stage"
 	@echo "make lane-STAGE, top-STAGE              one stage of one level"
 	@echo "make handoff                             both levels' GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff/LEVEL"
@@ -122,7 +125,8 @@ $(eval $(call stage,cts,flow/cts.tcl,$(BUILD)/3_3_place.odb,4_cts))
 $(eval $(call stage,route,flow/route.tcl,$(BUILD)/4_cts.odb,5_route))
 $(eval $(call stage,hold,flow/hold.tcl,$(BUILD)/5_route.odb constraints/$(LEVEL)_shift.sdc,5_1_hold))
 $(eval $(call stage,eco,flow/eco.tcl,$(BUILD)/5_1_hold.odb,5_2_eco))
-$(eval $(call stage,final,flow/final.tcl,$(BUILD)/5_2_eco.odb,6_final))
+$(eval $(call stage,signoff_hold,flow/signoff_hold.tcl,$(BUILD)/5_2_eco.odb,5_3_signoff_hold))
+$(eval $(call stage,final,flow/final.tcl,$(BUILD)/$(FINAL_FROM).odb,6_final))
 $(BUILD)/6_final.gds $(BUILD)/6_final.lef $(BUILD)/6_final.v: $(BUILD)/6_final.odb ;
 
 # VIEWS

@@ -1,5 +1,5 @@
 source flow/common.tcl
-flow_load 5_2_eco {SS FF}
+flow_load $::env(FINAL_FROM) {SS FF}
 
 # LAYOUT
 write_db $build/6_final.odb

@@ -16,6 +16,19 @@ THREADS_route = 4
 THREADS_hold = 4
 THREADS_eco = 4
 THREADS_final = 4
+THREADS_signoff_hold = 4
+
+# HOLD CELLS FROM SIGN-OFF'S PARASITICS
+# The stage before the final one puts the delay cells of
+# flow/top/signoff_hold_cells.tcl in front of the endpoints that a sign-off
+# run of the same layout found short of hold. make signoff-hold-list writes
+# that list from the sign-off run's fast-corner SPEF.
+SIGNOFF_HOLD = 1
+SIGNOFF_SPEF ?= build/signoff/smu_top/parasitics/FF.spef
+.PHONY: signoff-hold-list
+signoff-hold-list:
+	@mkdir -p $(BUILD)/logs
+	SIGNOFF_SPEF=$(SIGNOFF_SPEF) $(RUN_PNR) flow/top/signoff_hold_list.tcl 2>&1 | tee $(BUILD)/logs/signoff_hold_list.log
 
 # BLOCKS
 # The lane's abstract and slow-corner timing view from the lane flow. The

@@ -130,6 +130,13 @@ set route_area_per_period 10
 # sign-off run of the mended RTL sign-off's extraction read the worst setup
 # 7.3 ps below the flow's (-17.8 against -10.5 ps, runs/repair_signoff_5.rst).
 set eco_setup_margin 10.0
+# Hold cells from sign-off's parasitics (flow/top/signoff_hold_list.tcl):
+# endpoints under signoff_hold_target ps of hold at FF get one
+# signoff_hold_cell for each signoff_hold_step ps they lack, the step a
+# little under that cell's delay at FF.
+set signoff_hold_target 5.0
+set signoff_hold_cell HB1xp67_ASAP7_75t_R
+set signoff_hold_step 10.0
 
 # CONGESTION
 # Nets with more pins than this (clocks and scan_en) get their trees later and
