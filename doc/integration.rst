@@ -165,7 +165,9 @@ Clocks
 clk_core enters at the centre of the north edge and passes a port buffer
 and the root mux (which selects clk_scan in shift) under the pin. From the
 root an H-tree reaches the eight lanes' clock entries, where each lane gets
-clk_core through a delay buffer and clk_media from its clock gate. The
+clk_core through a delay buffer and clk_media from its clock gate. The port
+buffer, the root mux, the trunk's root buffer and the lanes' entries are
+SLVT cells; every other clock cell is LVT. The
 top's own registers hang on a separate tree from the same root, and the
 host logic on a branch with the clk_host gate. clk_scan enters on the north
 edge west of host ingress and joins at the root mux.

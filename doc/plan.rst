@@ -1326,6 +1326,17 @@ host ports have 1.8 ns of 4 ns, media ports 0.8 ns of 2 ns, and every port
 also timed against clk_core, with 0.5 ns outside, which leaves about 470 ps
 from the phase register to the port.
 
+The mean clock arrival of the top's own constraints counts the top's
+registers alone, while flat timing counts every register, five sixths of
+them the lanes'. In shift mode the host egress registers sit on the host
+branch, whose delay buffers shrink at FF more than the trees' wires do, so
+the host outputs can meet hold at the top and miss it flat. The fast-corner
+hold repair after the route therefore counts the host outputs' shift hold
+budget from the lanes' mean register arrival at FF, the lanes' clock pins
+plus the fast view's latest clock tree path (``flow/top/hold_shift.tcl``),
+which lies at or after the flat mean. The constraints themselves are
+unchanged.
+
 The lane's budgets below are derived from the top's and from the lane's
 place in the strip. The clk_core ports keep about 100 ps or more
 unassigned for flat timing, where top and lane registers may differ by up
