@@ -1310,6 +1310,18 @@ repair (``flow/top/eco.tcl``), before the routing ECO clears what is left:
   at SS from 116 to 1 with no routing violation. Drivers of nets still over
   the limit then take the SLVT flavor of their cell, which changes no wire.
 
+A last stage before the final one puts hold cells from sign-off's
+parasitics (``flow/signoff_hold.tcl``). Sign-off extracts the routed top
+with its own via resistances and reads the lane trunk later at FF than the
+flow does, so paths into the lanes' command inputs and the mask-table banks
+that meet hold in the flow can miss it there. ``make LEVEL=smu_top
+signoff-hold-list`` reads the ECO's database with the fast-corner SPEF of a
+sign-off run of the same layout and writes, for every endpoint under 5 ps
+of hold in either mode, one HB1xp67 for each 10 ps it lacks
+(``flow/top/signoff_hold_cells.tcl``, a generated file). The stage puts the
+cells in front of their endpoints, legalizes only the new cells and routes
+again only the nets they split.
+
 On route run 38 (this ECO on the routed database of route run 37) the limit
 repair took three rounds to no pin over a limit at SS, TT and FF, and sign-off
 --only slack,electrical passed both groups: setup +22.7 ps at SS, hold

@@ -123,3 +123,24 @@ still over the limit SLVT found no driver to change in either build. Alone
 after the fourth run's limit repair, with the channel kept, it gave SLVT to
 60 of the 76 drivers and took the pins over a slew or load limit at SS from
 116 to 70.
+
+Sign-off's reading of that build
+--------------------------------
+
+``signoff run --only slack,electrical`` on the final database of the build
+with the host outputs' new budget and the fourth run's ECO and SLVT step
+(its own output folder) read setup -0.4 ps at SS on one endpoint (lane 3's
+rsp_valid to a crossbar stage's head_data), 60 pins over the slew limit at
+SS (44 at TT, 39 at FF; the flow read 70 at SS), and hold -10.5 ps at FF in
+both modes on 69 endpoints: lane 4's command
+inputs (38), the write inputs of mask-table bank 4 and others (30) and one
+of lane 1's. The flow's timer read those paths 27 ps better: with
+sign-off's SPEF it reads what sign-off reads (68 endpoints, -10.3 ps), and
+the difference lies in the lane trunk, whose arm from the trunk's root to
+lane 4's half came 16 ps later and lane 4's clk_core pin 23.2 ps later at
+FF. Setting the cut resistances that sign-off uses in the flow's extraction
+did not change its reading. The stage that puts hold cells from sign-off's
+parasitics (commit 46a5a7c) took that SPEF's list of 278 endpoints under 5
+ps (308 HB1xp67) on the same database, left no routing violation and no
+wiring fault, and the flow's timer then read lane 4's cmd_mask[18] at
++42.3 ps (+17.1 before).
