@@ -4,11 +4,13 @@ source flow/common.tcl
 # Sign-off extracts the routed layout with its own via resistances, and its
 # fast-corner hold can differ from the flow's by over 20 ps on the lane
 # trunk. A level may list delay cells for the endpoints that sign-off found
-# short of hold (signoff_hold_cells.tcl, written by
-# scripts/signoff_hold_cells.tcl from a sign-off run's fast-corner SPEF).
-# Each entry puts its cells in front of one endpoint pin, beside it; only the
-# new cells are legalized, and only the nets that they split are routed
-# again. A level without a list passes the database through unchanged.
+# short of hold, and buffers for the nets that it found over the slew limit
+# (signoff_hold_cells.tcl, written by the level's signoff_hold_list.tcl from
+# a sign-off run's fast-corner SPEF). Each hold entry puts its cells in front
+# of one endpoint pin, beside it, and each slew entry a buffer right after
+# its net's driver; only the new cells are legalized, and the router joins
+# the nets they split to the wires that stay. A level without a list passes
+# the database through unchanged.
 flow_read_views FF
 read_db $build/5_2_eco.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -19,6 +21,7 @@ if {![file exists $list_file]} {
   return
 }
 set signoff_hold_cells {}
+set signoff_slew_buffers {}
 source $list_file
 set block [flow_block]
 set before [dict create]
@@ -27,7 +30,6 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-set split {}
 set added {}
 set count 0
 foreach entry $signoff_hold_cells {
@@ -36,8 +38,6 @@ foreach entry $signoff_hold_cells {
   if {$pin eq ""} {
     error "signoff_hold: no pin $pin_name"
   }
-  set net [get_nets -of_objects $pin]
-  lappend split [get_full_name $net]
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set x [flow_um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [flow_um [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -47,6 +47,24 @@ foreach entry $signoff_hold_cells {
     lappend added [get_full_name $buffer]
     incr count
   }
+}
+foreach entry $signoff_slew_buffers {
+  lassign $entry net_name cell
+  set net [get_nets -quiet $net_name]
+  if {$net eq ""} {
+    error "signoff_hold: no net $net_name"
+  }
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    error "signoff_hold: net $net_name has [llength $driver] drivers"
+  }
+  set box [[sta::sta_to_db_pin $driver] getBBox]
+  set x [flow_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [flow_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set buffer [insert_buffer -buffer_cell $cell -net $net -location [list $x $y] \
+    -buffer_name signoff_slew -net_name signoff_slew]
+  lappend added [get_full_name $buffer]
+  incr count
 }
 # Only the new cells move: every other cell is locked for the legalizer.
 foreach inst [$block getInsts] {
@@ -62,15 +80,9 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
-set destroyed 0
-foreach name [lsort -unique $split] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "signoff_hold: $count delay cells in front of [llength $signoff_hold_cells] endpoints, $destroyed nets to route again"
+puts "signoff_hold: $count cells for [llength $signoff_hold_cells] endpoints short of hold and [llength $signoff_slew_buffers] nets over the slew limit"
+# The incremental global route routes the nets that the new cells changed,
+# and the detailed router joins them to the wires that they keep.
 global_route -end_incremental
 set report $build/reports/signoff_hold_drc.rpt
 detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $max_layer
@@ -82,6 +94,11 @@ for {set call 1} {$call <= 3} {incr call} {
   puts "signoff_hold: $violations violations after router call $call"
   if {!$violations} break
   detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $max_layer
+}
+
+set faults [check_wiring]
+if {$faults > 0} {
+  error "signoff_hold: $faults wiring faults after the route"
 }
 
 # FILL

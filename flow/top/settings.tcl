@@ -137,6 +137,9 @@ set eco_setup_margin 10.0
 set signoff_hold_target 5.0
 set signoff_hold_cell HB1xp67_ASAP7_75t_R
 set signoff_hold_step 10.0
+# Nets that sign-off finds over the slew limit get this buffer after their
+# driver in the same stage.
+set signoff_slew_buffer BUFx4f_ASAP7_75t_R
 
 # CONGESTION
 # Nets with more pins than this (clocks and scan_en) get their trees later and
