@@ -21,14 +21,17 @@ THREADS_signoff_hold = 4
 # HOLD CELLS FROM SIGN-OFF'S PARASITICS
 # The stage before the final one puts the delay cells of
 # flow/top/signoff_hold_cells.tcl in front of the endpoints that a sign-off
-# run of the same layout found short of hold. make signoff-hold-list writes
-# that list from the sign-off run's fast-corner SPEF.
+# run of the same layout found short of hold, and buffers for the nets that
+# it found over the slew limit. make signoff-hold-list writes
+# that list from the sign-off run's fast-corner SPEF and its slew report at SS.
 SIGNOFF_HOLD = 1
 SIGNOFF_SPEF ?= build/signoff/smu_top/parasitics/FF.spef
+SIGNOFF_SLEW_REPORT ?= build/signoff/smu_top/timing/func/SS/max_slew.rpt
 .PHONY: signoff-hold-list
 signoff-hold-list:
 	@mkdir -p $(BUILD)/logs
-	SIGNOFF_SPEF=$(SIGNOFF_SPEF) $(RUN_PNR) flow/top/signoff_hold_list.tcl 2>&1 | tee $(BUILD)/logs/signoff_hold_list.log
+	SIGNOFF_SPEF=$(SIGNOFF_SPEF) SIGNOFF_SLEW_REPORT=$(SIGNOFF_SLEW_REPORT) \
+	  $(RUN_PNR) flow/top/signoff_hold_list.tcl 2>&1 | tee $(BUILD)/logs/signoff_hold_list.log
 
 # BLOCKS
 # The lane's abstract and slow-corner timing view from the lane flow. The
