@@ -138,12 +138,8 @@ set signoff_hold_target 5.0
 set signoff_hold_cell HB1xp67_ASAP7_75t_R
 set signoff_hold_step 10.0
 # Nets that sign-off finds over the slew limit get this buffer after their
-# driver in the same stage. It must drive the net's wire better than the
-# driver did: a BUFx4f after a BUFx6f on the sixth sign-off run's build took
-# that net's slew at SS from 412 to 491 ps and cost its path 13.8 ps. A
-# BUFx12f there keeps the path's setup, but the net's wire alone still puts
-# the load over the limit (408 ps at SS by the flow's exact extraction).
-set signoff_slew_buffer BUFx12f_ASAP7_75t_SL
+# driver in the same stage.
+set signoff_slew_buffer BUFx4f_ASAP7_75t_R
 
 # CONGESTION
 # Nets with more pins than this (clocks and scan_en) get their trees later and

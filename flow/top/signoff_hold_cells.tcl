@@ -269,8 +269,8 @@ set signoff_hold_cells {
 }
 # Each entry: net, buffer after its driver.
 set signoff_slew_buffers {
-  {_039937_ BUFx12f_ASAP7_75t_SL}
-  {net277817 BUFx12f_ASAP7_75t_SL}
-  {net30170 BUFx12f_ASAP7_75t_SL}
-  {net30982 BUFx12f_ASAP7_75t_SL}
+  {_039937_ BUFx4f_ASAP7_75t_R}
+  {net277817 BUFx4f_ASAP7_75t_R}
+  {net30170 BUFx4f_ASAP7_75t_R}
+  {net30982 BUFx4f_ASAP7_75t_R}
 }
