@@ -47,11 +47,12 @@ top's last stages               the clone at commit a25c6df. Its settings had
                                 (``flow/signoff_hold.tcl``,
                                 ``flow/final.tcl``), as the stage rules run
                                 them, on the first build's ECO database
-top sign-off                    ``signoff run signoff/smu_top.toml --record``
-                                from 18:17 UTC, not ended at landing
+top sign-off                    ``signoff run signoff/smu_top.toml --record``,
+                                18:17 to 19:37 UTC
 project checks                  the remaining steps of ``scripts/signoff.sh``,
                                 on the run's layout and parasitics, while
-                                its timing audit still ran
+                                its timing audit still ran; the IR sum, which
+                                reads the run's report, after its end
 ==============================  ==============================================
 
 Every stage of the flow gives the same output from the same inputs: the
@@ -101,23 +102,27 @@ Hold cells, slew buffers    295 HB1xp67 in front of 265 endpoints under 5 ps
 Top sign-off (``--record``)
 ---------------------------
 
-The run started at 18:17 UTC and its timing audit, single-threaded for
-each mode, had not ended at landing, so it gave no verdict line and
-wrote no figures. The groups that had ended:
+The run took from 18:17 to 19:37 UTC (its timing audit, single-threaded
+for each mode, 80 minutes):
+
+::
+
+  SIGNOFF OPEN smu_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
 
 - PASS: lock, size, structure, placement, bench (16 of 16), design,
   crossings (5 of 5), equivalence (6 of 6), coverage, grid, gate-level
-  bench (24 of 24), RTL, mutants (2 of 2), macros (19 of 19), power,
-  parasitics, corners, IR drop, routing, DRC and LVS (no routing
-  violation, no DRC marker, no LVS fault).
+  bench (24 of 24), RTL, mutants (2 of 2), macros (19 of 19), power
+  (194.9 mW against the 225 mW goal), parasitics, corners, IR drop (1.74%
+  VDD, 1.24% VSS, against the top's 2.5%), routing, DRC and LVS (no
+  routing violation, no DRC marker, no LVS fault), clocks (10 of 10),
+  exceptions, constrained (19 of 19), sdc (21 of 21), levels and goals.
 - OPEN, slack: setup -13.1 ps at SS on 1 of 36,964 endpoints (u_lane3/
   rsp_valid to u_xbar.g_stage[3].u_stage.u_chain.tail_data[90]); hold met
-  at every corner in both modes.
+  at every corner in both modes, +4.3 ps at FF.
 - OPEN, electrical: 3 pins over the 320 ps slew limit at SS, 2 at TT and
   FF (load_slew40838/A 491 ps at SS, rebuffer43324/A 444 ps); no pin over
   a load limit.
-- not reported at landing: clocks, exceptions, constrained, sdc, levels,
-  goals (the timing audit).
 
 The setup path runs from lane 3's rsp_valid through net30170, where the
 last stage put a BUFx4f after the net's BUFx6f driver: it drives the net's
@@ -155,8 +160,8 @@ clock share                            FAIL at SS: clk_core 420 ps on the mean,
 flat timing                            func SS setup -8.7 ps on 2 endpoints (the
                                        path above); func FF and shift FF hold
                                        +3.7 ps, shift SS pass
-IR sum                                 not run: it reads the top's sign-off
-                                       report, which the run writes at its end
+IR sum                                 pass: lane 0.329% and top 1.736%, 2.065%
+                                       against 3%
 floorplan checks, final equivalence    pass
 of both levels, the top's fault run,
 host rows and its fault run, layout
@@ -176,7 +181,7 @@ Figure                  Fifth run       This run
 ======================  ==============  ==============
 Setup at SS             -17.8 ps, 8     -13.1 ps, 1
                         endpoints       endpoint
-Hold at FF              +0.6 ps         met
+Hold at FF              +0.6 ps         +4.3 ps
 Slew pins at SS         118             3
 Flat clk_core at SS     598 ps          574 ps
 Clock share, latest     449 ps          424 ps

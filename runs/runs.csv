@@ -125,4 +125,4 @@ top-route-15-eco-channel,smu_top,eco,0.4,0.0,,,0,,"ECO with the kept channel's n
 top-route-15-eco-margin,smu_top,eco,11.0,0.0,,,0,,"as above with 10 ps of setup in hand (commit 32b627c); 1 pin over a limit at SS by 1%; see top_route_15.rst"
 lane-repair-signoff-6,smu_lane,sign-off,39.9,0.0,10.4,,0,5486.5,"make lane-handoff and signoff run --record on a clean clone of commit b798729; SIGNOFF PASS (27); see repair_signoff_6.rst"
 top-repair-signoff-6-partial,smu_top,sign-off (slack and electrical),0.7,0.0,-10.5,,,,"signoff run --only slack,electrical on the top of commit b798729's build; 69 hold endpoints at FF, 4 slew pins at SS; see repair_signoff_6.rst"
-top-repair-signoff-6,smu_top,sign-off,-13.1,-13.1,met,,0,,"the same top with the hold cells and slew buffers of commit a25c6df; routing drc lvs pass; slack and electrical open (3 slew pins at SS); timing audit not ended at landing, no verdict; see repair_signoff_6.rst"
+top-repair-signoff-6,smu_top,sign-off,-13.1,-13.1,4.3,,0,15428.1,"the same top with the hold cells and slew buffers of commit a25c6df; SIGNOFF OPEN (slack, electrical: 3 slew pins at SS); power 194.9 mW; IR sum 2.065%; see repair_signoff_6.rst"

@@ -30,10 +30,11 @@ reads past its five rows).
 **The current commit is not signed off.** The commits after release 1.1
 gate the lane's clocks (release 1.2) and mend faults of the frozen RTL
 (Current state below). The lane with every mend is signed off. The top laid
-out from it, in the latest run, passes hold, routing, LVS and the project's
-flat clock, clock-share and flat-timing checks, but misses setup by 13.1 ps
-at SS on one endpoint and breaks the slew limit at 3 pins at SS, so it is
-not signed off (Latest sign-off run below). Release 1.1 (commit bc0a684),
+out from it, in the latest run, passes every sign-off group but slack and
+electrical, hold included, and the project's flat clock check and flat
+hold; it misses setup by 13.1 ps at SS on one endpoint, breaks the slew
+limit at 3 pins at SS, and misses the clock share by 4 ps and flat setup by
+8.7 ps, so it is not signed off (Latest sign-off run below). Release 1.1 (commit bc0a684),
 the signed-off design, still has the faults in the table of Current state.
 The figures in the table below are release 1.1's, and the throughput rows
 the bench's on the current RTL.
@@ -195,19 +196,16 @@ partial sign-off of the same build (commit a25c6df):
 
 ```
 SIGNOFF PASS smu_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-smu_top: no verdict line at landing; the groups that had ended:
-PASS lock size structure placement bench design crossings equiv coverage grid gatesim
-PASS power parasitics corners rtl mutants lvs macros ir routing drc
-OPEN slack electrical
+SIGNOFF OPEN smu_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 ```
 
 - Lane: setup +39.9 ps at SS, hold +10.4 ps at FF, power 6.917 mW,
   21,395 cells, as in the fourth run, whose lane this is.
-- Top: the run's timing audit had not ended at landing, so the clocks,
-  exceptions, constrained, sdc, levels and goals groups gave no result
-  and the run no verdict line. Hold is met at every corner, routing, DRC
-  and LVS pass, and the static IR drop is 1.74% (VDD) and 1.24% (VSS)
-  against the top's 2.5%. Setup misses by 13.1 ps at SS on one
+- Top: every group but slack and electrical passes, routing, DRC, LVS,
+  clocks, exceptions, constraints and goals included. Hold is met at every
+  corner (+4.3 ps at FF), the static IR drop is 1.74% (VDD) and 1.24%
+  (VSS) against the top's 2.5%, and the power figure is 194.9 mW against
+  the 225 mW goal. Setup misses by 13.1 ps at SS on one
   endpoint (lane 3's rsp_valid to a crossbar stage) and 3 pins break the
   slew limit at SS (2 at TT and FF). Both come from nets in the west bank
   channel: the slew buffer that the last stage put after net30170's driver
@@ -221,12 +219,10 @@ OPEN slack electrical
   latest at SS, against 420 ps. Scan shift, four-state reset, reset
   views, SLVT share, channels, scan noise, the fault runs, both floorplan
   checks, the final equivalence of both levels, the top's equivalence
-  fault run, the host rows proof and the top's layout equivalence pass.
-  The IR sum, which reads the top's sign-off report, could not run before
-  the run ended.
-- Every miss stands in signoff/pending with its figure and cause.
-  runs/signoff.csv carries the lane's figures of this run, which equal the
-  fourth run's; the top's are written only at the end of its run.
+  fault run, the host rows proof, the top's layout equivalence and the IR
+  sum (2.065% against 3%) pass.
+- Every miss stands in signoff/pending with its figure and cause, and
+  runs/signoff.csv carries the figures of this run.
 
 ### Open
 
@@ -262,9 +258,9 @@ OPEN slack electrical
   with 126 violations (runs/top_signoff_5.rst).
 - The top's own registers are not gated: with them gated the top's
   detailed route did not close in the PLB column in four runs
-  (runs/top_route_9.rst). Its own part of the power is 140.0 mW in the
-  third sign-off run of the mended RTL (195.83 mW less eight lanes of 6.982 mW) against the 136.2 mW
-  that review finding R17 asks for.
+  (runs/top_route_9.rst). Its own part of the power is 139.6 mW in the
+  sixth sign-off run of the mended RTL (194.9 mW less eight lanes of
+  6.917 mW) against the 136.2 mW that review finding R17 asks for.
 - The lane keeps release 1.1's outline: on the outline derived from the
   gated netlist (118.962 x 73.710 um) the top did not route even ungated.
   The lane fills it to 50.0% after scan stitching in the latest run
